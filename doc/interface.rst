@@ -1,0 +1,157 @@
+Twinberry-L0P interface
+=======================
+
+This is what you see at the ports and registers of ``twinberry_l0p``. The design behind it
+is in *Twinberry-L0P specification*.
+
+Ports
+-----
+
+=========================  =====  =====  ==========  ========================================================
+port                       dir    width  clock       function
+=========================  =====  =====  ==========  ========================================================
+``pclk_g6``                in     1                  64 GT/s lane clock from the PHY, 1.0 GHz
+``pclk_g5``                in     1                  32 GT/s lane clock from the same PLL, 500 MHz
+``apb_clk``                in     1                  200 MHz, asynchronous to the lane clocks
+``scan_clk``               in     1                  100 MHz, scan shift only
+``link_rst_n``             in     1      async       lane-domain reset, active low
+``apb_rst_n``              in     1      async       sequencer and register reset, active low
+``fl_tx_clk``              out    1                  forwarded TX lane clock
+``fl_rx_clk``              out    1                  forwarded RX lane clock
+``fl_tx_data``             in     512    tx_lclk     beat, byte n in bits 8n+7:8n
+``fl_tx_valid``            in     1      tx_lclk     beat valid
+``fl_tx_ready``            out    1      tx_lclk     beat accepted when valid and ready are high
+``fl_tx_backlog``          in     8      tx_lclk     flits queued in the flit layer
+``fl_rx_data``             out    512    rx_lclk     received beat
+``fl_rx_valid``            out    1      rx_lclk     beat valid
+``fl_rx_ready``            in     1      rx_lclk     beat taken when valid and ready are high
+``fl_ack_valid``           in     1      rx_lclk     ACK or NAK from the partner, one cycle
+``fl_ack_nak``             in     1      rx_lclk     1: NAK
+``fl_ack_seq``             in     10     rx_lclk     cumulative sequence number
+``pipe_tx_data``           out    512    tx_lclk     lane l in bits 64l+63:64l
+``pipe_tx_data_valid``     out    8      tx_lclk     per lane; low in the Gen5 frame stall
+``pipe_tx_start_block``    out    8      tx_lclk     per lane, Gen5 first cycle of a block
+``pipe_tx_sync_header``    out    16     tx_lclk     lane l in bits 2l+1:2l, Gen5
+``pipe_tx_elec_idle``      out    8      tx_lclk     per lane electrical idle
+``pipe_rx_data``           in     512    rx_lclk     lane l in bits 64l+63:64l
+``pipe_rx_data_valid``     in     8      rx_lclk     per lane
+``pipe_rx_start_block``    in     8      rx_lclk     per lane, Gen5
+``pipe_rx_sync_header``    in     16     rx_lclk     lane l in bits 2l+1:2l, Gen5
+``pipe_rx_elec_idle``      in     8      rx_lclk     per lane
+``pipe_rate``              out    1      tx_lclk     0: Gen6, 1: Gen5
+``pipe_phy_status``        in     1      pclk_g6     PHY status pulse, caught as a sticky flag
+``pipe_power_down``        out    16     tx_lclk     lane l in bits 2l+1:2l; 2'b00 P0, 2'b10 P1
+``apb_paddr``              in     16     apb_clk     byte address
+``apb_psel``               in     1      apb_clk
+``apb_penable``            in     1      apb_clk
+``apb_pwrite``             in     1      apb_clk
+``apb_pwdata``             in     32     apb_clk
+``apb_prdata``             out    32     apb_clk
+``apb_pready``             out    1      apb_clk
+``apb_pslverr``            out    1      apb_clk
+``apb_irq``                out    1      apb_clk     high while IRQ_STATUS & IRQ_ENABLE is not zero
+``test_mode``              in     1      static      scan test
+``scan_en``                in     1      scan_clk    shift enable
+``scan_in``                in     16     scan_clk    chain inputs
+``scan_out``               out    16     scan_clk    chain outputs
+=========================  =====  =====  ==========  ========================================================
+
+Flit layer TX
+-------------
+
+A beat moves when ``fl_tx_valid`` and ``fl_tx_ready`` are high at a tx_lclk edge. Four beats
+make a flit. Once its first beat has moved, the flit layer keeps ``fl_tx_valid`` high for
+the other three, and ``fl_tx_ready`` stays high for them. ``fl_tx_ready`` changes only at
+flit boundaries, except in reset. At x8 and Gen6 a flit can move every 4 cycles; at x1,
+every 32.
+
+``fl_tx_ready`` is low at a flit boundary when 64 flits are held, a replay is running or
+about to start, an ordered set is due, the hold register is occupied, ``LINK_CTRL.tx_stop``
+is set, the TX is training or in electrical idle, or at Gen5 the flit would run into the
+frame stall. At x4, x2 and x1 it is low for the rest of each 32/W-cycle flit slot.
+
+The fresh-flit latency at x8 is 2 lane cycles from the accepting edge to ``pipe_tx_data``,
+3 when a DF set goes first.
+
+Flit layer RX
+-------------
+
+A beat moves when ``fl_rx_valid`` and ``fl_rx_ready`` are high at an rx_lclk edge. Beats
+leave in order. Every fourth beat since the lane reset ends a flit, since flits are
+dropped whole. ``fl_rx_valid`` can be low between the beats of a flit. The egress buffer
+holds one flit. A flit whose first beat finds no room for all four is dropped whole and
+counted in ``RX_DROPS``, and ``IRQ_STATUS.rx_drop`` is set.
+
+ACK and NAK
+-----------
+
+``fl_ack_valid`` is high for one rx_lclk cycle per ACK or NAK. ``fl_ack_nak`` and
+``fl_ack_seq`` are valid with it. There is no ready: every ACK is taken. The outcome when
+ACKs and NAKs meet:
+
+- An ACK during a replay frees flits; the replay goes on with the flits still held, and
+  skips those freed before their turn.
+- A NAK during a replay restarts it from the new NAK's sequence number, after the flit on
+  the lanes.
+- While ``LINK_CTRL.ack_freeze`` is set, ACKs and NAKs are merged into the latest sequence
+  number and a sticky NAK, delivered as one when the freeze ends.
+- A sequence number outside the held window is ignored and counted.
+
+Registers
+---------
+
+The sequencer core and the APB see the same registers at the same addresses. All are 32
+bits wide and word aligned; other offsets read as zero, and writes to them are ignored. An
+APB access outside the three regions below ends with ``apb_pslverr``.
+
+=================  ===========================================================================
+address            region
+=================  ===========================================================================
+0x0000 to 0x07FF   instruction memory, 512 words; APB writes and reads only while the core is
+                   halted, otherwise ``apb_pslverr``
+0x1000 to 0x13FF   data memory, 256 words; shared with the core
+0x2000 to 0x20FF   control and status registers
+=================  ===========================================================================
+
+When the core and the APB both access the data memory in the same apb_clk cycle, the
+core's access goes first and the APB's waits one cycle with ``apb_pready`` low, so a core
+store and an APB read of the same word return the stored value. A register that both write
+in the same cycle takes the APB's value. Reads and writes from both sides are atomic words.
+
+===========  ==================  ======  ===========================================================
+offset       name                access  fields
+===========  ==================  ======  ===========================================================
+0x2000       ID                  RO      0x4C305031
+0x2004       SEQ_CTRL            RW      bit 0 run: 1 starts the core at address 0, 0 halts it;
+                                         APB only (core writes ignored)
+0x2008       IRQ_STATUS          W1C     bit 0 link_reset, 1 os_rx, 2 policy_up, 3 policy_down,
+                                         4 partner_reset, 5 align_fail, 6 rx_drop, 7 fw_event,
+                                         8 width_done, 9 link_up_change
+0x200C       IRQ_ENABLE          RW      same bits; ``apb_irq`` is the OR of the enabled bits
+0x2010       LINK_CTRL           RW      bit 0 tx_stop, 1 ack_freeze, 2 rate, 3 clk_sel,
+                                         4 policy_enable; reset by ``link_rst_n`` only
+0x2014       LINK_CMD            WO      bit 0 retrain, 1 realign, 2 phy_status_clear (pulses)
+0x2018       LINK_STATUS         RO      bits 1:0 tx_width, 3:2 rx_width, 4 rate, 5 rx_aligned,
+                                         6 tx_training, 7 tx_idle, 8 link_up, 9 tx_mux_g5,
+                                         10 rx_mux_g5, 11 phy_status_seen, 12 ack_frozen,
+                                         23:16 lane_fail, 31:24 lane_awake
+0x201C       WIDTH_CMD           RW      bits 1:0 new width; a write starts a TX switch
+0x2020       OS_TX               RW      bits 7:0 type, 15:8 arg; a write sends one set at the
+                                         next flit boundary; bit 31 RO pending
+0x2024       OS_RX               RO      bits 7:0 type, 15:8 arg, bit 31 valid; a read pops the
+                                         four-entry mailbox
+0x2028       POLICY_CFG          RW      bits 3:0 gamma1 shift, 7:4 gamma2 numerator (eighths),
+                                         15:8 Q_LT, 23:16 Q_HT
+0x202C       POLICY_RUNWAY       RW      bits 15:0 lane cycles
+0x2030       POLICY_STATUS       RO      bit 0 up request, 1 down request
+0x2034       UTIL_TX             RO      bits 15:0 B, 31:16 G (4 fraction bits each, saturating)
+0x2038       UTIL_RX             RO      as UTIL_TX for the receive direction
+0x203C       RX_DROPS            RO      dropped flits, saturating at 0xFFFFFFFF
+0x2040       REPLAY_STATUS       RO      bits 15:0 replays, 31:16 ignored ACK numbers
+0x2044       REPLAY_TIMEOUT      RW      bits 15:0 lane cycles, default 1024
+0x2048       FW_MAILBOX          RW      free for firmware and host
+0x204C       FW_STATUS           RW      firmware state, written by firmware
+===========  ==================  ======  ===========================================================
+
+The lane-side values of RO registers are sampled through synchronizers, so a read shows a
+value that was true within a few apb_clk cycles.

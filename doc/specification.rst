@@ -1,0 +1,405 @@
+Twinberry-L0P specification
+===========================
+
+Twinberry-L0P is the link-width and rate-change engine of one x8 PCIe 6.0 root port. It
+takes 512-bit flit beats from the flit layer on its north edge, keeps every flit that the
+link partner has not acknowledged in a replay buffer, stripes beats onto the active PIPE
+lanes on its south edge, and rebuilds received beats from those lanes. A small RV32I
+sequencer on the APB clock negotiates width and rate with the link partner and drives the
+two lane-clock muxes.
+
+The block is one flat level, ``twinberry_l0p``, on ASAP7, at a 1.0 GHz lane clock (SS,
+0.63 V, 100 C). What is seen at the ports and registers is specified in the interface
+document (*Twinberry-L0P interface*). This document gives the design: units, the lane
+protocol, clocks and resets, memories, floorplan and margins.
+
+Sizing parameter
+----------------
+
+``DESKEW_DEPTH`` (3 to 6, default 4) is the only parameter. It sets the entries per lane
+of the RX deskew FIFOs, and so the skew that can be absorbed, (DESKEW_DEPTH - 1) lane
+cycles: 3 ns at Gen6 and 6 ns at Gen5 with 4 entries. The value is chosen at the first
+synthesis as the one whose cell count lies nearest 50,000; runs/ records the count at
+each value tried.
+
+Units
+-----
+
+======================  ==========  ============================================================
+unit                    clock       function
+======================  ==========  ============================================================
+TX ingress              tx_lclk     accepts beats, numbers flits, writes the replay macros at the
+                                    accepting edge, computes the ordered-set escape flags
+replay buffer           tx_lclk     four 256x128 macros as one 512-bit x 256-entry store,
+                                    pointers, ACK and NAK handling, replay timer, read scheduling
+TX restriper            tx_lclk     beat register, hold register, byte striping, ordered-set
+                                    insertion, Gen5 frame, PIPE output registers
+ACK capture             rx_lclk     captures ``fl_ack_``, merges ACKs while the transfer is frozen
+RX lane front           rx_lclk     per lane: ordered-set decoder, Gen5 block handling, deskew
+                                    FIFO of DESKEW_DEPTH entries
+RX destriper            rx_lclk     framing, ordered-set removal, beat rebuild, one-flit egress
+utilization monitors    both lanes  busy and idle smoothing, one per direction
+width policy            tx_lclk     width-up and width-down requests
+link controller         both lanes  width, training, electrical idle, partner-reset detection,
+                                    command and status crossings to the sequencer
+clock muxes             pclk_g6,    two glitch-free three-input muxes with their control flops
+                        pclk_g5,
+                        scan_clk
+sequencer               apb_clk     RV32I pipeline, instruction and data macros, APB3 slave,
+                                    control and status registers
+======================  ==========  ============================================================
+
+Flit numbering and the replay window
+------------------------------------
+
+Each accepted flit gets a 10-bit sequence number, counted from 0 after the lane reset.
+Flit ``s`` is kept in replay slot ``s mod 64``, whose four beats are at macro addresses
+``4 * (s mod 64) + b`` for beat ``b``. At most 64 flits are unacknowledged; with 64 held,
+``fl_tx_ready`` stays low at the next flit boundary.
+
+``fl_ack_seq`` is cumulative. An ACK of ``s`` frees every held flit up to and including
+``s``. A NAK of ``s`` frees the same flits and then replays every flit still held, oldest
+first. A sequence number that lies outside the held window (neither a held flit nor the
+flit just before the oldest held one) is ignored and counted in ``REPLAY_STATUS``. With no
+ACK or NAK for ``REPLAY_TIMEOUT`` lane cycles while flits are held, the TX replays as on a
+NAK.
+
+A replay starts at the next flit boundary after the NAK is decided: the flit on the lanes
+is finished first, and replay reads already issued for a flit that follows are squashed. A
+NAK during a replay restarts the replay from the new NAK's sequence number. New flits are
+not accepted while a replay runs. A replay is sent at the width in force when each flit
+starts, so a width change never needs the buffer drained.
+
+TX pipeline
+-----------
+
+The TX path has three register stages at x8: the ingress register at the north pins, the
+beat register beside the replay macros' read pins, and the PIPE output register at the
+south pins. The macros are written at the accepting edge from the input pins. A fresh beat
+accepted at edge E0 is in the beat register at E1 and leaves on ``pipe_tx_data`` at E2.
+
+At narrower widths the beat register holds each beat for 8/W lane cycles. Beat 0 comes from
+the ingress register. At x4, beat 1 is kept in the hold register, because the macro port is
+still writing beats 2 and 3 when beat 1 is due; beats 2 and 3 are read from the macros. At
+x2 and x1 beats 1 to 3 are read from the macros. At these widths ``fl_tx_ready`` admits a
+flit at most every 32/W lane cycles.
+
+The hold register also absorbs the one-cycle stall of a Gen6 data-follows block (below).
+While it holds a beat that has not yet moved on, ``fl_tx_ready`` is low at the next flit
+boundary, so no second stall can overflow it.
+
+The worst NAK-to-replay case at x8 is a flit accepted at E0 whose writes occupy the port
+E0 to E3. The first replay read is at E4, the beat register at E5 and the PIPE register
+at E6: 6 cycles at Gen6, and 7 at Gen5 when the frame stall falls in the window.
+
+Lane protocol
+-------------
+
+Striping
+~~~~~~~~
+
+At width W (x8, x4, x2 or x1) the active lanes are 0 to W-1. Byte ``i`` of a flit goes to
+lane ``i mod W`` as that lane's byte ``i div W``. Each lane carries one 64-bit word a lane
+cycle, with lane byte ``8k + j`` in bits ``8j+7:8j`` of word ``k``. A flit therefore takes
+32/W lane cycles. Beat ``b`` of a flit holds flit bytes ``64b`` to ``64b+63``, byte ``n``
+of the beat in bits ``8n+7:8n`` of ``fl_tx_data`` and ``fl_rx_data``. Lane ``l`` uses bits
+``64l+63:64l`` of ``pipe_tx_data`` and ``pipe_rx_data``.
+
+Blocks
+~~~~~~
+
+The stream on the active lanes is a sequence of blocks, each either a whole flit or an
+ordered set (OS) sent on every active lane in the same lane cycle. An OS is one lane cycle
+at Gen6 and two at Gen5 (one 128b/130b block). Between flits, every lane cycle carries an
+OS, so a gap is filled with IDLE sets.
+
+An OS word is ``{P, P, P, 16'hC35A}`` with ``P = {arg[7:0], type[7:0]}``. At Gen5 the
+block carries the same word twice, with sync header ``2'b01``; data blocks carry ``2'b10``.
+
+A lane recognizes an OS header when bits 15:0 are within one bit of ``16'hC35A`` (Gen6),
+or when the block's sync header is ``2'b01`` (Gen5). Its type and argument are the bitwise
+majority of the three copies of ``P``. At a block boundary, the block is an OS when a
+majority of the active lanes recognize a header (x1: the lane; x2: both; x4: three; x8:
+five). Its content is that of the lowest-numbered lane that recognized a header, provided
+a majority of the active lanes decode the same type and argument; otherwise it is an OS of
+unknown content, which only keeps the framing.
+
+Data follows (Gen6)
+~~~~~~~~~~~~~~~~~~~
+
+At Gen6 a flit's first lane word on some lane can look like an OS header. Before any flit
+whose first word on any active lane has bits 15:0 within two bits of ``16'hC35A``, the TX
+sends one DF set. The RX takes the block after a DF as a flit whatever it contains. The
+TX checks fresh flits at the ingress register and keeps one flag a width for every slot,
+so a replay at any width knows whether it needs a DF. Gen5 needs no DF, because the sync
+header separates data from ordered sets.
+
+Ordered-set types
+~~~~~~~~~~~~~~~~~
+
+=======  ======  =====================================  ===================================
+type     code    argument                               sent
+=======  ======  =====================================  ===================================
+IDLE     0x0F    0                                      every lane cycle with nothing else
+ALIGN    0x33    bit 0: sender's RX aligned             in training, every 16th block
+DF       0x3C    0                                      Gen6, before a flit that needs it
+MARK     0x55    bits 1:0 new width, bit 2 copy (0, 1)  twice, ahead of a width switch
+WAKE     0x5A    bits 1:0 target width                  on lanes being added only
+WREQ     0x69    bits 1:0 requested width               by firmware
+WACK     0x96    bits 1:0 accepted width                by firmware
+WNAK     0xA5    bits 1:0 refused width                 by firmware
+RREQ     0xAA    bit 0 requested rate                   by firmware
+RACK     0xC3    bit 0 accepted rate                    by firmware
+RNAK     0xCC    bit 0 refused rate                     by firmware
+=======  ======  =====================================  ===================================
+
+Width codes are 0 for x1, 1 for x2, 2 for x4 and 3 for x8. Rate 0 is Gen6 and 1 is Gen5.
+The six negotiation types go to the sequencer's receive mailbox; the others are handled by
+hardware.
+
+Framing
+~~~~~~~
+
+The RX frames blocks from the last ALIGN. After an ALIGN, each block is an OS when it
+meets the rule above, and is otherwise a flit whose length is 32/W lane cycles at the RX
+width. The block after a DF is always a flit.
+
+Gen5 frame
+~~~~~~~~~~
+
+At Gen5 the TX keeps a 65-cycle frame. Cycles 0 to 63 carry 32 blocks, each starting at an
+even cycle with ``pipe_tx_start_block`` high and its sync header. In cycle 64
+``pipe_tx_data_valid`` is low on every lane. Flits and OS blocks start on block
+boundaries, and since every flit length is a whole number of blocks that divides 64, a
+flit start that would run into cycle 64 is refused (``fl_tx_ready`` low) and IDLE blocks
+fill the space. Gen5 x8 therefore carries at most 64 beats in 65 cycles. Replay reads
+pause for the stall. The RX drops every word whose ``pipe_rx_data_valid`` is low before it
+enters the deskew FIFO, at either rate.
+
+Training and alignment
+~~~~~~~~~~~~~~~~~~~~~~
+
+A TX in training sends, on every active lane, an ALIGN block followed by 15 IDLE blocks,
+repeated. ALIGN's bit 0 is set when the sender's own RX is aligned. The TX leaves training
+and may send flits once its RX is aligned, it has received an ALIGN with bit 0 set since
+training began, and it has sent at least two ALIGN sets with bit 0 set.
+
+The TX trains after the electrical-idle period that follows the lane reset, after a rate
+change, after the markers of a width increase, on a realign or retrain command, after a
+partner reset is detected, and when it receives an ALIGN with bit 0 clear while it is not
+training (the partner asks for realignment).
+
+Every received ALIGN aligns the RX. Each lane looks for ALIGN in its raw stream. From the
+first lane that finds it, the lanes that find it within (DESKEW_DEPTH - 1) lane cycles are
+aligned against the latest of them, so that their ALIGN words leave the FIFOs in the same
+cycle. A lane that does not find it in that window is marked failed in ``LINK_STATUS``
+and left out, and ``IRQ_STATUS.align_fail`` is set. The RX reports aligned when every
+active lane that is not failed is aligned. The firmware then reduces the width to the
+widest set of lanes 0 to W-1 that has no failed lane.
+
+Width change
+~~~~~~~~~~~~
+
+The width policy raises a width-up or width-down request in ``POLICY_STATUS``. The firmware
+sends WREQ with the next width one step away, and the partner answers WACK or WNAK. Each
+end's firmware then writes ``WIDTH_CMD`` with the new width, and its TX switches:
+
+- Down: at the next flit boundary the TX sends MARK copy 0 and MARK copy 1 as two
+  consecutive blocks on the old lanes, then flits at the new width. The shed lanes go to
+  electrical idle (``pipe_tx_elec_idle`` high, ``pipe_power_down`` P1).
+- Up: the TX sets the added lanes to P0, sends WAKE on them for 32 blocks while the old
+  lanes carry flits, then sends the two MARK blocks on the old lanes and trains at the new
+  width.
+
+The RX switches on the partner's markers. It recognizes MARK by the OS rule on the old
+lanes; after copy 0 the switch happens after the next block, after copy 1 it happens at
+once, so one lost marker changes nothing. After a width increase the RX aligns again.
+
+A WREQ that arrives while this end's own request is outstanding is refused (WNAK): the root
+port's request stands. Width and rate requests never overlap: a request of one kind that
+arrives while a change of the other kind is under way is refused. Every negotiation step
+has a time-out of 4,096 APB cycles and up to three retries; after the last the firmware
+retrains the link at Gen6 x8.
+
+Rate change
+~~~~~~~~~~~
+
+After RREQ and RACK, the firmware at each end:
+
+1. sets ``LINK_CTRL.tx_stop``, so no new flit starts after the current flit boundary;
+2. waits for ``LINK_STATUS.tx_idle`` (no flit or replay in flight);
+3. sets ``LINK_CTRL.ack_freeze``;
+4. writes ``LINK_CTRL.rate`` and ``LINK_CTRL.clk_sel`` together, which sets ``pipe_rate``
+   and switches both muxes from one select bit;
+5. waits until both muxes report the new clock in ``LINK_STATUS`` and ``phy_status_seen``
+   is set, then clears it;
+6. writes ``LINK_CTRL.retrain`` and waits for ``LINK_STATUS.link_up``;
+7. clears ``ack_freeze`` and ``tx_stop``.
+
+While the transfer is frozen, ACKs are merged on rx_lclk into the latest sequence number
+and a sticky NAK, and the merged result is passed to the TX when the freeze ends.
+
+Electrical idle and partner reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the lane reset, and on a retrain command, the TX holds every lane in electrical idle
+for 128 lane cycles, then trains at x8. An RX that sees ``pipe_rx_elec_idle`` high on all
+its active lanes for 32 consecutive lane cycles, while its own TX is not in that idle
+period, sets ``IRQ_STATUS.partner_reset``, returns both directions to x8 and trains. The
+firmware then returns the rate to Gen6 if it was at Gen5. So a reset of either end alone
+brings both ends back to Gen6 x8.
+
+Width policy
+------------
+
+The policy follows *Power Control of High Speed Network Interconnects in Data Centers*,
+sections III-A and IV, on the TX side. A busy period is a run of lane cycles in which the
+TX sends or has a flit waiting; a gap is a run with neither. At the end of each period its
+length ``b`` or ``g`` (in lane cycles, saturating at 16 bits) updates the estimates with a
+weight of 1/16, by shift and add with 4 fraction bits::
+
+    B = B - (B >> 4) + (b << 4 >> 4)   i.e.  B_new = B + (b * 16 - B) / 16
+
+Width down is tested at the end of each busy period, and also when the running gap passes
+``POLICY_RUNWAY`` lane cycles, the running gap then being taken as ``g``. It is raised when
+``W > x1`` and ``G > gamma1 * B``. Width up is tested every cycle and raised when
+``W < x8`` and either ``Q > Q_HT * W / 8`` or ``Q > Q_LT * W / 8`` and
+``G < gamma2 * B``, where ``Q`` is ``fl_tx_backlog``. The constants are powers of two or
+sums of two, set in ``POLICY_CFG``, and ``gamma2 = h * (delta * (1 + gamma1) - 1)`` with
+``delta = 1/2`` and ``h = 1/2`` is the hysteresis of section III-A. Only one request is
+raised at a time, and none while a width or rate change is under way.
+
+Clocks
+------
+
+=====================  ===================  ===========  ==========================================
+SDC clock              source               period (ns)  notes
+=====================  ===================  ===========  ==========================================
+pclk_g6                port ``pclk_g6``     1.0          64 GT/s lane clock from the PHY
+pclk_g5                port ``pclk_g5``     2.0          32 GT/s lane clock from the same PLL
+tx_lclk_g6, _g5        TX mux output        1.0, 2.0     the inactive one is excluded in each mode
+rx_lclk_g6, _g5        RX mux output        1.0, 2.0     synchronous to the TX pair
+fl_tx_clk_g6 ...       ``fl_tx_clk``,       1.0, 2.0     forwarded lane clocks, generated on ports
+                       ``fl_rx_clk``
+apb_clk                port ``apb_clk``     5.0          asynchronous to the lane clocks
+scan_clk               port ``scan_clk``    10.0         shift only
+=====================  ===================  ===========  ==========================================
+
+Each lane-clock mux has three inputs, each behind a kit clock gate, joined by an OR3. The
+g6 and g5 gates are enabled from control flops on their own clocks, in a break-before-make
+handshake: an input's enable rises only after the other input's enable, synchronized into
+its domain, is low. The scan input is enabled by ``test_mode``, which also forces the
+others off. Both muxes take one select bit, ``LINK_CTRL.clk_sel``.
+
+``link_rst_n`` is synchronized separately on pclk_g6 and pclk_g5, and each mux enable is
+cleared through its flop's D input on its own clock, so the clock stops after a whole
+pulse. The select bit returns to Gen6 with ``link_rst_n``, and the handshake then turns
+pclk_g6 on. The forwarded clocks ``fl_tx_clk`` and ``fl_rx_clk`` are taken at the mux
+outputs.
+
+Resets
+------
+
+``link_rst_n`` resets the lane domains and ``apb_rst_n`` the sequencer and its registers.
+Both are asynchronous inputs, synchronized in each domain, and the logic behind them is
+reset synchronously.
+
+- Lane reset: the lane-domain reset is held until the lane clock has run 16 cycles on
+  pclk_g6 after ``link_rst_n`` rises. TX and RX then go to x8 at Gen6, the TX holds the
+  lanes in electrical idle and trains. ``LINK_CTRL`` and the select bit return to their
+  reset values, and ``IRQ_STATUS.link_reset`` is set. While it is set, writes to
+  ``LINK_CTRL.rate``, ``LINK_CTRL.clk_sel``, ``WIDTH_CMD`` and ``OS_TX`` are ignored, so a
+  firmware operation that was under way cannot act on the new link state; the firmware
+  abandons the operation and then clears the flag.
+- APB reset: the sequencer halts and its registers reset, except ``LINK_CTRL``, which only
+  ``link_rst_n`` resets. Traffic, width, rate and the mux select are unchanged. The
+  firmware's start-up reads ``LINK_STATUS`` and completes or abandons a change that was
+  under way.
+
+While its domain is in reset no port accepts a transfer: ``fl_tx_ready`` is low,
+``fl_rx_valid`` is low, and ``apb_pready`` is high with ``apb_pslverr`` set.
+
+Memories
+--------
+
+==========================  ==================  =====  ===========================================
+instance group              macro               count  use
+==========================  ==================  =====  ===========================================
+replay                      fakeram_256x128     4      a 128-bit quarter of every beat, common
+                                                       address
+sequencer instruction       fakeram7_256x32     2      512 instructions, written over APB while
+                                                       the core is halted
+sequencer data              fakeram7_256x32     1      256 words
+==========================  ==================  =====  ===========================================
+
+Each macro sits behind a wrapper module. The kit gives only a typical view, so every macro
+path carries a 10% derate. The replay read (218 ps, 240 ps with the derate, plus its wire)
+is captured directly by the beat register placed at the macro's pins.
+
+Unit interfaces
+---------------
+
+The top level, ``twinberry_l0p``, holds only the clock muxes, the reset synchronizers and
+the five units below. Internal resets are synchronous and active low (``rst_n``). A signal
+named ``*_tgl`` carries a command as a toggle, with its data held stable from the toggle
+until the next command. Pulses are one cycle wide in their own clock. Signals between the
+TX and RX paths cross between tx_lclk and rx_lclk, which are synchronous, and need no
+synchronizer.
+
+Link controller to TX path (tx_lclk unless marked):
+
+=========================  ====  =============================================================
+signal                     dir   meaning
+=========================  ====  =============================================================
+ctl_rate                   in    0 Gen6, 1 Gen5; changes only while the TX is stopped and idle
+ctl_tx_stop                in    no new flit starts after the current flit boundary
+ctl_width_req              in    pulse: switch the TX to ctl_width_target (one step)
+ctl_width_target[1:0]      in    width code
+ctl_train_req              in    pulse: train at the current width (realign)
+ctl_retrain                in    pulse: electrical idle for 128 cycles, then train at x8
+ctl_force_x8               in    pulse: return to x8 and train (partner reset)
+ctl_os_req                 in    pulse: send one OS of ctl_os_type and ctl_os_arg at the next
+                                 flit boundary
+ctl_replay_timeout[15:0]   in    static configuration
+ctl_ack_freeze_rx          in    rx_lclk: freeze the ACK transfer and merge
+tx_os_busy                 out   an OS request is waiting
+tx_width[1:0]              out   current TX width
+tx_training                out   TX is training
+tx_ei                      out   TX holds the lanes in electrical idle
+tx_idle                    out   no flit, replay or OS in flight, PIPE registers empty of data
+tx_busy                    out   a flit is on the lanes or fl_tx_valid waits (policy busy)
+tx_width_done              out   pulse: a TX width switch has ended
+tx_lane_awake[7:0]         out   lanes out of P1
+tx_replay_count[15:0]      out   replays started, saturating
+tx_ack_ignored[15:0]       out   ACK numbers outside the window, saturating
+tx_ack_frozen              out   rx_lclk: the ACK transfer is frozen
+=========================  ====  =============================================================
+
+RX path to TX path and link controller (rx_lclk):
+
+=========================  =============================================================
+signal                     meaning
+=========================  =============================================================
+rx_width[1:0]              current RX width
+rx_aligned                 every active lane that is not failed is aligned
+rx_lane_fail[7:0]          lanes left out by the last alignment
+rx_align_fail              pulse: an alignment left a lane out
+rx_align_ok_seen           pulse: ALIGN with bit 0 set received
+rx_align_req_seen          pulse: ALIGN with bit 0 clear received
+rx_os_valid                pulse: a negotiation OS was received
+rx_os_type, rx_os_arg      its content
+rx_drop                    pulse: a flit was dropped at the egress
+rx_busy                    a flit is being received (RX utilization)
+rx_elec_idle[7:0]          pipe_rx_elec_idle, registered
+rx_width_done              pulse: the RX switched width on the partner's markers
+=========================  =============================================================
+
+Link controller inputs to the RX path: ``ctl_rate`` (the RX copy), ``ctl_align_req`` (pulse:
+align again at the current width) and ``ctl_force_x8`` (pulse: x8, align).
+
+The sequencer gives the link controller its register values in the apb_clk domain
+(``reg_*``, ``cmd_*_tgl`` with their data, ``cfg_tgl`` with ``cfg_*``, and ``os_rx_pop``).
+The link controller owns every crossing between apb_clk and the lane clocks, and gives
+back the register read values and event pulses already in the apb_clk domain (``st_*``,
+``ev_*``). ``LINK_CTRL.clk_sel`` goes straight to both clock muxes, which synchronize it
+themselves.
