@@ -1,0 +1,219 @@
+Twinberry-L0P clocking
+======================
+
+The lane logic runs on two lane clocks, tx_lclk and rx_lclk. Each is the output of a
+glitch-free mux beside its PIPE pin group that selects pclk_g6 (1.0 GHz) or pclk_g5 (500
+MHz) from the PHY, or ``scan_clk`` in scan test. Each mux output is the root of one lane
+tree, and the two trees are balanced to each other, so paths between tx_lclk and rx_lclk
+(the ACK into the replay buffer, for example) are timed as synchronous. The sequencer and
+registers run on ``apb_clk``, which is asynchronous to the lane clocks and keeps running
+while they switch. The flit layer receives the lane clocks on ``fl_tx_clk`` and
+``fl_rx_clk``.
+
+The SDC clocks and their periods are listed in *Twinberry-L0P specification*, section
+'Clocks'.
+
+Modes
+-----
+
+Each mode has an SDC of its own, which defines all the clocks of the specification, so
+that each clock is timed in each mode wherever it reaches a register.
+
+============  ===========  ==========  ===============================  ==========================
+mode          test_mode    select      lane registers clocked by        excluded
+============  ===========  ==========  ===============================  ==========================
+func_g6       0            Gen6        tx_lclk_g6, rx_lclk_g6           g5 and scan inputs of
+                                                                        both muxes
+func_g5       0            Gen5        tx_lclk_g5, rx_lclk_g5           g6 and scan inputs
+scan_shift    1                        ``scan_clk`` through the third   g6 and g5 inputs
+                                       input of each mux
+============  ===========  ==========  ===============================  ==========================
+
+``func_g6`` is the main mode. In both functional modes pclk_g6 and pclk_g5 still clock the
+control flops of their mux inputs, and pclk_g6 clocks the sticky ``pipe_phy_status`` flag.
+In ``scan_shift`` the ``apb_clk`` root also takes ``scan_clk``, through a scan clock mux,
+and all clock gates are held open by their test enables.
+
+Each mux output carries two generated clocks, one from each PHY clock, and each forwarded
+clock port carries two more with the mux output as master (``fl_tx_clk_g6`` and so on).
+The inactive input is excluded by case analysis that holds its clock gate's enable at 0.
+Hold no gate's enable or test enable at 1 in the flow's constraints. OpenSTA passes no
+rising edge through an ASAP7 ICG held that way, which would leave its registers untimed
+and unrepaired. The flow's SDC therefore leaves ``test_mode`` and ``scan_en`` free, and
+only the sign-off modes hold them by case analysis. The two generated clocks on each mux
+output are created only after clock-tree synthesis, because the tree builder stops on a
+pin that carries two.
+
+Lane-clock mux
+--------------
+
+Each mux is built from kit cells behind a wrapper (``l0p_clock_mux``), and its cells and
+control flops are placed by script beside its PIPE group and fixed. Three ICG cells gate
+pclk_g6, pclk_g5 and ``scan_clk``, and an OR3 joins their outputs. Because the ICG latches
+its enable while the clock is low, an enable that changes just after a rising edge starts
+or ends the gated clock on a whole pulse.
+
+The g6 and g5 enables come from flops on pclk_g6 and pclk_g5, in a break-before-make
+handshake in which the g6 side hands the output to the g5 side by a request and a grant.
+Each side synchronizes the select bit (``LINK_CTRL.clk_sel``) through two flops of its
+clock, and sees the other side's signals through two more.
+
+- To Gen5, the g6 side turns its enable off when it sees the select change. The g5 side
+  raises a request, the g6 side grants it once its own enable is off, and the g5 side
+  turns its enable on when it sees the grant.
+- To Gen6, the g5 side drops its request and its enable. The g6 side withdraws the grant
+  only after it has seen both low, and then turns its enable on.
+
+Each side sees a changing select at its own time, so the grant and not the select decides
+which side may run, and the two enables are not on together. The enables are reported to
+the link controller, which shows the g5 enables in ``LINK_STATUS``. ``test_mode`` enables
+the scan input and forces both functional enables off. The control flops and the first
+stage of each synchronizer are kept off the scan chains.
+
+A switch to Gen5 takes about 15 ns from the select reaching the muxes, and the mux output
+stays low for about 12 ns of it. A switch back to Gen6 takes about 10 ns with the output
+low for about 4 ns. The two muxes synchronize the select separately and can switch a cycle
+apart, which is why the ACK transfer is frozen during a rate change.
+
+``link_rst_n`` is synchronized in each mux on pclk_g6 and on pclk_g5. While it is low the
+g6 side wants the output whatever the select, and the g5 side drops its request and its
+enable through the D inputs of its flops on pclk_g5, so the g5 clock stops after a whole
+pulse. At Gen6 the lane clocks therefore run on through the reset. At Gen5 they stop after
+a whole g5 pulse and restart on pclk_g6 within about 10 ns of ``link_rst_n`` falling. In
+both cases the lane domains receive their synchronous reset from running clocks.
+
+The per-lane clock gates (8 on TX, 8 on RX) stop the lane logic of shed lanes. They are
+kit ICG cells whose test enable holds them open in scan shift.
+
+Clock trees
+-----------
+
+The insertion delay from the PHY pins through the mux to the flops must stay at or below
+350 ps at SS, and the same limit applies to ``apb_clk``. The lane trees are budgeted by
+stage as follows.
+
+==============================  ==================================  ==============
+stage                           cells                               budget at SS
+                                                                    (ps)
+==============================  ==================================  ==============
+input buffer at the pclk pin    buffer                              20
+lane-clock mux                  ICG and OR3                         70
+per-lane clock gate             ICG                                 50
+tree                            buffers, wires on M5                160
+total                                                               300
+==============================  ==================================  ==============
+
+The 50 ps left under the limit are the margin for the estimate. Registers that no lane
+gate stops (ingress, replay control and the other common logic) get the gate's delay from
+the tree instead, and all lane registers aim at the same arrival.
+
+The skew over both mux outputs taken together, between the earliest and the latest lane
+register of either tree, must stay at or below 80 ps at all corners. At SS the lane
+registers therefore arrive between about 220 ps and 300 ps. Sign-off also holds the
+registers on port paths within 5% of the period (50 ps at Gen6) of the mean arrival of
+their clock.
+
+The tree is built with the clock wire resistance of M5 (about 19 ohm/um) instead of the
+platform's default of 51 ohm/um, which otherwise overestimates insertion. Clock cells (mux
+cells, gates and tree buffers) may be SLVT, since there are fewer than a thousand of them.
+The clock pins of the macros are detached before the tree is built and joined to the
+register tree afterwards (the replay macros to tx_lclk, the sequencer macros to the
+``apb_clk`` tree), so that the tree builder does not put them on a separate macro tree.
+
+The ``apb_clk`` path has an input buffer, the scan clock mux and a separate tree, about
+250 ps in all at SS.
+
+PIPE RX hold
+------------
+
+The PIPE ports are timed against the PHY clock edge at the block's pclk pins, and RX data
+is valid from 300 ps after that edge at Gen6. A port register whose clock arrives L after
+the pin edge sees hold with the clock late by 5% and the data early by 5%:
+
+.. code-block:: text
+
+   300 + 0.95 * d  >=  1.05 * L + t_hold + 10
+
+Here d is the delay from the ``pipe_rx_`` pin to the register's D input (the input buffer
+and a short wire, about 10 ps at SS), t_hold is the hold time of ``SDFHx1`` at SS (about
+-5 ps), and 10 ps is the hold uncertainty. This gives L <= (290 + 9.5 + 5) / 1.05. The
+clock must therefore reach the RX port registers by about 290 ps at SS. Without the input
+buffer and the negative hold time the bound is 276 ps.
+
+Note that this hold check is tightest at SS. The PHY's 300 ps does not scale with the
+corner while the tree does, and at FF the arrival is about 0.6 of its SS value. At Gen5
+the data is valid from 600 ps and the bound is about 570 ps.
+
+The RX port registers sit beside the RX mux on the south edge, where the tree is shortest.
+If the routed tree still brings them later than 290 ps, delay cells (``HB1xp67`` to
+``HB4xp67``, about 20 ps to 50 ps each at SS) are inserted on the ``pipe_rx_`` inputs. The
+HB cells are freed from the platform's dont-use list for this. Setup on these inputs has
+about 700 ps to spare and can take the added delay.
+
+Port budgets
+------------
+
+The PIPE budgets count from the PHY clock edge at the block's pclk pins. All other budgets
+count from the mean clock arrival at the port registers. Inputs arrive the stated time
+after the edge, and outputs are due the stated time before the next edge. The minimum
+input delay is 0 for all ports except the PIPE inputs.
+
+=========================================================  =========  ============  ============
+ports                                                      clock      func_g6 (ps)  func_g5 (ps)
+=========================================================  =========  ============  ============
+``pipe_rx_`` inputs, valid window                          rx_lclk    300 to 450    600 to 900
+``pipe_phy_status``, valid window                          pclk_g6    300 to 450    300 to 450
+``pipe_tx_``, ``pipe_rate``, ``pipe_power_down`` outputs   tx_lclk    400           800
+``fl_tx_data``, ``fl_tx_valid``, ``fl_tx_backlog`` inputs  tx_lclk    400           800
+``fl_tx_ready`` output                                     tx_lclk    400           800
+``fl_rx_ready``, ``fl_ack_`` inputs                        rx_lclk    400           800
+``fl_rx_data``, ``fl_rx_valid`` outputs                    rx_lclk    400           800
+``apb_`` inputs and outputs                                apb_clk    2,000         2,000
+``scan_`` ports and ``test_mode``                          scan_clk   4,000         4,000
+=========================================================  =========  ============  ============
+
+In ``scan_shift`` all ports have 4,000 ps each way against ``scan_clk``.
+``pipe_phy_status`` keeps its pclk_g6 budget at Gen5, because it is caught on pclk_g6 in
+both modes. ``link_rst_n`` and ``apb_rst_n`` are asynchronous and are synchronized inside
+the block.
+
+At Gen6 the PIPE TX outputs leave the PIPE register with 1000 - 400 - 30 = 570 ps for the
+late clock (1.05 x 300 = 315 ps), the clock-to-output delay and the path to the pin, which
+leaves about 200 ps for the output path.
+
+Forwarded clocks
+----------------
+
+``fl_tx_clk`` and ``fl_rx_clk`` are taken at the mux outputs, ahead of the lane gates and
+the tree, and each has a separate buffer chain to its pin. Both pins sit on the north edge
+at the boundary between RX and TX, straight north of the muxes, and each chain is about
+125 um long. The flit layer builds its tree from these pins.
+
+The flit-layer port budgets count from the mean arrival M at the block's flit-layer port
+registers. For these budgets to hold on the flit-layer side, its registers must see the
+clock at M as well. It therefore builds M - A of insertion from the pin, where A is the
+arrival at the pin. Any difference between its register arrival and M is taken from its
+share of the 400 ps budgets. The targets below will be measured on each routed run and are
+carried by the Liberty models as the delay from ``pclk_g6`` or ``pclk_g5`` to the
+forwarded clock pins.
+
+===========================================================  ==============  ==============
+target, after the edge at the pclk pin                       SS (ps)         FF (ps)
+===========================================================  ==============  ==============
+A, arrival at ``fl_tx_clk`` and ``fl_rx_clk``                120 to 180      70 to 110
+difference between the two forwarded clocks                  20 at most      15 at most
+M, mean arrival at the flit-layer port registers             240 to 290      140 to 180
+===========================================================  ==============  ==============
+
+The targets are the same in both rate modes, since the path has the same cells. At SS the
+flit layer therefore builds about 110 ps of insertion. During a rate change the forwarded
+clocks stop low for up to about 12 ns and resume at the new rate. In ``scan_shift`` they
+carry ``scan_clk``.
+
+Pulse width
+-----------
+
+The gate-level rate-change test runs the final netlist at zero delay and fails on any
+pulse narrower than 500 ps, high or low, at either mux output. The duty-cycle distortion
+of the real cells (about 6 ps at SS through the OR3) is judged instead by the pulse-width
+slack of the timing check at all corners.

@@ -1,0 +1,218 @@
+Twinberry-L0P design review
+===========================
+
+The plan was reviewed before any design work by working concrete cases through it: area
+and pin counts against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the hazards of the lane protocol. Each row below is a case that
+failed, with the fix that the plan and the specification now carry. A second review of the
+corrected plan followed, and its cases are in the second table.
+
+Severity is high where flits are lost or corrupted, the link hangs or a latency limit is
+missed in operation, rate and width changes included. It is medium where the harm needs a
+reset to appear or falls on a timing budget or the power policy, and low where a test
+criterion or the sizing is wrong.
+
+The last column names the testbench runs by their ``+test`` names, the project's scripts,
+or the sign-off checks that cover the case. A run marked *planned* does not exist yet, and
+the case stays open until it passes.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A NAK captured at E0 still found ``fl_tx_ready`` high. A new flit then started at
+       E1, and its four writes held the single macro port until E4. The first replayed beat
+       reached the PIPE at E8, one cycle over the limit of 7.
+     - high
+     - The NAK at the pins forces ``fl_tx_ready`` low at the next flit boundary, and the
+       macro outputs load the beat register directly. The worst case becomes a flit
+       accepted at E0, which gives 6 cycles at Gen6 and 7 at Gen5 when the frame stall
+       falls in the window. A later NAK squashes replay reads already issued.
+     - bench ``nak`` and ``gen5``, with the NAK one cycle before a flit boundary, at it,
+       during a replay and on a Gen5 stall (planned). Sign-off ``goals`` on the NAK
+       replay figure (planned).
+   * - R2
+     - Deskew was set only when a lane was added. Nothing is added after ``link_rst_n``,
+       and after a rate change the offsets are wrong (1.6 ns of skew is 2 cycles at Gen6
+       but 1 at Gen5). Flits then arrived misaligned and the replays did not end. With 5
+       or 6 entries the flit boundary on lane 0 was ambiguous at x4.
+     - high
+     - An ALIGN set is sent on all active lanes in one lane cycle after reset, after
+       each rate change, when lanes are added and on a realign command. The RX aligns to
+       the latest lane, frames from the same set and resumes only when all lanes are
+       aligned. Skew up to (DESKEW_DEPTH - 1) lane cycles is absorbed, and a lane beyond
+       it is left out and reported.
+     - bench ``skew`` (skew up to the limit, changed at each rate switch, one lane
+       beyond it) and ``rate`` (planned). Gate-level rate-change test (planned).
+   * - R3
+     - At 32 GT/s the PIPE takes no data in one cycle of 65 and each block needs a sync
+       header. Because the pipeline could not hold a beat inside a flit, about one flit
+       in 16 was corrupted, and there were no sync-header ports.
+     - high
+     - Per-lane data-valid, start-block and sync-header ports in both directions. The TX
+       keeps a 65-cycle frame whose data cycles hold whole flits at any width, refuses
+       a flit start that would reach the stall, and pauses replay reads for it. Gen5 x8
+       carries 64 beats in 65 cycles, and the throughput targets are measured at Gen6.
+     - bench ``gen5`` with a beat-exact scoreboard (planned).
+   * - R4
+     - The RX width was decided by a single one-cycle marker. One corrupted marker (about
+       one x8 switch in 2,000 at a raw bit error rate of 1e-6) left the RX at the old
+       width with no way back, and a lost negotiation message was waited for without end.
+     - high
+     - The marker is sent on two consecutive flit boundaries and taken on a majority of
+       the active lanes within a stated bit-error tolerance. Each negotiation step has a
+       time-out and retries, and the APB realign command derives width and deskew again.
+     - bench ``errors`` (bit errors in one marker and in one negotiation message) and
+       ``width`` (planned).
+   * - R5
+     - During a rate change the two muxes switched on different edges, ``fl_ack_`` has
+       no ready, and paths from rx_lclk_g6 to tx_lclk_g5 were timed in no mode. An ACK
+       captured half old and half new (0x0FF becoming 0x100) could free all 64 flits. A
+       one-cycle ``pipe_phy_status`` could fall into the clock gap and be lost.
+     - high
+     - While the sequencer freezes the ACK transfer to tx_lclk, ACKs are merged on
+       rx_lclk into one cumulative number and a sticky NAK. One select bit drives both
+       muxes. ``pipe_phy_status`` is caught in a sticky flag on pclk_g6.
+     - Gate-level rate-change test with ACKs and NAKs sent across each switch (planned).
+       Bench ``rate`` with the lost and duplicated flit scoreboard (planned).
+   * - R6
+     - ``link_rst_n`` at Gen5 preset the mux to Gen6 about 2 ns before g5 was off, which
+       put low pulses of 100 ps and 400 ps on the lane clock while the lane flops were in
+       reset. Without a reset the cross-coupled enables stayed unknown in a four-state
+       simulation.
+     - medium
+     - During the reset the mux handshake turns g5 off and g6 on, whatever the select,
+       and the select bit (reset only by ``link_rst_n``) returns to Gen6. The lane reset
+       is held until the lane clock has run on g6. An APB reset alone leaves the select
+       as it is, and the firmware start-up completes or abandons a change under way.
+     - bench ``resets`` (``link_rst_n`` at each step of a rate switch and in steady Gen5,
+       ``apb_rst_n`` during a rate change) (planned). Four-state reset simulation
+       (planned).
+   * - R7
+     - Pin buffer, mux, a separate scan mux and the lane clock gate used about 170 ps at
+       SS before the first tree buffer. A 230 um tree then reached about 370 ps against
+       the limit of 350 ps. With the PIPE timed at the pins, hold at the RX port registers
+       needs their clock below about 290 ps, and 528 inputs missed hold by about 80 ps.
+     - medium
+     - ``scan_clk`` becomes the third gated input of the lane-clock mux. Insertion is
+       budgeted by stage to about 300 ps, and clock cells may be SLVT. Delay cells on the
+       RX inputs (the platform's HB cells, freed from its dont-use list) are planned in
+       case the tree cannot reach the RX port registers by about 290 ps.
+     - Clock script, insertion and skew on the routed design (planned). Sign-off
+       ``slack``, hold at SS and FF (planned).
+   * - R8
+     - Width down was tested only at the end of a busy period, and a link whose traffic
+       stopped kept its width. With whole-cycle B and G a 4-cycle busy period added
+       4 >> 4 = 0. The citation named a section III-B that the paper does not have.
+     - medium
+     - The down test also runs when the running idle count passes a programmable
+       runway, which is then taken as the idle period. B and G keep 4 fraction bits.
+       The citation is sections III-A and IV.
+     - bench ``policy``, with the reference model's cases and a run in which traffic
+       stops and the width steps down to x1 (planned).
+   * - R9
+     - The 500 ps pulse criterion failed on each steady Gen6 cycle with real delays,
+       because the OR gate's rise and fall differ by about 6 ps at SS and leave a
+       493.5 ps low phase.
+     - low
+     - The rate-change test runs the final netlist at zero delay, where a pulse under
+       500 ps can only be a runt from the switching logic. Duty-cycle distortion of the
+       real cells is judged by the pulse-width slack at every corner. The requirement is
+       unchanged.
+     - Gate-level rate-change test (planned). Sign-off ``slack``, pulse width (planned).
+   * - R10
+     - An 8-beat egress buffer (4,096 flops) outweighed the deskew FIFOs, so
+       DESKEW_DEPTH no longer set the size, and its whole range moved the cell count by
+       only -3% to +6%.
+     - low
+     - The egress buffer holds one flit (4 beats). The first synthesis sets
+       DESKEW_DEPTH, and if no value in range comes near 50,000 cells the planned size is
+       corrected in the specification.
+     - Sign-off ``size`` and the cell count of the first synthesis in runs/ (planned).
+
+The same review found no failing case for the fresh TX latency of 2 edges, the replay
+capacity of 64 flits against 10-bit sequence numbers, x1 at 32 cycles a flit, the area and
+outline, macro sizes and their pin edges, pin counts against edge lengths, the north-south
+tracks for the buses, the budgets of the replay read, restriper, PIPE TX, flit layer, APB
+and Gen5 paths, the SLVT share or the static IR drop.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - At Gen6 a flit whose first lane word matches the OS header within the tolerance is
+       taken for an ordered set and removed. Its replay carries the same bytes and fails
+       the same way, so the link hangs.
+     - high
+     - The TX sends a DF set before any flit whose first word on an active lane lies
+       within two bits of the header, and the RX takes the block after a DF as a flit
+       whatever it holds. The TX keeps one flag per width for each replay slot, which
+       tells a replay at another width whether it needs a DF. Gen5 needs none, because the
+       sync header separates data from ordered sets.
+     - bench ``df``, fresh and replayed flits at all widths (planned).
+   * - S2
+     - At Gen5, resetting one end alone brings it up at Gen6 while the partner stays at
+       Gen5. Rate is negotiated only in band, so the two ends do not meet again.
+     - high
+     - After the lane reset the TX holds all lanes in electrical idle for 128 lane
+       cycles before it trains. An RX that sees electrical idle on all its active lanes
+       for 32 lane cycles outside the idle period of its TX flags a partner reset,
+       returns both directions to x8 and trains, and the firmware returns the rate to
+       Gen6.
+     - bench ``resets``, with the partner reset alone at Gen5 (planned).
+   * - S3
+     - After an idle gap the RX cannot find the start of the next flit, because the gap
+       word was undefined and framing came only from the alignment set. At Gen5 a flit
+       could also start in the middle of a block.
+     - high
+     - Every lane cycle between flits carries an ordered set, with IDLE as the fill, so
+       the stream is a sequence of whole blocks framed from the last ALIGN. At Gen5 each
+       flit and ordered set starts on a block boundary.
+     - bench ``gaps``, gaps of all lengths at both rates (planned).
+   * - S4
+     - A link reset during a rate change leaves the sequencer running. Its next store
+       sets the clock select to Gen5 while ``pipe_rate`` has returned to Gen6.
+     - medium
+     - The lane reset sets ``IRQ_STATUS.link_reset``. While it is set, writes to
+       ``LINK_CTRL.rate``, ``LINK_CTRL.clk_sel``, ``WIDTH_CMD`` and ``OS_TX`` are
+       ignored. The firmware has to notice the reset, abandon the operation and clear the
+       flag before it can act again.
+     - bench ``resets``, ``link_rst_n`` at each step of a rate change with the firmware
+       running (planned).
+   * - S5
+     - With no arrival budget for the forwarded clocks ``fl_tx_clk`` and ``fl_rx_clk``,
+       the flit-layer ports could pass sign-off at the block and fail at integration.
+     - medium
+     - Both forwarded clocks are taken at the mux outputs, and their arrival window at
+       the pins is stated in *Twinberry-L0P clocking*, section 'Forwarded clocks'.
+     - Clock script, forwarded-clock arrival at both pins in both rate modes (planned).
+       Sign-off ``slack`` and ``clocks`` on the flit-layer ports (planned).
+   * - S6
+     - Asserting ``link_rst_n`` could put a runt pulse on the lane clocks and on the
+       forwarded clocks, because a mux enable could fall inside the clock gate's setup
+       window.
+     - medium
+     - ``link_rst_n`` is synchronized separately on pclk_g6 and pclk_g5, and an enable
+       that the reset turns off is cleared through the D input of its flop on that
+       input's clock. A clock then stops only after a whole pulse.
+     - bench ``resets`` and the gate-level rate-change test, with ``link_rst_n``
+       asserted in each state of the mux and the pulse width checked at both mux outputs
+       (planned). Four-state reset simulation (planned).
