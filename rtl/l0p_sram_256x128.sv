@@ -1,0 +1,22 @@
+// Replay SRAM, 256 x 128
+
+module l0p_sram_256x128 (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  // Read data is registered in the macro and is valid only in the cycle after an enabled access
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
