@@ -123,35 +123,83 @@ offset       name                access  fields
 ===========  ==================  ======  ===========================================================
 0x2000       ID                  RO      0x4C305031
 0x2004       SEQ_CTRL            RW      bit 0 run: 1 starts the core at address 0, 0 halts it;
-                                         APB only (core writes ignored)
+                                         APB only (core writes ignored); bit 8 fault (RO,
+                                         sticky, cleared when run goes from 0 to 1)
 0x2008       IRQ_STATUS          W1C     bit 0 link_reset, 1 os_rx, 2 policy_up, 3 policy_down,
                                          4 partner_reset, 5 align_fail, 6 rx_drop, 7 fw_event,
                                          8 width_done, 9 link_up_change
 0x200C       IRQ_ENABLE          RW      same bits; ``apb_irq`` is the OR of the enabled bits
 0x2010       LINK_CTRL           RW      bit 0 tx_stop, 1 ack_freeze, 2 rate, 3 clk_sel,
-                                         4 policy_enable; reset by ``link_rst_n`` only
+                                         4 policy_enable; reset to 0 by ``link_rst_n`` only;
+                                         writes to rate and clk_sel are dropped while
+                                         IRQ_STATUS.link_reset is set
 0x2014       LINK_CMD            WO      bit 0 retrain, 1 realign, 2 phy_status_clear (pulses)
 0x2018       LINK_STATUS         RO      bits 1:0 tx_width, 3:2 rx_width, 4 rate, 5 rx_aligned,
                                          6 tx_training, 7 tx_idle, 8 link_up, 9 tx_mux_g5,
                                          10 rx_mux_g5, 11 phy_status_seen, 12 ack_frozen,
                                          23:16 lane_fail, 31:24 lane_awake
-0x201C       WIDTH_CMD           RW      bits 1:0 new width; a write starts a TX switch
+0x201C       WIDTH_CMD           RW      bits 1:0 new width; a write starts a TX switch; dropped
+                                         while IRQ_STATUS.link_reset is set
 0x2020       OS_TX               RW      bits 7:0 type, 15:8 arg; a write sends one set at the
-                                         next flit boundary; bit 31 RO pending
+                                         next flit boundary; bit 31 RO pending; dropped while
+                                         IRQ_STATUS.link_reset is set
 0x2024       OS_RX               RO      bits 7:0 type, 15:8 arg, bit 31 valid; a read pops the
                                          four-entry mailbox
 0x2028       POLICY_CFG          RW      bits 3:0 gamma1 shift, 7:4 gamma2 numerator (eighths),
-                                         15:8 Q_LT, 23:16 Q_HT
-0x202C       POLICY_RUNWAY       RW      bits 15:0 lane cycles
+                                         15:8 Q_LT, 23:16 Q_HT; reset 0x00080462
+0x202C       POLICY_RUNWAY       RW      bits 15:0 lane cycles, 0 off; reset 256
 0x2030       POLICY_STATUS       RO      bit 0 up request, 1 down request
 0x2034       UTIL_TX             RO      bits 15:0 B, 31:16 G (4 fraction bits each, saturating)
 0x2038       UTIL_RX             RO      as UTIL_TX for the receive direction
 0x203C       RX_DROPS            RO      dropped flits, saturating at 0xFFFFFFFF
 0x2040       REPLAY_STATUS       RO      bits 15:0 replays, 31:16 ignored ACK numbers
 0x2044       REPLAY_TIMEOUT      RW      bits 15:0 lane cycles, default 1024
-0x2048       FW_MAILBOX          RW      free for firmware and host
-0x204C       FW_STATUS           RW      firmware state, written by firmware
+0x2048       FW_MAILBOX          RW      host command to the firmware (below)
+0x204C       FW_STATUS           RW      firmware state (below); a core write also sets
+                                         IRQ_STATUS.fw_event
+0x2050       TIMER               RO      free-running apb_clk cycle count
 ===========  ==================  ======  ===========================================================
 
 The lane-side values of RO registers are sampled through synchronizers, so a read shows a
-value that was true within a few apb_clk cycles.
+value that was true within a few apb_clk cycles. IRQ_ENABLE and SEQ_CTRL reset to 0.
+``LINK_CTRL``, the ``WIDTH_CMD`` and ``OS_TX`` data are reset only by ``link_rst_n``; the
+other registers by ``apb_rst_n``. ``IRQ_STATUS.link_reset`` is held at 1 while the lane
+reset lasts. An event in the same cycle as a W1C clear keeps its bit set. ``OS_RX`` reads
+as empty in the cycle after a pop; when the core and the APB read it in the same cycle,
+the core gets the entry.
+
+An APB access takes one wait state for a register and two for a memory, plus one for each
+cycle in which the core holds the data memory. ``apb_paddr[1:0]`` is ignored. The core
+faults (``SEQ_CTRL.fault`` set and ``run`` cleared) on an illegal instruction, ECALL,
+EBREAK, a CSR instruction, a misaligned jump or access, an unmapped access, a byte or
+halfword store to a register, or a fetch at 0x800 or above; FENCE does nothing. The core
+cannot read the instruction memory. Both memories keep their contents through either reset.
+
+Firmware commands
+-----------------
+
+The host asks the firmware for a change through ``FW_MAILBOX``. Write the command with a
+tag, then wait for ``IRQ_STATUS.fw_event`` or poll ``FW_STATUS`` until its tag equals yours.
+The firmware clears the command field when it takes a command, and runs one at a time,
+between the width policy's own requests.
+
+===========  =================================================================================
+field        FW_MAILBOX
+===========  =================================================================================
+3:0          command: 0 none, 1 set rate, 2 set width, 3 retrain at Gen6 x8, 4 realign
+9:8          argument: the rate (0 Gen6, 1 Gen5) or the width code
+31:16        tag, returned in FW_STATUS
+===========  =================================================================================
+
+===========  =================================================================================
+field        FW_STATUS
+===========  =================================================================================
+3:0          state: 0 idle, 1 running a command, 2 running a policy request, 3 answering the
+             partner, 4 recovering
+7:4          result of the last command: 0 done, 1 refused by the partner, 2 timed out, 3
+             abandoned after a lane reset, 4 rejected (unknown command,
+             argument out of range, or a width that reaches a failed lane)
+31:16        tag of the last command ended
+===========  =================================================================================
+
+A width command moves one step at a time until it reaches the width asked for.

@@ -226,14 +226,15 @@ Rate change
 
 After RREQ and RACK, the firmware at each end:
 
-1. sets ``LINK_CTRL.tx_stop``, so no new flit starts after the current flit boundary;
+1. sets ``LINK_CTRL.tx_stop``, so no new flit starts after the current flit boundary, and
+   clears ``phy_status_seen`` so that a stale flag cannot end step 5;
 2. waits for ``LINK_STATUS.tx_idle`` (no flit or replay in flight);
 3. sets ``LINK_CTRL.ack_freeze``;
 4. writes ``LINK_CTRL.rate`` and ``LINK_CTRL.clk_sel`` together, which sets ``pipe_rate``
    and switches both muxes from one select bit;
 5. waits until both muxes report the new clock in ``LINK_STATUS`` and ``phy_status_seen``
    is set, then clears it;
-6. writes ``LINK_CTRL.retrain`` and waits for ``LINK_STATUS.link_up``;
+6. writes ``LINK_CMD.realign`` and waits for ``LINK_STATUS.link_up``;
 7. clears ``ack_freeze`` and ``tx_stop``.
 
 While the transfer is frozen, ACKs are merged on rx_lclk into the latest sequence number
@@ -245,9 +246,15 @@ Electrical idle and partner reset
 After the lane reset, and on a retrain command, the TX holds every lane in electrical idle
 for 128 lane cycles, then trains at x8. An RX that sees ``pipe_rx_elec_idle`` high on all
 its active lanes for 32 consecutive lane cycles, while its own TX is not in that idle
-period, sets ``IRQ_STATUS.partner_reset``, returns both directions to x8 and trains. The
-firmware then returns the rate to Gen6 if it was at Gen5. So a reset of either end alone
-brings both ends back to Gen6 x8.
+period and while ``LINK_CTRL.tx_stop`` is clear, sets ``IRQ_STATUS.partner_reset``,
+returns both directions to x8 and trains. The firmware then returns the rate to Gen6 if it
+was at Gen5, without negotiation. So a reset of either end alone brings both ends back to
+Gen6 x8. Detection is held off while ``tx_stop`` is set because the PHY can report
+electrical idle while it changes rate.
+
+Retrain (``LINK_CMD.retrain``) is the recovery path: it sends the idle period, which the
+partner takes as a reset of this end. The rate change uses realign, which keeps the width
+and sends no idle period.
 
 Width policy
 ------------
@@ -261,13 +268,37 @@ weight of 1/16, by shift and add with 4 fraction bits::
     B = B - (B >> 4) + (b << 4 >> 4)   i.e.  B_new = B + (b * 16 - B) / 16
 
 Width down is tested at the end of each busy period, and also when the running gap passes
-``POLICY_RUNWAY`` lane cycles, the running gap then being taken as ``g``. It is raised when
+``POLICY_RUNWAY`` lane cycles. Such a runway fold takes the running gap as ``g``, decays
+``B`` as if a busy period of length 0 had ended, and restarts the gap count. Without the
+decay of ``B`` a link whose traffic stops could stay wide whenever ``gamma1 * B`` exceeds the
+largest ``G``. It is raised when
 ``W > x1`` and ``G > gamma1 * B``. Width up is tested every cycle and raised when
 ``W < x8`` and either ``Q > Q_HT * W / 8`` or ``Q > Q_LT * W / 8`` and
 ``G < gamma2 * B``, where ``Q`` is ``fl_tx_backlog``. The constants are powers of two or
 sums of two, set in ``POLICY_CFG``, and ``gamma2 = h * (delta * (1 + gamma1) - 1)`` with
 ``delta = 1/2`` and ``h = 1/2`` is the hysteresis of section III-A. Only one request is
-raised at a time, and none while a width or rate change is under way.
+raised at a time, and none while a width or rate change is under way (``tx_stop`` set, the
+TX training, TX and RX widths differing, or the TX width differing from the last commanded
+width).
+
+The exact arithmetic, which the reference model follows bit for bit, is:
+
+- ``tx_busy`` is registered once; ``B`` and ``G`` are 16 bits in sixteenths of a lane
+  cycle, ``n`` is the current run length, all saturating at 65535.
+- When the sampled level changes, a busy period updates ``B = min(65535, B - (B >> 4) + n)``
+  and runs the down test; a gap of ``n > 0`` updates ``G`` the same way. The level then
+  changes and ``n = 1``.
+- While idle with ``R = POLICY_RUNWAY`` not zero and ``n + 1 >= R`` (1 and 2 act as 3), a
+  fold updates ``G`` with ``n + 1``, sets ``B = B - (B >> 4)``, sets ``n = 0`` and runs the
+  down test. Otherwise ``n`` counts up.
+- ``POLICY_CFG`` holds ``s`` (gamma1 = 2^s), ``k`` (gamma2 = k/8), ``Q_LT`` and ``Q_HT``;
+  its reset value 0x00080462 gives gamma1 = 4, gamma2 = 0.75, Q_LT = 4 and Q_HT = 8 flits.
+  The hysteresis of section III-A with delta = h = 1/2 needs ``k = 2^(s+1) - 2``.
+- Down: ``W > x1`` and ``G > B << s``. Up, every cycle: ``W < x8`` and either
+  ``8Q > Q_HT * W`` or ``8Q > Q_LT * W`` and ``8G < k * B``, with ``W`` in lanes.
+- The up request follows the up test; the down request takes each down test's result, holds
+  it, and is cleared when the up test passes. Both are cleared while the policy is disabled
+  or a change is under way.
 
 Clocks
 ------
