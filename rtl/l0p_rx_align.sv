@@ -1,0 +1,176 @@
+// Receive lane alignment
+
+module l0p_rx_align #(
+  parameter int DESKEW_DEPTH = 4
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic [7:0] active,
+  input  logic [3:0] lane_count,
+  input  logic       unalign,
+  input  logic       training_seen,
+
+  // lanes
+  input  logic [7:0] align_hit,
+  input  logic [7:0] not_empty,
+  input  logic [7:0] at_align,
+  input  logic [7:0] retired,
+  output logic [7:0] arm,
+  output logic       disarm,
+  output logic [7:0] read,
+  output logic [7:0] realign,
+
+  // deskewed word
+  output logic       word_valid,
+  output logic       word_restart,
+
+  // status
+  output logic       aligned,
+  output logic [7:0] lane_fail,
+  output logic       align_fail
+);
+
+  localparam int TIMER_BITS = $clog2(DESKEW_DEPTH);
+
+  logic                  window;
+  logic                  closing;
+  logic                  close_ok;
+  logic [TIMER_BITS-1:0] timer;
+  logic [7:0]            member;
+  logic [7:0]            running;
+  logic [7:0]            failed;
+
+  logic       idle;
+  logic       open_allowed;
+  logic [7:0] joined;
+  logic       opening;
+  logic [7:0] member_next;
+  logic       all_in;
+  logic       time_up;
+  logic       close_now;
+  logic [3:0] member_count;
+  logic       window_stands;
+  logic       go;
+  logic       abort;
+  logic [7:0] lockstep;
+  logic       lockstep_ready;
+  logic       advance;
+
+  function automatic logic [3:0] count_lanes(input logic [7:0] lanes);
+    logic [3:0] total;
+    total = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      total = total + 4'(lanes[lane]);
+    end
+    return total;
+  endfunction
+
+  // A window that fails to stand frees its cycle for the lanes that find ALIGN then.
+  assign idle = !window && (!closing || !close_ok);
+
+  // While aligned, a window opens only in training, so data that looks like
+  // ALIGN inside a flit cannot start one.
+  assign open_allowed = !aligned || training_seen;
+
+  // admit lanes to the window
+  always_comb begin
+    arm = '0;
+    if (idle && open_allowed) begin
+      arm = active & ~failed;
+    end else if (window) begin
+      arm = active & ~member;
+    end
+  end
+
+  assign joined = align_hit & arm;
+  assign opening = idle && joined != '0;
+  assign member_next = idle ? joined : member | joined;
+  assign all_in = (member_next & active) == active;
+  assign time_up = window && timer == TIMER_BITS'(DESKEW_DEPTH - 1);
+  assign close_now = (opening || window) && (all_in || time_up);
+
+  // A window stands with more than half of the active lanes, or with exactly
+  // half when lane 0 is among them, so one early or stray lane cannot fail the rest.
+  assign member_count = count_lanes(member_next & active);
+  assign window_stands = {member_count, 1'b0} > {1'b0, lane_count}
+                      || ({member_count, 1'b0} == {1'b0, lane_count} && member_next[0]);
+
+  // run the window
+  always_ff @(posedge clk) begin
+    if (!rst_n || unalign) begin
+      window <= 1'b0;
+      closing <= 1'b0;
+      close_ok <= 1'b0;
+      timer <= '0;
+      member <= '0;
+    end else begin
+      if (opening && !close_now) begin
+        window <= 1'b1;
+      end else if (close_now) begin
+        window <= 1'b0;
+      end
+      closing <= close_now;
+      if (close_now) begin
+        close_ok <= window_stands;
+      end
+      if (opening) begin
+        timer <= TIMER_BITS'(1);
+      end else if (window) begin
+        timer <= timer + 1'b1;
+      end
+      if (opening || window) begin
+        member <= member_next;
+      end
+    end
+  end
+
+  assign go = closing && close_ok && !unalign;
+  assign abort = closing && !close_ok;
+  assign disarm = abort || unalign;
+  assign realign = go ? member : 8'h00;
+
+  // Read the running lanes together, and stop when one of them has its
+  // ALIGN word at the head, so the word waits there for the window to close.
+  // A lane that has passed its MARK to a narrower width no longer holds the others.
+  assign lockstep = running & active;
+  assign lockstep_ready = (~lockstep | retired | (not_empty & ~at_align)) == 8'hFF;
+  assign advance = aligned && !closing && lockstep_ready;
+  assign read = advance ? lockstep & not_empty : 8'h00;
+
+  // mark the deskewed word
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_restart <= 1'b0;
+    end else begin
+      word_valid <= advance || go;
+      word_restart <= go;
+    end
+  end
+
+  // take the result of the window
+  always_ff @(posedge clk) begin
+    if (!rst_n || unalign) begin
+      aligned <= 1'b0;
+      failed <= '0;
+    end else if (go) begin
+      aligned <= 1'b1;
+      failed <= active & ~member;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= '0;
+      align_fail <= 1'b0;
+    end else begin
+      if (go) begin
+        running <= member;
+      end
+      align_fail <= go && (active & ~member) != '0;
+    end
+  end
+
+  assign lane_fail = failed & active;
+
+endmodule

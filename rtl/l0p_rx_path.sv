@@ -1,0 +1,204 @@
+// Receive path
+
+module l0p_rx_path #(
+  parameter int DESKEW_DEPTH = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // PIPE receive
+  input  logic [511:0] pipe_rx_data,
+  input  logic [7:0]   pipe_rx_data_valid,
+  input  logic [7:0]   pipe_rx_start_block,
+  input  logic [15:0]  pipe_rx_sync_header,
+  input  logic [7:0]   pipe_rx_elec_idle,
+
+  // flit layer
+  output logic [511:0] fl_rx_data,
+  output logic         fl_rx_valid,
+  input  logic         fl_rx_ready,
+
+  // link controller
+  input  logic         ctl_rate,
+  input  logic         ctl_align_req,
+  input  logic         ctl_force_x8,
+  output logic [1:0]   rx_width,
+  output logic         rx_aligned,
+  output logic [7:0]   rx_lane_fail,
+  output logic         rx_align_fail,
+  output logic         rx_align_ok_seen,
+  output logic         rx_align_req_seen,
+  output logic         rx_os_valid,
+  output logic [7:0]   rx_os_type,
+  output logic [7:0]   rx_os_arg,
+  output logic         rx_drop,
+  output logic         rx_busy,
+  output logic [7:0]   rx_elec_idle,
+  output logic         rx_width_done
+);
+
+  logic         rate;
+  logic         request_unalign;
+  logic         unalign;
+
+  logic [7:0]   active;
+  logic [3:0]   lane_count;
+  logic         width_up;
+  logic         training_seen;
+
+  logic [7:0]   align_hit;
+  logic [7:0]   not_empty;
+  logic [7:0]   at_align;
+  logic [7:0]   retired;
+  logic [7:0]   arm;
+  logic         disarm;
+  logic [7:0]   read;
+  logic [7:0]   realign;
+  logic         word_valid;
+  logic         word_restart;
+
+  logic [511:0] lane_word;
+  logic [7:0]   header;
+  logic [127:0] pattern;
+
+  logic [3:0]   is_os;
+  logic [3:0]   known;
+  logic [7:0]   os_type;
+  logic [7:0]   os_arg;
+
+  logic [511:0] beat;
+  logic         beat_valid;
+  logic         beat_first;
+  logic         flit_cut;
+
+  // Drop alignment on a request, on a return to x8 and when the rate changes,
+  // because the lane skew in cycles differs between rates.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rate <= 1'b0;
+    end else begin
+      rate <= ctl_rate;
+    end
+  end
+
+  assign request_unalign = ctl_align_req || ctl_force_x8 || rate != ctl_rate;
+  assign unalign = request_unalign || width_up;
+
+  // lane fronts
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    l0p_rx_lane #(
+      .LANE         (lane),
+      .DESKEW_DEPTH (DESKEW_DEPTH)
+    ) u_lane (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .scan_en          (scan_en),
+      .rate             (rate),
+      .active           (active[lane]),
+      .pipe_data        (pipe_rx_data[64*lane +: 64]),
+      .pipe_data_valid  (pipe_rx_data_valid[lane]),
+      .pipe_start_block (pipe_rx_start_block[lane]),
+      .pipe_sync_header (pipe_rx_sync_header[2*lane +: 2]),
+      .pipe_elec_idle   (pipe_rx_elec_idle[lane]),
+      .elec_idle        (rx_elec_idle[lane]),
+      .align_hit        (align_hit[lane]),
+      .arm              (arm[lane]),
+      .disarm           (disarm),
+      .read             (read[lane]),
+      .realign          (realign[lane]),
+      .not_empty        (not_empty[lane]),
+      .at_align         (at_align[lane]),
+      .retired          (retired[lane]),
+      .word             (lane_word[64*lane +: 64]),
+      .header           (header[lane]),
+      .pattern          (pattern[16*lane +: 16])
+    );
+  end
+
+  // alignment
+  l0p_rx_align #(
+    .DESKEW_DEPTH (DESKEW_DEPTH)
+  ) u_align (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .active        (active),
+    .lane_count    (lane_count),
+    .unalign       (unalign),
+    .training_seen (training_seen),
+    .align_hit     (align_hit),
+    .not_empty     (not_empty),
+    .at_align      (at_align),
+    .retired       (retired),
+    .arm           (arm),
+    .disarm        (disarm),
+    .read          (read),
+    .realign       (realign),
+    .word_valid    (word_valid),
+    .word_restart  (word_restart),
+    .aligned       (rx_aligned),
+    .lane_fail     (rx_lane_fail),
+    .align_fail    (rx_align_fail)
+  );
+
+  // ordered-set decode
+  l0p_os_decode u_os_decode (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .word_valid (word_valid),
+    .header     (header),
+    .pattern    (pattern),
+    .is_os      (is_os),
+    .known      (known),
+    .os_type    (os_type),
+    .os_arg     (os_arg)
+  );
+
+  // framing and de-striping
+  l0p_rx_destriper u_destriper (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .rate           (rate),
+    .unalign        (request_unalign),
+    .force_x8       (ctl_force_x8),
+    .aligned        (rx_aligned),
+    .word_valid     (word_valid),
+    .word_restart   (word_restart),
+    .lane_word      (lane_word),
+    .is_os          (is_os),
+    .known          (known),
+    .os_type        (os_type),
+    .os_arg         (os_arg),
+    .width          (rx_width),
+    .active         (active),
+    .lane_count     (lane_count),
+    .width_up       (width_up),
+    .width_done     (rx_width_done),
+    .training_seen  (training_seen),
+    .beat           (beat),
+    .beat_valid     (beat_valid),
+    .beat_first     (beat_first),
+    .flit_cut       (flit_cut),
+    .busy           (rx_busy),
+    .rx_os_valid    (rx_os_valid),
+    .rx_os_type     (rx_os_type),
+    .rx_os_arg      (rx_os_arg),
+    .align_ok_seen  (rx_align_ok_seen),
+    .align_req_seen (rx_align_req_seen)
+  );
+
+  // egress
+  l0p_rx_egress u_egress (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .beat        (beat),
+    .beat_valid  (beat_valid),
+    .beat_first  (beat_first),
+    .flit_cut    (flit_cut),
+    .fl_rx_data  (fl_rx_data),
+    .fl_rx_valid (fl_rx_valid),
+    .fl_rx_ready (fl_rx_ready),
+    .drop        (rx_drop)
+  );
+
+endmodule
