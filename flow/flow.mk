@@ -1,0 +1,64 @@
+# Synthesis, floorplan and placement
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/twinberry_l0p/base
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+
+# Cells that no stage may use: the platform's list and DFFHQx4, which has no scan twin.
+# The platform's config overwrites DONT_USE_CELLS, so it goes on the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Synthesis maps to LVT alone, so SLVT enters only through repair
+FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) VERILOG_FILES="$(abspath $(FLOW_RTL))"
+
+# Inputs and settings of each stage. A stage reruns when their content changes, and so do the stages after it.
+FLOW_INPUTS_synth := $(FLOW_RTL) flow/config.mk
+FLOW_SETTINGS_synth := $(FLOW_RTL) $(FLOW_SYNTH_DONT_USE)
+FLOW_INPUTS_floorplan := $(wildcard sdc/*.sdc sdc/*.tcl) flow/floorplan.mk flow/pins.tcl flow/scan.tcl \
+	flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/clock_mux_place.tcl flow/pdn.tcl flow/m7_reserve.tcl
+FLOW_SETTINGS_floorplan := $(FLOW_DONT_USE)
+FLOW_INPUTS_place := flow/place.mk flow/scan_stitch.tcl
+FLOW_SETTINGS_place := $(FLOW_DONT_USE)
+
+.PHONY: synth floorplan place FORCE
+
+synth: $(FLOW_STAMPS)/synth.done
+floorplan: $(FLOW_STAMPS)/floorplan.done
+place: $(FLOW_STAMPS)/place.done
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.done ;
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.done ;
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.done ;
+
+# Record each stage's inputs, and touch the record only when they differ
+$(FLOW_STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(FLOW_SETTINGS_$*)"; sha256sum $(FLOW_INPUTS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
+
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sum
+	@echo "flow: synthesis of $(words $(FLOW_RTL)) files"
+	$(ORFS) DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
+	touch $@
+
+# The SDC is copied in again, so a change of constraints alone restarts here and not at synthesis
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/synth.done $(FLOW_STAMPS)/floorplan.sum
+	@echo "flow: floorplan"
+	cp sdc/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-1_synth do-floorplan
+	touch $@
+
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/place.sum
+	@echo "flow: placement"
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-place
+	touch $@
+
+# Picture of the placed design
+$(FLOW_WORK)/place.png: $(FLOW_STAMPS)/place.done flow/picture.tcl
+	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init -no_splash -exit flow/picture.tcl

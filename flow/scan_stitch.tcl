@@ -1,0 +1,78 @@
+# Scan chain stitch
+
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(TWINBERRY_SDC_DIR)/scan_chains.tcl
+
+set block [ord::get_db_block]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc sorted_by {flops axis order} {
+  set keyed [lmap inst $flops {list [lindex [centre $inst] $axis] [$inst getName] $inst}]
+  return [lmap item [lsort $order -index 0 -integer [lsort -index 1 $keyed]] {lindex $item 2}]
+}
+
+# Order one strip of flops in a U: up its west half and down its east half,
+# so that each chain starts and ends at the south of its strip
+proc u_order {flops} {
+  set by_x [sorted_by $flops 0 -increasing]
+  set half [expr {[llength $by_x] / 2}]
+  set west [sorted_by [lrange $by_x 0 [expr {$half - 1}]] 1 -increasing]
+  set east [sorted_by [lrange $by_x $half end] 1 -decreasing]
+  return [concat $west $east]
+}
+
+proc connect_input {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# Move a scan output port onto the last flop of its chain, and remove the tie cell and
+# port buffer that are left driving nothing
+proc drive_port {name net} {
+  set port [[ord::get_db_block] findBTerm $name]
+  set old [$port getNet]
+  $port disconnect
+  while {$old ne "NULL" && [$old getBTermCount] == 0 && [llength [$old getITerms]] == 1} {
+    set driver [[lindex [$old getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} {
+      break
+    }
+    set input [$driver findITerm A]
+    set upstream [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $upstream
+  }
+  $port connect $net
+}
+
+# Cut each domain into strips of equal count from west to east, one chain a strip
+foreach domain {apb rx tx} {
+  set chains [lsearch -all $scan_chain_domains $domain]
+  set flops [sorted_by [chain_flops $domain SDFH*] 0 -increasing]
+  set count [llength $flops]
+  for {set position 0} {$position < [llength $chains]} {incr position} {
+    set chain [lindex $chains $position]
+    set first [expr {$position * $count / [llength $chains]}]
+    set last [expr {($position + 1) * $count / [llength $chains] - 1}]
+    set members [u_order [lrange $flops $first $last]]
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+      [$block findBTerm "scan_in\[$chain\]"] connect $previous
+    }
+    foreach inst $members {
+      connect_input [$inst findITerm SI] $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    drive_port "scan_out\[$chain\]" $previous
+    puts "scan stitch: chain $chain in the $domain domain, [llength $members] flops"
+  }
+}

@@ -1,0 +1,166 @@
+# Twinberry-L0P constraints
+
+source /opt/signoff/sdc.tcl
+source [file join $sdc_dir scan_chains.tcl]
+
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+set shift [expr {$mode eq "scan_shift"}]
+set rate [expr {$mode eq "func_g5" ? "g5" : "g6"}]
+
+# Port clocks
+# Periods are kept by name, because OpenSTA gives a generated clock its period only at the
+# first timing update, after this file is read. The table is global, since port_budget
+# reads it and the flow sources this file inside a procedure.
+global periods
+set periods [dict create pclk_g6 1000 pclk_g5 2000 apb_clk 5000 scan_clk 10000]
+dict for {clock period} $periods {
+  create_clock -name $clock -period $period [get_ports $clock]
+}
+
+# Mux inputs
+# Each lane mux gates pclk_g6, pclk_g5 and scan_clk with ICGs and joins them in an OR3.
+# Before the tree, and in shift, an input that the mode does not use is excluded by holding
+# its gate's enable at 0. After the tree the clock groups below exclude it, since a held
+# enable would leave that rate's generated clock without a path from its master. No enable
+# is ever held at 1, because OpenSTA passes no edge through such a gate.
+set generated [expr {$tree_built && !$shift}]
+set idle_inputs [expr {$shift ? {g6 g5} : ($rate eq "g6" ? "g5" : "g6")}]
+if {!$generated} {
+  foreach side {tx rx} {
+    foreach input $idle_inputs {
+      set_case_analysis 0 [get_pins u_${side}_clock_mux?u_gate_$input/ENA]
+    }
+  }
+}
+
+# Lane clocks
+# Each mux output carries a generated clock of each rate, and each forwarded clock port one
+# more with the mux output as master. They are created once the tree is built, because two
+# generated clocks on one pin stop the tree builder (CTS-0114). Until then the port clock of
+# the rate passes through the muxes. In shift the muxes pass scan_clk alone.
+set lane_clocks {pclk_g6 pclk_g5}
+set tx_lane_clock pclk_$rate
+set rx_lane_clock pclk_$rate
+if {$generated} {
+  foreach side {tx rx} {
+    set join [get_cells -filter "ref_name =~ OR3*" u_${side}_clock_mux?*]
+    set root [get_pins -of_objects $join -filter "direction == output"]
+    foreach input {g6 g5} {
+      create_generated_clock -name ${side}_lclk_$input -source [get_ports pclk_$input] \
+        -master_clock pclk_$input -divide_by 1 -add $root
+      create_generated_clock -name fl_${side}_clk_$input -source $root \
+        -master_clock ${side}_lclk_$input -divide_by 1 -add [get_ports fl_${side}_clk]
+      lappend lane_clocks ${side}_lclk_$input
+      dict set periods ${side}_lclk_$input [dict get $periods pclk_$input]
+      dict set periods fl_${side}_clk_$input [dict get $periods pclk_$input]
+    }
+  }
+
+  # The two rates never share a mux output, so their clocks are physically exclusive
+  set_clock_groups -physically_exclusive \
+    -group [get_clocks {tx_lclk_g6 rx_lclk_g6 fl_tx_clk_g6 fl_rx_clk_g6}] \
+    -group [get_clocks {tx_lclk_g5 rx_lclk_g5 fl_tx_clk_g5 fl_rx_clk_g5}]
+  set tx_lane_clock tx_lclk_$rate
+  set rx_lane_clock rx_lclk_$rate
+}
+
+# Uncertainty: 3% of the period for setup, 10 ps for hold
+dict for {clock period} $periods {
+  set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks $clock]
+  set_clock_uncertainty -hold 10 [get_clocks $clock]
+}
+
+# Test controls
+# Sign-off holds them in each mode. The flow leaves them free, so that it also times and
+# repairs the shift paths, and the muxes then pass either scan_clk or the functional clocks.
+if {$mode eq "flow"} {
+  set functional_clocks [lsearch -all -inline -not [lmap clock [all_clocks] {get_name $clock}] scan_clk]
+  set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks $functional_clocks]
+} else {
+  set_case_analysis $shift [get_ports {test_mode scan_en}]
+}
+
+# On-chip variation: 5% on cells and nets, 10% on the macros, whose kit view is typical only
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+foreach macro {fakeram_256x128 fakeram7_256x32} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets in percent of the clock period. PIPE ports count from the edge at the pins,
+# the others from the mean clock arrival at their registers.
+proc port_budget {direction clock against min_pct max_pct ports} {
+  set period [dict get $::periods $clock]
+  set reference [expr {$against eq "pin" ? [list -clock $clock] : [at_mean_arrival $clock]}]
+  set_${direction}_delay {*}$reference -min [expr {$min_pct * $period / 100.0}] $ports
+  set_${direction}_delay {*}$reference -max [expr {$max_pct * $period / 100.0}] $ports
+}
+
+if {!$shift} {
+  # Flit layer
+  port_budget input $tx_lane_clock mean 0 40 [get_ports {fl_tx_data* fl_tx_valid fl_tx_backlog*}]
+  port_budget output $tx_lane_clock mean 0 40 [get_ports fl_tx_ready]
+  port_budget input $rx_lane_clock mean 0 40 [get_ports {fl_rx_ready fl_ack_*}]
+  port_budget output $rx_lane_clock mean 0 40 [get_ports {fl_rx_data* fl_rx_valid}]
+
+  # PIPE: RX data valid 30% to 45% after the edge, TX data due 40% before it
+  port_budget input $rx_lane_clock pin 30 45 [get_ports pipe_rx_*]
+  port_budget output $tx_lane_clock pin 0 40 [get_ports {pipe_tx_* pipe_rate pipe_power_down*}]
+
+  # pipe_phy_status is caught on pclk_g6 at either rate
+  port_budget input pclk_g6 pin 30 45 [get_ports pipe_phy_status]
+
+  # APB
+  port_budget input apb_clk mean 0 40 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+  port_budget output apb_clk mean 0 40 [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
+} else {
+  # Shift: every data port at 40% of the scan period, on the tester's side
+  port_budget input scan_clk mean 0 40 [get_ports {fl_tx_data* fl_tx_valid fl_tx_backlog* fl_rx_ready fl_ack_*}]
+  port_budget input scan_clk mean 0 40 [get_ports {pipe_rx_* apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+  port_budget output scan_clk mean 0 40 [get_ports {fl_tx_ready fl_rx_data* fl_rx_valid fl_tx_clk fl_rx_clk}]
+  port_budget output scan_clk mean 0 40 [get_ports {pipe_tx_* pipe_rate pipe_power_down*}]
+  port_budget output scan_clk mean 0 40 [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
+  port_budget input pclk_g6 pin 0 40 [get_ports pipe_phy_status]
+}
+
+# Scan ports
+# In the functional modes a chain's ports carry its first and last flop, so they are timed on
+# the clock of the chain's domain (sdc/scan_chains.tcl). Elsewhere they are on scan_clk.
+if {$mode in {func_g6 func_g5}} {
+  set domain_clocks [dict create apb apb_clk tx $tx_lane_clock rx $rx_lane_clock]
+  for {set chain 0} {$chain < [llength $scan_chain_domains]} {incr chain} {
+    set clock [dict get $domain_clocks [lindex $scan_chain_domains $chain]]
+    port_budget input $clock mean 0 40 [get_ports "scan_in\[$chain\]"]
+    port_budget output $clock mean 0 40 [get_ports "scan_out\[$chain\]"]
+  }
+} else {
+  port_budget input scan_clk mean 0 40 [get_ports scan_in*]
+  port_budget output scan_clk mean 0 40 [get_ports scan_out*]
+}
+if {$mode eq "flow"} {
+  port_budget input scan_clk mean 0 40 [get_ports {scan_en test_mode}]
+}
+
+# Crossings
+set sequencer_clock [get_clocks [expr {$shift ? "scan_clk" : "apb_clk"}]]
+
+# Every crossing between the sequencer and the lane clocks passes a synchronizer, or a bus held
+# stable while its toggle is synchronized, so it is bounded to one Gen6 lane period
+set_max_delay 1000 -ignore_clock_latency -from $sequencer_clock -to [get_clocks $lane_clocks]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks $lane_clocks] -to $sequencer_clock
+
+# A synchronizer has no hold relation between its clocks
+set_false_path -hold -from $sequencer_clock -to [get_clocks $lane_clocks]
+set_false_path -hold -from [get_clocks $lane_clocks] -to $sequencer_clock
+
+# The resets are asynchronous and synchronized in every domain, so they get the same bound to
+# the registers. In shift they also reach outputs through the scan bypass, which is not timed.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {link_rst_n apb_rst_n}] -to [all_registers -data_pins]
+
+# A reset synchronizer has no hold relation with the outside
+set_false_path -hold -from [get_ports {link_rst_n apb_rst_n}]
