@@ -24,7 +24,6 @@ module l0p_ack_capture (
   logic [9:0] pin_seq;
   logic       merged_valid;
   logic       merged_nak;
-  logic [9:0] merged_seq;
 
   // register the pins
   always_ff @(posedge clk) begin
@@ -62,16 +61,11 @@ module l0p_ack_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (frozen && pin_valid) begin
-      merged_seq <= pin_seq;
-    end
-  end
-
   // The TX side samples these on tx_lclk, which is synchronous to rx_lclk, so
-  // the path is timed and needs no synchronizer.
+  // the path is timed and needs no synchronizer. The pin register always
+  // holds the latest number, which is also the merged one.
   assign ack_valid = !frozen && (pin_valid || merged_valid);
   assign ack_nak = !frozen && (pin_nak || merged_nak);
-  assign ack_seq = pin_valid ? pin_seq : merged_seq;
+  assign ack_seq = pin_seq;
 
 endmodule

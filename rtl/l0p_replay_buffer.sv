@@ -29,8 +29,10 @@ module l0p_replay_buffer (
 
   // state for the scheduler
   output logic         replay_active,
+  output logic         replay_begin,
   output logic [3:0]   replay_escape,
   output logic         held_full,
+  output logic         timer_due,
   output logic         timer_fire,
   output logic [15:0]  replay_count,
   output logic [15:0]  ack_ignored
@@ -59,7 +61,7 @@ module l0p_replay_buffer (
   logic        beyond;
   logic        skip;
   logic        counting;
-  logic        replay_begin;
+  logic        replay_counted;
 
   // write at the accepting edge, read otherwise
   assign write = fl_tx_valid && write_ready;
@@ -161,15 +163,24 @@ module l0p_replay_buffer (
     end
   end
 
-  // count replays and ignored numbers
+  // Count replays one edge late, which keeps the counter off the window compare.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_counted <= 1'b0;
+    end else begin
+      replay_counted <= replay_begin;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_count <= '0;
-    end else if (replay_begin && replay_count != 16'hFFFF) begin
+    end else if (replay_counted && replay_count != 16'hFFFF) begin
       replay_count <= replay_count + 16'd1;
     end
   end
 
+  // count ignored numbers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_ignored <= '0;
@@ -192,11 +203,13 @@ module l0p_replay_buffer (
     end
   end
 
+  assign timer_due = counting && !ack_valid && !timer_fire && timer == replay_timeout - 16'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       timer_fire <= 1'b0;
     end else begin
-      timer_fire <= counting && !ack_valid && !timer_fire && timer == replay_timeout - 16'd1;
+      timer_fire <= timer_due;
     end
   end
 

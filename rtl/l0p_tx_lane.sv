@@ -17,6 +17,7 @@ module l0p_tx_lane #(
   input  logic         slot_gen5,
   input  logic         slot_block_start,
   input  logic         df_now,
+  input  logic         withdraw,
   input  logic [1:0]   wake_target,
 
   // PIPE lane
@@ -36,6 +37,7 @@ module l0p_tx_lane #(
   localparam logic [7:0]  TYPE_DF   = 8'h3C;
   localparam logic [7:0]  TYPE_WAKE = 8'h5A;
   localparam logic [15:0] OS_HEADER = 16'hC35A;
+  localparam logic [63:0] OS_IDLE   = {16'h000F, 16'h000F, 16'h000F, OS_HEADER};
 
   localparam logic [1:0] SYNC_DATA = 2'b10;
   localparam logic [1:0] SYNC_OS   = 2'b01;
@@ -53,6 +55,7 @@ module l0p_tx_lane #(
   logic [1:0]  stage_sync;
   logic        stage_idle;
   logic        stage_shed;
+  logic        stage_withdrawn;
   logic        pipe_shed;
 
   logic [63:0] terms [4][8];
@@ -107,6 +110,7 @@ module l0p_tx_lane #(
       stage_sync <= '0;
       stage_idle <= 1'b1;
       stage_shed <= 1'b0;
+      stage_withdrawn <= 1'b0;
     end else begin
       stage_os <= os_lane;
       stage_valid <= sending && slot_kind != KIND_STALL;
@@ -114,6 +118,7 @@ module l0p_tx_lane #(
       stage_sync <= (sending && slot_gen5 && slot_kind != KIND_STALL) ? (os_lane ? SYNC_OS : SYNC_DATA) : 2'b00;
       stage_idle <= !sending;
       stage_shed <= !active && !slot_wake;
+      stage_withdrawn <= withdraw && active;
     end
   end
 
@@ -154,9 +159,11 @@ module l0p_tx_lane #(
     );
   end
 
-  // PIPE output registers
+  // PIPE output registers. A withdrawn first block is replaced by IDLE here,
+  // one edge after the stage took it, so that the replay decision reaches
+  // one flop per lane instead of every stage register.
   always_ff @(posedge lane_clk) begin
-    pipe_data <= flit_word | os_word;
+    pipe_data <= stage_withdrawn ? OS_IDLE : flit_word | os_word;
   end
 
   always_ff @(posedge lane_clk) begin
@@ -170,7 +177,7 @@ module l0p_tx_lane #(
     end else begin
       pipe_data_valid <= stage_valid;
       pipe_start_block <= stage_start;
-      pipe_sync_header <= stage_sync;
+      pipe_sync_header <= (stage_withdrawn && stage_sync == SYNC_DATA) ? SYNC_OS : stage_sync;
       pipe_elec_idle <= stage_idle;
       pipe_power_down <= stage_shed ? POWER_P1 : 2'b00;
       pipe_shed <= stage_shed;

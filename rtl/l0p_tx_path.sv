@@ -72,8 +72,10 @@ module l0p_tx_path (
   logic         escape_write;
   logic         timer_hold;
   logic         replay_active;
+  logic         replay_begin;
   logic [3:0]   replay_escape;
   logic         held_full;
+  logic         timer_due;
   logic         timer_fire;
 
   logic         load_ingress;
@@ -89,6 +91,7 @@ module l0p_tx_path (
   logic         slot_gen5;
   logic         slot_block_start;
   logic         df_now;
+  logic         withdraw;
   logic [1:0]   wake_target;
 
   // acknowledgements, rx_lclk
@@ -136,8 +139,10 @@ module l0p_tx_path (
     .timer_hold     (timer_hold),
     .replay_timeout (ctl_replay_timeout),
     .replay_active  (replay_active),
+    .replay_begin   (replay_begin),
     .replay_escape  (replay_escape),
     .held_full      (held_full),
+    .timer_due      (timer_due),
     .timer_fire     (timer_fire),
     .replay_count   (tx_replay_count),
     .ack_ignored    (tx_ack_ignored)
@@ -154,9 +159,12 @@ module l0p_tx_path (
     .ack_valid         (ack_valid),
     .ack_nak           (ack_nak),
     .replay_active     (replay_active),
+    .replay_begin      (replay_begin),
     .replay_escape     (replay_escape),
     .held_full         (held_full),
+    .timer_due         (timer_due),
     .timer_fire        (timer_fire),
+    .ack_frozen        (tx_ack_frozen),
     .write_ready       (write_ready),
     .fresh_start       (fresh_start),
     .replay_start      (replay_start),
@@ -179,6 +187,7 @@ module l0p_tx_path (
     .slot_gen5         (slot_gen5),
     .slot_block_start  (slot_block_start),
     .df_now            (df_now),
+    .withdraw          (withdraw),
     .wake_target       (wake_target),
     .ctl_rate          (ctl_rate),
     .ctl_tx_stop       (ctl_tx_stop),
@@ -221,6 +230,7 @@ module l0p_tx_path (
     .slot_gen5           (slot_gen5),
     .slot_block_start    (slot_block_start),
     .df_now              (df_now),
+    .withdraw            (withdraw),
     .wake_target         (wake_target),
     .pipe_tx_data        (pipe_tx_data),
     .pipe_tx_data_valid  (pipe_tx_data_valid),

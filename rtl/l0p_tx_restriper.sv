@@ -22,6 +22,7 @@ module l0p_tx_restriper (
   input  logic         slot_gen5,
   input  logic         slot_block_start,
   input  logic         df_now,
+  input  logic         withdraw,
   input  logic [1:0]   wake_target,
 
   // PIPE
@@ -94,6 +95,7 @@ module l0p_tx_restriper (
       .slot_gen5        (slot_gen5),
       .slot_block_start (slot_block_start),
       .df_now           (df_now),
+      .withdraw         (withdraw),
       .wake_target      (wake_target),
       .pipe_data        (pipe_tx_data[64*lane +: 64]),
       .pipe_data_valid  (pipe_tx_data_valid[lane]),

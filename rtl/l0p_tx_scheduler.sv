@@ -14,9 +14,12 @@ module l0p_tx_scheduler (
   input  logic        ack_valid,
   input  logic        ack_nak,
   input  logic        replay_active,
+  input  logic        replay_begin,
   input  logic [3:0]  replay_escape,
   input  logic        held_full,
+  input  logic        timer_due,
   input  logic        timer_fire,
+  input  logic        ack_frozen,
   output logic        write_ready,
   output logic        fresh_start,
   output logic        replay_start,
@@ -45,6 +48,7 @@ module l0p_tx_scheduler (
   output logic        slot_gen5,
   output logic        slot_block_start,
   output logic        df_now,
+  output logic        withdraw,
   output logic [1:0]  wake_target,
 
   // link controller
@@ -113,6 +117,7 @@ module l0p_tx_scheduler (
 
   // slot registers
   logic        slot_fresh;
+  logic        slot_first;
   logic        slot_check;
   logic        slot_escape;
   logic        slot_paused;
@@ -127,6 +132,7 @@ module l0p_tx_scheduler (
   logic [1:0]  beat_next;
   logic [2:0]  sub_next;
   logic        fresh_next;
+  logic        first_next;
   logic        check_next;
   logic        escape_next;
   logic        paused_next;
@@ -172,6 +178,8 @@ module l0p_tx_scheduler (
   logic        escape_now;
   logic        pause;
   logic        block_done;
+  logic        replay_waiting;
+  logic        os_first;
   logic        nak_now;
   logic        wake_block;
   logic        start_training;
@@ -189,6 +197,11 @@ module l0p_tx_scheduler (
   assign nak_now = ack_valid && ack_nak;
   assign sub_last = 3'd7 >> slot_width;
   assign ei_active = ei && !ei_count[7];
+
+  // A flit whose first block is still in the slot when a replay is decided
+  // is withdrawn and goes out as IDLE. It is held in the replay buffer
+  // already, so the replay sends it in its turn.
+  assign withdraw = slot_first && replay_begin;
 
   // A fresh flit whose first lane words look like a header, or a replayed
   // flit flagged so, becomes a DF set in this slot and repeats it next.
@@ -210,7 +223,23 @@ module l0p_tx_scheduler (
   assign block_done = !slot_escape && !pause && (slot_remain == 6'd0 || rate_change);
   assign replay_start = block_done && replay_active && !ready_local && !nak_now && !stall_new && !ei_active
                      && switch_state != SWITCH_MARK0 && switch_state != SWITCH_MARK1
-                     && !training && !os_pending;
+                     && !training && !os_first;
+
+  // A negotiation OS waits while a replay is being decided or has not yet
+  // started its first flit, and then goes ahead of the next replayed flit.
+  // The markers of a width switch are never held back, because the partner
+  // and the firmware time the switch from them.
+  assign os_first = os_pending && !replay_waiting && !nak_now && !timer_fire;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_waiting <= 1'b0;
+    end else if (replay_begin) begin
+      replay_waiting <= 1'b1;
+    end else if (replay_start || !replay_active) begin
+      replay_waiting <= 1'b0;
+    end
+  end
 
   // choose the next slot
   always_comb begin
@@ -219,6 +248,7 @@ module l0p_tx_scheduler (
     beat_next = slot_beat;
     sub_next = slot_sub;
     fresh_next = slot_fresh;
+    first_next = 1'b0;
     check_next = 1'b0;
     escape_next = 1'b0;
     paused_next = 1'b0;
@@ -259,6 +289,7 @@ module l0p_tx_scheduler (
       if (fresh_start) begin
         kind_next = KIND_FLIT;
         fresh_next = 1'b1;
+        first_next = 1'b1;
         check_next = 1'b1;
         remain_next = 6'd31 >> width;
       end else if (stall_new) begin
@@ -277,11 +308,12 @@ module l0p_tx_scheduler (
           os_next = os_code;
           pick_os = 1'b1;
         end
-      end else if (os_pending) begin
+      end else if (os_first) begin
         os_next = os_code;
         pick_os = 1'b1;
       end else if (replay_start) begin
         kind_next = KIND_FLIT;
+        first_next = 1'b1;
         escape_next = replay_escape[width] && !ctl_rate;
         remain_next = 6'd31 >> width;
       end
@@ -292,11 +324,28 @@ module l0p_tx_scheduler (
       sub_next = slot_sub;
       remain_next = slot_remain;
     end
+
+    // A withdrawn slot goes out as IDLE and is followed by one more IDLE
+    // slot, the second half of the block at Gen5. Applied last to keep the
+    // replay decision off the block choice. A first slot never ends a block,
+    // so nothing above has picked a marker, OS or training block.
+    if (withdraw) begin
+      kind_next = KIND_OS;
+      os_next = {8'h00, TYPE_IDLE};
+      beat_next = 2'd0;
+      sub_next = 3'd0;
+      fresh_next = 1'b0;
+      check_next = 1'b0;
+      escape_next = 1'b0;
+      remain_next = 6'd0;
+    end
   end
 
-  // form fl_tx_ready for the next edge
+  // Form fl_tx_ready for the next edge. It is low at a boundary after the
+  // edge that captures a NAK or fires the timer, and while the ACK transfer
+  // is frozen, so that no flit can start on the edge where a replay is decided.
   assign position_after = !ctl_rate ? 7'd0 : (position_next == FRAME_STALL ? 7'd0 : position_next + 7'd1);
-  assign allowed = !held_full && !replay_active && !timer_fire
+  assign allowed = !held_full && !replay_active && !timer_due && !timer_fire && !ack_frozen
                 && !(fl_ack_valid && fl_ack_nak) && !nak_now
                 && !ctl_tx_stop && !training && !ei
                 && switch_state != SWITCH_MARK0 && switch_state != SWITCH_MARK1
@@ -351,6 +400,7 @@ module l0p_tx_scheduler (
       slot_beat <= '0;
       slot_sub <= '0;
       slot_fresh <= 1'b0;
+      slot_first <= 1'b0;
       slot_check <= 1'b0;
       slot_escape <= 1'b0;
       slot_paused <= 1'b0;
@@ -366,6 +416,7 @@ module l0p_tx_scheduler (
       slot_beat <= beat_next;
       slot_sub <= sub_next;
       slot_fresh <= fresh_next;
+      slot_first <= first_next;
       slot_check <= check_next;
       slot_escape <= escape_next;
       slot_paused <= paused_next;
