@@ -11,7 +11,8 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE = $(PROJECT_DIR)/sdc/flow.sdc
 export TWINBERRY_SDC_DIR = $(PROJECT_DIR)/sdc
 
-# Threads and repeatability
+# Threads
+# The placers here take no seed, so the thread count stays fixed for runs to repeat
 export NUM_CORES = 8
 export SYNTH_REPEATABLE_BUILD = 1
 

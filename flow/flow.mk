@@ -59,6 +59,11 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/place.su
 	touch $@
 
 # Picture of the placed design
-$(FLOW_WORK)/place.png: $(FLOW_STAMPS)/place.done flow/picture.tcl
-	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-		openroad -gui -no_init -no_splash -exit flow/picture.tcl
+.PHONY: place-picture
+place-picture: $(FLOW_WORK)/place.png
+
+$(FLOW_WORK)/place.png: $(FLOW_STAMPS)/place.done flow/picture.tcl flow/picture.py
+	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_DEF=$(FLOW_WORK)/place.def \
+		openroad -no_init -no_splash -exit flow/picture.tcl
+	PICTURE_DEF=$(FLOW_WORK)/place.def PICTURE_PNG=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+		klayout -z -r flow/picture.py

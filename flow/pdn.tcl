@@ -11,7 +11,6 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
-set core_bottom [expr {[$core yMin] / double($dbu)}]
 
 # M5 strap centres fall midway between two free M7 tracks. The M5 to M8 stacks use the kit's
 # single-cut V6 and V7 vias in one column there, so each landing on M7 is one track wide and

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/scan.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Tie every scan enable to the scan_en port
+# Connect every scan enable to the scan_en port
 set scan_en [$block findBTerm scan_en]
 set scan_en_net [$scan_en getNet]
 if {$scan_en_net eq "NULL"} {

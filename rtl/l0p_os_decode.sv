@@ -3,7 +3,6 @@
 module l0p_os_decode (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         word_valid,
   input  logic [7:0]   header,
   input  logic [127:0] pattern,
 
@@ -89,7 +88,7 @@ module l0p_os_decode (
       known <= '0;
       os_type <= '0;
       os_arg <= '0;
-    end else if (word_valid) begin
+    end else begin
       is_os <= is_os_next;
       known <= known_next;
       os_type <= content[7:0];

@@ -27,11 +27,13 @@ module l0p_rx_destriper (
   output logic         width_done,
   output logic         training_seen,
 
-  // beats
-  output logic [511:0] beat,
-  output logic         beat_valid,
-  output logic         beat_first,
-  output logic         flit_cut,
+  // beat assembly, in the cycle of the word
+  output logic [511:0] assembled,
+  output logic [7:0]   group_enable,
+  output logic         flit_word,
+  output logic         flit_start,
+  output logic         beat_done,
+  output logic         cut,
   output logic         busy,
 
   // received ordered sets
@@ -60,12 +62,10 @@ module l0p_rx_destriper (
   logic [4:0]   remaining;
   logic         in_flit;
   logic [2:0]   sub;
-  logic [1:0]   beat_index;
   logic         df_pending;
   logic         switch_pending;
   logic         switch_at_end;
   logic [1:0]   switch_width;
-  logic [7:0]   group_enable;
 
   // Each copy of the width selects the byte muxes of one 16-byte slice of the beat.
   (* keep *) logic [1:0] width_slice_0;
@@ -79,8 +79,6 @@ module l0p_rx_destriper (
   logic         os_now;
   logic         known_now;
   logic         os_block;
-  logic         flit_start;
-  logic         flit_word;
   logic         content;
   logic         mark;
   logic         mark_copy1;
@@ -93,18 +91,14 @@ module l0p_rx_destriper (
   logic [1:0]   new_width;
   logic [1:0]   width_next;
   logic         in_flit_next;
-  logic         cut;
   logic [2:0]   sub_last_value;
   logic         sub_last;
   logic [2:0]   sub_next;
-  logic [1:0]   beat_index_next;
   logic         negotiation;
 
   // delay the lane words to meet their decode
   always_ff @(posedge clk) begin
-    if (word_valid) begin
-      data <= lane_word;
-    end
+    data <= lane_word;
   end
 
   always_ff @(posedge clk) begin
@@ -173,19 +167,17 @@ module l0p_rx_destriper (
 
   assign cut = (framed_word && restart && in_flit) || (unalign && in_flit_next);
 
-  // step the sub-cycle and beat
+  // step the sub-cycle
   assign sub_last_value = 3'd7 >> width;
   assign sub_last = sub == sub_last_value;
+  assign beat_done = flit_word && sub_last;
 
   always_comb begin
     sub_next = sub;
-    beat_index_next = beat_index;
     if (cut || restart || unalign) begin
       sub_next = '0;
-      beat_index_next = '0;
-    end else if (flit_word && sub_last) begin
+    end else if (beat_done) begin
       sub_next = '0;
-      beat_index_next = beat_index + 2'd1;
     end else if (flit_word) begin
       sub_next = sub + 3'd1;
     end
@@ -237,10 +229,8 @@ module l0p_rx_destriper (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sub <= '0;
-      beat_index <= '0;
     end else begin
       sub <= sub_next;
-      beat_index <= beat_index_next;
     end
   end
 
@@ -291,7 +281,7 @@ module l0p_rx_destriper (
     end
   end
 
-  // Rebuild the beat: at width W, lane l byte j of sub-cycle c is beat byte W*(8c+j)+l.
+  // Rebuild the beat bytes: at width W, lane l byte j of sub-cycle c is beat byte W*(8c+j)+l.
   for (genvar n = 0; n < 64; n++) begin : g_byte
     logic [7:0] from_x8;
     logic [7:0] from_x4;
@@ -303,29 +293,21 @@ module l0p_rx_destriper (
     assign from_x2 = data[64*(n % 2) + 8*((n % 16) / 2) +: 8];
     assign from_x1 = data[8*(n % 8) +: 8];
 
-    always_ff @(posedge clk) begin
-      if (flit_word && group_enable[n / 8]) begin
-        case (width_slice[n / 16])
-          2'd3:    beat[8*n +: 8] <= from_x8;
-          2'd2:    beat[8*n +: 8] <= from_x4;
-          2'd1:    beat[8*n +: 8] <= from_x2;
-          default: beat[8*n +: 8] <= from_x1;
-        endcase
-      end
+    always_comb begin
+      case (width_slice[n / 16])
+        2'd3:    assembled[8*n +: 8] = from_x8;
+        2'd2:    assembled[8*n +: 8] = from_x4;
+        2'd1:    assembled[8*n +: 8] = from_x2;
+        default: assembled[8*n +: 8] = from_x1;
+      endcase
     end
   end
 
-  // hand the beat on
+  // report the flit on the lanes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_valid <= 1'b0;
-      beat_first <= 1'b0;
-      flit_cut <= 1'b0;
       busy <= 1'b0;
     end else begin
-      beat_valid <= flit_word && sub_last;
-      beat_first <= beat_index == 2'd0;
-      flit_cut <= cut;
       busy <= flit_word || (!framed_word && in_flit_next && !cut);
     end
   end

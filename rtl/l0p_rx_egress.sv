@@ -4,11 +4,13 @@ module l0p_rx_egress (
   input  logic         clk,
   input  logic         rst_n,
 
-  // beats from the destriper
-  input  logic [511:0] beat,
-  input  logic         beat_valid,
-  input  logic         beat_first,
-  input  logic         flit_cut,
+  // beat assembly from the destriper, in the cycle of the word
+  input  logic [511:0] assembled,
+  input  logic [7:0]   group_enable,
+  input  logic         flit_word,
+  input  logic         flit_start,
+  input  logic         beat_done,
+  input  logic         cut,
 
   // flit layer
   output logic [511:0] fl_rx_data,
@@ -23,22 +25,21 @@ module l0p_rx_egress (
   logic [1:0]   ring_head;
   logic [1:0]   ring_tail;
   logic         out_valid;
-  logic [1:0]   owed;
+  logic [2:0]   owed;
   logic         padding;
 
   logic       take;
+  logic       full_beat;
   logic       ring_empty;
   logic       ring_full;
-  logic       accepting;
   logic       room;
-  logic       store_first;
-  logic       store_rest;
-  logic       store_pad;
-  logic       store;
+  logic       accept;
+  logic       accepting;
+  logic       complete;
   logic       to_out;
   logic       to_ring;
   logic       pop_ring;
-  logic [1:0] owed_after;
+  logic [2:0] owed_after;
 
   function automatic logic [1:0] next_entry(input logic [1:0] entry);
     return entry == 2'd2 ? 2'd0 : entry + 2'd1;
@@ -50,28 +51,27 @@ module l0p_rx_egress (
   assign ring_empty = ring_count == 2'd0;
   assign ring_full = ring_count == 2'd3;
 
-  // A flit starts only if the output register and ring are empty after this edge.
-  assign accepting = owed != 2'd0 && !padding;
-  assign room = ring_empty && take && owed == 2'd0;
-  assign store_first = beat_valid && beat_first && room;
-  assign store_rest = beat_valid && !beat_first && accepting;
+  // A flit is taken only if the output register and the ring are empty after
+  // this edge, which leaves room for all four beats.
+  assign room = ring_empty && take && owed == 3'd0;
+  assign accept = flit_start && room;
+  assign accepting = owed != 3'd0 && !padding;
 
-  // A flit cut short by realignment is filled up to four beats, so the flit
-  // layer still sees whole flits.
-  assign store_pad = padding;
-  assign store = store_first || store_rest || store_pad;
+  // A flit cut short by realignment is filled up to four beats with whatever
+  // the ring holds, so the flit layer still sees whole flits.
+  assign complete = (beat_done && (accept || (accepting && !flit_start))) || padding;
 
-  assign to_out = store && ring_empty && take;
-  assign to_ring = store && !to_out;
+  // Only a beat that is whole in this cycle goes straight to the output.
+  assign full_beat = group_enable == 8'hFF;
+  assign to_out = complete && ring_empty && take && (full_beat || padding);
+  assign to_ring = complete && !to_out;
   assign pop_ring = take && !ring_empty;
 
   // count beats owed by the current flit
   always_comb begin
-    owed_after = owed;
-    if (store_first) begin
-      owed_after = 2'd3;
-    end else if (store_rest || store_pad) begin
-      owed_after = owed - 2'd1;
+    owed_after = accept ? 3'd4 : owed;
+    if (complete) begin
+      owed_after = owed_after - 3'd1;
     end
   end
 
@@ -82,20 +82,24 @@ module l0p_rx_egress (
       drop <= 1'b0;
     end else begin
       owed <= owed_after;
-      if (owed_after == 2'd0) begin
+      if (owed_after == 3'd0) begin
         padding <= 1'b0;
-      end else if (flit_cut) begin
+      end else if (cut) begin
         padding <= 1'b1;
       end
-      drop <= beat_valid && beat_first && !room;
+      drop <= flit_start && !room;
     end
   end
 
-  // Write the ring slot at the tail whatever the ready input does, because the
-  // tail moves only when the beat is kept there.
-  always_ff @(posedge clk) begin
-    if ((beat_valid || store_pad) && !ring_full) begin
-      ring[ring_tail] <= beat;
+  // Assemble the beat in the ring slot at the tail. The slot is free unless
+  // the ring is full, so words of a dropped flit may land there harmlessly.
+  for (genvar entry = 0; entry < 3; entry++) begin : g_entry
+    for (genvar group = 0; group < 8; group++) begin : g_group
+      always_ff @(posedge clk) begin
+        if (flit_word && group_enable[group] && ring_tail == 2'(entry) && !ring_full) begin
+          ring[entry][64*group +: 64] <= assembled[64*group +: 64];
+        end
+      end
     end
   end
 
@@ -118,7 +122,7 @@ module l0p_rx_egress (
   // load the output register
   always_ff @(posedge clk) begin
     if (take) begin
-      fl_rx_data <= ring_empty ? beat : ring[ring_head];
+      fl_rx_data <= ring_empty ? assembled : ring[ring_head];
     end
   end
 

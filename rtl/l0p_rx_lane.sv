@@ -201,15 +201,14 @@ module l0p_rx_lane #(
     end
   end
 
-  // register the deskewed word and vote on its pattern
+  // Register the head word and vote on its pattern. The register loads every
+  // cycle, and only a read marks the word as new (word_valid).
   always_ff @(posedge gclk) begin
-    if (read || realign) begin
-      word <= read_data[63:0];
-      header <= read_data[64];
-      pattern <= (read_data[31:16] & read_data[47:32])
-               | (read_data[31:16] & read_data[63:48])
-               | (read_data[47:32] & read_data[63:48]);
-    end
+    word <= read_data[63:0];
+    header <= read_data[64];
+    pattern <= (read_data[31:16] & read_data[47:32])
+             | (read_data[31:16] & read_data[63:48])
+             | (read_data[47:32] & read_data[63:48]);
   end
 
 endmodule

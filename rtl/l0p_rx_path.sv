@@ -67,10 +67,12 @@ module l0p_rx_path #(
   logic [7:0]   os_type;
   logic [7:0]   os_arg;
 
-  logic [511:0] beat;
-  logic         beat_valid;
-  logic         beat_first;
-  logic         flit_cut;
+  logic [511:0] assembled;
+  logic [7:0]   group_enable;
+  logic         flit_word;
+  logic         flit_start;
+  logic         beat_done;
+  logic         cut;
 
   // Drop alignment on a request, on a return to x8 and when the rate changes,
   // because the lane skew in cycles differs between rates.
@@ -145,7 +147,6 @@ module l0p_rx_path #(
   l0p_os_decode u_os_decode (
     .clk        (clk),
     .rst_n      (rst_n),
-    .word_valid (word_valid),
     .header     (header),
     .pattern    (pattern),
     .is_os      (is_os),
@@ -175,10 +176,12 @@ module l0p_rx_path #(
     .width_up       (width_up),
     .width_done     (rx_width_done),
     .training_seen  (training_seen),
-    .beat           (beat),
-    .beat_valid     (beat_valid),
-    .beat_first     (beat_first),
-    .flit_cut       (flit_cut),
+    .assembled      (assembled),
+    .group_enable   (group_enable),
+    .flit_word      (flit_word),
+    .flit_start     (flit_start),
+    .beat_done      (beat_done),
+    .cut            (cut),
     .busy           (rx_busy),
     .rx_os_valid    (rx_os_valid),
     .rx_os_type     (rx_os_type),
@@ -189,16 +192,18 @@ module l0p_rx_path #(
 
   // egress
   l0p_rx_egress u_egress (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .beat        (beat),
-    .beat_valid  (beat_valid),
-    .beat_first  (beat_first),
-    .flit_cut    (flit_cut),
-    .fl_rx_data  (fl_rx_data),
-    .fl_rx_valid (fl_rx_valid),
-    .fl_rx_ready (fl_rx_ready),
-    .drop        (rx_drop)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .assembled    (assembled),
+    .group_enable (group_enable),
+    .flit_word    (flit_word),
+    .flit_start   (flit_start),
+    .beat_done    (beat_done),
+    .cut          (cut),
+    .fl_rx_data   (fl_rx_data),
+    .fl_rx_valid  (fl_rx_valid),
+    .fl_rx_ready  (fl_rx_ready),
+    .drop         (rx_drop)
   );
 
 endmodule
