@@ -64,11 +64,30 @@ flit just before the oldest held one) is ignored and counted in ``REPLAY_STATUS`
 ACK or NAK for ``REPLAY_TIMEOUT`` lane cycles while flits are held, the TX replays as on a
 NAK.
 
-A replay starts at the next flit boundary after the NAK is decided: the flit on the lanes
-is finished first, and replay reads already issued for a flit that follows are squashed. A
-NAK during a replay restarts the replay from the new NAK's sequence number. New flits are
-not accepted while a replay runs. A replay is sent at the width in force when each flit
-starts, so a width change never needs the buffer drained.
+A replay is decided on the edge after the one that captures an in-window NAK, fires the
+replay timer, or ends an ACK freeze with a merged NAK. The flit on the lanes is finished
+first. A flit whose first block (its DF set or beat 0) has not yet left the PIPE register
+when the replay is decided is withdrawn: its slot goes out as IDLE, and the flit is sent in
+the replay after the older held flits, so it appears exactly once. A withdrawn fresh flit
+keeps ``fl_tx_ready`` high for its remaining beats, which are written to the macros as
+usual. A flit whose first block has gone out is sent whole, even when the NAK acknowledges
+it. A NAK during a replay restarts the replay from its own sequence number. New flits are
+not accepted while a replay runs, while the ACK transfer is frozen, or on a decision edge.
+A replay is sent at the width in force when each flit starts, so a width change never
+needs the buffer drained.
+
+The replay timer counts while flits are held, no replay runs, the TX neither trains nor
+idles electrically, the ACK transfer is not frozen and ``REPLAY_TIMEOUT`` is not 0. Every
+captured ACK or NAK, in the window or not, restarts it.
+
+``LINK_CTRL.tx_stop`` holds back fresh flits only. Replays and ordered sets go on, and
+``tx_idle`` waits for them.
+
+At a block boundary the TX sends, in this order of priority: a fresh flit that
+``fl_tx_ready`` admitted, the Gen5 stall, electrical idle, the MARK pair, the training
+blocks (ALIGN every 16th block, a pending negotiation OS in one of the others, otherwise
+IDLE), a pending negotiation OS (held back only while a decided replay has not started its
+first flit), a replayed flit, and IDLE.
 
 TX pipeline
 -----------
@@ -90,7 +109,23 @@ boundary, so no second stall can overflow it.
 
 The worst NAK-to-replay case at x8 is a flit accepted at E0 whose writes occupy the port
 E0 to E3. The first replay read is at E4, the beat register at E5 and the PIPE register
-at E6: 6 cycles at Gen6, and 7 at Gen5 when the frame stall falls in the window.
+at E6: 6 cycles at Gen6, and 7 at Gen5 when the frame stall falls in the window. Measured
+from the edge that captures ``fl_ack_valid`` to the edge that puts the first word of the
+first replayed flit on ``pipe_tx_data``, at width W lanes, the bound is:
+
+=====  ==============================  =====  =====  =====  =====
+rate   bound                           x8     x4     x2     x1
+=====  ==============================  =====  =====  =====  =====
+Gen6   max(6, 1 + 32/W + a) + b        7      11     19     35
+Gen5   max(6, 1 + 32/W) + s            7      10     18     34
+=====  ==============================  =====  =====  =====  =====
+
+Here ``a`` is 1 when the flit on the lanes began with a DF set, ``b`` is 1 when the
+replayed flit needs one, and ``s`` is 1 when the Gen5 stall falls in the window. A MARK
+pair that is already due adds 2 lane cycles at Gen6 and 4 at Gen5, so a NAK that meets the
+markers of a width switch is replayed after 8 or 10 cycles at x8. That case misses the
+requirement of 7 and is listed as open. Replays also wait for training and electrical
+idle, which have no bound.
 
 Lane protocol
 -------------
