@@ -1,0 +1,43 @@
+# Twinberry-L0P sign-off configuration
+include = "signoff/twinberry_l0p.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/twinberry_l0p/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/twinberry_l0p/base/6_final.odb"
+gds = "build/flow/results/asap7/twinberry_l0p/base/6_final.gds"
+
+# Modes, main mode first
+[[mode]]
+name = "func_g6"
+sdc = ["sdc/func_g6.sdc"]
+
+[[mode]]
+name = "func_g5"
+sdc = ["sdc/func_g5.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["sdc/scan_shift.sdc"]
+
+# Kit macros
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n", "apb_rst_n"]
+modes = ["func_g6", "func_g5"]
+reason = "asynchronous resets from outside, synchronized in every domain"
