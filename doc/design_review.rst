@@ -31,15 +31,24 @@ First review
    * - R1
      - A NAK captured at E0 still found ``fl_tx_ready`` high. A new flit then started at
        E1, and its four writes held the single macro port until E4. The first replayed beat
-       reached the PIPE at E8, one cycle over the limit of 7.
+       reached the PIPE at E8, one cycle over the limit of 7. With DF sets the corrected
+       plan still gave 8 at Gen6, because the flit accepted at E0 and the first replayed
+       flit could each need one.
      - high
-     - The NAK at the pins forces ``fl_tx_ready`` low at the next flit boundary, and the
-       macro outputs load the beat register directly. The worst case becomes a flit
-       accepted at E0, which gives 6 cycles at Gen6 and 7 at Gen5 when the frame stall
-       falls in the window. A later NAK squashes replay reads already issued.
-     - bench ``nak`` and ``gen5``, with the NAK one cycle before a flit boundary, at it,
-       during a replay and on a Gen5 stall (planned). Sign-off ``goals`` on the NAK
-       replay figure (planned).
+     - The NAK at the pins, the replay timer and a frozen ACK transfer force
+       ``fl_tx_ready`` low at the next flit boundary, so no flit starts on the edge that
+       decides a replay, and the macro outputs load the beat register directly. A flit
+       whose first block (DF set or beat 0) is still in the slot register at that edge is
+       withdrawn. It goes out as IDLE, and the replay sends it once after the older flits.
+       A flit already launched is sent whole, and no read is squashed. The worst case is a
+       flit accepted at E0, whose writes hold the port until E3. It gives 6 cycles, and 7
+       when the first replayed flit needs a DF set (Gen6) or the frame stall falls in the
+       window (Gen5). A MARK pair due at the boundary adds 2 cycles at Gen6 and 4 at Gen5
+       (8 and 10), which is a known exception to the limit of 7.
+     - Replay pipeline model, which reaches 7 at both rates and no more, with width
+       switches left out. Bench ``nak`` and ``gen5``, with the NAK one cycle before a
+       flit boundary, at it, during a replay and on a Gen5 stall (planned). Sign-off
+       ``goals`` on the NAK replay figure (planned).
    * - R2
      - Deskew was set only when a lane was added. Nothing is added after ``link_rst_n``,
        and after a rate change the offsets are wrong (1.6 ns of skew is 2 cycles at Gen6

@@ -23,11 +23,15 @@ $(BUILD)/%.c: %.m | $(BUILD)
 $(BUILD)/%.verifier: $(BUILD)/%.c
 	$(CC) -O2 -mcx16 -o $@ $< -lpthread
 
-# A run that times out or reports an error fails.
+# A run that times out or reports an error fails, and its output is kept,
+# with the counterexample, as <model>.out.
 $(BUILD)/%.log: $(BUILD)/%.verifier
 	@echo "model: checking $*"
-	@timeout $(TIME_LIMIT) $< > $@ 2>&1 || { tail -60 $@; echo "model: $* FAILED"; exit 1; }
-	@grep -q "No error found" $@ || { tail -60 $@; echo "model: $* FAILED"; exit 1; }
+	@if timeout $(TIME_LIMIT) $< > $(BUILD)/$*.out 2>&1 && grep -q "No error found" $(BUILD)/$*.out; then \
+	  mv $(BUILD)/$*.out $@; \
+	else \
+	  tail -60 $(BUILD)/$*.out; echo "model: $* FAILED, see $(BUILD)/$*.out"; exit 1; \
+	fi
 	@grep -E "states, .* rules fired" $@ | sed 's/^[[:space:]]*/model: $*: /'
 
 clean:

@@ -81,6 +81,7 @@ begin
   return (tx_oldest + tx_held) % SEQ_SPACE;
 end;
 
+-- tx_stop holds back fresh flits only.
 function tx_stopped(): boolean;
 begin
   return rate_phase != RUNNING;
@@ -278,9 +279,10 @@ begin
   end;
 end;
 
--- A replay is sent at the width in force, not the width of the first send.
+-- A replay is sent at the width in force, not the width of the first send,
+-- and goes on while tx_stop is set.
 rule "tx replays a flit"
-  tx_marking = MARK_NONE & tx_replaying & !tx_stopped() & link.count < LINK_DEPTH
+  tx_marking = MARK_NONE & tx_replaying & link.count < LINK_DEPTH
 ==>
 begin
   assert !isundefined(tx_slot[tx_replay_next % WINDOW]) "replay of a free slot";
@@ -317,8 +319,9 @@ begin
   marker_corrupted := false;
 end;
 
+-- The timer stops while a replay runs and while the ACK transfer is frozen.
 rule "replay timer expires"
-  tx_held > 0 & rate_phase = RUNNING
+  tx_held > 0 & !tx_replaying & rate_phase != FROZEN
 ==>
 begin
   tx_replaying := true;
@@ -413,7 +416,7 @@ begin
 end;
 
 rule "sequencer sees tx_idle and freezes ACKs"
-  rate_phase = STOPPING & link.count = 0
+  rate_phase = STOPPING & link.count = 0 & !tx_replaying
 ==>
 begin
   rate_phase := FROZEN;
