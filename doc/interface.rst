@@ -66,9 +66,11 @@ flit boundaries, except in reset. At x8 and Gen6 a flit can move every 4 cycles;
 every 32.
 
 ``fl_tx_ready`` is low at a flit boundary when 64 flits are held, a replay is running or
-about to start, an ordered set is due, the hold register is occupied, ``LINK_CTRL.tx_stop``
-is set, the TX is training or in electrical idle, or at Gen5 the flit would run into the
-frame stall. At x4, x2 and x1 it is low for the rest of each 32/W-cycle flit slot.
+about to start, a NAK was captured at the ``fl_ack_`` pins on the previous edge, the
+replay timer fires, the ACK transfer is frozen, an ordered set is due, the hold register is
+occupied, ``LINK_CTRL.tx_stop`` is set, the TX is training or in electrical idle, or at
+Gen5 the flit would run into the frame stall. At Gen5 with no flit offered it is high only
+at block starts. At x4, x2 and x1 it is low for the rest of each 32/W-cycle flit slot.
 
 The fresh-flit latency at x8 is 2 lane cycles from the accepting edge to ``pipe_tx_data``,
 3 when a DF set goes first.
@@ -92,7 +94,9 @@ ACKs and NAKs meet:
 - An ACK during a replay frees flits; the replay goes on with the flits still held, and
   skips those freed before their turn.
 - A NAK during a replay restarts it from the new NAK's sequence number, after the flit on
-  the lanes.
+  the lanes. A flit that has been accepted but whose first block has not yet left the PIPE
+  register when a replay is decided is sent within the replay instead, once, in sequence
+  order.
 - While ``LINK_CTRL.ack_freeze`` is set, ACKs and NAKs are merged into the latest sequence
   number and a sticky NAK, delivered as one when the freeze ends.
 - A sequence number outside the held window is ignored and counted.

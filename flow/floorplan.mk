@@ -1,10 +1,10 @@
 # Floorplan settings
 
-# Core of 255.96 x 127.98 um (4,740 sites by 474 rows) and a 2.16 um ring for the pins.
-# The first placement of the complete RTL had 9,628 um2 of cells with taps and 6,671 um2
-# of macros, which is 49.8% of this core.
-export CORE_AREA = 2.16 2.16 258.12 130.14
-export DIE_AREA = 0 0 260.28 132.30
+# Core of 253.152 x 126.36 um (4,688 sites by 468 rows) and a 2.16 um ring for the pins.
+# Placements of the complete RTL so far had 9,146 to 9,628 um2 of cells with taps, and the
+# macros take 6,671 um2, which puts utilization at 49.4% to 51.0% of this core.
+export CORE_AREA = 2.16 2.16 255.312 128.52
+export DIE_AREA = 0 0 257.472 130.68
 
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

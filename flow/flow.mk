@@ -1,7 +1,7 @@
 # Synthesis, floorplan and placement
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_WORK := $(CURDIR)/build/flow
+FLOW_WORK := build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/twinberry_l0p/base
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
@@ -14,7 +14,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(FLOW_WORK) VERILOG_FILES="$(abspath $(FLOW_RTL))"
+	WORK_HOME=$(abspath $(FLOW_WORK)) VERILOG_FILES="$(abspath $(FLOW_RTL))"
 
 # Inputs and settings of each stage. A stage reruns when their content changes, and so do the stages after it.
 FLOW_INPUTS_synth := $(FLOW_RTL) flow/config.mk

@@ -17,10 +17,20 @@ proc macros_of {master_name} {
   return [lsort -dictionary $found]
 }
 
+# place_macro moves a macro up or right onto the M4 track grid, by less than one track, so
+# a macro meant to touch the north edge is asked for one M4 pitch lower
 proc put_macro {name x y orientation} {
-  puts "macros: $name at ([format %.3f $x], [format %.3f $y]) $orientation"
+  set block [ord::get_db_block]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "macros: %s at (%.3f, %.3f) %s" $name [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $orientation]
+  set core [$block getCoreArea]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macros: $name leaves the core"
+  }
 }
 
 # Check the macro counts against the plan
@@ -54,7 +64,8 @@ foreach {index pair_left} [list 0 $west_pair 2 $east_pair] {
 set master [[$block findInst [lindex $sequencer 0]] getMaster]
 set sequencer_width [expr {[$master getWidth] / double($dbu)}]
 set sequencer_height [expr {[$master getHeight] / double($dbu)}]
-set sequencer_bottom [expr {$core_top - $sequencer_height}]
+set m4_pitch [expr {[[[[ord::get_db] getTech] findLayer M4] getPitch] / double($dbu)}]
+set sequencer_bottom [expr {$core_top - $sequencer_height - $m4_pitch}]
 set instruction [lsearch -all -inline -not -glob $sequencer *dmem*]
 set data [lsearch -all -inline -glob $sequencer *dmem*]
 if {[llength $data] != 1} {

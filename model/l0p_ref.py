@@ -276,8 +276,9 @@ def write_policy(path):
     for policy in tracker.ends:
         trial = WidthPolicy(policy.gamma1_shift, policy.gamma2, 8, 32, X4, policy.busy, policy.gap)
         assert trial.runway(runway), "one runway fold must be enough to step down"
+    # Two steps, each a runway and a negotiation of a few microseconds, must end within 20 us.
     cases.record([OP_CFG, encode_policy_cfg(2, gamma2, 8, 32), runway, 1], f"runway {runway} cycles")
-    cases.record([OP_WIDTH, X1, 60000], "the runway steps the idle link down to x1")
+    cases.record([OP_WIDTH, X1, 20000], "the runway steps the idle link down to x1")
 
     # The number of folds while idle is not fixed, so G is unknown here; a short queue raises
     # nothing, and a middle queue raises width up once short gaps have brought G below 0.75 B.

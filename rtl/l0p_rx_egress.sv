@@ -20,121 +20,127 @@ module l0p_rx_egress (
   output logic         drop
 );
 
-  logic [511:0] ring [3];
-  logic [1:0]   ring_count;
-  logic [1:0]   ring_head;
-  logic [1:0]   ring_tail;
-  logic         out_valid;
-  logic [2:0]   owed;
-  logic         padding;
+  typedef struct packed {
+    logic [2:0] owed;
+    logic       padding;
+    logic       drop;
+    logic [1:0] ring_count;
+    logic [1:0] ring_head;
+    logic [1:0] ring_tail;
+    logic       out_valid;
+  } control_t;
 
-  logic       take;
-  logic       full_beat;
-  logic       ring_empty;
-  logic       ring_full;
-  logic       room;
-  logic       accept;
-  logic       accepting;
-  logic       complete;
-  logic       to_out;
-  logic       to_ring;
-  logic       pop_ring;
-  logic [2:0] owed_after;
+  logic [511:0] ring [3];
+  control_t     state;
+  control_t     next_if_ready;
+  control_t     next_if_held;
+  logic         ring_empty;
+  logic         ring_full;
+  logic         full_beat;
 
   function automatic logic [1:0] next_entry(input logic [1:0] entry);
     return entry == 2'd2 ? 2'd0 : entry + 2'd1;
   endfunction
 
-  // The ready input is late, so it only steers the output register, the
-  // counters and the accept flag.
-  assign take = !out_valid || fl_rx_ready;
-  assign ring_empty = ring_count == 2'd0;
-  assign ring_full = ring_count == 2'd3;
+  // Step the control for one value of take. A flit is taken only when the
+  // output register and the ring are empty after the edge, so all four beats
+  // fit. A flit cut short by realignment is filled up to four beats with
+  // stale data, so the flit layer still sees whole flits.
+  function automatic control_t step(
+    input control_t current,
+    input logic     take,
+    input logic     starting,
+    input logic     beat_end,
+    input logic     cutting,
+    input logic     whole
+  );
+    control_t   next;
+    logic       empty;
+    logic       room;
+    logic       accept;
+    logic       accepting;
+    logic       complete;
+    logic       to_out;
+    logic       to_ring;
+    logic       pop_ring;
+    logic [2:0] owed_after;
 
-  // A flit is taken only if the output register and the ring are empty after
-  // this edge, which leaves room for all four beats.
-  assign room = ring_empty && take && owed == 3'd0;
-  assign accept = flit_start && room;
-  assign accepting = owed != 3'd0 && !padding;
+    empty = current.ring_count == 2'd0;
+    room = empty && take && current.owed == 3'd0;
+    accept = starting && room;
+    accepting = current.owed != 3'd0 && !current.padding;
+    complete = (beat_end && (accept || (accepting && !starting))) || current.padding;
+    to_out = complete && empty && take && (whole || current.padding);
+    to_ring = complete && !to_out;
+    pop_ring = take && !empty;
 
-  // A flit cut short by realignment is filled up to four beats with whatever
-  // the ring holds, so the flit layer still sees whole flits.
-  assign complete = (beat_done && (accept || (accepting && !flit_start))) || padding;
-
-  // Only a beat that is whole in this cycle goes straight to the output.
-  assign full_beat = group_enable == 8'hFF;
-  assign to_out = complete && ring_empty && take && (full_beat || padding);
-  assign to_ring = complete && !to_out;
-  assign pop_ring = take && !ring_empty;
-
-  // count beats owed by the current flit
-  always_comb begin
-    owed_after = accept ? 3'd4 : owed;
+    owed_after = accept ? 3'd4 : current.owed;
     if (complete) begin
       owed_after = owed_after - 3'd1;
     end
-  end
+
+    next = current;
+    next.owed = owed_after;
+    if (owed_after == 3'd0) begin
+      next.padding = 1'b0;
+    end else if (cutting) begin
+      next.padding = 1'b1;
+    end
+    next.drop = starting && !room;
+    next.ring_count = current.ring_count + 2'(to_ring) - 2'(pop_ring);
+    if (pop_ring) begin
+      next.ring_head = next_entry(current.ring_head);
+    end
+    if (to_ring) begin
+      next.ring_tail = next_entry(current.ring_tail);
+    end
+    if (take) begin
+      next.out_valid = !empty || to_out;
+    end
+    return next;
+  endfunction
+
+  assign ring_empty = state.ring_count == 2'd0;
+  assign ring_full = state.ring_count == 2'd3;
+  assign full_beat = group_enable == 8'hFF;
+
+  // The ready input is late, so the next state is worked out for both of its
+  // values and ready only picks one.
+  assign next_if_ready = step(state, 1'b1, flit_start, beat_done, cut, full_beat);
+  assign next_if_held = step(state, !state.out_valid, flit_start, beat_done, cut, full_beat);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owed <= '0;
-      padding <= 1'b0;
-      drop <= 1'b0;
+      state <= '0;
+    end else if (fl_rx_ready) begin
+      state <= next_if_ready;
     end else begin
-      owed <= owed_after;
-      if (owed_after == 3'd0) begin
-        padding <= 1'b0;
-      end else if (cut) begin
-        padding <= 1'b1;
-      end
-      drop <= flit_start && !room;
+      state <= next_if_held;
     end
   end
+
+  assign drop = state.drop;
 
   // Assemble the beat in the ring slot at the tail. The slot is free unless
   // the ring is full, so words of a dropped flit may land there harmlessly.
   for (genvar entry = 0; entry < 3; entry++) begin : g_entry
     for (genvar group = 0; group < 8; group++) begin : g_group
       always_ff @(posedge clk) begin
-        if (flit_word && group_enable[group] && ring_tail == 2'(entry) && !ring_full) begin
+        if (flit_word && group_enable[group] && state.ring_tail == 2'(entry) && !ring_full) begin
           ring[entry][64*group +: 64] <= assembled[64*group +: 64];
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ring_count <= '0;
-      ring_head <= '0;
-      ring_tail <= '0;
-    end else begin
-      ring_count <= ring_count + 2'(to_ring) - 2'(pop_ring);
-      if (pop_ring) begin
-        ring_head <= next_entry(ring_head);
-      end
-      if (to_ring) begin
-        ring_tail <= next_entry(ring_tail);
-      end
-    end
-  end
-
   // load the output register
   always_ff @(posedge clk) begin
-    if (take) begin
-      fl_rx_data <= ring_empty ? assembled : ring[ring_head];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (take) begin
-      out_valid <= !ring_empty || to_out;
+    if (!state.out_valid || fl_rx_ready) begin
+      fl_rx_data <= ring_empty ? assembled : ring[state.ring_head];
     end
   end
 
   // Clear valid in the first cycle of reset, before the register itself clears.
-  assign fl_rx_valid = out_valid && rst_n;
+  assign fl_rx_valid = state.out_valid && rst_n;
 
 endmodule

@@ -40,6 +40,7 @@ module l0p_rx_path #(
 
   logic         rate;
   logic         request_unalign;
+  logic         request_x8;
   logic         unalign;
 
   logic [7:0]   active;
@@ -79,12 +80,15 @@ module l0p_rx_path #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rate <= 1'b0;
+      request_unalign <= 1'b0;
+      request_x8 <= 1'b0;
     end else begin
       rate <= ctl_rate;
+      request_unalign <= ctl_align_req || ctl_force_x8 || rate != ctl_rate;
+      request_x8 <= ctl_force_x8;
     end
   end
 
-  assign request_unalign = ctl_align_req || ctl_force_x8 || rate != ctl_rate;
   assign unalign = request_unalign || width_up;
 
   // lane fronts
@@ -161,7 +165,7 @@ module l0p_rx_path #(
     .rst_n          (rst_n),
     .rate           (rate),
     .unalign        (request_unalign),
-    .force_x8       (ctl_force_x8),
+    .force_x8       (request_x8),
     .aligned        (rx_aligned),
     .word_valid     (word_valid),
     .word_restart   (word_restart),

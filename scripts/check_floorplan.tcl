@@ -16,6 +16,10 @@ proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+proc inside {box area} {
+  return [expr {[$box xMin] >= [$area xMin] && [$box yMin] >= [$area yMin] && [$box xMax] <= [$area xMax] && [$box yMax] <= [$area yMax]}]
+}
+
 proc result {name ok detail} {
   upvar #0 passed passed failed failed
   if {$ok} {
@@ -52,14 +56,15 @@ result outline [expr {abs($aspect - 2.0) < 0.05}] [format "core %.2f x %.2f um, 
 
 # Macros: orientation and lower-left corner, west to east. The replay macros stand in two
 # facing pairs around 15.012 um channels, 10.044 um apart, flush east and 12.15 um below the
-# north edge. The sequencer macros stand flush north-west, the first two facing across 10.044 um.
+# north edge. The sequencer macros stand in the north-west corner, one M4 pitch below the edge,
+# the first two facing across 10.044 um. Every macro lies inside the core.
 set left [um [$core xMin]]
 set right [um [$core xMax]]
 set top [um [$core yMax]]
 set replay_x [expr {$right - 2 * 16.72 - 15.012}]
 set replay_x [list [expr {$replay_x - 10.044 - 2 * 16.72 - 15.012}] $replay_x]
 set replay_y [expr {$top - 12.15 - 84.0}]
-set sequencer_y [expr {$top - 42.0}]
+set sequencer_y [expr {$top - 42.0 - 0.048}]
 set expected [dict create]
 foreach pair_x $replay_x {
   dict lappend expected fakeram_256x128 [list MY $pair_x $replay_y] [list R0 [expr {$pair_x + 16.72 + 15.012}] $replay_y]
@@ -80,7 +85,7 @@ dict for {master_name places} $expected {
     lassign $place orientation x y
     set box [$inst getBBox]
     set ok [expr {[$inst getOrient] eq $orientation && abs([um [$box xMin]] - $x) < 0.1 && abs([um [$box yMin]] - $y) < 0.1}]
-    set ok [expr {$ok && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+    set ok [expr {$ok && [$inst getPlacementStatus] in {FIRM LOCKED COVER} && [inside $box $core]}]
     result "macro [$inst getName]" $ok [format "%s at (%.3f, %.3f), %s, expected %s at (%.3f, %.3f)" \
       [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [$inst getPlacementStatus] $orientation $x $y]
   }

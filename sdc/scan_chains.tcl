@@ -1,6 +1,7 @@
 # Scan chain domains
 
 # Clock domain of each chain, in scan_in and scan_out bit order. A chain never leaves its
-# domain. At the first synthesis the domains had 1,673 (apb), 7,497 (rx) and 3,216 (tx) scan
-# flops, so 2, 10 and 4 chains give 836, 750 and 804 flops, at most 8% over the mean of 774.
-set scan_chain_domains {apb apb rx rx rx rx rx rx rx rx rx rx tx tx tx tx}
+# domain. The domains have 1,673 (apb), 6,981 (rx) and 3,222 (tx) scan flops, so 3, 9 and 4
+# chains give at most 558, 776 and 806 flops, which is the shortest longest chain that 16
+# chains allow here (mean 742). The stitch log gives the counts when the RTL changes.
+set scan_chain_domains {apb apb apb rx rx rx rx rx rx rx rx rx tx tx tx tx}
