@@ -18,9 +18,13 @@ Sizing parameter
 
 ``DESKEW_DEPTH`` (3 to 6, default 4) is the only parameter. It sets the entries per lane
 of the RX deskew FIFOs, and so the skew that can be absorbed, (DESKEW_DEPTH - 1) lane
-cycles: 3 ns at Gen6 and 6 ns at Gen5 with 4 entries. The value is chosen at the first
-synthesis as the one whose cell count lies nearest 50,000; runs/ records the count at
-each value tried.
+cycles: 3 ns at Gen6 and 6 ns at Gen5 with 4 entries.
+
+The value is chosen as the one whose cell count lies nearest the planned size. The first
+synthesis gave 59,661 cells at depth 3, 62,393 at 4, 65,173 at 5 and 68,423 at 6, before
+scan and repair. None comes near the 50,000 first planned, so the planned size is
+corrected to about 60,000 cells, and the depth nearest it is 3. The default stays 4 until
+the testbench's skew run passes at depth 3, where it now fails at start-up.
 
 Units
 -----

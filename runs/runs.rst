@@ -1,0 +1,21 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at SS in func_g6 with 5% OCV
+and 3% setup uncertainty; before the clock tree it uses ideal clocks and placement
+parasitics. Area is standard cells with taps plus macros. A record of each run follows
+the table.
+
+==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
+run         stage reached           RTL        WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    area (um2)   record
+==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
+synth-d3-6  synthesis, 4 depths     52121d5+   n/a       n/a       n/a        n/a       n/a    14,356 to    synth_deskew_depth.rst
+                                                                                               15,477
+place-v2    global placement        3418e39    -63.1     -1,377    -18.0      n/a       n/a    15,800       placement_first.rst
+place-v3    global placement        3418e39+   -51.1     -213      -17.2      n/a       n/a    15,800       placement_first.rst
+place-v5    detailed placement      52121d5+   +28.0     0         -18.1      n/a       n/a    15,812       placement_first.rst
+==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
+
+A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
+unit being worked on. Hold before the clock tree is not repaired and is shown only for
+reference.
