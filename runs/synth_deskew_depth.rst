@@ -24,7 +24,9 @@ standard-cell area at depth 4 (8,171 um2 before scan) matches the plan's estimat
 quarter of them are the 512-bit multiplexers of the striping and de-striping paths.
 
 Decision: the planned size in the specification is corrected to about 60,000 cells, and
-``DESKEW_DEPTH`` is set to 3, the value nearest the planned size. With 3 entries the RX
-absorbs 2 lane cycles of skew (2 ns at Gen6, 4 ns at Gen5).
+the depth nearest it is 3, with which the RX absorbs 2 lane cycles of skew (2 ns at Gen6,
+4 ns at Gen5). A bench build at depth 3 (the RTL and bench defaults changed in a scratch
+copy) failed its skew run at start-up with a corrupted first flit, besides the six runs
+that fail at depth 4 as well, so the default stays 4 until that is understood.
 
 Not checked here: the counts are before scan, repair and the clock tree, which add cells.
