@@ -176,7 +176,8 @@ Second review
        whatever it holds. The TX keeps one flag per width for each replay slot, which
        tells a replay at another width whether it needs a DF. Gen5 needs none, because the
        sync header separates data from ordered sets.
-     - bench ``df``, fresh and replayed flits at all widths (planned).
+     - bench ``df`` (built; at commit 715be5b it fails on the RX width-switch fault
+       listed as open, not on a DF case).
    * - S2
      - At Gen5, resetting one end alone brings it up at Gen6 while the partner stays at
        Gen5. Rate is negotiated only in band, so the two ends do not meet again.
@@ -186,7 +187,8 @@ Second review
        for 32 lane cycles outside the idle period of its TX flags a partner reset,
        returns both directions to x8 and trains, and the firmware returns the rate to
        Gen6.
-     - bench ``resets``, with the partner reset alone at Gen5 (planned).
+     - bench ``resets``, with the partner reset alone in steady Gen5 (passes at
+       715be5b).
    * - S3
      - After an idle gap the RX cannot find the start of the next flit, because the gap
        word was undefined and framing came only from the alignment set. At Gen5 a flit
@@ -195,7 +197,7 @@ Second review
      - Every lane cycle between flits carries an ordered set, with IDLE as the fill, so
        the stream is a sequence of whole blocks framed from the last ALIGN. At Gen5 each
        flit and ordered set starts on a block boundary.
-     - bench ``gaps``, gaps of all lengths at both rates (planned).
+     - bench ``gaps`` (passes at 715be5b).
    * - S4
      - A link reset during a rate change leaves the sequencer running. Its next store
        sets the clock select to Gen5 while ``pipe_rate`` has returned to Gen6.
@@ -205,7 +207,7 @@ Second review
        ignored. The firmware has to notice the reset, abandon the operation and clear the
        flag before it can act again.
      - bench ``resets``, ``link_rst_n`` at each step of a rate change with the firmware
-       running (planned).
+       running (passes at 715be5b).
    * - S5
      - With no arrival budget for the forwarded clocks ``fl_tx_clk`` and ``fl_rx_clk``,
        the flit-layer ports could pass sign-off at the block and fail at integration.
@@ -224,4 +226,5 @@ Second review
        input's clock. A clock then stops only after a whole pulse.
      - bench ``resets`` and the gate-level rate-change test, with ``link_rst_n``
        asserted in each state of the mux and the pulse width checked at both mux outputs
-       (planned). Four-state reset simulation (planned).
+       (planned). Four-state reset simulation, ``scripts/reset_sim.sh`` (passes on the RTL
+       and the synthesized netlist).

@@ -10,19 +10,47 @@ modes func_g6, func_g5 and scan_shift.
 
 ![placed layout](runs/placed.png)
 
-**Status: not signed off.** The design is at its trial netlist: RTL, testbench,
-constraints and the flow through global placement. Routing, clock trees and sign-off in
-all modes are open. The figures below name the run and commit that made them.
+**Status: not signed off.** This is the trial netlist: specification, protocol models,
+the full RTL and its testbench, constraints for the three modes, and the flow through
+placement on a designed floorplan. Clock trees, routing, GDS and sign-off in all modes are
+open. Figures name the run (records in `runs/`) and the commit whose files made them.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| RESULTS | | | |
+| lane clock, placed setup at SS, func_g6 | 1.0 GHz, WNS within about 50 ps | PLACED_WNS | PLACED_RUN |
+| flit interval at Gen6 x8 | 4 cycles | 4.0 | bench `workload`, 715be5b |
+| flit interval at Gen6 x1 | 32 cycles | not measured: the `g6_x1` run fails before it prints the figure (open) | bench, 715be5b |
+| flit input to PIPE output at x8 | 4 cycles | 2 (3 with a DF set) | bench, 715be5b |
+| NAK to first replayed beat | 7 cycles | 6 in the passing runs; 7 proved at x8 by the pipeline model; 8 (Gen6) or 10 (Gen5) when the NAK meets a width switch's markers (open) | bench `nak`, `make model`, 715be5b |
+| cells | about 50,000 planned | 62,393 after synthesis at depth 4 (planned size corrected to about 60,000) | synth-d3-6 |
+| utilization | 50% | PLACED_UTIL | PLACED_RUN |
+| outline | 2:1, long edges north and south | PLACED_OUTLINE | PLACED_RUN |
+| M7 reservation | one track in three | PLACED_M7 | PLACED_RUN |
+| SLVT share | at most 32% of cells | PLACED_SLVT | PLACED_RUN |
+| setup uncertainty, OCV, port budgets, drivers, loads | as the limits state | early sign-off passes sdc, constrained and exceptions in all modes | early, PLACED_RUN |
+| lane-clock skew over both trees | 80 ps | not measured: no clock tree yet | |
+| insertion delay | 350 ps | not measured: no clock tree yet | |
+| static IR drop | 3% per rail | not run | |
+| hold at SS and FF, every mode | no violation | not run | |
+| gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | not built; the RTL mux check saw no pulse under 500 ps in 15,000 switches | |
+| sign-off | SIGNOFF PASS in all modes | lock, design and early pass; bench open (six runs) | 715be5b |
 
-## Open items
+## What is open
 
-OPEN
+- Six testbench runs fail: a partner flit is lost at `fl_rx` just after the RX follows a
+  width switch (x8 to x4). They stand in `signoff/pending`.
+- A NAK that meets the two MARK blocks of a width switch is replayed after 8 lane cycles at
+  Gen6 and 10 at Gen5, over the requirement of 7.
+- `DESKEW_DEPTH` should move to 3, the value nearest the planned size, once the bench's
+  skew run passes at that depth (it fails at start-up there now).
+- Mutants are not yet in CI, because the bench does not pass. A trial scored 18 of 30 over
+  all modules (85% needed) and 17 of 20 in control logic.
+- Coverage, the clock trees, routing, GDS, power, IR drop, DRC, LVS, equivalence, the
+  gate-level rate-change test and the whole sign-off run are not done.
+- CI takes about 40 minutes, over the 20 aimed at: the early sign-off of the placed
+  database takes about 17 minutes and placement about 15.
 
 ## Using it
 
