@@ -19,12 +19,21 @@ place-v2   -63.1     -1,377    TX scheduler: slot decision into the training reg
 place-v3   -51.1     -213      ``u_tx_path.u_replay.ack_ignored`` counter and the TX
                                monitor's ``gap_estimate`` (saturating adds)
 place-v5   +28.0     0         none negative
+ci-715be5b -53.5     -167      ``ack_ignored`` again: a 10-bit window subtract (a ripple of
+                               nine MAJ cells, 320 ps) feeds the saturating increment of the
+                               ignored-ACK counter in the same cycle
 =========  ========  ========  ==============================================================
 
 From v2 to v3 the TX scheduler's slot decision was restructured so that the replay
 decision reaches one flop per lane instead of about 250 (the withdraw rule), which took
 the TX scheduler off the worst list. From v3 to v5 the RX egress was reworked and the
 saturating counters no longer set the worst path. func_g5 has no negative slack at v5.
+ci-715be5b is the placement that CI's own run made from a clean checkout of commit 715be5b
+(``.ci/run``, 8 threads), read with the same script. Its RTL is the one that lands; v5 read
+a working tree with RX edits that were not committed, and its better slack did not carry
+over. The fix is in the RTL: register the ignored decision and count it one cycle later,
+which takes the subtract and the increment apart. func_g5 has no negative slack there.
+
 The worst hold slack before the tree is -18 ps, which hold repair after the tree will
 take up.
 
