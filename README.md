@@ -19,17 +19,17 @@ open. Figures name the run (records in `runs/`) and the commit whose files made 
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| lane clock, placed setup at SS, func_g6 | 1.0 GHz, WNS within about 50 ps | PLACED_WNS | PLACED_RUN |
+| lane clock, placed setup at SS, func_g6 | 1.0 GHz, WNS within about 50 ps | WNS -53.5 ps, TNS -167 ps (func_g5 met) | ci-715be5b, 715be5b |
 | flit interval at Gen6 x8 | 4 cycles | 4.0 | bench `workload`, 715be5b |
 | flit interval at Gen6 x1 | 32 cycles | not measured: the `g6_x1` run fails before it prints the figure (open) | bench, 715be5b |
 | flit input to PIPE output at x8 | 4 cycles | 2 (3 with a DF set) | bench, 715be5b |
 | NAK to first replayed beat | 7 cycles | 6 in the passing runs; 7 proved at x8 by the pipeline model; 8 (Gen6) or 10 (Gen5) when the NAK meets a width switch's markers (open) | bench `nak`, `make model`, 715be5b |
 | cells | about 50,000 planned | 62,393 after synthesis at depth 4 (planned size corrected to about 60,000) | synth-d3-6 |
-| utilization | 50% | PLACED_UTIL | PLACED_RUN |
-| outline | 2:1, long edges north and south | PLACED_OUTLINE | PLACED_RUN |
-| M7 reservation | one track in three | PLACED_M7 | PLACED_RUN |
-| SLVT share | at most 32% of cells | PLACED_SLVT | PLACED_RUN |
-| setup uncertainty, OCV, port budgets, drivers, loads | as the limits state | early sign-off passes sdc, constrained and exceptions in all modes | early, PLACED_RUN |
+| utilization | 50% | 49.3% (9,111 um2 cells and taps, 6,671 um2 macros, 31,988 um2 core) | ci-715be5b, 715be5b |
+| outline | 2:1, long edges north and south | core 253.15 x 126.36 um, aspect 2.003; die 257.47 x 130.68 um | ci-715be5b, 715be5b |
+| M7 reservation | one track in three | 1,341 of 4,023 M7 tracks blocked, none open, no supply on them | ci-715be5b, 715be5b |
+| SLVT share | at most 32% of cells | 5 of 61,149 cells (0.01%) | ci-715be5b, 715be5b |
+| setup uncertainty, OCV, port budgets, drivers, loads | as the limits state | early sign-off passes sdc, constrained and exceptions in all modes | early, ci-715be5b |
 | lane-clock skew over both trees | 80 ps | not measured: no clock tree yet | |
 | insertion delay | 350 ps | not measured: no clock tree yet | |
 | static IR drop | 3% per rail | not run | |
