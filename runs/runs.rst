@@ -15,6 +15,7 @@ place-v2    global placement        3418e39    -63.1     -1,377    -18.0      n/
 place-v3    global placement        3418e39+   -51.1     -213      -17.2      n/a       n/a    15,800       placement_first.rst
 place-v5    detailed placement      52121d5+   +28.0     0         -18.1      n/a       n/a    15,812       placement_first.rst
 ci-715be5b  detailed placement      715be5b    -53.5     -167      -18.1      n/a       n/a    15,782       placement_first.rst
+cts-1       global route            3418e39+   -76.7     -2,673    -265.6     0         n/a    +3.5%        cts_first_pass.rst
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
