@@ -30,8 +30,8 @@ open. Figures name the run (records in `runs/`) and the commit whose files made 
 | M7 reservation | one track in three | 1,341 of 4,023 M7 tracks blocked, none open, no supply on them | ci-715be5b, 715be5b |
 | SLVT share | at most 32% of cells | 5 of 61,149 cells (0.01%) | ci-715be5b, 715be5b |
 | setup uncertainty, OCV, port budgets, drivers, loads | as the limits state | early sign-off passes sdc, constrained and exceptions in all modes | early, ci-715be5b |
-| lane-clock skew over both trees | 80 ps | not measured: no clock tree yet | |
-| insertion delay | 350 ps | not measured: no clock tree yet | |
+| lane-clock skew over both trees | 80 ps | 58 ps at SS, 47 at FF, on a first tree before hold repair | cts-1 (hooks not on main) |
+| insertion delay | 350 ps | 360 ps at SS on the TX tree, over the limit; apb_clk 170 ps | cts-1 (hooks not on main) |
 | static IR drop | 3% per rail | not run | |
 | hold at SS and FF, every mode | no violation | not run | |
 | gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | not built; the RTL mux check saw no pulse under 500 ps in 15,000 switches | |
