@@ -49,7 +49,7 @@ open. Figures name the run (records in `runs/`) and the commit whose files made 
   all modules (85% needed) and 17 of 20 in control logic.
 - Coverage, the clock trees, routing, GDS, power, IR drop, DRC, LVS, equivalence, the
   gate-level rate-change test and the whole sign-off run are not done.
-- CI takes about 40 minutes, over the 20 aimed at: the early sign-off of the placed
+- CI takes about 35 minutes, over the 20 aimed at: the early sign-off of the placed
   database takes about 17 minutes and placement about 15.
 
 ## Using it
