@@ -1,4 +1,4 @@
-# Synthesis, floorplan and placement
+# Synthesis, floorplan, placement, clock tree, routing and GDS
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := build/flow
@@ -24,16 +24,28 @@ FLOW_INPUTS_floorplan := $(wildcard sdc/*.sdc sdc/*.tcl) flow/floorplan.mk flow/
 FLOW_SETTINGS_floorplan := $(FLOW_DONT_USE)
 FLOW_INPUTS_place := flow/place.mk flow/scan_stitch.tcl
 FLOW_SETTINGS_place := $(FLOW_DONT_USE)
+FLOW_INPUTS_cts := flow/cts.mk flow/cts_detach.tcl flow/cts_repair.tcl
+FLOW_SETTINGS_cts := $(FLOW_DONT_USE)
+FLOW_INPUTS_route := flow/route.mk flow/route_report.tcl
+FLOW_SETTINGS_route := $(FLOW_DONT_USE)
+FLOW_INPUTS_final := flow/finish.mk flow/route_upper_layers.tcl
+FLOW_SETTINGS_final := $(FLOW_DONT_USE)
 
-.PHONY: synth floorplan place FORCE
+.PHONY: synth floorplan place cts route final FORCE
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
+cts: $(FLOW_STAMPS)/cts.done
+route: $(FLOW_STAMPS)/route.done
+final: $(FLOW_STAMPS)/final.done
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.done ;
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.done ;
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.done ;
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.done ;
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.done ;
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.done ;
 
 # Record each stage's inputs, and touch the record only when they differ
 $(FLOW_STAMPS)/%.sum: FORCE
@@ -56,6 +68,23 @@ $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/synth.done $(FLOW_STAMPS)/floorpla
 $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/place.sum
 	@echo "flow: placement"
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-place
+	touch $@
+
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/place.done $(FLOW_STAMPS)/cts.sum
+	@echo "flow: clock trees"
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
+	touch $@
+
+# Global route, detailed route and fill cells
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/route.sum
+	@echo "flow: routing"
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
+	touch $@
+
+# Metal fill, final report and the merged GDS
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/final.sum
+	@echo "flow: final report and GDS"
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish do-gds
 	touch $@
 
 # Picture of the placed design

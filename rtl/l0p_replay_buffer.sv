@@ -62,6 +62,7 @@ module l0p_replay_buffer (
   logic        skip;
   logic        counting;
   logic        replay_counted;
+  logic        ignored_counted;
 
   // write at the accepting edge, read otherwise
   assign write = fl_tx_valid && write_ready;
@@ -180,11 +181,20 @@ module l0p_replay_buffer (
     end
   end
 
-  // count ignored numbers
+  // Count ignored numbers one edge late, which keeps the saturating
+  // increment off the window compare.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ignored_counted <= 1'b0;
+    end else begin
+      ignored_counted <= ack_valid && !in_window;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_ignored <= '0;
-    end else if (ack_valid && !in_window && ack_ignored != 16'hFFFF) begin
+    end else if (ignored_counted && ack_ignored != 16'hFFFF) begin
       ack_ignored <= ack_ignored + 16'd1;
     end
   end

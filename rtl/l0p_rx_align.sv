@@ -72,11 +72,12 @@ module l0p_rx_align #(
   // ALIGN inside a flit cannot start one.
   assign open_allowed = !aligned || training_seen;
 
-  // admit lanes to the window
+  // A failed lane may join a window but opens one only while the RX is not
+  // aligned, so a lane that is still late cannot undo the alignment.
   always_comb begin
     arm = '0;
     if (idle && open_allowed) begin
-      arm = active & ~failed;
+      arm = aligned ? active & ~failed : active;
     end else if (window) begin
       arm = active & ~member;
     end
@@ -152,10 +153,18 @@ module l0p_rx_align #(
   always_ff @(posedge clk) begin
     if (!rst_n || unalign) begin
       aligned <= 1'b0;
-      failed <= '0;
     end else if (go) begin
       aligned <= 1'b1;
-      failed <= active & ~member;
+    end
+  end
+
+  // Keep the result of a shed lane until an alignment includes it again, so
+  // the width stays capped below a failed lane.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      failed <= '0;
+    end else if (go) begin
+      failed <= (failed & ~active) | (active & ~member);
     end
   end
 
@@ -171,6 +180,6 @@ module l0p_rx_align #(
     end
   end
 
-  assign lane_fail = failed & active;
+  assign lane_fail = failed;
 
 endmodule

@@ -67,11 +67,10 @@ module l0p_rx_destriper (
   logic         switch_at_end;
   logic [1:0]   switch_width;
 
-  // Each copy of the width selects the byte muxes of one 16-byte slice of the beat.
-  (* keep *) logic [1:0] width_slice_0;
-  (* keep *) logic [1:0] width_slice_1;
-  (* keep *) logic [1:0] width_slice_2;
-  (* keep *) logic [1:0] width_slice_3;
+  logic [1:0]   width_slice_0;
+  logic [1:0]   width_slice_1;
+  logic [1:0]   width_slice_2;
+  logic [1:0]   width_slice_3;
   logic [1:0]   width_slice [4];
 
   logic         framed_word;
@@ -235,27 +234,59 @@ module l0p_rx_destriper (
   end
 
   // switch the width
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       width <= 2'd3;
-      width_slice_0 <= 2'd3;
-      width_slice_1 <= 2'd3;
-      width_slice_2 <= 2'd3;
-      width_slice_3 <= 2'd3;
       active <= 8'hFF;
       lane_count <= 4'd8;
       width_up <= 1'b0;
       width_done <= 1'b0;
     end else begin
       width <= width_next;
-      width_slice_0 <= width_next;
-      width_slice_1 <= width_next;
-      width_slice_2 <= width_next;
-      width_slice_3 <= width_next;
       active <= 8'hFF >> (4'd8 - (4'd1 << width_next));
       lane_count <= 4'd1 << width_next;
       width_up <= switch_now && new_width > width && !force_x8;
       width_done <= switch_now && !force_x8;
+    end
+  end
+
+  // Give each 16-byte slice of the beat its own copy of the width, so no
+  // select register drives more than 128 byte muxes. The keep attribute on
+  // these blocks and on the master stops synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      width_slice_0 <= 2'd3;
+    end else begin
+      width_slice_0 <= width_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      width_slice_1 <= 2'd3;
+    end else begin
+      width_slice_1 <= width_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      width_slice_2 <= 2'd3;
+    end else begin
+      width_slice_2 <= width_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      width_slice_3 <= 2'd3;
+    end else begin
+      width_slice_3 <= width_next;
     end
   end
 
@@ -264,8 +295,8 @@ module l0p_rx_destriper (
   assign width_slice[2] = width_slice_2;
   assign width_slice[3] = width_slice_3;
 
-  // Select the byte groups that the next flit word fills: sub-cycle c at
-  // width W fills beat bytes 8*W*c to 8*W*c + 8*W - 1.
+  // Sub-cycle c at width W fills beat bytes 8Wc to 8Wc + 8W - 1, so the
+  // byte groups for the next flit word are registered ahead of it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_enable <= 8'hFF;
@@ -281,7 +312,7 @@ module l0p_rx_destriper (
     end
   end
 
-  // Rebuild the beat bytes: at width W, lane l byte j of sub-cycle c is beat byte W*(8c+j)+l.
+  // At width W, lane l byte j of sub-cycle c is beat byte W*(8c+j)+l.
   for (genvar n = 0; n < 64; n++) begin : g_byte
     logic [7:0] from_x8;
     logic [7:0] from_x4;

@@ -21,6 +21,8 @@ module l0p_rx_egress (
 );
 
   typedef struct packed {
+    logic       pending;
+    logic       blocked;
     logic [2:0] owed;
     logic       padding;
     logic       drop;
@@ -42,20 +44,23 @@ module l0p_rx_egress (
     return entry == 2'd2 ? 2'd0 : entry + 2'd1;
   endfunction
 
-  // Step the control for one value of take. A flit is taken only when the
-  // output register and the ring are empty after the edge, so all four beats
-  // fit. A flit cut short by realignment is filled up to four beats with
-  // stale data, so the flit layer still sees whole flits.
+  // Step the control for one value of take. A flit is kept only if the ring
+  // and the output register are empty after its first beat and no word of that
+  // beat found the ring full, so all four beats fit. A flit cut short by
+  // realignment is filled up to four beats with stale data.
   function automatic control_t step(
     input control_t current,
     input logic     take,
     input logic     starting,
+    input logic     word,
     input logic     beat_end,
     input logic     cutting,
     input logic     whole
   );
     control_t   next;
     logic       empty;
+    logic       full;
+    logic       first_done;
     logic       room;
     logic       accept;
     logic       accepting;
@@ -66,10 +71,12 @@ module l0p_rx_egress (
     logic [2:0] owed_after;
 
     empty = current.ring_count == 2'd0;
-    room = empty && take && current.owed == 3'd0;
-    accept = starting && room;
+    full = current.ring_count == 2'd3;
+    first_done = beat_end && (starting || current.pending);
+    room = empty && take && current.owed == 3'd0 && !(current.pending && current.blocked);
+    accept = first_done && room;
     accepting = current.owed != 3'd0 && !current.padding;
-    complete = (beat_end && (accept || (accepting && !starting))) || current.padding;
+    complete = (beat_end && (accept || (accepting && !first_done))) || current.padding;
     to_out = complete && empty && take && (whole || current.padding);
     to_ring = complete && !to_out;
     pop_ring = take && !empty;
@@ -80,13 +87,23 @@ module l0p_rx_egress (
     end
 
     next = current;
+    if (first_done || cutting) begin
+      next.pending = 1'b0;
+    end else if (starting) begin
+      next.pending = 1'b1;
+    end
+    if (starting) begin
+      next.blocked = full;
+    end else if (word && full) begin
+      next.blocked = 1'b1;
+    end
     next.owed = owed_after;
     if (owed_after == 3'd0) begin
       next.padding = 1'b0;
     end else if (cutting) begin
       next.padding = 1'b1;
     end
-    next.drop = starting && !room;
+    next.drop = first_done && !room;
     next.ring_count = current.ring_count + 2'(to_ring) - 2'(pop_ring);
     if (pop_ring) begin
       next.ring_head = next_entry(current.ring_head);
@@ -106,8 +123,8 @@ module l0p_rx_egress (
 
   // The ready input is late, so the next state is worked out for both of its
   // values and ready only picks one.
-  assign next_if_ready = step(state, 1'b1, flit_start, beat_done, cut, full_beat);
-  assign next_if_held = step(state, !state.out_valid, flit_start, beat_done, cut, full_beat);
+  assign next_if_ready = step(state, 1'b1, flit_start, flit_word, beat_done, cut, full_beat);
+  assign next_if_held = step(state, !state.out_valid, flit_start, flit_word, beat_done, cut, full_beat);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -95,6 +95,7 @@ module l0p_rx_lane #(
     in_sync <= pipe_sync_header;
   end
 
+  // copy the rate
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       rate_local <= 1'b0;
@@ -115,9 +116,9 @@ module l0p_rx_lane #(
                  | (in_data[23:16] & in_data[55:48])
                  | (in_data[39:32] & in_data[55:48]);
 
-  // A MARK to a width that leaves this lane out flags the word, because the
-  // partner stops sending on the lane after it and the lane must not hold
-  // up the others while the switch is still in the pipeline.
+  // Flag a MARK to a width that leaves this lane out. The partner stops
+  // sending on the lane after it, and the lane must not hold up the others
+  // while the switch is still on its way to the framing.
   assign in_width = (in_data[25:24] & in_data[41:40])
                   | (in_data[25:24] & in_data[57:56])
                   | (in_data[41:40] & in_data[57:56]);

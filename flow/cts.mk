@@ -1,0 +1,17 @@
+# Clock tree settings
+
+# Tree
+# SLVT buffers are allowed on the clock tree, which has under a thousand cells, to stay
+# inside the 350 ps insertion limit
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_detach.tcl
+
+# Repair after the tree
+# The stock repair runs before the lane clocks exist, so it is skipped and the hook repairs
+# once the constraints have been read again with the tree built
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# Margins in ps
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0

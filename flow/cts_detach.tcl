@@ -1,0 +1,58 @@
+# Clock sinks kept off the tree builder
+
+# Estimate clock wires on M5
+# The platform's clock resistance of 51 ohm/um is that of the lower layers, and the tree is
+# routed on M4 to M7, so its insertion would be overestimated.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+
+# Take the macro clock pins off their nets
+# The tree builder would otherwise put the seven macros on a tree of their own, clocked well
+# before the registers that they talk to. cts_repair.tcl joins them to the register tree.
+set ::macro_clock_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "cts: [$inst getName] has no clock net"
+  }
+  dict set ::macro_clock_nets [$inst getName] [$net getName]
+  $pin disconnect
+  puts "cts: [$inst getName] clk taken off [$net getName]"
+}
+
+# Take the lane mux control registers off the PHY clocks
+# They talk only to each other and to the enables of their own mux's gates. Left on the
+# nets, they were balanced against the lane trees behind the mux with 20 delay buffers,
+# which clocked their synchronizers 400 ps late. cts_repair.tcl hangs them on the clock
+# pin net of the gate that their own PHY clock drives.
+set ::mux_register_gates {}
+foreach mux {u_tx_clock_mux u_rx_clock_mux} {
+  set gates {}
+  foreach gate {u_gate_g6 u_gate_g5} {
+    set inst [$block findInst $mux.$gate]
+    if {$inst eq "NULL"} {
+      error "cts: no instance $mux.$gate"
+    }
+    dict set gates [[[$inst findITerm CLK] getNet] getName] $mux.$gate
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match $mux.* [$inst getName]]} continue
+    if {![string match *DFF* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    if {$net eq "NULL" || ![dict exists $gates [$net getName]]} {
+      error "cts: [$inst getName] is not clocked like a gate of $mux"
+    }
+    dict set ::mux_register_gates [$inst getName] [dict get $gates [$net getName]]
+    $pin disconnect
+    incr count
+  }
+  if {$count == 0} {
+    error "cts: no control registers found in $mux"
+  }
+  puts "cts: $count control registers of $mux taken off the PHY clocks"
+}
