@@ -13,5 +13,5 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
 # Margins in ps
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

@@ -29,6 +29,48 @@ foreach inst [$block getInsts] {
 # which clocked their synchronizers 400 ps late. cts_repair.tcl hangs them on the clock
 # pin net of the gate that their own PHY clock drives.
 set ::mux_register_gates {}
+
+# Synthesis merges equal registers, so a synchronizer stage of a mux can also serve a reset
+# synchronizer of the lane logic. A register whose fanout reaches, through any logic, a
+# register beyond the two muxes on its own PHY clock stays on the balanced tree. Loads in
+# other domains, such as the APB synchronizers of the mux status, don't count.
+proc feeds_own_clock {inst pattern} {
+  set clock [[$inst findITerm CLK] getNet]
+  set nets {}
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend nets [$output getNet]
+    }
+  }
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    if {[dict size $seen] > 500} {
+      return 1
+    }
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set cell [$load getInst]
+      set name [[$cell getMaster] getName]
+      if {[string match *DFF* $name] || [string match SDF* $name] || [string match ICG* $name]} {
+        if {![string match $pattern [$cell getName]] && [[$cell findITerm CLK] getNet] eq $clock} {
+          return 1
+        }
+        continue
+      }
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
 foreach mux {u_tx_clock_mux u_rx_clock_mux} {
   set gates {}
   foreach gate {u_gate_g6 u_gate_g5} {
@@ -46,6 +88,10 @@ foreach mux {u_tx_clock_mux u_rx_clock_mux} {
     set net [$pin getNet]
     if {$net eq "NULL" || ![dict exists $gates [$net getName]]} {
       error "cts: [$inst getName] is not clocked like a gate of $mux"
+    }
+    if {[feeds_own_clock $inst {u_[tr]x_clock_mux.*}]} {
+      puts "cts: [$inst getName] also feeds lane logic on its clock and stays on the tree"
+      continue
     }
     dict set ::mux_register_gates [$inst getName] [dict get $gates [$net getName]]
     $pin disconnect

@@ -35,6 +35,8 @@
         .equ ST_LINK_UP,        0x100
         .equ ST_TX_MUX_G5,      0x200
         .equ ST_RX_MUX_G5,      0x400
+        .equ ST_TX_MUX_G6,      0x2000
+        .equ ST_RX_MUX_G6,      0x4000
         .equ ST_PHY_SEEN,       0x800
 
         .equ OS_WREQ,           0x69
@@ -532,11 +534,11 @@ rate_switch:
 1:
         sw      t0, LINK_CTRL(s0)
 
-        # wait for both muxes and the PHY status, then clear it (step 5)
-        li      a1, ST_TX_MUX_G5 | ST_RX_MUX_G5
-        li      a2, 0
+        # wait for both muxes on the new clock and the PHY status, then clear it (step 5)
+        li      a1, ST_TX_MUX_G5 | ST_RX_MUX_G5 | ST_TX_MUX_G6 | ST_RX_MUX_G6
+        li      a2, ST_TX_MUX_G6 | ST_RX_MUX_G6
         beqz    a3, 1f
-        mv      a2, a1
+        li      a2, ST_TX_MUX_G5 | ST_RX_MUX_G5
 1:
         andi    t0, a4, MODE_RESUME
         bnez    t0, 1f

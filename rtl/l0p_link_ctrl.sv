@@ -50,7 +50,9 @@ module l0p_link_ctrl (
   output logic        ev_link_up_change,
 
   // clock mux state and PHY status
+  input  logic        tx_mux_on_g6,
   input  logic        tx_mux_on_g5,
+  input  logic        rx_mux_on_g6,
   input  logic        rx_mux_on_g5,
   input  logic        pipe_phy_status,
 
@@ -161,7 +163,9 @@ module l0p_link_ctrl (
 
   // APB domain
   logic        mailbox_rst_n;
+  logic        tx_mux_g6_apb;
   logic        tx_mux_g5_apb;
+  logic        rx_mux_g6_apb;
   logic        rx_mux_g5_apb;
   logic        phy_status_seen_apb;
   logic        os_served_apb;
@@ -613,6 +617,20 @@ module l0p_link_ctrl (
     .q     (rx_mux_g5_apb)
   );
 
+  l0p_sync_bit u_tx_mux_g6_sync (
+    .clk   (apb_clk),
+    .rst_n (link_rst_apb_n),
+    .d     (tx_mux_on_g6),
+    .q     (tx_mux_g6_apb)
+  );
+
+  l0p_sync_bit u_rx_mux_g6_sync (
+    .clk   (apb_clk),
+    .rst_n (link_rst_apb_n),
+    .d     (rx_mux_on_g6),
+    .q     (rx_mux_g6_apb)
+  );
+
   l0p_sync_bit u_phy_status_sync (
     .clk   (apb_clk),
     .rst_n (link_rst_apb_n),
@@ -659,7 +677,9 @@ module l0p_link_ctrl (
   assign st_link_status = {
     tx_status_apb[15:8],      // lane_awake, TX snapshot
     rx_status_apb[11:4],      // lane_fail, RX snapshot
-    3'd0,
+    1'b0,
+    rx_mux_g6_apb,            // rx_mux_g6, own synchronizer
+    tx_mux_g6_apb,            // tx_mux_g6, own synchronizer
     rx_status_apb[3],         // ack_frozen, RX snapshot
     phy_status_seen_apb,      // phy_status_seen, own synchronizer
     rx_mux_g5_apb,            // rx_mux_g5, own synchronizer
