@@ -65,10 +65,10 @@ clock, and sees the other side's signals through two more.
   only after it has seen both low, and then turns its enable on.
 
 Each side sees a changing select at its own time, so the grant and not the select decides
-which side may run, and the two enables are not on together. The enables are reported to
-the link controller, which shows the g5 enables in ``LINK_STATUS``. ``test_mode`` enables
-the scan input and forces both functional enables off. The control flops and the first
-stage of each synchronizer are kept off the scan chains.
+which side may run, and the two enables are not on together. All four enables are reported
+to the link controller, which shows them in ``LINK_STATUS``. ``test_mode`` enables the scan input and
+forces both functional enables off. The control flops and the first stage of each
+synchronizer are kept off the scan chains.
 
 A switch to Gen5 takes about 15 ns from the select reaching the muxes, and the mux output
 stays low for about 12 ns of it. A switch back to Gen6 takes about 10 ns with the output
@@ -80,7 +80,9 @@ g6 side wants the output whatever the select, and the g5 side drops its request 
 enable through the D inputs of its flops on pclk_g5, so the g5 clock stops after a whole
 pulse. At Gen6 the lane clocks therefore run on through the reset. At Gen5 they stop after
 a whole g5 pulse and restart on pclk_g6 within about 10 ns of ``link_rst_n`` falling. In
-both cases the lane domains receive their synchronous reset from running clocks.
+both cases the lane domains receive their synchronous reset from running clocks, provided
+``link_rst_n`` stays low for the minimum given in *Twinberry-L0P specification*, section
+'Resets'.
 
 The per-lane clock gates (8 on TX, 8 on RX) stop the lane logic of shed lanes. They are
 kit ICG cells whose test enable holds them open in scan shift.
@@ -184,31 +186,34 @@ leaves about 200 ps for the output path.
 Forwarded clocks
 ----------------
 
-``fl_tx_clk`` and ``fl_rx_clk`` are taken at the mux outputs, ahead of the lane gates and
+``fl_tx_clk`` and ``fl_rx_clk`` are tapped at the mux outputs, ahead of the lane gates and
 the tree, and each has a separate buffer chain to its pin. Both pins sit on the north edge
 at the boundary between RX and TX, straight north of the muxes, and each chain is about
-125 um long. The flit layer builds its tree from these pins.
+125 um long. During a rate change the forwarded clocks stop low for up to about 12 ns and
+resume at the new rate. In ``scan_shift`` they carry ``scan_clk``.
 
-The flit-layer port budgets count from the mean arrival M at the block's flit-layer port
-registers. For these budgets to hold on the flit-layer side, its registers must see the
-clock at M as well. It therefore builds M - A of insertion from the pin, where A is the
-arrival at the pin. Any difference between its register arrival and M is taken from its
-share of the 400 ps budgets. The targets below will be measured on each routed run and are
-carried by the Liberty models as the delay from ``pclk_g6`` or ``pclk_g5`` to the
-forwarded clock pins.
+The flit-layer port budgets count from M, the mean clock arrival at the block's flit-layer
+port registers, which is about 250 ps after the edge at the pclk pins at SS. For these
+budgets to hold on the flit layer's side, its own registers must see the clock at M as
+well. Its tree must therefore have an insertion of M - A from the forwarded-clock pin,
+where A is the arrival at that pin. Any difference between its register arrival and M is
+taken from its share of the 400 ps budgets.
 
-===========================================================  ==============  ==============
-target, after the edge at the pclk pin                       SS (ps)         FF (ps)
-===========================================================  ==============  ==============
-A, arrival at ``fl_tx_clk`` and ``fl_rx_clk``                120 to 180      70 to 110
-difference between the two forwarded clocks                  20 at most      15 at most
-M, mean arrival at the flit-layer port registers             240 to 290      140 to 180
-===========================================================  ==============  ==============
+==================================================================  ===========  ===========
+target                                                              SS (ps)      FF (ps)
+==================================================================  ===========  ===========
+A, arrival at ``fl_tx_clk`` and ``fl_rx_clk`` after the pclk edge   120 to 180   70 to 110
+difference between the two forwarded clocks                         20 at most   15 at most
+M, mean arrival at the block's flit-layer port registers            about 250    about 150
+insertion of the flit layer's tree from the pin, M - A              70 to 130    40 to 80
+==================================================================  ===========  ===========
 
-The targets are the same in both rate modes, since the path has the same cells. At SS the
-flit layer therefore builds about 110 ps of insertion. During a rate change the forwarded
-clocks stop low for up to about 12 ns and resume at the new rate. In ``scan_shift`` they
-carry ``scan_clk``.
+The FF column takes the tree at about 0.6 of its SS delay, as in 'PIPE RX hold'. The
+targets are the same in both rate modes, since the path has the same cells. They are
+targets, not measurements: no routed run has measured the forwarded clocks yet. Once they
+are measured on a routed run, the Liberty models carry them as the delay from ``pclk_g6``
+or ``pclk_g5`` to the forwarded-clock pins, and the flit layer builds its tree from those
+figures.
 
 Pulse width
 -----------

@@ -12,22 +12,25 @@ missed in operation, rate and width changes included. It is medium where the har
 reset to appear or falls on a timing budget or the power policy, and low where a test
 criterion or the sizing is wrong.
 
-The last column names the testbench runs by their ``+test`` names, the project's scripts,
-or the sign-off checks that cover the case. A run marked *planned* does not exist yet, and
-the case stays open until it passes.
+The column *covered by* names the testbench runs by their ``+test`` names, the project's
+scripts, or the sign-off checks that cover the case, each with its result at commit
+f02e13f. A check marked *planned* does not exist yet, and one marked *being added* is being
+written. A case is closed when every check that covers it exists and passes, and open
+otherwise.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 32 7 34 22
+   :widths: 5 28 7 30 22 8
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - state
    * - R1
      - A NAK captured at E0 still found ``fl_tx_ready`` high. A new flit then started at
        E1, and its four writes held the single macro port until E4. The first replayed beat
@@ -47,8 +50,9 @@ First review
        (8 and 10), which is a known exception to the limit of 7.
      - Replay pipeline model, which reaches 7 at both rates and no more, with width
        switches left out. Bench ``nak`` and ``gen5``, with the NAK one cycle before a
-       flit boundary, at it, during a replay and on a Gen5 stall (planned). Sign-off
-       ``goals`` on the NAK replay figure (planned).
+       flit boundary, at it, during a replay and on a Gen5 stall (pass, worst 6 and 7
+       cycles). Sign-off ``goals`` on the NAK replay figure (planned).
+     - open
    * - R2
      - Deskew was set only when a lane was added. Nothing is added after ``link_rst_n``,
        and after a rate change the offsets are wrong (1.6 ns of skew is 2 cycles at Gen6
@@ -60,8 +64,10 @@ First review
        the latest lane, frames from the same set and resumes only when all lanes are
        aligned. Skew up to (DESKEW_DEPTH - 1) lane cycles is absorbed, and a lane beyond
        it is left out and reported.
-     - bench ``skew`` (skew up to the limit, changed at each rate switch, one lane
-       beyond it) and ``rate`` (planned). Gate-level rate-change test (planned).
+     - Bench ``skew`` (skew up to the limit, changed at each rate switch, one lane
+       beyond it) and ``rate`` (pass). Gate-level rate-change test,
+       ``scripts/gate_rate.sh`` (being added).
+     - open
    * - R3
      - At 32 GT/s the PIPE takes no data in one cycle of 65 and each block needs a sync
        header. Because the pipeline could not hold a beat inside a flit, about one flit
@@ -71,7 +77,8 @@ First review
        keeps a 65-cycle frame whose data cycles hold whole flits at any width, refuses
        a flit start that would reach the stall, and pauses replay reads for it. Gen5 x8
        carries 64 beats in 65 cycles, and the throughput targets are measured at Gen6.
-     - bench ``gen5`` with a beat-exact scoreboard (planned).
+     - Bench ``gen5`` with a beat-exact scoreboard (passes).
+     - closed
    * - R4
      - The RX width was decided by a single one-cycle marker. One corrupted marker (about
        one x8 switch in 2,000 at a raw bit error rate of 1e-6) left the RX at the old
@@ -80,8 +87,9 @@ First review
      - The marker is sent on two consecutive flit boundaries and taken on a majority of
        the active lanes within a stated bit-error tolerance. Each negotiation step has a
        time-out and retries, and the APB realign command derives width and deskew again.
-     - bench ``errors`` (bit errors in one marker and in one negotiation message) and
-       ``width`` (planned).
+     - Bench ``errors`` (bit errors in one marker and in one negotiation message) and
+       ``width`` (pass).
+     - closed
    * - R5
      - During a rate change the two muxes switched on different edges, ``fl_ack_`` has
        no ready, and paths from rx_lclk_g6 to tx_lclk_g5 were timed in no mode. An ACK
@@ -91,8 +99,10 @@ First review
      - While the sequencer freezes the ACK transfer to tx_lclk, ACKs are merged on
        rx_lclk into one cumulative number and a sticky NAK. One select bit drives both
        muxes. ``pipe_phy_status`` is caught in a sticky flag on pclk_g6.
-     - Gate-level rate-change test with ACKs and NAKs sent across each switch (planned).
-       Bench ``rate`` with the lost and duplicated flit scoreboard (planned).
+     - Bench ``rate`` with the lost and duplicated flit scoreboard (passes). Gate-level
+       rate-change test with ACKs and NAKs sent across each switch,
+       ``scripts/gate_rate.sh`` (being added).
+     - open
    * - R6
      - ``link_rst_n`` at Gen5 preset the mux to Gen6 about 2 ns before g5 was off, which
        put low pulses of 100 ps and 400 ps on the lane clock while the lane flops were in
@@ -103,9 +113,10 @@ First review
        and the select bit (reset only by ``link_rst_n``) returns to Gen6. The lane reset
        is held until the lane clock has run on g6. An APB reset alone leaves the select
        as it is, and the firmware start-up completes or abandons a change under way.
-     - bench ``resets`` (``link_rst_n`` at each step of a rate switch and in steady Gen5,
-       ``apb_rst_n`` during a rate change) (planned). Four-state reset simulation
-       (planned).
+     - Bench ``resets`` (``link_rst_n`` at each step of a rate switch and in steady Gen5,
+       ``apb_rst_n`` during a rate change) (passes). Four-state reset simulation,
+       ``scripts/reset_sim.sh`` (passes on the RTL and the synthesized netlist).
+     - closed
    * - R7
      - Pin buffer, mux, a separate scan mux and the lane clock gate used about 170 ps at
        SS before the first tree buffer. A 230 um tree then reached about 370 ps against
@@ -116,8 +127,9 @@ First review
        budgeted by stage to about 300 ps, and clock cells may be SLVT. Delay cells on the
        RX inputs (the platform's HB cells, freed from its dont-use list) are planned in
        case the tree cannot reach the RX port registers by about 290 ps.
-     - Clock script, insertion and skew on the routed design (planned). Sign-off
-       ``slack``, hold at SS and FF (planned).
+     - Clock report script, ``scripts/clock_report.sh``, insertion and skew on the routed
+       design (being added). Sign-off ``slack``, hold at SS and FF (planned).
+     - open
    * - R8
      - Width down was tested only at the end of a busy period, and a link whose traffic
        stopped kept its width. With whole-cycle B and G a 4-cycle busy period added
@@ -126,8 +138,9 @@ First review
      - The down test also runs when the running idle count passes a programmable
        runway, which is then taken as the idle period. B and G keep 4 fraction bits.
        The citation is sections III-A and IV.
-     - bench ``policy``, with the reference model's cases and a run in which traffic
-       stops and the width steps down to x1 (planned).
+     - Bench ``policy``, with the reference model's cases and a run in which traffic
+       stops and the width steps down to x1 (passes).
+     - closed
    * - R9
      - The 500 ps pulse criterion failed on each steady Gen6 cycle with real delays,
        because the OR gate's rise and fall differ by about 6 ps at SS and leave a
@@ -137,7 +150,9 @@ First review
        500 ps can only be a runt from the switching logic. Duty-cycle distortion of the
        real cells is judged by the pulse-width slack at every corner. The requirement is
        unchanged.
-     - Gate-level rate-change test (planned). Sign-off ``slack``, pulse width (planned).
+     - Gate-level rate-change test, ``scripts/gate_rate.sh`` (being added). Sign-off
+       ``slack``, pulse width (planned).
+     - open
    * - R10
      - An 8-beat egress buffer (4,096 flops) outweighed the deskew FIFOs, so
        DESKEW_DEPTH no longer set the size, and its whole range moved the cell count by
@@ -146,7 +161,9 @@ First review
      - The egress buffer holds one flit (4 beats). The first synthesis sets
        DESKEW_DEPTH, and if no value in range comes near 50,000 cells the planned size is
        corrected in the specification.
-     - Sign-off ``size`` and the cell count of the first synthesis in runs/ (planned).
+     - Cell count of the first synthesis at each depth, recorded with the runs (done:
+       62,393 cells at depth 4, planned size corrected to about 60,000).
+     - closed
 
 The same review found no failing case for the fresh TX latency of 2 edges, the replay
 capacity of 64 flits against 10-bit sequence numbers, x1 at 32 cycles a flit, the area and
@@ -159,72 +176,82 @@ Second review
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 32 7 34 22
+   :widths: 5 28 7 30 22 8
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - state
    * - S1
-     - At Gen6 a flit whose first lane word matches the OS header within the tolerance is
+     - At Gen6 a flit whose first word on some lane lies within the OS header tolerance is
        taken for an ordered set and removed. Its replay carries the same bytes and fails
        the same way, so the link hangs.
      - high
-     - The TX sends a DF set before any flit whose first word on an active lane lies
-       within two bits of the header, and the RX takes the block after a DF as a flit
-       whatever it holds. The TX keeps one flag per width for each replay slot, which
-       tells a replay at another width whether it needs a DF. Gen5 needs none, because the
-       sync header separates data from ordered sets.
-     - bench ``df`` (built; at commit 715be5b it fails on the RX width-switch fault
-       listed as open, not on a DF case).
+     - A DF set goes before any flit whose first word on an active lane is within two
+       bits of the header, and the RX takes the block after a DF as a flit. The TX keeps
+       one such flag per width for each replay slot, so a replay at another width knows
+       whether it needs a DF. Gen5 needs none, because the sync header marks data.
+     - Bench ``df``, flits that look like ordered sets at each width, with replays
+       (passes).
+     - closed
    * - S2
-     - At Gen5, resetting one end alone brings it up at Gen6 while the partner stays at
-       Gen5. Rate is negotiated only in band, so the two ends do not meet again.
+     - At Gen5 a reset of one end alone brings it up at Gen6 while the partner stays at
+       Gen5. Rate is negotiated only in band, so the two ends never meet again.
      - high
-     - After the lane reset the TX holds all lanes in electrical idle for 128 lane
-       cycles before it trains. An RX that sees electrical idle on all its active lanes
-       for 32 lane cycles outside the idle period of its TX flags a partner reset,
-       returns both directions to x8 and trains, and the firmware returns the rate to
-       Gen6.
-     - bench ``resets``, with the partner reset alone in steady Gen5 (passes at
-       715be5b).
+     - After the lane reset the TX holds every lane in electrical idle for 128 lane
+       cycles. An RX that sees electrical idle on all its active lanes for 32 lane cycles
+       outside its own TX's idle period takes it as a partner reset, returns to x8 and
+       trains, and the firmware returns the rate to Gen6.
+     - Bench ``resets``, with a reset of the partner alone in steady Gen5 (passes).
+     - closed
    * - S3
-     - After an idle gap the RX cannot find the start of the next flit, because the gap
-       word was undefined and framing came only from the alignment set. At Gen5 a flit
-       could also start in the middle of a block.
+     - After an idle gap the RX could not find the start of the next flit, because the
+       gap was undefined and framing came only from the alignment set. At Gen5 a flit
+       could also start inside a block.
      - high
-     - Every lane cycle between flits carries an ordered set, with IDLE as the fill, so
-       the stream is a sequence of whole blocks framed from the last ALIGN. At Gen5 each
-       flit and ordered set starts on a block boundary.
-     - bench ``gaps`` (passes at 715be5b).
+     - Every lane cycle between flits carries an ordered set, IDLE when there is nothing
+       else, so the stream is a sequence of whole blocks framed from the last ALIGN. At
+       Gen5 every flit and ordered set starts on a block boundary.
+     - Bench ``gaps``, random idle gaps both ways (passes).
+     - closed
    * - S4
-     - A link reset during a rate change leaves the sequencer running. Its next store
-       sets the clock select to Gen5 while ``pipe_rate`` has returned to Gen6.
+     - A link reset during a rate change leaves the sequencer running, and its next
+       store sets the clock select to Gen5 while ``pipe_rate`` has gone back to Gen6.
      - medium
-     - The lane reset sets ``IRQ_STATUS.link_reset``. While it is set, writes to
-       ``LINK_CTRL.rate``, ``LINK_CTRL.clk_sel``, ``WIDTH_CMD`` and ``OS_TX`` are
-       ignored. The firmware has to notice the reset, abandon the operation and clear the
-       flag before it can act again.
-     - bench ``resets``, ``link_rst_n`` at each step of a rate change with the firmware
-       running (passes at 715be5b).
+     - The lane reset sets the sticky ``IRQ_STATUS.link_reset``. While it is set, writes
+       to ``LINK_CTRL.rate``, ``LINK_CTRL.clk_sel``, ``WIDTH_CMD`` and ``OS_TX`` are
+       dropped, so the firmware must notice the reset, abandon its operation and clear
+       the flag before it can act again.
+     - Bench ``resets``, ``link_rst_n`` at seven steps of a rate change with the firmware
+       running (passes).
+     - closed
    * - S5
-     - With no arrival budget for the forwarded clocks ``fl_tx_clk`` and ``fl_rx_clk``,
-       the flit-layer ports could pass sign-off at the block and fail at integration.
+     - The forwarded clocks ``fl_tx_clk`` and ``fl_rx_clk`` had no arrival budget, so the
+       flit-layer ports could pass sign-off at the block and fail at integration.
      - medium
-     - Both forwarded clocks are taken at the mux outputs, and their arrival window at
-       the pins is stated in *Twinberry-L0P clocking*, section 'Forwarded clocks'.
-     - Clock script, forwarded-clock arrival at both pins in both rate modes (planned).
-       Sign-off ``slack`` and ``clocks`` on the flit-layer ports (planned).
+     - Both forwarded clocks are tapped at the mux outputs. Their arrival window at the
+       pins, and the insertion the flit layer's tree needs to meet the mean arrival at
+       the port registers, are given as targets in *Twinberry-L0P clocking*, section
+       'Forwarded clocks'.
+     - Clock report script, ``scripts/clock_report.sh``, arrival at both pins and at the
+       flit-layer port registers in both rate modes on the routed design (being added).
+       The first clock-tree pass could not measure them. Sign-off ``slack`` and
+       ``clocks`` on the flit-layer ports (planned).
+     - open
    * - S6
-     - Asserting ``link_rst_n`` could put a runt pulse on the lane clocks and on the
+     - Asserting ``link_rst_n`` could put a runt pulse on the lane clocks and the
        forwarded clocks, because a mux enable could fall inside the clock gate's setup
        window.
      - medium
      - ``link_rst_n`` is synchronized separately on pclk_g6 and pclk_g5, and an enable
        that the reset turns off is cleared through the D input of its flop on that
-       input's clock. A clock then stops only after a whole pulse.
-     - bench ``resets`` and the gate-level rate-change test, with ``link_rst_n``
-       asserted in each state of the mux and the pulse width checked at both mux outputs
-       (planned). Four-state reset simulation, ``scripts/reset_sim.sh`` (passes on the RTL
-       and the synthesized netlist).
+       input's own clock, so a clock stops only after a whole pulse. The minimum width of
+       ``link_rst_n`` is stated in *Twinberry-L0P specification*, section 'Resets'.
+     - Mux runt test, ``scripts/mux_runt.sh``, ``link_rst_n`` asserted in each state of
+       the mux with the pulse width checked at both mux outputs (being added). Bench
+       ``resets``, which fails on a lane-clock phase under half a period in RTL (passes).
+       Four-state reset simulation, ``scripts/reset_sim.sh`` (passes on the RTL and the
+       synthesized netlist).
+     - open

@@ -79,10 +79,33 @@ Flit layer RX
 -------------
 
 A beat moves when ``fl_rx_valid`` and ``fl_rx_ready`` are high at an rx_lclk edge. Beats
-leave in order. Every fourth beat since the lane reset ends a flit, since flits are
-dropped whole. ``fl_rx_valid`` can be low between the beats of a flit. The egress buffer
-holds one flit. A flit whose first beat finds no room for all four is dropped whole and
-counted in ``RX_DROPS``, and ``IRQ_STATUS.rx_drop`` is set.
+leave in order, and ``fl_rx_valid`` can be low between the beats of a flit. A flit is
+delivered with all four beats or not at all, so every fourth beat since the lane reset
+ends a flit. A beat reaches ``fl_rx_data`` 5 lane cycles after the edge that captures its
+last lane word at the ``pipe_rx_`` pins at x8, and 6 at x4, x2 and x1, at either rate.
+
+The egress buffer holds one flit, in a ring of three beats and the ``fl_rx_data``
+register. A flit is kept when, at the edge that completes its first beat, the ring is
+empty, ``fl_rx_data`` is empty or taken at that edge, and the ring has not been full while
+that beat was assembled. Otherwise the flit is dropped whole, counted in ``RX_DROPS``, and
+``IRQ_STATUS.rx_drop`` is set. The RX cannot hold back the partner, so keep
+``fl_rx_ready`` high. At x8 a single low cycle between back-to-back flits drops the next
+flit, which the flit layer then recovers by its NAK and the partner's replay.
+
+The RX delivers what it frames, and the flit layer must reject damaged flits by its CRC
+and sequence-number checks, as it does for bit errors on the link. Such flits reach
+``fl_rx`` in three cases:
+
+- A flit cut short by a realignment (a realign or retrain command, a rate change, a
+  partner reset, an RX width increase, or an ALIGN window that restarts the framing inside
+  a flit) is delivered with all four beats when its first beat was complete, the beats
+  after the cut carrying stale data. When its first beat was not complete, it is
+  discarded and not counted.
+- During a rate change the two ends switch at different moments. Until this end's RX
+  drops its alignment at its own switch, it frames whatever the PHY delivers, and words
+  received at the wrong rate are delivered as flits.
+- While a failed lane is still inside the RX width, the bytes it carries in each flit are
+  not valid (*Twinberry-L0P specification*, section 'Training and alignment').
 
 ACK and NAK
 -----------
@@ -141,7 +164,8 @@ offset       name                access  fields
 0x2018       LINK_STATUS         RO      bits 1:0 tx_width, 3:2 rx_width, 4 rate, 5 rx_aligned,
                                          6 tx_training, 7 tx_idle, 8 link_up, 9 tx_mux_g5,
                                          10 rx_mux_g5, 11 phy_status_seen, 12 ack_frozen,
-                                         23:16 lane_fail, 31:24 lane_awake
+                                         13 tx_mux_g6, 14 rx_mux_g6, 23:16 lane_fail,
+                                         31:24 lane_awake
 0x201C       WIDTH_CMD           RW      bits 1:0 new width; a write starts a TX switch; dropped
                                          while IRQ_STATUS.link_reset is set
 0x2020       OS_TX               RW      bits 7:0 type, 15:8 arg; a write sends one set at the
@@ -171,6 +195,12 @@ other registers by ``apb_rst_n``. ``IRQ_STATUS.link_reset`` is held at 1 while t
 reset lasts. An event in the same cycle as a W1C clear keeps its bit set. ``OS_RX`` reads
 as empty in the cycle after a pop; when the core and the APB read it in the same cycle,
 the core gets the entry.
+
+``LINK_STATUS.tx_mux_g5``, ``rx_mux_g5``, ``tx_mux_g6`` and ``rx_mux_g6`` are the enables
+of the two lane-clock muxes. During a switch both enables of a mux are clear for a few
+cycles. ``LINK_STATUS.lane_fail`` keeps the mark of a failed lane while the lane is shed,
+until a retrain, a partner reset or the lane reset (*Twinberry-L0P specification*, section
+'Training and alignment').
 
 An APB access takes one wait state for a register and two for a memory, plus one for each
 cycle in which the core holds the data memory. ``apb_paddr[1:0]`` is ignored. The core
@@ -206,4 +236,6 @@ field        FW_STATUS
 31:16        tag of the last command ended
 ===========  =================================================================================
 
-A width command moves one step at a time until it reaches the width asked for.
+A width command moves one step at a time until it reaches the width asked for. While the
+state is not 0, the firmware refuses the partner's width and rate requests
+(*Twinberry-L0P specification*, section 'Width change').

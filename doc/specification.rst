@@ -20,11 +20,13 @@ Sizing parameter
 of the RX deskew FIFOs, and so the skew that can be absorbed, (DESKEW_DEPTH - 1) lane
 cycles: 3 ns at Gen6 and 6 ns at Gen5 with 4 entries.
 
-The value is chosen as the one whose cell count lies nearest the planned size. The first
-synthesis gave 59,661 cells at depth 3, 62,393 at 4, 65,173 at 5 and 68,423 at 6, before
-scan and repair. None comes near the 50,000 first planned, so the planned size is
-corrected to about 60,000 cells, and the depth nearest it is 3. The default stays 4 until
-the testbench's skew run passes at depth 3, where it now fails at start-up.
+The first synthesis gave 59,661 cells at depth 3, 62,393 at 4, 65,173 at 5 and 68,423 at
+6, before scan and repair. None comes near the 50,000 first planned, and the planned size
+is corrected to about 60,000 cells. The RX must absorb 3 lane cycles of skew (3 ns at
+Gen6), which the testbench's skew run applies from start-up. Depth 4 is the smallest depth
+that does so and passes that run. At depth 3 two of its lanes lie beyond the limit and are
+left out, and flits reach ``fl_rx`` damaged until the firmware narrows the link. The
+default is therefore 4, and the design is about 62,400 cells at that depth.
 
 Units
 -----
@@ -131,6 +133,31 @@ markers of a width switch is replayed after 8 or 10 cycles at x8. That case miss
 requirement of 7 and is listed as open. Replays also wait for training and electrical
 idle, which have no bound.
 
+RX pipeline
+-----------
+
+Each lane registers its ``pipe_rx_`` inputs, classifies the word (OS header, ALIGN, a MARK
+that sheds the lane) in a second register, writes it to its deskew FIFO and registers the
+FIFO head. The destriper registers the words of all lanes together with their OS decode,
+frames the block and assembles the beat, which goes to ``fl_rx_data`` at x8 and into the
+egress ring at the narrower widths. On the lane that found ALIGN last a word stays one
+cycle in the FIFO, and earlier lanes hold theirs longer.
+
+Measured from the edge that captures the last lane word of a beat at the ``pipe_rx_``
+pins, on the latest lane, to the edge that puts the beat on ``fl_rx_data`` with
+``fl_rx_valid`` high, the latency is:
+
+=================  ======  ==================================================
+width              cycles  last stage
+=================  ======  ==================================================
+x8                 5       destriper straight to ``fl_rx_data``
+x4, x2, x1         6       egress ring, then ``fl_rx_data``
+=================  ======  ==================================================
+
+The figures are the same at Gen5, where a frame stall that falls inside a beat delays the
+rest of it by one cycle. The egress rules, and what the flit layer receives of a flit that
+a realignment cuts short, are given in *Twinberry-L0P interface*, section 'Flit layer RX'.
+
 Lane protocol
 -------------
 
@@ -228,13 +255,40 @@ change, after the markers of a width increase, on a realign or retrain command, 
 partner reset is detected, and when it receives an ALIGN with bit 0 clear while it is not
 training (the partner asks for realignment).
 
-Every received ALIGN aligns the RX. Each lane looks for ALIGN in its raw stream. From the
-first lane that finds it, the lanes that find it within (DESKEW_DEPTH - 1) lane cycles are
-aligned against the latest of them, so that their ALIGN words leave the FIFOs in the same
-cycle. A lane that does not find it in that window is marked failed in ``LINK_STATUS``
-and left out, and ``IRQ_STATUS.align_fail`` is set. The RX reports aligned when every
-active lane that is not failed is aligned. The firmware then reduces the width to the
-widest set of lanes 0 to W-1 that has no failed lane.
+The RX aligns on ALIGN sets. Each lane looks for ALIGN in its raw stream, ahead of its
+deskew FIFO. An alignment window opens in the lane cycle in which the first lane that may
+open one finds ALIGN, and lasts DESKEW_DEPTH lane cycles: that cycle and DESKEW_DEPTH - 1
+more, counted whether or not ``pipe_rx_data_valid`` is high. It closes early once every
+active lane has found ALIGN. The lanes that found it in the window are aligned against the
+latest of them, so that their ALIGN words leave the FIFOs in the same cycle, and framing
+restarts from that ALIGN. At Gen5 ALIGN is found only in the first cycle of a block, so at
+the default depth a window spans two blocks.
+
+Which lanes may open a window depends on the state of the RX:
+
+- While it is not aligned, any active lane. The RX drops its alignment after the lane
+  reset, on a realign or retrain command, on a partner reset, when the rate changes and
+  when the RX width increases.
+- While it is aligned, only an active lane that is not failed, and only after the RX has
+  decoded an ALIGN in its framed stream since the last flit. An aligned RX therefore aligns
+  again from the second ALIGN of the partner's training onward, and data inside a flit that
+  looks like ALIGN cannot open a window.
+
+Once a window is open, every active lane can join it, a failed one included.
+
+A window counts when more than half of the active lanes found ALIGN in it, or exactly half
+with lane 0 among them. A window that does not count changes nothing, and the next ALIGN
+opens a new one. When a window counts, every active lane that did not find ALIGN in it is
+marked failed in ``LINK_STATUS.lane_fail`` and left out, and ``IRQ_STATUS.align_fail`` is
+set. The RX reports aligned when every active lane that is not failed is aligned. The
+firmware then reduces the width to the widest set of lanes 0 to W-1 that has no failed
+lane. Until it does, flits are still received at the old width, and the bytes that a
+failed lane carries in them are not valid.
+
+A failed lane keeps its mark while it is shed. Width switches, realigns and rate changes
+at the narrower width leave it set, so the firmware never widens the link onto the lane.
+The mark is cleared only by an alignment in which the lane is active, which after a failure
+means a retrain or a partner reset (both return to x8) or the lane reset.
 
 Width change
 ~~~~~~~~~~~~
@@ -254,11 +308,19 @@ The RX switches on the partner's markers. It recognizes MARK by the OS rule on t
 lanes; after copy 0 the switch happens after the next block, after copy 1 it happens at
 once, so one lost marker changes nothing. After a width increase the RX aligns again.
 
-A WREQ that arrives while this end's own request is outstanding is refused (WNAK): the root
-port's request stands. Width and rate requests never overlap: a request of one kind that
-arrives while a change of the other kind is under way is refused. Every negotiation step
-has a time-out of 4,096 APB cycles and up to three retries; after the last the firmware
-retrains the link at Gen6 x8.
+While the firmware is busy with an operation of its own (``FW_STATUS`` state other than 0:
+a host command, a policy step, an answer to the partner or a recovery), it refuses every
+WREQ with WNAK and every RREQ with RNAK, each carrying the width or rate asked for, and
+goes on with its operation. The partner can ask again once the state is back at 0. When
+both ends ask at once, the root port's request therefore stands, and the partner is
+expected to give up its own request and answer. An idle firmware refuses a WREQ that is
+not one step from the current width, that reaches a failed lane, or that arrives while the
+TX and RX widths differ. It refuses an RREQ for the rate in force or for an unknown rate,
+or one that arrives while the widths differ. Width and rate changes therefore never
+overlap.
+
+Every negotiation step has a time-out of 4,096 APB cycles and is sent up to three more
+times. After the last time-out the firmware retrains the link at Gen6 x8.
 
 Rate change
 ~~~~~~~~~~~
@@ -271,13 +333,27 @@ After RREQ and RACK, the firmware at each end:
 3. sets ``LINK_CTRL.ack_freeze``;
 4. writes ``LINK_CTRL.rate`` and ``LINK_CTRL.clk_sel`` together, which sets ``pipe_rate``
    and switches both muxes from one select bit;
-5. waits until both muxes report the new clock in ``LINK_STATUS`` and ``phy_status_seen``
-   is set, then clears it;
+5. waits until both muxes run on the new clock (``LINK_STATUS.tx_mux_g5`` and ``rx_mux_g5``
+   set and the two g6 bits clear for Gen5, the reverse for Gen6) and ``phy_status_seen`` is
+   set, then clears it;
 6. writes ``LINK_CMD.realign`` and waits for ``LINK_STATUS.link_up``;
 7. clears ``ack_freeze`` and ``tx_stop``.
 
 While the transfer is frozen, ACKs are merged on rx_lclk into the latest sequence number
 and a sticky NAK, and the merged result is passed to the TX when the freeze ends.
+
+The PHY must answer the change of ``pipe_rate`` with a ``pipe_phy_status`` pulse at least
+one pclk_g6 cycle wide, in the window that *Twinberry-L0P clocking*, section 'Port
+budgets', gives for that port. The firmware waits in step 5 for 4,096 apb_clk cycles
+(20.5 us) from its write in step 4, so the pulse must come within about 20 us of the rate
+change, less the few cycles that the crossings take. Without it the step times out: the
+firmware returns the link to Gen6, retrains it, and a host command ends with result 2
+(timed out). Any pulse after the clear in step 1 ends the wait, whatever its cause. When
+the firmware completes a rate change that an APB reset cut short, it does not wait for
+``phy_status_seen``.
+
+``LINK_STATUS`` shows both enables of each mux, each through its own synchronizer, so a
+mux that never turns the new clock on is caught in step 5.
 
 Electrical idle and partner reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,7 +394,8 @@ sums of two, set in ``POLICY_CFG``, and ``gamma2 = h * (delta * (1 + gamma1) - 1
 ``delta = 1/2`` and ``h = 1/2`` is the hysteresis of section III-A. Only one request is
 raised at a time, and none while a width or rate change is under way (``tx_stop`` set, the
 TX training, TX and RX widths differing, or the TX width differing from the last commanded
-width).
+width). The firmware sets ``LINK_CTRL.policy_enable`` at start-up and again after every lane
+reset, which clears it.
 
 The exact arithmetic, which the reference model follows bit for bit, is:
 
@@ -361,10 +438,10 @@ handshake: an input's enable rises only after the other input's enable, synchron
 its domain, is low. The scan input is enabled by ``test_mode``, which also forces the
 others off. Both muxes take one select bit, ``LINK_CTRL.clk_sel``.
 
-``link_rst_n`` is synchronized separately on pclk_g6 and pclk_g5, and each mux enable is
-cleared through its flop's D input on its own clock, so the clock stops after a whole
-pulse. The select bit returns to Gen6 with ``link_rst_n``, and the handshake then turns
-pclk_g6 on. The forwarded clocks ``fl_tx_clk`` and ``fl_rx_clk`` are taken at the mux
+``link_rst_n`` is synchronized separately on pclk_g6 and pclk_g5. At Gen6 the lane clocks
+run on through the reset. At Gen5 the pclk_g5 enable is cleared through its flop's D input
+on pclk_g5, so that clock stops after a whole pulse, and the handshake then turns pclk_g6
+on. The select bit returns to Gen6 with ``link_rst_n``. The forwarded clocks ``fl_tx_clk`` and ``fl_rx_clk`` are taken at the mux
 outputs.
 
 Resets
@@ -388,6 +465,29 @@ reset synchronously.
 
 While its domain is in reset no port accepts a transfer: ``fl_tx_ready`` is low,
 ``fl_rx_valid`` is low, and ``apb_pready`` is high with ``apb_pslverr`` set.
+
+Each reset input is synchronized by two flops in every clock domain that uses it. A
+synchronizer takes the reset only if it is low at a rising edge of its clock, and it must
+be low at two of them so that one samples it cleanly.
+
+==============  ====================  ======================================================
+reset           synchronized on       logic reset
+==============  ====================  ======================================================
+``link_rst_n``  tx_lclk, rx_lclk      TX and RX lane domains, released 16 cycles later
+``link_rst_n``  pclk_g6, pclk_g5      both sides of each clock mux, the PHY status flag
+``link_rst_n``  apb_clk               ``LINK_CTRL``, the select bit, ``IRQ_STATUS.link_reset``,
+                                      the APB side of the lane crossings
+``apb_rst_n``   apb_clk               sequencer and registers
+==============  ====================  ======================================================
+
+The lane clocks can be stopped when ``link_rst_n`` falls, in the gap of a switch to Gen5.
+Before the lane synchronizers see an edge, the mux must then notice the reset on both
+sides: up to three pclk_g5 cycles for the g5 side to drop its request, and about four
+pclk_g6 cycles for the g6 side to see that, withdraw its grant and turn pclk_g6 on. That is
+about 10 ns, and the lane synchronizers need two lane cycles after it. Hold ``link_rst_n``
+low for at least 20 ns (four apb_clk cycles) and ``apb_rst_n`` for at least 15 ns (three
+apb_clk cycles). A shorter ``link_rst_n`` can reset the APB side and the select bit without
+the lane domains, or the lane domains without ``IRQ_STATUS.link_reset``.
 
 Memories
 --------
