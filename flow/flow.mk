@@ -13,6 +13,10 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # Synthesis maps to LVT alone, so SLVT enters only through repair
 FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
+# The ECO's settings reach the flow through the environment, because the flow's own
+# configuration is an input of synthesis
+include flow/eco.mk
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(FLOW_WORK)) VERILOG_FILES="$(abspath $(FLOW_RTL))"
 
@@ -28,16 +32,19 @@ FLOW_INPUTS_cts := flow/cts.mk flow/cts_detach.tcl flow/cts_repair.tcl
 FLOW_SETTINGS_cts := $(FLOW_DONT_USE)
 FLOW_INPUTS_route := flow/route.mk flow/route_report.tcl
 FLOW_SETTINGS_route := $(FLOW_DONT_USE)
+FLOW_INPUTS_eco := flow/eco.mk flow/eco.tcl
+FLOW_SETTINGS_eco := $(FLOW_DONT_USE)
 FLOW_INPUTS_final := flow/finish.mk flow/route_upper_layers.tcl
 FLOW_SETTINGS_final := $(FLOW_DONT_USE)
 
-.PHONY: synth floorplan place cts route final FORCE
+.PHONY: synth floorplan place cts route eco final FORCE
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
 cts: $(FLOW_STAMPS)/cts.done
 route: $(FLOW_STAMPS)/route.done
+eco: $(FLOW_STAMPS)/eco.done
 final: $(FLOW_STAMPS)/final.done
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.done ;
@@ -79,10 +86,18 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/place.done $(FLOW_STAMPS)/cts.sum
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/route.sum
 	@echo "flow: routing"
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route_pre_eco.sdc
+	touch $@
+
+# Last repairs on the routed database, which always start from the routed copy
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.sum
+	@echo "flow: routed-database ECO"
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	touch $@
 
 # Metal fill, final report and the merged GDS
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/final.sum
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.done $(FLOW_STAMPS)/final.sum
 	@echo "flow: final report and GDS"
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish do-gds
 	touch $@

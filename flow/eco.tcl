@@ -1,0 +1,74 @@
+# Routed-database ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_pre_eco.odb 5_route_pre_eco.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Extract the routed wires and load them in both corners
+# The stock final report reads one SPEF for all corners; each corner reads it here, so that
+# the fast corner's hold is judged on the extracted wires too.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_route_pre_eco.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+puts "eco: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Note each cell's master and place before the repair
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair setup and hold on the extracted wires
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+# Destroy the wires of every net on a new, resized or moved cell
+# The router would otherwise keep segments that no longer reach their pins (DRT-1231).
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $changed] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+
+# Fill and connect the new cells
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+puts "eco: after repair, on estimated wires for the new nets"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
