@@ -3,26 +3,37 @@
 SIGNOFF_CONFIG := signoff/twinberry_l0p.toml
 PLACED_ODB := build/flow/results/asap7/twinberry_l0p/base/3_place.odb
 
-.PHONY: all test bench early check-floorplan model fw signoff clean
+.PHONY: all test verify layout-checks bench early check-floorplan clock-report model fw gate-rate mux-runt signoff clean
 
-all: place
+all: final
 
 include flow/flow.mk
 
-# Run what CI runs
-test: bench place early check-floorplan
+# Run what CI runs: the RTL checks beside the flow to placement and its checks
+test:
+	$(MAKE) -j2 verify layout-checks
 
-# Check the sources and run the testbench on the RTL
+layout-checks: early check-floorplan
+
+# Check the sources, and run the testbench, its coverage and its mutants on the RTL
+verify:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/verify
+
+# Check the sources and run the testbench alone
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # Hold the placed constraints and taps to the limits
 early: $(PLACED_ODB)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j 8 --out build/signoff/early
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(PLACED_ODB)
 	scripts/check_floorplan.sh $(PLACED_ODB)
+
+# Measure skew, insertion and forwarded-clock arrival on the built tree
+clock-report:
+	scripts/clock_report.sh
 
 # Check the protocol models, outside CI
 model:
@@ -31,6 +42,14 @@ model:
 # Assemble the sequencer firmware
 fw:
 	$(MAKE) -C fw
+
+# Rate-change test on the final netlist (the synthesized one until it exists), outside CI
+gate-rate:
+	scripts/gate_rate.sh
+
+# Link reset swept across the lane clock phases, outside CI
+mux-runt:
+	scripts/mux_runt.sh
 
 # Sign off the whole design
 signoff:

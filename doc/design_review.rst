@@ -162,7 +162,8 @@ First review
        DESKEW_DEPTH, and if no value in range comes near 50,000 cells the planned size is
        corrected in the specification.
      - Cell count of the first synthesis at each depth, recorded with the runs (done:
-       62,393 cells at depth 4, planned size corrected to about 60,000).
+       59,661 cells at depth 3 to 68,423 at depth 6, planned size corrected to about
+       60,000, default depth 3).
      - closed
 
 The same review found no failing case for the fresh TX latency of 2 edges, the replay

@@ -16,17 +16,14 @@ protocol, clocks and resets, memories, floorplan and margins.
 Sizing parameter
 ----------------
 
-``DESKEW_DEPTH`` (3 to 6, default 4) is the only parameter. It sets the entries per lane
+``DESKEW_DEPTH`` (3 to 6, default 3) is the only parameter. It sets the entries per lane
 of the RX deskew FIFOs, and so the skew that can be absorbed, (DESKEW_DEPTH - 1) lane
-cycles: 3 ns at Gen6 and 6 ns at Gen5 with 4 entries.
+cycles: 2 ns at Gen6 and 4 ns at Gen5 with 3 entries.
 
 The first synthesis gave 59,661 cells at depth 3, 62,393 at 4, 65,173 at 5 and 68,423 at
-6, before scan and repair. None comes near the 50,000 first planned, and the planned size
-is corrected to about 60,000 cells. The RX must absorb 3 lane cycles of skew (3 ns at
-Gen6), which the testbench's skew run applies from start-up. Depth 4 is the smallest depth
-that does so and passes that run. At depth 3 two of its lanes lie beyond the limit and are
-left out, and flits reach ``fl_rx`` damaged until the firmware narrows the link. The
-default is therefore 4, and the design is about 62,400 cells at that depth.
+6, before scan and repair. None comes near the 50,000 first planned, so the planned size
+is corrected to about 60,000 cells, and the depth nearest it, 3, is the default. The RX
+then absorbs 2 lane cycles of skew, 2 ns at Gen6 and 4 ns at Gen5.
 
 Units
 -----

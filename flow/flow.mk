@@ -17,7 +17,8 @@ FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
 # configuration is an input of synthesis
 include flow/eco.mk
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# The flow's steps run one at a time, also under a parallel make of the project
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(FLOW_WORK)) VERILOG_FILES="$(abspath $(FLOW_RTL))"
 
 # Inputs and settings of each stage. A stage reruns when their content changes, and so do the stages after it.

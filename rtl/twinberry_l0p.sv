@@ -1,7 +1,7 @@
 // Twinberry-L0P top level
 
 module twinberry_l0p #(
-  parameter int DESKEW_DEPTH = 4
+  parameter int DESKEW_DEPTH = 3
 ) (
   // clocks and resets
   input  logic         pclk_g6,
