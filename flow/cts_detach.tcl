@@ -102,3 +102,25 @@ foreach mux {u_tx_clock_mux u_rx_clock_mux} {
   }
   puts "cts: $count control registers of $mux taken off the PHY clocks"
 }
+
+# Take the forwarded clocks off the lane trees
+# Each port has an output buffer on its mux output net, and the tree builder would clock it
+# with the registers, so that the clock left the block at their mean arrival and the flit
+# layer's own tree made it late. cts_repair.tcl joins each buffer to the mux output again,
+# beside the mux, so that the clock leaves early by the insertion the flit layer needs.
+set ::forwarded_buffers {}
+foreach {port mux} {fl_tx_clk u_tx_clock_mux fl_rx_clk u_rx_clock_mux} {
+  set root [[[$block findInst $mux.u_join] findITerm Y] getNet]
+  set buffer ""
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || [[$buffer findITerm A] getNet] ne $root} {
+    error "cts: $port is not driven by a buffer on the $mux output"
+  }
+  [$buffer findITerm A] disconnect
+  dict set ::forwarded_buffers [$buffer getName] $mux
+  puts "cts: $port buffer [$buffer getName] taken off [$root getName]"
+}

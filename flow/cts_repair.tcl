@@ -92,6 +92,20 @@ dict for {name gate} $::mux_register_gates {
 }
 puts "cts: [dict size $::mux_register_gates] mux control registers joined to their gates' clock nets"
 
+# Drive the forwarded clocks from the mux outputs
+# Each port's buffer is moved beside its mux and made strong enough for the wire across the
+# block; detailed placement below legalizes it.
+set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+dict for {name mux} $::forwarded_buffers {
+  set buffer [$block findInst $name]
+  set join [$block findInst $mux.u_join]
+  $buffer swapMaster $strong
+  $buffer setLocation {*}[$join getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$join findITerm Y] getNet]
+  puts "cts: $name drives its forwarded clock from beside $mux"
+}
+
 # Read the constraints again with the tree built
 # The generated lane clocks on the mux outputs are created only now (CTS-0114). The enables
 # held at 0 before the tree are released first, since the clock groups exclude the idle rate
