@@ -46,10 +46,10 @@ First review
        A flit already launched is sent whole, and no read is squashed. The worst case is a
        flit accepted at E0, whose writes hold the port until E3. It gives 6 cycles, and 7
        when the first replayed flit needs a DF set (Gen6) or the frame stall falls in the
-       window (Gen5). A MARK pair due at the boundary adds 2 cycles at Gen6 and 4 at Gen5
-       (8 and 10), which is a known exception to the limit of 7.
-     - Replay pipeline model, which reaches 7 at both rates and no more, with width
-       switches left out. Bench ``nak`` and ``gen5``, with the NAK one cycle before a
+       window (Gen5). A MARK pair whose copy 0 has not gone out waits for the replay's
+       first flit, so a width switch adds nothing.
+     - Replay pipeline model, which reaches 7 at both rates and no more, with the MARK
+       pair included (the earlier rule failed with 9 and 11). Bench ``nak`` and ``gen5``, with the NAK one cycle before a
        flit boundary, at it, during a replay and on a Gen5 stall (pass, worst 6 and 7
        cycles). Sign-off ``goals`` on the NAK replay figure (planned).
      - open

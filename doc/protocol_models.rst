@@ -26,8 +26,8 @@ to ``build/model`` (set ``BUILD`` to move them). The target is not part of CI.
 model      size                                      states     rules fired  run time  result
 =========  ========================================  =========  ===========  ========  ========
 messages   window 3, sequence space 6                2,271,768  11,366,406   28 s      no error
-pipeline   window 3, sequence space 9, x8, Gen6      339,626    1,253,956    34 s      no error
-           and Gen5
+pipeline   window 3, sequence space 9, x8, Gen6      1,037,176  5,335,010    195 s     no error
+           and Gen5, MARK pair
 =========  ========================================  =========  ===========  ========  ========
 
 Both models were also run once with a window of 4, by editing their constants. The message
@@ -165,9 +165,13 @@ beat is in the slot register at E2, or at E3 when it began with a DF set, so the
 takes the slot one edge later and its first word reaches the PIPE register at E5 or E6. A
 DF set before the first replayed flit adds one edge, and so does the Gen5 stall.
 
-A MARK pair that is due at the boundary goes out before the replay and adds 2 cycles at
-Gen6 and 4 at Gen5, so the worst case becomes 8 and 10. This exceeds the requirement of 7
-and is a known exception. The model leaves width switches out.
+The model also carries the MARK pair of a width switch, with a width request possible at
+every edge. Copy 0 waits while a decided replay has not started its first flit, and copy 1
+follows copy 0 at once. With that rule the bound stays 7 at both rates (1,037,176 states,
+195 s). With the earlier rule, under which a due pair went out ahead of the replay, the
+model fails at once: the worst case is 9 at Gen6 (a withdrawn flit, the request at E3, the
+markers at E4 and E5, a DF set before the replayed flit) and 11 at Gen5 with one width step
+for each NAK, and back-to-back requests leave it unbounded. The model covers x8 only.
 
 Two reductions keep the model small without changing what it can do. Every state is
 renumbered so that the oldest held flit is 0, and the slots turn with it, because the
@@ -276,8 +280,8 @@ specification should state them.
   the slot before the stall, and may cross the stall.
 - The NAK-to-replay time runs from the edge that captures ``fl_ack_valid`` to the edge that
   puts beat 0 of the first replayed flit on ``pipe_tx_data``. For a NAK merged during a
-  freeze it runs from the edge that ends the freeze. It is at most 7 at x8 at both rates
-  when no MARK pair is due, and 8 at Gen6 and 10 at Gen5 when one is.
+  freeze it runs from the edge that ends the freeze. It is at most 7 at x8 at both rates,
+  also when a MARK pair falls due.
 - The partner names in a NAK the flit before the first one it lost, sends no second NAK
   before that flit arrives, and acknowledges duplicates.
 

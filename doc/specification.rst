@@ -87,7 +87,8 @@ captured ACK or NAK, in the window or not, restarts it.
 ``tx_idle`` waits for them.
 
 At a block boundary the TX sends, in this order of priority: a fresh flit that
-``fl_tx_ready`` admitted, the Gen5 stall, electrical idle, the MARK pair, the training
+``fl_tx_ready`` admitted, the Gen5 stall, electrical idle, the MARK pair (copy 0 held back
+only while a decided replay has not started its first flit), the training
 blocks (ALIGN every 16th block, a pending negotiation OS in one of the others, otherwise
 IDLE), a pending negotiation OS (held back only while a decided replay has not started its
 first flit), a replayed flit, and IDLE.
@@ -125,10 +126,11 @@ Gen5   max(6, 1 + 32/W) + s            7      10     18     34
 
 Here ``a`` is 1 when the flit on the lanes began with a DF set, ``b`` is 1 when the
 replayed flit needs one, and ``s`` is 1 when the Gen5 stall falls in the window. A MARK
-pair that is already due adds 2 lane cycles at Gen6 and 4 at Gen5, so a NAK that meets the
-markers of a width switch is replayed after 8 or 10 cycles at x8. That case misses the
-requirement of 7 and is listed as open. Replays also wait for training and electrical
-idle, which have no bound.
+pair whose copy 0 has not gone out waits while a decided replay has not started its first
+flit. That flit goes out at the old width, the switch happens at the boundary after it,
+and the rest of the replay follows at the new width. Copy 1 always follows copy 0 at once,
+so the bounds hold when a NAK meets the markers of a width switch too. Replays also wait
+for training and electrical idle, which have no bound.
 
 RX pipeline
 -----------
@@ -245,7 +247,9 @@ Training and alignment
 A TX in training sends, on every active lane, an ALIGN block followed by 15 IDLE blocks,
 repeated. ALIGN's bit 0 is set when the sender's own RX is aligned. The TX leaves training
 and may send flits once its RX is aligned, it has received an ALIGN with bit 0 set since
-training began, and it has sent at least two ALIGN sets with bit 0 set.
+training began, and it has sent at least two ALIGN sets with bit 0 set after the first such
+ALIGN that it received. Counted from the start of training, the end that finished first
+could leave the other waiting for an ALIGN that never comes.
 
 The TX trains after the electrical-idle period that follows the lane reset, after a rate
 change, after the markers of a width increase, on a realign or retrain command, after a

@@ -8,6 +8,10 @@ const
   BOUND: 7;
   AGE_LIMIT: 15;
 
+  -- A MARK pair that has not started waits for the first flit of a decided
+  -- replay. Set to false for the earlier rule, which sends a due pair first.
+  MARK_DEFER: true;
+
 type
   seq_t: 0..SEQ_SPACE - 1;
   slot_t: 0..WINDOW - 1;
@@ -25,10 +29,11 @@ type
     df: boolean;
   end;
 
-  slot_kind_t: enum { SLOT_IDLE, SLOT_FLIT, SLOT_STALL };
-  stage_kind_t: enum { STAGE_IDLE, STAGE_DF, STAGE_FLIT, STAGE_STALL };
-  pipe_kind_t: enum { PIPE_IDLE, PIPE_DF, PIPE_DATA, PIPE_STALL };
+  slot_kind_t: enum { SLOT_IDLE, SLOT_FLIT, SLOT_STALL, SLOT_MARK0, SLOT_MARK1 };
+  stage_kind_t: enum { STAGE_IDLE, STAGE_DF, STAGE_FLIT, STAGE_STALL, STAGE_MARK0, STAGE_MARK1 };
+  pipe_kind_t: enum { PIPE_IDLE, PIPE_DF, PIPE_DATA, PIPE_STALL, PIPE_MARK0, PIPE_MARK1 };
   reply_t: enum { REPLY_NONE, REPLY_ACK, REPLY_NAK };
+  switch_t: enum { SWITCH_NONE, SWITCH_MARK0, SWITCH_MARK1 };
 
 var
   gen5: boolean;
@@ -48,6 +53,7 @@ var
   replay_active: boolean;
   current_seq: seq_t;
   timer_fire: boolean;
+  replay_waiting: boolean;
   content: array [slot_t] of seq_t;
   written: array [slot_t] of written_t;
   escape_flag: array [slot_t] of boolean;
@@ -76,6 +82,9 @@ var
   slot_remain: beat_t;
   slot_position: position_t;
 
+  -- width switch
+  switch_state: switch_t;
+
   -- lane stage and PIPE register
   stage_kind: stage_kind_t;
   stage_withdrawn: boolean;
@@ -86,6 +95,7 @@ var
   lanes_seq: seq_t;
   lanes_next: beat_t;
   lanes_fresh: boolean;
+  mark_open: boolean;
 
   -- partner
   expected: seq_t;
@@ -357,6 +367,7 @@ begin
   replay_active := false;
   undefine current_seq;
   timer_fire := false;
+  replay_waiting := false;
   undefine content;
   undefine written;
   undefine escape_flag;
@@ -380,6 +391,7 @@ begin
   slot_paused := false;
   slot_remain := 0;
   slot_position := 0;
+  switch_state := SWITCH_NONE;
   stage_kind := STAGE_IDLE;
   stage_withdrawn := false;
   pipe_df := false;
@@ -387,6 +399,7 @@ begin
   undefine lanes_seq;
   undefine lanes_next;
   undefine lanes_fresh;
+  mark_open := false;
   expected := 0;
   ack_due := false;
   nak_due := false;
@@ -415,7 +428,8 @@ begin
   stage_kind := STAGE_STALL;
 end;
 
-ruleset valid: boolean; df: boolean; reply: reply_t; freeze: boolean; timer_due: boolean; corrupt: boolean do
+ruleset valid: boolean; df: boolean; reply: reply_t; freeze: boolean; timer_due: boolean; corrupt: boolean;
+        width_req: boolean do
 rule "lane clock edge"
   (!valid | ready)
   & (beat_in = 0 | valid)
@@ -423,6 +437,7 @@ rule "lane clock edge"
   & reply_allowed(reply)
   & (!timer_due | timer_can_fire())
   & (!corrupt | flit_completes())
+  & (!width_req | switch_state = SWITCH_NONE)
 ==>
 var
   -- captured reply
@@ -447,6 +462,8 @@ var
   pause: boolean;
   block_done: boolean;
   replay_start: boolean;
+  mark_now: boolean;
+  pick_mark: boolean;
   withdraw: boolean;
   continuing: boolean;
   load_ingress: boolean;
@@ -481,6 +498,7 @@ var
   pipe_new: pipe_kind_t;
   pipe_tag: tag_t;
   pipe_position: position_t;
+  block_start: boolean;
   restart: seq_t;
 begin
   -- count the edges since the NAK was captured
@@ -517,7 +535,12 @@ begin
   stall_new := gen5 & slot_position = FRAME_STALL - 1;
   pause := slot_kind = SLOT_FLIT & slot_remain != 0 & stall_new;
   block_done := !slot_escape & !pause & slot_remain = 0;
-  replay_start := block_done & replay_active & !ready & !nak_now & !stall_new;
+
+  -- Copy 1 always follows copy 0. Copy 0 waits while a replay is decided
+  -- and has not started its first flit, as a negotiation OS does.
+  mark_now := switch_state = SWITCH_MARK1
+            | (switch_state = SWITCH_MARK0 & (!MARK_DEFER | (!replay_waiting & !nak_now & !timer_fire)));
+  replay_start := block_done & replay_active & !ready & !nak_now & !stall_new & !mark_now;
   withdraw := slot_first & replay_begin;
 
   assert beat_in = 0 | (ready & valid) "fl_tx_ready low inside a flit";
@@ -531,6 +554,7 @@ begin
   check_next := false;
   escape_next := false;
   paused_next := false;
+  pick_mark := false;
   if slot_remain != 0 then
     remain_next := slot_remain - 1;
   else
@@ -565,6 +589,9 @@ begin
     elsif stall_new then
       kind_next := SLOT_STALL;
       remain_next := 0;
+    elsif mark_now then
+      kind_next := switch_state = SWITCH_MARK0 ? SLOT_MARK0 : SLOT_MARK1;
+      pick_mark := true;
     elsif replay_start then
       assert is_held(replay_seq) "replay of a flit already acknowledged";
       assert !isundefined(escape_flag[slot(replay_seq)]) "replay of a flit whose escape flags are not written";
@@ -593,7 +620,7 @@ begin
   -- form fl_tx_ready for the next edge
   position_after := !gen5 ? 0 : (position_next = FRAME_STALL ? 0 : position_next + 1);
   allowed := held_now != WINDOW & !replay_active & !timer_due & !timer_fire & !frozen
-           & reply != REPLY_NAK & !nak_now;
+           & reply != REPLY_NAK & !nak_now & switch_state = SWITCH_NONE & !width_req;
   if block_done then
     block_end_next := stall_new | (!replay_start & !gen5);
   else
@@ -667,6 +694,10 @@ begin
     case STAGE_FLIT:
       pipe_new := PIPE_DATA;
       pipe_tag := beat_register;
+    case STAGE_MARK0:
+      pipe_new := PIPE_MARK0;
+    case STAGE_MARK1:
+      pipe_new := PIPE_MARK1;
     else
       pipe_new := PIPE_IDLE;
     end;
@@ -678,6 +709,16 @@ begin
     assert (pipe_new = PIPE_STALL) = (pipe_position = FRAME_STALL) "PIPE data valid wrong for the frame";
   end;
   assert !pipe_df | pipe_new = PIPE_DATA "DF set not followed by a flit";
+
+  -- check that MARK copy 1 is the block right after copy 0
+  block_start := (pipe_new = PIPE_DATA & pipe_tag.valid & pipe_tag.beat = 0 & !pipe_df)
+               | ((pipe_new = PIPE_IDLE | pipe_new = PIPE_DF | pipe_new = PIPE_MARK0 | pipe_new = PIPE_MARK1)
+                  & (!gen5 | pipe_position % 2 = 0));
+  if block_start then
+    assert !mark_open | pipe_new = PIPE_MARK1 "MARK copy 0 not followed by copy 1";
+    assert mark_open | pipe_new != PIPE_MARK1 "MARK copy 1 without copy 0";
+    mark_open := pipe_new = PIPE_MARK0;
+  end;
 
   switch pipe_new
   case PIPE_DF:
@@ -718,6 +759,9 @@ begin
 
   case PIPE_IDLE:
     assert !lanes_busy "flit broken on the lanes";
+
+  case PIPE_MARK0, PIPE_MARK1:
+    assert !lanes_busy "MARK inside a flit";
   end;
 
   -- move the beat path
@@ -755,6 +799,10 @@ begin
     stage_kind := STAGE_DF;
   elsif slot_kind = SLOT_FLIT then
     stage_kind := STAGE_FLIT;
+  elsif slot_kind = SLOT_MARK0 then
+    stage_kind := STAGE_MARK0;
+  elsif slot_kind = SLOT_MARK1 then
+    stage_kind := STAGE_MARK1;
   else
     stage_kind := STAGE_IDLE;
   end;
@@ -772,6 +820,22 @@ begin
   end;
   if accept then
     beat_in := (beat_in + 1) % 4;
+  end;
+
+  -- note a decided replay until its first flit starts
+  if replay_begin then
+    replay_waiting := true;
+  elsif replay_start | !replay_active then
+    replay_waiting := false;
+  end;
+
+  -- step the width switch
+  if width_req then
+    switch_state := SWITCH_MARK0;
+  elsif pick_mark & switch_state = SWITCH_MARK0 then
+    switch_state := SWITCH_MARK1;
+  elsif pick_mark then
+    switch_state := SWITCH_NONE;
   end;
 
   -- decide the reply or the timer

@@ -180,6 +180,7 @@ module l0p_tx_scheduler (
   logic        block_done;
   logic        replay_waiting;
   logic        os_first;
+  logic        mark_first;
   logic        nak_now;
   logic        wake_block;
   logic        start_training;
@@ -222,14 +223,17 @@ module l0p_tx_scheduler (
   // start, and is decided without fl_tx_valid to keep the pin off the macros.
   assign block_done = !slot_escape && !pause && (slot_remain == 6'd0 || rate_change);
   assign replay_start = block_done && replay_active && !ready_local && !nak_now && !stall_new && !ei_active
-                     && switch_state != SWITCH_MARK0 && switch_state != SWITCH_MARK1
-                     && !training && !os_first;
+                     && !mark_first && !training && !os_first;
 
   // A negotiation OS waits while a replay is being decided or has not yet
   // started its first flit, and then goes ahead of the next replayed flit.
-  // The markers of a width switch are never held back, because the partner
-  // and the firmware time the switch from them.
   assign os_first = os_pending && !replay_waiting && !nak_now && !timer_fire;
+
+  // MARK copy 0 waits in the same way, so that a due pair cannot delay the
+  // first replayed flit beyond the NAK bound. The switch then happens at the
+  // boundary after that flit. Copy 1 always follows copy 0 at once.
+  assign mark_first = switch_state == SWITCH_MARK1
+                   || (switch_state == SWITCH_MARK0 && !replay_waiting && !nak_now && !timer_fire);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -297,7 +301,7 @@ module l0p_tx_scheduler (
         remain_next = 6'd0;
       end else if (ei_active) begin
         kind_next = KIND_EI;
-      end else if (switch_state == SWITCH_MARK0 || switch_state == SWITCH_MARK1) begin
+      end else if (mark_first) begin
         os_next = {5'd0, switch_state == SWITCH_MARK1, switch_target, TYPE_MARK};
         pick_mark = 1'b1;
       end else if (training) begin
@@ -562,13 +566,16 @@ module l0p_tx_scheduler (
     end
   end
 
+  // Count only ALIGN sets sent after the partner's first ALIGN with bit 0
+  // set. The partner then receives two of ours while it still trains, even
+  // when it started later and this end would otherwise be done first.
   always_ff @(posedge clk) begin
     if (!rst_n || start_training) begin
       train_block <= '0;
       train_sent <= '0;
     end else if (pick_train) begin
       train_block <= train_block + 4'd1;
-      if (train_block == 4'd0 && rx_aligned && train_sent != 2'd2) begin
+      if (train_block == 4'd0 && rx_aligned && train_partner && train_sent != 2'd2) begin
         train_sent <= train_sent + 2'd1;
       end
     end
