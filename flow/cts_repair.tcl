@@ -62,27 +62,8 @@ dict for {name root_name} $::macro_clock_nets {
   if {$best eq ""} {
     error "cts: no register leaf under $root_name for $name"
   }
-
-  # Take the net one buffer above that leaf
-  # A macro on the leaf itself is clocked after its registers, by its pin load and the
-  # longer wire, and its data inputs then need about 50 ps of hold delay each. One buffer
-  # earlier gives that margin to hold and to the read path, and costs the write and
-  # address paths, which are short, the same amount of setup.
-  set driver ""
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver ne "" && [is_buffer $driver]} {
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set best [$iterm getNet]
-      }
-    }
-  }
   $pin connect $best
-  puts "cts: $name clk joined to [$best getName], above the leaf of a register [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um away"
+  puts "cts: $name clk joined to [$best getName], [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um from its nearest register"
 }
 
 # Hang the lane mux control registers on their gates' clock pin nets
