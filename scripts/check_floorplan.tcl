@@ -349,8 +349,21 @@ set longest [tcl::mathfunc::max {*}$lengths]
 set mean [expr {[tcl::mathop::+ {*}$lengths] / double([llength $lengths])}]
 result "scan chains" [expr {[llength $chain_errors] == 0 && $orphans == 0 && $shortest > 0}] \
   "[llength $lengths] chains, [dict size $on_chain] flops, $orphans scan flops on none [lrange $chain_errors 0 2]"
-result "scan balance" [expr {$shortest > 0 && $longest <= 1.1 * $mean}] \
-  [format "lengths %d to %d, mean %.1f (longest at most 110%% of the mean)" $shortest $longest $mean]
+
+# Find the least longest chain that the chain count allows
+# No chain leaves its clock domain, so the bound is the least length L for which the
+# domains need no more chains in all, at ceil(flops / L) chains each, than there are.
+set domain_flops [dict create]
+foreach domain $scan_chain_domains length $lengths {
+  dict incr domain_flops $domain $length
+}
+set bound [expr {max(1, int(ceil([tcl::mathop::+ {*}$lengths] / double([llength $lengths]))))}]
+while {[tcl::mathop::+ {*}[lmap {domain flops} $domain_flops {expr {($flops + $bound - 1) / $bound}}]] > [llength $lengths]} {
+  incr bound
+}
+result "scan balance" [expr {$shortest > 0 && $longest <= $bound}] \
+  [format "lengths %d to %d, mean %.1f, longest at most %d (the least that %d chains within the domains allow)" \
+     $shortest $longest $mean $bound [llength $lengths]]
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
