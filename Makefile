@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/twinberry_l0p.toml
 PLACED_ODB := build/flow/results/asap7/twinberry_l0p/base/3_place.odb
 
-.PHONY: all test verify layout-checks bench early check-floorplan clock-report model fw gate-rate mux-runt signoff clean
+.PHONY: all test verify layout-checks bench early check-floorplan checks sign-off clock-report model fw gate-rate mux-runt signoff clean
 
 all: final
 
@@ -51,9 +51,23 @@ gate-rate:
 mux-runt:
 	scripts/mux_runt.sh
 
-# Sign off the whole design
-signoff:
+# Sign off the whole design and run the project's own checks on it (make -k signoff runs
+# both when one fails)
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+
+signoff: sign-off checks
+
+sign-off: $(FLOW_STAMPS)/final.done
 	signoff run $(SIGNOFF_CONFIG)
+
+checks: $(FLOW_STAMPS)/final.done
+	scripts/check_floorplan.sh $(FINAL_ODB)
+	scripts/slvt_share.sh $(FINAL_ODB)
+	scripts/scan_shift.sh $(FINAL_ODB)
+	scripts/reset_sim.sh
+	scripts/clock_report.sh --odb $(FINAL_ODB)
+	scripts/gate_rate.sh $(FINAL_ODB)
+	scripts/mux_runt.sh
 
 clean:
 	rm -rf build/flow build/signoff

@@ -41,3 +41,14 @@ scheme = "reset"
 from = ["link_rst_n", "apb_rst_n"]
 modes = ["func_g6", "func_g5"]
 reason = "asynchronous resets from outside, synchronized in every domain"
+
+# Inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave captures each transfer in its setup phase and ends it with apb_pready, so the enable adds nothing it needs"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers and memories are word aligned and the byte offset of apb_paddr is ignored"
