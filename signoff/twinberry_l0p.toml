@@ -52,3 +52,14 @@ reason = "the APB slave captures each transfer in its setup phase and ends it wi
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers and memories are word aligned and the byte offset of apb_paddr is ignored"
+
+# Outputs that are constant by design
+[[allow]]
+what = "constant_output"
+names = ["pipe_power_down[0]", "pipe_power_down[2]", "pipe_power_down[4]", "pipe_power_down[6]", "pipe_power_down[8]", "pipe_power_down[10]", "pipe_power_down[12]", "pipe_power_down[14]"]
+reason = "lanes use only P0 (2'b00) and P1 (2'b10), so the low bit of each lane's power state is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["pipe_power_down[1]"]
+reason = "lane 0 carries every width down to x1, is never shed and so stays in P0"

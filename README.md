@@ -8,49 +8,104 @@ and rate with the link partner from a small RV32I sequencer on the APB clock. It
 flat block, `twinberry_l0p`, on ASAP7 at a 1.0 GHz lane clock (SS, 0.63 V, 100 C), in the
 modes func_g6, func_g5 and scan_shift.
 
-![placed layout](runs/placed.png)
+![routed layout of the first full pass](runs/routed.png)
 
-**Status: not signed off.** This is the trial netlist: specification, protocol models,
-the full RTL and its testbench, constraints for the three modes, and the flow through
-placement on a designed floorplan. Clock trees, routing, GDS and sign-off in all modes are
-open. Figures name the run (records in `runs/`) and the commit whose files made them.
+**Status: not signed off.** The RTL, testbench, constraints and the flow to GDS are
+complete. A first full pass (`full-1`) of an earlier RTL went through clock trees, routing
+and GDS; its sign-off misses are listed below. The RTL is not frozen. Figures name the run
+(records in `runs/`) and the commit whose files made them.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| lane clock, placed setup at SS, func_g6 | 1.0 GHz, WNS within about 50 ps | WNS -53.5 ps, TNS -167 ps (func_g5 met) | ci-715be5b, 715be5b |
-| flit interval at Gen6 x8 | 4 cycles | 4.0 | bench `workload`, 715be5b |
-| flit interval at Gen6 x1 | 32 cycles | not measured: the `g6_x1` run fails before it prints the figure (open) | bench, 715be5b |
-| flit input to PIPE output at x8 | 4 cycles | 2 (3 with a DF set) | bench, 715be5b |
-| NAK to first replayed beat | 7 cycles | 6 in the passing runs; 7 proved at x8 by the pipeline model; 8 (Gen6) or 10 (Gen5) when the NAK meets a width switch's markers (open) | bench `nak`, `make model`, 715be5b |
-| cells | about 50,000 planned | 62,393 after synthesis at depth 4 (planned size corrected to about 60,000) | synth-d3-6 |
-| utilization | 50% | 49.3% (9,111 um2 cells and taps, 6,671 um2 macros, 31,988 um2 core) | ci-715be5b, 715be5b |
-| outline | 2:1, long edges north and south | core 253.15 x 126.36 um, aspect 2.003; die 257.47 x 130.68 um | ci-715be5b, 715be5b |
-| M7 reservation | one track in three | 1,341 of 4,023 M7 tracks blocked, none open, no supply on them | ci-715be5b, 715be5b |
-| SLVT share | at most 32% of cells | 5 of 61,149 cells (0.01%) | ci-715be5b, 715be5b |
-| setup uncertainty, OCV, port budgets, drivers, loads | as the limits state | early sign-off passes sdc, constrained and exceptions in all modes | early, ci-715be5b |
-| lane-clock skew over both trees | 80 ps | 58 ps at SS, 47 at FF, on a first tree before hold repair | cts-1 (hooks not on main) |
-| insertion delay | 350 ps | 360 ps at SS on the TX tree, over the limit; apb_clk 170 ps | cts-1 (hooks not on main) |
-| static IR drop | 3% per rail | not run | |
-| hold at SS and FF, every mode | no violation | not run | |
-| gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | not built; the RTL mux check saw no pulse under 500 ps in 15,000 switches | |
-| sign-off | SIGNOFF PASS in all modes | lock, design and early pass; bench open (six runs) | 715be5b |
+| flit interval at Gen6 x8 | 4 cycles | 4.0 | bench `workload`, CI of 78837c4 |
+| flit interval at Gen6 x1 | 32 cycles | 32.0 | bench `g6_x1`, CI of 78837c4 |
+| flit input to PIPE output at x8 | 4 cycles | 3 worst (2 without a DF set) | bench, CI of 78837c4 |
+| NAK to first replayed beat | 7 cycles | 7 worst (`gen5`); 7 proved at x8 at both rates by the pipeline model, with the MARK pair of a width switch | bench, `make model`, 5005373 |
+| coverage | 90% of lines and branches | 99.87% lines, 99.41% branches | CI of 78837c4 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI of 78837c4 |
+| cells | about 50,000 planned | 60,721 after synthesis at `DESKEW_DEPTH` 3, the depth nearest the planned size (corrected to about 60,000) | full-2, cc008c6 |
+| lane clock, setup at SS | 1.0 GHz | sign-off with extracted parasitics: WNS +37.8 ps in func_g6 and func_g5, +359 ps in scan_shift; placed WNS of the final RTL -10.5 ps (own timing, ideal clocks), +2.8 ps after its tree | full-1; ci-78837c4; full-2, cc008c6 |
+| utilization | 50% | 48.5% placed; 54.3% routed (10,692 um2 cells with 8,546 hold and 770 clock buffers) | ci-78837c4; full-1 |
+| outline | 2:1, long edges north and south | core 253.15 x 126.36 um, aspect 2.003; die 257.47 x 130.68 um | ci-78837c4 |
+| M7 reservation | one track in three | 1,341 of 4,023 M7 tracks blocked, none open, no supply on them | full-1 routed |
+| SLVT share | at most 32% of cells | 1.40% | full-1 routed |
+| lane-clock skew over both trees | 80 ps | 56.5 ps SS, 56.0 ps FF | full-2 at the tree, cc008c6 |
+| insertion delay | 350 ps | TX 341.0 ps, RX 315.1 ps, apb_clk 222.7 ps at SS with placement parasitics; 361.2 ps TX at global route of full-1 (over) | full-2, cc008c6; full-1 |
+| PIPE RX registers against R7's hold bound | 290 ps at Gen6 | 315.1 ps at SS, so hold repair delays the `pipe_rx_` inputs | full-2, cc008c6 |
+| forwarded clocks | flit layer's tree 70 to 130 ps (SS) to match the port registers | 110.5 to 111.5 ps SS, 72.8 to 73.7 ps FF; pin arrival 204 to 213 ps SS, over the 180 ps stated | full-2, cc008c6 |
+| detailed routing | no violation | 0 violations, 493,706 um, 814,302 vias | full-1 |
+| hold at SS and FF, every mode | no violation | sign-off: -31.3 ps in func_g6 and func_g5 (10 ends, all `scan_in` ports to their first flop), -265 ps in scan_shift at SS (643 ends, functional inputs such as `pipe_phy_status` into late-clocked flops), and forwarded-clock output hold in scan_shift | full-1 |
+| static IR drop | 3% per rail | 1.92% (13.5 mV) at 63.9 mW on the workload (28.5 mW of it the macros' stated power) | full-1 |
+| scan shift through 16 chains | every chain flushes | passes: 11,889 flops, 256 pattern bits each, none wrong; chains 557 to 806 flops, balanced as the domains allow | full-1 routed |
+| gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passed on a synthesis of 6a8cb0a with the TX change of 5005373 (100,451 pulses, narrowest 0.500 ns); not run on a final netlist | tests/gate |
+| link-reset runt test | no runt | none in 400 trials at both rates | tests/mux, 1ae1a5d |
+| sign-off | SIGNOFF PASS in all modes | not signed off; the full-1 results by check are below | full-1 |
+
+## What is closed
+
+- Specification, interface, clocking, floorplan and review documents, with the second
+  review's six cases entered and each covered by a test or run.
+- All twelve testbench runs pass in sign-off on the RTL; coverage (lines and branches) and
+  mutants meet their bars and run in CI.
+- The NAK-to-replay bound of 7 holds when a NAK meets a width switch's markers; the replay
+  pipeline model proves it and fails on the earlier rule.
+- The flow runs from RTL to GDS with scripted floorplan, macro placement, power grid, M7
+  reservation, scan swap and stitch, clock trees with the mux control registers and the
+  forwarded clocks kept off the lane trees, routing, a routed-database ECO stage and GDS.
+- Own checks, each seen to fail once on a bad input except where noted: floorplan and scan
+  structure, SLVT share, scan shift through every chain, four-state reset simulation,
+  clock report, gate-level rate-change test, link-reset runt test.
 
 ## What is open
 
-- Six testbench runs fail: a partner flit is lost at `fl_rx` just after the RX follows a
-  width switch (x8 to x4). They stand in `signoff/pending`.
-- A NAK that meets the two MARK blocks of a width switch is replayed after 8 lane cycles at
-  Gen6 and 10 at Gen5, over the requirement of 7.
-- `DESKEW_DEPTH` should move to 3, the value nearest the planned size, once the bench's
-  skew run passes at that depth (it fails at start-up there now).
-- Mutants are not yet in CI, because the bench does not pass. A trial scored 18 of 30 over
-  all modules (85% needed) and 17 of 20 in control logic.
-- Coverage, the clock trees, routing, GDS, power, IR drop, DRC, LVS, equivalence, the
-  gate-level rate-change test and the whole sign-off run are not done.
-- CI takes about 35 minutes, over the 20 aimed at: the early sign-off of the placed
-  database takes about 17 minutes and placement about 15.
+- Sign-off of the first full pass (full-1: RTL of f02e13f with the TX scheduler of
+  5005373, flow of 6a8cb0a, no ECO stage), run check by check in groups, gave by
+  class:
+  - passed: size, structure (with the unread APB inputs and constant power-down bits
+    listed), equiv, gatesim (24 of 24 runs on the synthesized and final netlists),
+    placement, macros, grid, LVS (the kit has no LVS deck; the GDS's metal was traced to
+    the cells' pins), power, IR drop, parasitics, corners; setup in every mode and corner;
+  - failed, listed in `signoff/pending`: hold (12 items, see the table), slew (about 100
+    pins over 320 ps in each mode and corner, worst 377 ps), port buffers (the 16 `scan_in`
+    ports), crossings (284 crossings with no `[[crossing]]` entry);
+  - DRC, routing, clocks, sdc, constrained and exceptions of the routed database had not
+    finished when this was written (sdc, constrained and exceptions pass on the placed
+    database in CI); rtl is being run again, because the first comparison read the RTL of
+    f02e13f while full-1 had synthesized that commit with the TX scheduler of 5005373;
+  - not run: the sign-off command in one piece (`make signoff`), frozen, rebuilt, levels,
+    goals, faults and record.
+- No full pass of the final RTL yet: full-2 (cc008c6) reached the clock tree and global
+  routing when this was written, so its routed and signed-off figures are open.
+- Clock-domain crossings: the crossings check finds 284 crossings with no `[[crossing]]`
+  entry (toggle and handshake synchronizers of the link controller, the LINK_CTRL bits,
+  the held configuration registers and the mux handshakes). They are designed as
+  synchronizers and held data, but the entries are not yet written, so the check fails.
+- The forwarded clocks reach their pins 24 to 33 ps later than the 180 ps (SS) and 110 ps
+  (FF) stated in the clocking document, whose targets assumed a mean register arrival of
+  about 250 ps; the measured mean is 309 ps at SS, and the flit layer's tree insertion is
+  inside its window. The targets must be restated from routed figures.
+- Insertion delay reached 361.2 ps at global route on full-1, over the 350 ps limit, and
+  the PIPE RX registers arrive after the 290 ps of R7, which hold repair covers with delay
+  on the `pipe_rx_` inputs. The routed figures of full-2 are not yet measured.
+- Utilization of the routed design is 54.3%, above the 48% to 52% window that the own
+  floorplan check holds the placed design to; the hold buffers (8,546) account for most of
+  it. The window has not been reconsidered for the routed design.
+- The routed-database ECO stage (`flow/eco.tcl`) has not run yet; full-1 was finished
+  without it, with hold misses at FF of up to 23.9 ps in the flow's own report.
+- The gate-level rate-change test has not run on a final netlist: full-1's netlist lacks
+  the LINK_STATUS mux bits that the current firmware waits for.
+- RTL freeze is not declared.
+- Weaknesses found by probes and not yet settled: at `DESKEW_DEPTH` 3 one x1 to x2 step of
+  the `g6_x1` run took 23.9 us against 3.3 us at depth 4 (a negotiation message seems to
+  wait for its time-out), and in one long Gen5 sweep outside the bench a partner flit
+  reached `fl_rx` damaged on an x8 to x4 step, with either TX scheduler.
+- The new scan-balance rule of the floorplan check has not yet been seen to fail on a bad
+  input.
+- Four mutants survive (listed in `tb/README.rst`).
+- CI takes 37 minutes from a clean clone, over the 20 aimed at: placement about 15 and the
+  early sign-off of the placed database about 16, with the RTL checks beside them.
 
 ## Using it
 
@@ -62,12 +117,14 @@ those.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: sources, design and bench checks, the flow through global placement, early sign-off of the placed database and the floorplan check |
-| `make bench` | `signoff run signoff/twinberry_l0p.toml --only lock,design,bench` |
-| `make synth`, `make floorplan`, `make place` | the flow stages into `build/flow/`; a stage is redone when its inputs' content changes |
+| `make test` | what CI runs: lock, design, bench, coverage and mutants beside the flow through placement, then early sign-off of the placed database and the floorplan check |
+| `make verify`, `make bench` | the RTL checks of `make test`, or the testbench alone |
+| `make synth` ... `make final` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`) into `build/flow/`; a stage is redone when its inputs' content changes, and `make` builds them all |
+| `make -k signoff` | the whole sign-off run on the final database, then `make checks` |
+| `make checks` | the project's own checks on the final database |
+| `make clock-report`, `make gate-rate`, `make mux-runt` | the clock report, the gate-level rate-change test and the link-reset runt test alone |
 | `make model` | the Murphi models of the replay protocol (outside CI) |
 | `make fw` | assembles `fw/l0p_fw.S` into `fw/l0p_fw.hex` |
-| `make signoff` | the whole sign-off run |
 
 `build/` may be a link to a folder elsewhere. The test command is `make test`; CI runs it
 through `.ci/run`.
@@ -80,4 +137,6 @@ through `.ci/run`.
 - `doc/design_review.rst`: faults found in the plan, their fixes and the tests that cover them
 - `doc/protocol_models.rst`: the Murphi models and what they found
 - `doc/integration.rst`: notes for chip integration
+- `tb/README.rst`, `tests/gate/README.rst`, `tests/mux/README.rst`, `scripts/README.rst`:
+  the testbench and the project's own tests and scripts
 - `runs/`: the table of runs and a record of each run that decided something
