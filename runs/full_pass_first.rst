@@ -171,3 +171,9 @@ The forwarded clocks now leave about 110 ps ahead of the port registers' mean ar
 (309 ps at SS), inside the flit layer's window of 70 to 130 ps. Their arrival at the pins
 is over the 180 ps that *Twinberry-L0P clocking* states, which was derived from a mean
 register arrival of about 250 ps.
+
+Global route of the second pass found no overflow (605,798 um, M2 33.6%, M3 39.9%), and
+its repair took 2 minutes for 22 hold ends with 21 buffers, against 22 minutes and 2,875
+buffers in the first pass. After it, setup WNS was +4.5 ps at SS (``tx_lclk_g6``) and hold
+was met at both corners (least +10.2 ps, FF). Its detailed routing was stopped 20 minutes
+in, to leave the machine to the last CI run; it is the next step.

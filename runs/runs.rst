@@ -18,12 +18,12 @@ ci-715be5b  detailed placement      715be5b    -53.5     -167      -18.1      n/
 cts-1       global route            3418e39+   -76.7     -2,673    -265.6     0         n/a    +3.5%        cts_first_pass.rst
 full-1      detailed route, GDS     f02e13f+   +116.9    0         -23.9      0         0      17,363       full_pass_first.rst
 ci-78837c4  detailed placement      78837c4    -10.5     n/a       n/a        n/a       n/a    15,503       full_pass_first.rst
-full-2      clock tree              cc008c6    +2.8      0         +10.0      n/a       n/a    n/a          full_pass_first.rst
+full-2      global route            cc008c6    +4.5      0         +10.2      0         n/a    n/a          full_pass_first.rst
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
 unit being worked on. Hold before the clock tree is not repaired and is shown only for
 reference. The figures of full-1 are the flow's own report after detailed routing (WNS at
-SS, hold at FF), those of full-2 the flow's report after the clock tree; the sign-off
+SS, hold at FF), those of full-2 the flow's report after global route; the sign-off
 figures of full-1 are in its record. ci-78837c4 was timed by a script of its own with
 ideal clocks and placement parasitics, and its TNS was not taken.

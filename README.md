@@ -26,7 +26,7 @@ and GDS; its sign-off misses are listed below. The RTL is not frozen. Figures na
 | coverage | 90% of lines and branches | 99.87% lines, 99.41% branches | CI of 78837c4 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI of 78837c4 |
 | cells | about 50,000 planned | 60,721 after synthesis at `DESKEW_DEPTH` 3, the depth nearest the planned size (corrected to about 60,000) | full-2, cc008c6 |
-| lane clock, setup at SS | 1.0 GHz | sign-off with extracted parasitics: WNS +37.8 ps in func_g6 and func_g5, +359 ps in scan_shift; placed WNS of the final RTL -10.5 ps (own timing, ideal clocks), +2.8 ps after its tree | full-1; ci-78837c4; full-2, cc008c6 |
+| lane clock, setup at SS | 1.0 GHz | sign-off with extracted parasitics: WNS +37.8 ps in func_g6 and func_g5, +359 ps in scan_shift; placed WNS of the final RTL -10.5 ps (own timing, ideal clocks), +4.5 ps at its global route | full-1; ci-78837c4; full-2, cc008c6 |
 | utilization | 50% | 48.5% placed; 54.3% routed (10,692 um2 cells with 8,546 hold and 770 clock buffers) | ci-78837c4; full-1 |
 | outline | 2:1, long edges north and south | core 253.15 x 126.36 um, aspect 2.003; die 257.47 x 130.68 um | ci-78837c4 |
 | M7 reservation | one track in three | 1,341 of 4,023 M7 tracks blocked, none open, no supply on them | full-1 routed |
@@ -76,8 +76,9 @@ and GDS; its sign-off misses are listed below. The RTL is not frozen. Figures na
     f02e13f while full-1 had synthesized that commit with the TX scheduler of 5005373;
   - not run: the sign-off command in one piece (`make signoff`), frozen, rebuilt, levels,
     goals, faults and record.
-- No full pass of the final RTL yet: full-2 (cc008c6) reached the clock tree and global
-  routing when this was written, so its routed and signed-off figures are open.
+- No full pass of the final RTL yet: full-2 (cc008c6) met setup (+4.5 ps at SS) and hold
+  at global route with no overflow, and its detailed routing was stopped for time, so its
+  routed and signed-off figures are open.
 - Clock-domain crossings: the crossings check finds 284 crossings with no `[[crossing]]`
   entry (toggle and handshake synchronizers of the link controller, the LINK_CTRL bits,
   the held configuration registers and the mux handshakes). They are designed as
