@@ -209,11 +209,14 @@ insertion of the flit layer's tree from the pin, M - A              70 to 130   
 ==================================================================  ===========  ===========
 
 The FF column takes the tree at about 0.6 of its SS delay, as in 'PIPE RX hold'. The
-targets are the same in both rate modes, since the path has the same cells. They are
-targets, not measurements: no routed run has measured the forwarded clocks yet. Once they
-are measured on a routed run, the Liberty models carry them as the delay from ``pclk_g6``
-or ``pclk_g5`` to the forwarded-clock pins, and the flit layer builds its tree from those
-figures.
+targets are the same in both rate modes, since the path has the same cells. The clock
+report (``make clock-report``) measures them. At the clock tree of the final RTL, with
+placement parasitics, M came out at 309 ps (SS) and 195 ps (FF) rather than 250 and 150,
+so A reached 204 to 213 ps (SS) and 124 to 130 ps (FF), over its window, while M - A was
+110 to 112 ps and 73 to 74 ps, inside the windows that the flit layer's tree needs. The
+targets for A follow M and will be restated from a routed run. The Liberty models then
+carry the routed figures as the delay from ``pclk_g6`` or ``pclk_g5`` to the
+forwarded-clock pins, and the flit layer builds its tree from them.
 
 Pulse width
 -----------
