@@ -136,7 +136,9 @@ slack          fail      hold -31.3 ps (func modes, scan_in ports, 10 ends); -26
 electrical     fail      slew over 320 ps on about 100 pins, worst 377 ps; 16 scan_in
                          ports without a buffer
 crossings      fail      284 crossings with no entry
-rtl            rerun     the first comparison read the wrong scheduler RTL
+routing        pass      no marker, open or short
+rtl            fail      outputs match; 1,270 registers and 59 memory inputs differ over
+                         random cycles (run again with the scheduler that was synthesized)
 =============  ========  ==================================================================
 
 The scan_shift hold misses come from the flow: it times and repairs hold in the functional

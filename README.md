@@ -67,13 +67,16 @@ and GDS; its sign-off misses are listed below. The RTL is not frozen. Figures na
     listed), equiv, gatesim (24 of 24 runs on the synthesized and final netlists),
     placement, macros, grid, LVS (the kit has no LVS deck; the GDS's metal was traced to
     the cells' pins), power, IR drop, parasitics, corners; setup in every mode and corner;
+  - routing passes (no marker, open or short);
   - failed, listed in `signoff/pending`: hold (12 items, see the table), slew (about 100
     pins over 320 ps in each mode and corner, worst 377 ps), port buffers (the 16 `scan_in`
-    ports), crossings (284 crossings with no `[[crossing]]` entry);
-  - DRC, routing, clocks, sdc, constrained and exceptions of the routed database had not
-    finished when this was written (sdc, constrained and exceptions pass on the placed
-    database in CI); rtl is being run again, because the first comparison read the RTL of
-    f02e13f while full-1 had synthesized that commit with the TX scheduler of 5005373;
+    ports), crossings (284 crossings with no `[[crossing]]` entry), and rtl: every output
+    matches the RTL, but over random cycles 1,270 registers' next states, most in the
+    sequencer's APB registers, and 59 memory inputs differ; the cause is not found, and
+    equiv between the synthesized and final netlists passes;
+  - DRC, clocks, sdc, constrained and exceptions of the routed database had not finished
+    when this was written (sdc, constrained and exceptions pass on the placed database in
+    CI);
   - not run: the sign-off command in one piece (`make signoff`), frozen, rebuilt, levels,
     goals, faults and record.
 - No full pass of the final RTL yet: full-2 (cc008c6) met setup (+4.5 ps at SS) and hold
