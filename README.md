@@ -13,7 +13,9 @@ modes func_g6, func_g5 and scan_shift.
 **Status: not signed off.** The RTL, testbench, constraints and the flow to GDS are
 complete. A first full pass (`full-1`) of an earlier RTL went through clock trees, routing
 and GDS; its sign-off misses are listed below. The RTL is not frozen. Figures name the run
-(records in `runs/`) and the commit whose files made them.
+(records in `runs/`) and the commit whose files made them. The RTL, flow and CI figures are
+those of commit 78837c4; later commits change only the sign-off configuration's lists, the
+scan shift script, documents and run records.
 
 ## Targets
 
@@ -39,7 +41,7 @@ and GDS; its sign-off misses are listed below. The RTL is not frozen. Figures na
 | hold at SS and FF, every mode | no violation | sign-off: -31.3 ps in func_g6 and func_g5 (10 ends, all `scan_in` ports to their first flop), -265 ps in scan_shift at SS (643 ends, functional inputs such as `pipe_phy_status` into late-clocked flops), and forwarded-clock output hold in scan_shift | full-1 |
 | static IR drop | 3% per rail | 1.92% (13.5 mV) at 63.9 mW on the workload (28.5 mW of it the macros' stated power) | full-1 |
 | scan shift through 16 chains | every chain flushes | passes: 11,889 flops, 256 pattern bits each, none wrong; chains 557 to 806 flops, balanced as the domains allow | full-1 routed |
-| gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passed on a synthesis of 6a8cb0a with the TX change of 5005373 (100,451 pulses, narrowest 0.500 ns); not run on a final netlist | tests/gate |
+| gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passed on a synthesis of the RTL as it stood at 6a8cb0a, with the TX scheduler change then being made (100,451 pulses, narrowest 0.500 ns); not run on a final netlist | tests/gate |
 | link-reset runt test | no runt | none in 400 trials at both rates | tests/mux, 1ae1a5d |
 | sign-off | SIGNOFF PASS in all modes | not signed off; the full-1 results by check are below | full-1 |
 
@@ -53,7 +55,8 @@ and GDS; its sign-off misses are listed below. The RTL is not frozen. Figures na
   pipeline model proves it and fails on the earlier rule.
 - The flow runs from RTL to GDS with scripted floorplan, macro placement, power grid, M7
   reservation, scan swap and stitch, clock trees with the mux control registers and the
-  forwarded clocks kept off the lane trees, routing, a routed-database ECO stage and GDS.
+  forwarded clocks kept off the lane trees, routing, a routed-database ECO stage (not yet
+  run) and GDS.
 - Own checks, each seen to fail once on a bad input except where noted: floorplan and scan
   structure, SLVT share, scan shift through every chain, four-state reset simulation,
   clock report, gate-level rate-change test, link-reset runt test.
