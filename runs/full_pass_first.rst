@@ -137,6 +137,7 @@ electrical     fail      slew over 320 ps on about 100 pins, worst 377 ps; 16 sc
                          ports without a buffer
 crossings      fail      284 crossings with no entry
 routing        pass      no marker, open or short
+drc            fail      power grid via stacks: 2,806 V6 spacing, 122 M6 width
 rtl            fail      outputs match; 1,270 registers and 59 memory inputs differ over
                          random cycles (run again with the scheduler that was synthesized)
 =============  ========  ==================================================================

@@ -71,15 +71,16 @@ scan shift script, documents and run records.
     placement, macros, grid, LVS (the kit has no LVS deck; the GDS's metal was traced to
     the cells' pins), power, IR drop, parasitics, corners; setup in every mode and corner;
   - routing passes (no marker, open or short);
+  - DRC fails on the power grid alone: 2,806 V6 cuts closer than 45 nm (V6.S.1-2-3) and
+    122 M6 shapes wider than 640 nm (M6.W.2) in the M5 to M8 via stacks;
   - failed, listed in `signoff/pending`: hold (12 items, see the table), slew (about 100
     pins over 320 ps in each mode and corner, worst 377 ps), port buffers (the 16 `scan_in`
     ports), crossings (284 crossings with no `[[crossing]]` entry), and rtl: every output
     matches the RTL, but over random cycles 1,270 registers' next states, most in the
     sequencer's APB registers, and 59 memory inputs differ; the cause is not found, and
     equiv between the synthesized and final netlists passes;
-  - DRC, clocks, sdc, constrained and exceptions of the routed database had not finished
-    when this was written (sdc, constrained and exceptions pass on the placed database in
-    CI);
+  - clocks, sdc, constrained and exceptions of the routed database had not finished when
+    this was written (sdc, constrained and exceptions pass on the placed database in CI);
   - not run: the sign-off command in one piece (`make signoff`), frozen, rebuilt, levels,
     goals, faults and record.
 - No full pass of the final RTL yet: full-2 (cc008c6) met setup (+4.5 ps at SS) and hold
