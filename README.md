@@ -112,7 +112,7 @@ scan shift script, documents and run records.
 - The new scan-balance rule of the floorplan check has not yet been seen to fail on a bad
   input.
 - Four mutants survive (listed in `tb/README.rst`).
-- CI takes 37 minutes from a clean clone, over the 20 aimed at: placement about 15 and the
+- CI takes 35 minutes from a clean clone (e045b7b), over the 20 aimed at: placement about 15 and the
   early sign-off of the placed database about 16, with the RTL checks beside them.
 
 ## Using it
