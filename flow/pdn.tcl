@@ -55,7 +55,11 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch /
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -fixed_vias {VIA67 VIA78} -max_columns 1
+# The kit's deck wants V6 cuts 45 nm apart and an M6 shape at most 0.64 um tall: pdngen's
+# default arrays across the 1.6 um M8 straps put 24 cuts 34 nm apart on an M6 landing 1.57 um
+# tall (V6.S.1-2-3 and M6.W.2 on the first pass), so each stack keeps 7 rows at 0.08 um
+add_pdn_connect -grid core -layers {M5 M8} -fixed_vias {VIA67 VIA78} -max_columns 1 -max_rows 7 \
+  -cut_pitch {0.08 0.08}
 
 # The kit's deck wants the M8 to M9 cuts further apart than pdngen sets them
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -53,6 +53,29 @@ proc drive_port {name net} {
   $port connect $net
 }
 
+# Put a buffer between a scan input port and its chain, beside the port. The flow buffers
+# ports before global placement, when the scan inputs still read nothing, so they get none.
+proc buffer_input {chain} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
+  set out [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  set pin [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $out
+}
+
 # Cut each domain into strips of equal count from west to east, one chain a strip
 foreach domain {apb rx tx} {
   set chains [lsearch -all $scan_chain_domains $domain]
@@ -63,11 +86,7 @@ foreach domain {apb rx tx} {
     set first [expr {$position * $count / [llength $chains]}]
     set last [expr {($position + 1) * $count / [llength $chains] - 1}]
     set members [u_order [lrange $flops $first $last]]
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-      [$block findBTerm "scan_in\[$chain\]"] connect $previous
-    }
+    set previous [buffer_input $chain]
     foreach inst $members {
       connect_input [$inst findITerm SI] $previous
       set previous [[$inst findITerm QN] getNet]
@@ -76,3 +95,6 @@ foreach domain {apb rx tx} {
     puts "scan stitch: chain $chain in the $domain domain, [llength $members] flops"
   }
 }
+
+# Supplies of the new buffers
+global_connect

@@ -64,6 +64,17 @@ if {$generated} {
   set rx_lane_clock rx_lclk_$rate
 }
 
+# The forwarded clocks carry scan_clk in shift. They are clocks there as in the functional
+# modes, so the flit layer's data is timed against them and they have no budget of their own.
+if {$shift} {
+  foreach side {tx rx} {
+    set join [get_cells -filter "ref_name =~ OR3*" u_${side}_clock_mux?*]
+    create_generated_clock -name fl_${side}_clk_scan -source [get_pins -of_objects $join -filter "direction == output"] \
+      -master_clock scan_clk -divide_by 1 [get_ports fl_${side}_clk]
+    dict set periods fl_${side}_clk_scan [dict get $periods scan_clk]
+  }
+}
+
 # Uncertainty: 3% of the period for setup, 10 ps for hold
 dict for {clock period} $periods {
   set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks $clock]
@@ -93,10 +104,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets in percent of the clock period. PIPE ports count from the edge at the pins,
-# the others from the mean clock arrival at their registers.
-proc port_budget {direction clock against min_pct max_pct ports} {
+# the others from the mean clock arrival at their registers. A budget on a second clock of
+# the same port is added to the first.
+proc port_budget {direction clock against min_pct max_pct ports {add 0}} {
   set period [dict get $::periods $clock]
   set reference [expr {$against eq "pin" ? [list -clock $clock] : [at_mean_arrival $clock]}]
+  if {$add} {
+    lappend reference -add_delay
+  }
   set_${direction}_delay {*}$reference -min [expr {$min_pct * $period / 100.0}] $ports
   set_${direction}_delay {*}$reference -max [expr {$max_pct * $period / 100.0}] $ports
 }
@@ -112,35 +127,44 @@ if {!$shift} {
   port_budget input $rx_lane_clock pin 30 45 [get_ports pipe_rx_*]
   port_budget output $tx_lane_clock pin 0 40 [get_ports {pipe_tx_* pipe_rate pipe_power_down*}]
 
-  # pipe_phy_status is caught on pclk_g6 at either rate
-  port_budget input pclk_g6 pin 30 45 [get_ports pipe_phy_status]
+  # pipe_phy_status is caught on pclk_g6 at either rate. The flow takes its earliest arrival
+  # in any mode, which is at the pins in shift.
+  port_budget input pclk_g6 pin [expr {$mode eq "flow" ? 0 : 30}] 45 [get_ports pipe_phy_status]
 
   # APB
   port_budget input apb_clk mean 0 40 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
   port_budget output apb_clk mean 0 40 [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
-} else {
-  # Shift: every data port at 40% of the scan period, on the tester's side
-  port_budget input scan_clk mean 0 40 [get_ports {fl_tx_data* fl_tx_valid fl_tx_backlog* fl_rx_ready fl_ack_*}]
-  port_budget input scan_clk mean 0 40 [get_ports {pipe_rx_* apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
-  port_budget output scan_clk mean 0 40 [get_ports {fl_tx_ready fl_rx_data* fl_rx_valid fl_tx_clk fl_rx_clk}]
-  port_budget output scan_clk mean 0 40 [get_ports {pipe_tx_* pipe_rate pipe_power_down*}]
-  port_budget output scan_clk mean 0 40 [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
-  port_budget input pclk_g6 pin 0 40 [get_ports pipe_phy_status]
+}
+if {$shift || $mode eq "flow"} {
+  # Shift: every data port at 40% of the scan period, on the tester's side. The flow adds
+  # these budgets to the functional ones, so that it also repairs the shift mode's hold.
+  set add [expr {$mode eq "flow"}]
+  port_budget input scan_clk mean 0 40 [get_ports {fl_tx_data* fl_tx_valid fl_tx_backlog* fl_rx_ready fl_ack_*}] $add
+  port_budget input scan_clk mean 0 40 [get_ports {pipe_rx_* apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}] $add
+  port_budget output scan_clk mean 0 40 [get_ports {fl_tx_ready fl_rx_data* fl_rx_valid}] $add
+  port_budget output scan_clk mean 0 40 [get_ports {pipe_tx_* pipe_rate pipe_power_down*}] $add
+  port_budget output scan_clk mean 0 40 [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}] $add
+}
+if {$shift} {
+  port_budget input pclk_g6 mean 0 40 [get_ports pipe_phy_status]
 }
 
 # Scan ports
 # In the functional modes a chain's ports carry its first and last flop, so they are timed on
 # the clock of the chain's domain (sdc/scan_chains.tcl). Elsewhere they are on scan_clk.
-if {$mode in {func_g6 func_g5}} {
+# The flow takes both, so that it repairs the hold of either.
+if {$mode in {func_g6 func_g5 flow}} {
   set domain_clocks [dict create apb apb_clk tx $tx_lane_clock rx $rx_lane_clock]
   for {set chain 0} {$chain < [llength $scan_chain_domains]} {incr chain} {
     set clock [dict get $domain_clocks [lindex $scan_chain_domains $chain]]
     port_budget input $clock mean 0 40 [get_ports "scan_in\[$chain\]"]
     port_budget output $clock mean 0 40 [get_ports "scan_out\[$chain\]"]
   }
-} else {
-  port_budget input scan_clk mean 0 40 [get_ports scan_in*]
-  port_budget output scan_clk mean 0 40 [get_ports scan_out*]
+}
+if {$mode ni {func_g6 func_g5}} {
+  set add [expr {$mode eq "flow"}]
+  port_budget input scan_clk mean 0 40 [get_ports scan_in*] $add
+  port_budget output scan_clk mean 0 40 [get_ports scan_out*] $add
 }
 if {$mode eq "flow"} {
   port_budget input scan_clk mean 0 40 [get_ports {scan_en test_mode}]
