@@ -95,13 +95,16 @@ unset_case_analysis [get_pins {u_tx_clock_mux?u_gate_g5/ENA u_rx_clock_mux?u_gat
 set ::clock_tree_built 1
 source $::env(TWINBERRY_SDC_DIR)/flow.sdc
 
-# Restate the exclusion of scan_clk from the functional clocks as false paths
+# Restate the exclusion of the scan clocks (scan_clk and its copies through the muxes) from
+# the functional clocks as false paths
 # Once the ports are timed against a reference pin, OpenSTA times scan_en and the other scan
 # ports into the generated lane clocks (-4.2 ns at SS) despite the clock group. Both are
-# shift-only paths that sign-off times in its own scan mode.
-set functional_clocks [lsearch -all -inline -not [lmap clock [all_clocks] {get_name $clock}] scan_clk]
-set_false_path -from [get_clocks scan_clk] -to [get_clocks $functional_clocks]
-set_false_path -from [get_clocks $functional_clocks] -to [get_clocks scan_clk]
+# shift-only paths, which the scan clocks time among themselves.
+set clock_names [lmap clock [all_clocks] {get_name $clock}]
+set scan_clocks [lsearch -all -inline $clock_names *scan*]
+set functional_clocks [lsearch -all -inline -not $clock_names *scan*]
+set_false_path -from [get_clocks $scan_clocks] -to [get_clocks $functional_clocks]
+set_false_path -from [get_clocks $functional_clocks] -to [get_clocks $scan_clocks]
 
 # Repair setup and hold on the built tree
 estimate_parasitics -placement

@@ -54,6 +54,18 @@ if {$generated} {
       dict set periods ${side}_lclk_$input [dict get $periods pclk_$input]
       dict set periods fl_${side}_clk_$input [dict get $periods pclk_$input]
     }
+
+    # In the flow scan_clk passes the muxes as a clock of its own too, since a clock created
+    # on the mux output stops the others there; the shift paths into the lane registers are
+    # then timed, and their hold is repaired
+    if {$mode eq "flow"} {
+      create_generated_clock -name ${side}_lclk_scan -source [get_ports scan_clk] \
+        -master_clock scan_clk -divide_by 1 -add $root
+      create_generated_clock -name fl_${side}_clk_scan -source $root \
+        -master_clock ${side}_lclk_scan -divide_by 1 -add [get_ports fl_${side}_clk]
+      dict set periods ${side}_lclk_scan [dict get $periods scan_clk]
+      dict set periods fl_${side}_clk_scan [dict get $periods scan_clk]
+    }
   }
 
   # The two rates never share a mux output, so their clocks are physically exclusive
@@ -85,8 +97,9 @@ dict for {clock period} $periods {
 # Sign-off holds them in each mode. The flow leaves them free, so that it also times and
 # repairs the shift paths, and the muxes then pass either scan_clk or the functional clocks.
 if {$mode eq "flow"} {
-  set functional_clocks [lsearch -all -inline -not [lmap clock [all_clocks] {get_name $clock}] scan_clk]
-  set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks $functional_clocks]
+  set clock_names [lmap clock [all_clocks] {get_name $clock}]
+  set_clock_groups -physically_exclusive -group [get_clocks [lsearch -all -inline $clock_names *scan*]] \
+    -group [get_clocks [lsearch -all -inline -not $clock_names *scan*]]
 } else {
   set_case_analysis $shift [get_ports {test_mode scan_en}]
 }
