@@ -61,7 +61,8 @@ sign-off: $(FLOW_STAMPS)/final.done
 	signoff run $(SIGNOFF_CONFIG)
 
 checks: $(FLOW_STAMPS)/final.done
-	scripts/check_floorplan.sh $(FINAL_ODB)
+	scripts/check_floorplan.sh $(PLACED_ODB)
+	CHECK_LATER=1 scripts/check_floorplan.sh $(FINAL_ODB)
 	scripts/slvt_share.sh $(FINAL_ODB)
 	scripts/scan_shift.sh $(FINAL_ODB)
 	scripts/reset_sim.sh

@@ -174,10 +174,15 @@ ports                                                      clock      func_g6 (p
 ``scan_`` ports and ``test_mode``                          scan_clk   4,000         4,000
 =========================================================  =========  ============  ============
 
-In ``scan_shift`` all ports have 4,000 ps each way against ``scan_clk``.
-``pipe_phy_status`` keeps its pclk_g6 budget at Gen5, because it is caught on pclk_g6 in
-both modes. ``link_rst_n`` and ``apb_rst_n`` are asynchronous and are synchronized inside
-the block.
+In ``scan_shift`` all ports have 4,000 ps each way against ``scan_clk``, except
+``pipe_phy_status``, which has 400 ps against ``pclk_g6``, and the forwarded clocks, which
+are clocks generated from ``scan_clk`` on their ports. The flow's own constraints carry
+the shift budgets beside the functional ones (a port then has one of each clock), and the
+scan ports' functional budgets beside those on ``scan_clk``, so that the flow's hold
+repair covers every mode; for ``pipe_phy_status`` the flow takes a minimum of 0 at the
+pin, the earliest of the two modes. In the functional modes ``pipe_phy_status`` keeps its
+pclk_g6 budget at Gen5, because it is caught on pclk_g6 in both modes. ``link_rst_n`` and
+``apb_rst_n`` are asynchronous and are synchronized inside the block.
 
 At Gen6 the PIPE TX outputs leave the PIPE register with 1000 - 400 - 30 = 570 ps for the
 late clock (1.05 x 300 = 315 ps), the clock-to-output delay and the path to the pin, which

@@ -25,6 +25,15 @@ The first synthesis gave 59,661 cells at depth 3, 62,393 at 4, 65,173 at 5 and 6
 is corrected to about 60,000 cells, and the depth nearest it, 3, is the default. The RX
 then absorbs 2 lane cycles of skew, 2 ns at Gen6 and 4 ns at Gen5.
 
+RTL freeze
+----------
+
+The RTL (``rtl/``) and the firmware image (``fw/``) are frozen at commit 5005373, whose
+change the replay pipeline model and the bench called for; the first full pass called for
+none. The outline at freeze is a core of 253.152 x 126.36 um inside a die of 257.472 x
+130.68 um. A later RTL change needs a reason from a report, a review or a failing test,
+and names it.
+
 Units
 -----
 
@@ -431,6 +440,8 @@ fl_tx_clk_g6 ...       ``fl_tx_clk``,       1.0, 2.0     forwarded lane clocks, 
                        ``fl_rx_clk``
 apb_clk                port ``apb_clk``     5.0          asynchronous to the lane clocks
 scan_clk               port ``scan_clk``    10.0         shift only
+fl_tx_clk_scan,        ``fl_tx_clk``,       10.0         shift only: scan_clk forwarded through the
+fl_rx_clk_scan         ``fl_rx_clk``                     muxes, generated on ports
 =====================  ===================  ===========  ==========================================
 
 Each lane-clock mux has three inputs, each behind a kit clock gate, joined by an OR3. The

@@ -47,8 +47,15 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-result utilization [expr {abs($utilization - 50.0) <= 2.0}] \
-  [format "%.1f%% (%.0f um2 cells, %.0f um2 macros, %.0f um2 core; 48%% to 52%%)" $utilization $cell_area $macro_area $core_area]
+set utilization_text [format "%.1f%% (%.0f um2 cells, %.0f um2 macros, %.0f um2 core; 48%% to 52%%)" \
+  $utilization $cell_area $macro_area $core_area]
+# The specification holds utilization at placement. On a later database (CHECK_LATER=1) the
+# figure is printed and not judged, since the tree, repair and hold buffers add to it.
+if {[info exists ::env(CHECK_LATER)] && $::env(CHECK_LATER)} {
+  puts "check_floorplan: utilization: $utilization_text: not judged after placement"
+} else {
+  result utilization [expr {abs($utilization - 50.0) <= 2.0}] $utilization_text
+}
 
 # Outline: 2:1, long edges north and south
 set aspect [expr {double([$core dx]) / [$core dy]}]

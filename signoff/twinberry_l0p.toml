@@ -42,6 +42,28 @@ from = ["link_rst_n", "apb_rst_n"]
 modes = ["func_g6", "func_g5"]
 reason = "asynchronous resets from outside, synchronized in every domain"
 
+# Crossings between the sequencer's apb_clk and the lane clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_ctrl.u_os_bus.src_request", "u_link_ctrl.u_os_bus.dst_acknowledge",
+        "u_link_ctrl.u_tx_snapshot.u_bus.src_request", "u_link_ctrl.u_tx_snapshot.u_bus.dst_acknowledge",
+        "u_link_ctrl.u_rx_snapshot.u_bus.src_request", "u_link_ctrl.u_rx_snapshot.u_bus.dst_acknowledge",
+        "u_sequencer.u_apb_regs.cmd_width_tgl", "u_sequencer.u_apb_regs.cmd_retrain_tgl",
+        "u_sequencer.u_apb_regs.cmd_realign_tgl", "u_sequencer.u_apb_regs.cmd_os_tgl",
+        "u_sequencer.u_apb_regs.cmd_phy_clear_tgl", "u_sequencer.u_apb_regs.cfg_tgl",
+        "u_sequencer.u_apb_regs.link_ctrl", "u_link_ctrl.os_served", "u_link_ctrl.u_phy_status_catch.seen",
+        "u_tx_clock_mux.request_g5", "u_tx_clock_mux.grant_g5", "u_tx_clock_mux.on_g5",
+        "u_rx_clock_mux.request_g5", "u_rx_clock_mux.grant_g5", "u_rx_clock_mux.on_g5"]
+gated_by = ["u_tx_reset_sync.g_stretch.released", "u_rx_reset_sync.g_stretch.released"]
+reason = "single bits, each through a two-flop synchronizer (l0p_sync_bit) in the receiving domain: the request and acknowledge of the handshake buses, the firmware's command and configuration toggles, the LINK_CTRL bits, the ordered-set served and PHY-status flags, and the clock muxes' enable handshakes (Twinberry-L0P specification, Unit interfaces and Clocks); the lane side's synchronizers are cleared by their domain's synchronized link reset, which leaves reset through the stretch register of l0p_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_ctrl.u_os_bus.src_hold", "u_link_ctrl.u_tx_snapshot.u_bus.src_hold", "u_link_ctrl.u_rx_snapshot.u_bus.src_hold",
+        "u_sequencer.u_apb_regs.cfg_policy", "u_sequencer.u_apb_regs.cfg_runway", "u_sequencer.u_apb_regs.cfg_replay_timeout",
+        "u_sequencer.u_apb_regs.cmd_width", "u_sequencer.u_apb_regs.cmd_os_type", "u_sequencer.u_apb_regs.cmd_os_arg"]
+reason = "held words: a handshake bus loads its hold register before it raises the request and keeps it until the acknowledge, and the receiver takes it on the synchronized request; firmware writes a configuration or command register before it flips the matching toggle, and the lane side takes the register on the synchronized toggle's edge"
+
 # Inputs that the design does not read
 [[allow]]
 what = "unread_input"
