@@ -20,6 +20,22 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# A routed database with nothing to repair passes unchanged, since a repair means routing
+# the whole block again (below). OpenSTA's fanout count crashed on this design (signal 11 in
+# CheckFanouts), so only slew and capacitance are counted; sign-off judges fanout.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps,\
+  $slew_misses slew and $cap_misses capacitance misses"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+  puts "eco: nothing to repair, the routed database passes unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
+
 # Note each cell's master and place before the repair
 set block [ord::get_db_block]
 set before {}
@@ -36,8 +52,11 @@ repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbos
 detailed_placement
 check_placement -verbose
 
-# Destroy the wires of every net on a new, resized or moved cell
-# The router would otherwise keep segments that no longer reach their pins (DRT-1231).
+# Count the nets on a new, resized or moved cell, then destroy every net's wires
+# The global router gives guides for every net when it ends its incremental mode, and the
+# detailed router then routes every net from them: on the first pass's database, with the
+# old wires kept, it ran to a million violations and 31 GB. So the whole block is routed
+# again from the guides, which takes about as long as the route stage.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -47,17 +66,17 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set changed [$net getName] $net
     }
   }
 }
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
+puts "eco: [dict size $changed] nets on new, resized or moved cells"
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $changed] nets to route again"
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
