@@ -177,10 +177,13 @@ ports                                                      clock      func_g6 (p
 In ``scan_shift`` all ports have 4,000 ps each way against ``scan_clk``, except
 ``pipe_phy_status``, which has 400 ps against ``pclk_g6``, and the forwarded clocks, which
 are clocks generated from ``scan_clk`` on their ports. The flow's own constraints carry
-the shift budgets beside the functional ones (a port then has one of each clock), and the
-scan ports' functional budgets beside those on ``scan_clk``, so that the flow's hold
-repair covers every mode; for ``pipe_phy_status`` the flow takes a minimum of 0 at the
-pin, the earliest of the two modes. In the functional modes ``pipe_phy_status`` keeps its
+the scan ports' functional budgets beside those on ``scan_clk``, a minimum of 0 at the pin
+for ``pipe_phy_status`` (the earlier of the two modes), and after the tree a copy of
+``scan_clk`` through each mux, so that its hold repair covers the shift paths between
+registers. They do not carry the shift budgets of the data ports: after the tree
+``scan_clk`` itself clocks only the sequencer's registers in the flow, so the mean arrival
+differs from the one that sign-off takes in shift, and with those budgets the hold repair
+at the tree did not converge. In the functional modes ``pipe_phy_status`` keeps its
 pclk_g6 budget at Gen5, because it is caught on pclk_g6 in both modes. ``link_rst_n`` and
 ``apb_rst_n`` are asynchronous and are synchronized inside the block.
 

@@ -148,17 +148,17 @@ if {!$shift} {
   port_budget input apb_clk mean 0 40 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
   port_budget output apb_clk mean 0 40 [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
 }
-if {$shift || $mode eq "flow"} {
-  # Shift: every data port at 40% of the scan period, on the tester's side. The flow adds
-  # these budgets to the functional ones, so that it also repairs the shift mode's hold.
-  set add [expr {$mode eq "flow"}]
-  port_budget input scan_clk mean 0 40 [get_ports {fl_tx_data* fl_tx_valid fl_tx_backlog* fl_rx_ready fl_ack_*}] $add
-  port_budget input scan_clk mean 0 40 [get_ports {pipe_rx_* apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}] $add
-  port_budget output scan_clk mean 0 40 [get_ports {fl_tx_ready fl_rx_data* fl_rx_valid}] $add
-  port_budget output scan_clk mean 0 40 [get_ports {pipe_tx_* pipe_rate pipe_power_down*}] $add
-  port_budget output scan_clk mean 0 40 [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}] $add
-}
 if {$shift} {
+  # Shift: every data port at 40% of the scan period, on the tester's side.
+  # The flow does not carry these. After its tree, scan_clk itself clocks only the sequencer's
+  # registers, so their mean arrival is not the one that this mode averages over all
+  # registers; with these budgets the flow's hold repair at the tree found 11,078 ends, and
+  # after 35 minutes the worst (-197 ps, a pipe_rx_ input) had not moved in 400 iterations.
+  port_budget input scan_clk mean 0 40 [get_ports {fl_tx_data* fl_tx_valid fl_tx_backlog* fl_rx_ready fl_ack_*}]
+  port_budget input scan_clk mean 0 40 [get_ports {pipe_rx_* apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+  port_budget output scan_clk mean 0 40 [get_ports {fl_tx_ready fl_rx_data* fl_rx_valid}]
+  port_budget output scan_clk mean 0 40 [get_ports {pipe_tx_* pipe_rate pipe_power_down*}]
+  port_budget output scan_clk mean 0 40 [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
   port_budget input pclk_g6 mean 0 40 [get_ports pipe_phy_status]
 }
 
