@@ -159,7 +159,14 @@ if {$shift} {
   port_budget output scan_clk mean 0 40 [get_ports {fl_tx_ready fl_rx_data* fl_rx_valid}]
   port_budget output scan_clk mean 0 40 [get_ports {pipe_tx_* pipe_rate pipe_power_down*}]
   port_budget output scan_clk mean 0 40 [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
-  port_budget input pclk_g6 mean 0 40 [get_ports pipe_phy_status]
+
+  # pclk_g6 reaches its registers at two arrivals, the mux handshake flops by the root and
+  # the catch register with the lane registers, so no register lies near the mean to serve
+  # as the reference pin: this budget counts from the mean's value instead
+  set phy_status_mean [mean_clock_arrival pclk_g6]
+  set_input_delay -clock pclk_g6 -min $phy_status_mean [get_ports pipe_phy_status]
+  set_input_delay -clock pclk_g6 -max [expr {$phy_status_mean + 0.4 * [dict get $periods pclk_g6]}] \
+    [get_ports pipe_phy_status]
 }
 
 # Scan ports

@@ -42,6 +42,11 @@ from = ["link_rst_n", "apb_rst_n"]
 modes = ["func_g6", "func_g5"]
 reason = "asynchronous resets from outside, synchronized in every domain"
 
+# Registers clocked apart from their clock's mean for pin timing
+[[timing.offset]]
+name = ["u_link_ctrl.u_phy_status_catch.seen*"]
+reason = "pipe_phy_status is timed at the pclk_g6 pin (30% to 45% of the period, Twinberry-L0P clocking, Port budgets), and its catch register is clocked with the lane registers, about 300 ps after the pin at SS, while the mux handshake flops on pclk_g6 sit by its root; the window at the pin leaves it 550 ps of setup and no hold miss"
+
 # Crossings between the sequencer's apb_clk and the lane clocks
 [[crossing]]
 scheme = "synchroniser"
