@@ -252,3 +252,9 @@ The floorplan check in CI holds the placed design to this document. Utilization 
 within two points of 50% at global placement. Every macro must have the orientation and
 position above, and each pin must lie on its edge inside its group's span. No signal shape
 may lie on M8 or M9, and no shape of any kind on a reserved M7 track.
+
+The scan balance rule was seen to fail on a bad input made by
+``tests/floorplan/unbalance_chains.tcl`` from the placed database of run ``full-3``, which
+moves the first 100 flops of chain 4 to the end of chain 3 (both RX): the check then
+printed ``scan balance: lengths 558 to 816, mean 709.2, longest at most 806 (...): FAIL``
+and ended with 18 passed and 1 failed, while the chains item still passed.
