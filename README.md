@@ -10,23 +10,25 @@ modes func_g6, func_g5 and scan_shift.
 
 ![routed layout of the first full pass](runs/routed.png)
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow to GDS are
-complete. A first full pass (`full-1`) of an earlier RTL went through clock trees, routing
-and GDS; its sign-off misses are listed below. The RTL is not frozen. Figures name the run
-(records in `runs/`) and the commit whose files made them. The RTL, flow and CI figures are
-those of commit 78837c4; later commits change only the sign-off configuration's lists, the
-scan shift script, documents and run records.
+**Status: not signed off.** The RTL is frozen at 5005373 (*Twinberry-L0P specification*,
+'RTL freeze'); the testbench, constraints and the flow to GDS are complete. The first full
+pass (`full-1`, an earlier RTL) went through routing and GDS and was signed off check by
+check; its misses are fixed in the flow and constraints of the second pass (`full-3`, the
+frozen RTL), whose detailed routing was running when this was written. Figures name the
+run (records in `runs/`) and the commit whose files made them. The RTL and CI figures are
+those of CI's run of 8b99f7d (38 minutes from a clean clone); later commits change only
+documents, run records and a bad-input test script.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| flit interval at Gen6 x8 | 4 cycles | 4.0 | bench `workload`, CI of 78837c4 |
-| flit interval at Gen6 x1 | 32 cycles | 32.0 | bench `g6_x1`, CI of 78837c4 |
-| flit input to PIPE output at x8 | 4 cycles | 3 worst (2 without a DF set) | bench, CI of 78837c4 |
+| flit interval at Gen6 x8 | 4 cycles | 4.0 | bench `workload`, CI of 8b99f7d |
+| flit interval at Gen6 x1 | 32 cycles | 32.0 | bench `g6_x1`, CI of 8b99f7d |
+| flit input to PIPE output at x8 | 4 cycles | 3 worst (2 without a DF set) | bench, CI of 8b99f7d |
 | NAK to first replayed beat | 7 cycles | 7 worst (`gen5`); 7 proved at x8 at both rates by the pipeline model, with the MARK pair of a width switch | bench, `make model`, 5005373 |
-| coverage | 90% of lines and branches | 99.87% lines, 99.41% branches | CI of 78837c4 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI of 78837c4 |
+| coverage | 90% of lines and branches | 99.87% lines, 99.41% branches | CI of 8b99f7d |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI of 8b99f7d |
 | cells | about 50,000 planned | 60,721 after synthesis at `DESKEW_DEPTH` 3, the depth nearest the planned size (corrected to about 60,000) | full-2, cc008c6 |
 | lane clock, setup at SS | 1.0 GHz | sign-off with extracted parasitics: WNS +37.8 ps in func_g6 and func_g5, +359 ps in scan_shift; placed WNS of the final RTL -10.5 ps (own timing, ideal clocks), +4.5 ps at its global route | full-1; ci-78837c4; full-2, cc008c6 |
 | utilization | 50% | 48.5% placed; 54.3% routed (10,692 um2 cells with 8,546 hold and 770 clock buffers) | ci-78837c4; full-1 |
@@ -48,72 +50,71 @@ scan shift script, documents and run records.
 ## What is closed
 
 - Specification, interface, clocking, floorplan and review documents, with the second
-  review's six cases entered and each covered by a test or run.
+  review's six cases entered and each covered by a test or run; RTL freeze declared at
+  5005373 with the outline (core 253.152 x 126.36 um, die 257.472 x 130.68 um).
 - All twelve testbench runs pass in sign-off on the RTL; coverage (lines and branches) and
   mutants meet their bars and run in CI.
 - The NAK-to-replay bound of 7 holds when a NAK meets a width switch's markers; the replay
   pipeline model proves it and fails on the earlier rule.
 - The flow runs from RTL to GDS with scripted floorplan, macro placement, power grid, M7
   reservation, scan swap and stitch, clock trees with the mux control registers and the
-  forwarded clocks kept off the lane trees, routing, a routed-database ECO stage (not yet
-  run) and GDS.
-- Own checks, each seen to fail once on a bad input except where noted: floorplan and scan
-  structure, SLVT share, scan shift through every chain, four-state reset simulation,
-  clock report, gate-level rate-change test, link-reset runt test.
+  forwarded clocks kept off the lane trees, routing, a routed-database ECO stage and GDS.
+- Clock-domain crossings: `[[crossing]]` entries for the link controller's synchronizers
+  and held words; the crossings check passes (7 of 7) on the first pass's final netlist
+  with the current configuration (c1bef9b).
+- Fixes for the first pass's misses, in the flow and constraints of 5136390 to 8b99f7d:
+  the power grid's M5 to M8 stacks now keep 7 V6 cuts at 0.08 um (the V6 spacing and M6
+  width misses), each `scan_in` port gets a buffer, every repair keeps 20% of the slew and
+  capacitance limits, the flow's constraints time the scan ports' functional budgets and
+  the shift paths between registers (a copy of `scan_clk` through each mux after the
+  tree), and the forwarded clocks are generated clocks of `scan_clk` in shift. Whether they
+  suffice is for the second pass's sign-off to show.
+- Own checks, each seen to fail once on a bad input: floorplan and scan structure
+  (including the scan balance rule, `tests/floorplan/unbalance_chains.tcl`), SLVT share,
+  scan shift through every chain, four-state reset simulation, clock report, gate-level
+  rate-change test, link-reset runt test. `make checks` judges utilization on the placed
+  database, as the specification states it, and prints it for the final one.
 
 ## What is open
 
-- Sign-off of the first full pass (full-1: RTL of f02e13f with the TX scheduler of
-  5005373, flow of 6a8cb0a, no ECO stage), run check by check in groups, gave by
-  class:
-  - passed: size, structure (with the unread APB inputs and constant power-down bits
-    listed), equiv, gatesim (24 of 24 runs on the synthesized and final netlists),
-    placement, macros, grid, LVS (the kit has no LVS deck; the GDS's metal was traced to
-    the cells' pins), power, IR drop, parasitics, corners; setup in every mode and corner;
-  - routing passes (no marker, open or short);
-  - DRC fails on the power grid alone: 2,806 V6 cuts closer than 45 nm (V6.S.1-2-3) and
-    122 M6 shapes wider than 640 nm (M6.W.2) in the M5 to M8 via stacks;
-  - failed, listed in `signoff/pending`: hold (12 items, see the table), slew (about 100
-    pins over 320 ps in each mode and corner, worst 377 ps), port buffers (the 16 `scan_in`
-    ports), crossings (284 crossings with no `[[crossing]]` entry), and rtl: every output
-    matches the RTL, but over random cycles 1,270 registers' next states, most in the
-    sequencer's APB registers, and 59 memory inputs differ; the cause is not found, and
-    equiv between the synthesized and final netlists passes;
-  - clocks, sdc, constrained and exceptions of the routed database had not finished when
-    this was written (sdc, constrained and exceptions pass on the placed database in CI);
-  - not run: the sign-off command in one piece (`make signoff`), frozen, rebuilt, levels,
-    goals, faults and record.
-- No full pass of the final RTL yet: full-2 (cc008c6) met setup (+4.5 ps at SS) and hold
-  at global route with no overflow, and its detailed routing was stopped for time, so its
-  routed and signed-off figures are open.
-- Clock-domain crossings: the crossings check finds 284 crossings with no `[[crossing]]`
-  entry (toggle and handshake synchronizers of the link controller, the LINK_CTRL bits,
-  the held configuration registers and the mux handshakes). They are designed as
-  synchronizers and held data, but the entries are not yet written, so the check fails.
+- The second full pass (`full-3`, frozen RTL, flow and constraints of e7654c6): floorplan
+  and placement done, clock trees met setup (+3.1 ps at SS) with hold repaired to -131.4 ps
+  in the flow's view (an artifact of generated clocks with two corners loaded, see
+  `runs/full_pass_second.rst`), global route with no overflow (607,719 um), setup +3.5 ps
+  and hold met after repair; detailed routing, the ECO stage, GDS and the sign-off run in
+  one piece (`make -k signoff`) were still running.
+- First pass (`full-1`, earlier RTL, no ECO stage), signed off check by check: setup
+  passed everywhere (WNS +37.8 ps at SS); size, structure, equiv, gatesim, placement,
+  macros, grid, routing, LVS (metal traced; the kit has no LVS deck), power, IR drop
+  (1.92%), parasitics and corners passed. Its misses were hold on the `scan_in` ports
+  (-31.3 ps) and in scan_shift (-265 ps, 643 ends), slew (114 pins over 320 ps), 16
+  unbuffered `scan_in` ports, 284 unlisted crossings, DRC in the power grid's via stacks,
+  and rtl, which compared that older layout with the newer RTL. With the current
+  constraints its clocks check fails on the `pipe_phy_status` catch register, clocked with
+  the lane registers far from pclk_g6's mean (now listed under `[[timing.offset]]`, not
+  yet seen to pass), and on 4 clock pins over the 60 ps slew limit at TT (the mux
+  handshake flops on the pclk roots, 93 ps), which no flow change addresses yet.
 - The forwarded clocks reach their pins 24 to 33 ps later than the 180 ps (SS) and 110 ps
   (FF) stated in the clocking document, whose targets assumed a mean register arrival of
-  about 250 ps; the measured mean is 309 ps at SS, and the flit layer's tree insertion is
-  inside its window. The targets must be restated from routed figures.
+  about 250 ps; the measured mean is 309 ps at SS (full-2 at the tree), and the flit
+  layer's tree insertion is inside its window. The targets must be restated from routed
+  figures.
 - Insertion delay reached 361.2 ps at global route on full-1, over the 350 ps limit, and
   the PIPE RX registers arrive after the 290 ps of R7, which hold repair covers with delay
-  on the `pipe_rx_` inputs. The routed figures of full-2 are not yet measured.
-- Utilization of the routed design is 54.3%, above the 48% to 52% window that the own
-  floorplan check holds the placed design to; the hold buffers (8,546) account for most of
-  it. The window has not been reconsidered for the routed design.
-- The routed-database ECO stage (`flow/eco.tcl`) has not run yet; full-1 was finished
-  without it, with hold misses at FF of up to 23.9 ps in the flow's own report.
-- The gate-level rate-change test has not run on a final netlist: full-1's netlist lacks
-  the LINK_STATUS mux bits that the current firmware waits for.
-- RTL freeze is not declared.
-- Weaknesses found by probes and not yet settled: at `DESKEW_DEPTH` 3 one x1 to x2 step of
+  on the `pipe_rx_` inputs.
+- The ECO stage's repair has run once, on the first pass's routed database (22 slew and 20
+  hold buffers), and its detailed routing of the kept wires was stopped at a million
+  violations; the stage now passes a clean database unchanged and routes the whole block
+  again after a repair. That path has not run to its end.
+- The gate-level rate-change test has not run on a final netlist of the frozen RTL.
+- Weaknesses found by probes and not settled: at `DESKEW_DEPTH` 3 one x1 to x2 step of
   the `g6_x1` run took 23.9 us against 3.3 us at depth 4 (a negotiation message seems to
   wait for its time-out), and in one long Gen5 sweep outside the bench a partner flit
   reached `fl_rx` damaged on an x8 to x4 step, with either TX scheduler.
-- The new scan-balance rule of the floorplan check has not yet been seen to fail on a bad
-  input.
 - Four mutants survive (listed in `tb/README.rst`).
-- CI takes 35 minutes from a clean clone (e045b7b), over the 20 aimed at: placement about 15 and the
-  early sign-off of the placed database about 16, with the RTL checks beside them.
+- CI takes 30 to 38 minutes from a clean clone, over the 20 aimed at: placement about 15
+  and the early sign-off of the placed database about 16 to 19, with the RTL checks beside
+  them.
 
 ## Using it
 
