@@ -29,10 +29,13 @@ set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps,\
   $slew_misses slew and $cap_misses capacitance misses"
+# The routed database is copied as a file, not written from this session: extraction drops
+# the router's patch wires, and a database written after it broke the minimum-area,
+# corner-spacing and via-enclosure rules by the thousand (run full-3, first sign-off).
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses == 0} {
   puts "eco: nothing to repair, the routed database passes unchanged"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  file copy -force $::env(RESULTS_DIR)/5_route_pre_eco.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_route_pre_eco.sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
 }
 
