@@ -19,6 +19,8 @@ cts-1       global route            3418e39+   -76.7     -2,673    -265.6     0 
 full-1      detailed route, GDS     f02e13f+   +116.9    0         -23.9      0         0      17,363       full_pass_first.rst
 ci-78837c4  detailed placement      78837c4    -10.5     n/a       n/a        n/a       n/a    15,503       full_pass_first.rst
 full-2      global route            cc008c6    +4.5      0         +10.2      0         n/a    n/a          full_pass_first.rst
+full-3      detailed route, GDS,    5005373    +27.1     0         +1.9       0         0      16,747       full_pass_second.rst
+            sign-off
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -26,4 +28,7 @@ unit being worked on. Hold before the clock tree is not repaired and is shown on
 reference. The figures of full-1 are the flow's own report after detailed routing (WNS at
 SS, hold at FF), those of full-2 the flow's report after global route; the sign-off
 figures of full-1 are in its record. ci-78837c4 was timed by a script of its own with
-ideal clocks and placement parasitics, and its TNS was not taken.
+ideal clocks and placement parasitics, and its TNS was not taken. The figures of full-3
+(frozen RTL, flow and constraints of e7654c6) are the ECO stage's own measurement of the
+extracted routed database with the flow's constraints (worst of both corners); its
+sign-off figures are in its record.

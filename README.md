@@ -8,16 +8,19 @@ and rate with the link partner from a small RV32I sequencer on the APB clock. It
 flat block, `twinberry_l0p`, on ASAP7 at a 1.0 GHz lane clock (SS, 0.63 V, 100 C), in the
 modes func_g6, func_g5 and scan_shift.
 
-![routed layout of the first full pass](runs/routed.png)
+![routed layout of the second full pass](runs/routed.png)
 
 **Status: not signed off.** The RTL is frozen at 5005373 (*Twinberry-L0P specification*,
-'RTL freeze'); the testbench, constraints and the flow to GDS are complete. The first full
-pass (`full-1`, an earlier RTL) went through routing and GDS and was signed off check by
-check; its misses are fixed in the flow and constraints of the second pass (`full-3`, the
-frozen RTL), whose detailed routing was running when this was written. Figures name the
-run (records in `runs/`) and the commit whose files made them. The RTL and CI figures are
-those of CI's run of 8b99f7d (38 minutes from a clean clone); later commits change only
-documents, run records and a bad-input test script.
+'RTL freeze'). The second full pass (`full-3`, frozen RTL, flow and constraints of e7654c6)
+went from floorplan to GDS with 0 routing violations and was signed off in one run of the
+sign-off command: setup passes in every mode and corner, functional hold at every corner,
+slew, IR drop, power, equiv and 21 other checks pass. Its misses are listed under 'What is
+open'; most of the routing, DRC and LVS ones came from the ECO stage dropping the router's
+patch wires, fixed in b91a453, whose rebuilt database (`full-3b`) was being checked when
+this was written. Figures name the run (records in `runs/`) and the commit whose files made
+them. The RTL and CI figures are those of CI's run of 8b99f7d (38 minutes from a clean
+clone); later commits change only documents, run records, the sign-off lists, a bad-input
+test script and the ECO stage, which CI does not run.
 
 ## Targets
 
@@ -29,23 +32,23 @@ documents, run records and a bad-input test script.
 | NAK to first replayed beat | 7 cycles | 7 worst (`gen5`); 7 proved at x8 at both rates by the pipeline model, with the MARK pair of a width switch | bench, `make model`, 5005373 |
 | coverage | 90% of lines and branches | 99.87% lines, 99.41% branches | CI of 8b99f7d |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI of 8b99f7d |
-| cells | about 50,000 planned | 60,721 after synthesis at `DESKEW_DEPTH` 3, the depth nearest the planned size (corrected to about 60,000) | full-2, cc008c6 |
-| lane clock, setup at SS | 1.0 GHz | sign-off with extracted parasitics: WNS +37.8 ps in func_g6 and func_g5, +359 ps in scan_shift; placed WNS of the final RTL -10.5 ps (own timing, ideal clocks), +4.5 ps at its global route | full-1; ci-78837c4; full-2, cc008c6 |
-| utilization | 50% | 48.5% placed; 54.3% routed (10,692 um2 cells with 8,546 hold and 770 clock buffers) | ci-78837c4; full-1 |
-| outline | 2:1, long edges north and south | core 253.15 x 126.36 um, aspect 2.003; die 257.47 x 130.68 um | ci-78837c4 |
-| M7 reservation | one track in three | 1,341 of 4,023 M7 tracks blocked, none open, no supply on them | full-1 routed |
-| SLVT share | at most 32% of cells | 1.40% | full-1 routed |
-| lane-clock skew over both trees | 80 ps | 56.5 ps SS, 56.0 ps FF | full-2 at the tree, cc008c6 |
-| insertion delay | 350 ps | TX 341.0 ps, RX 315.1 ps, apb_clk 222.7 ps at SS with placement parasitics; 361.2 ps TX at global route of full-1 (over) | full-2, cc008c6; full-1 |
-| PIPE RX registers against R7's hold bound | 290 ps at Gen6 | 315.1 ps at SS, so hold repair delays the `pipe_rx_` inputs | full-2, cc008c6 |
-| forwarded clocks | flit layer's tree 70 to 130 ps (SS) to match the port registers | 110.5 to 111.5 ps SS, 72.8 to 73.7 ps FF; pin arrival 204 to 213 ps SS, over the 180 ps stated | full-2, cc008c6 |
-| detailed routing | no violation | 0 violations, 493,706 um, 814,302 vias | full-1 |
-| hold at SS and FF, every mode | no violation | sign-off: -31.3 ps in func_g6 and func_g5 (10 ends, all `scan_in` ports to their first flop), -265 ps in scan_shift at SS (643 ends, functional inputs such as `pipe_phy_status` into late-clocked flops), and forwarded-clock output hold in scan_shift | full-1 |
-| static IR drop | 3% per rail | 1.92% (13.5 mV) at 63.9 mW on the workload (28.5 mW of it the macros' stated power) | full-1 |
-| scan shift through 16 chains | every chain flushes | passes: 11,889 flops, 256 pattern bits each, none wrong; chains 557 to 806 flops, balanced as the domains allow | full-1 routed |
-| gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passed on a synthesis of the RTL as it stood at 6a8cb0a, with the TX scheduler change then being made (100,451 pulses, narrowest 0.500 ns); not run on a final netlist | tests/gate |
-| link-reset runt test | no runt | none in 400 trials at both rates | tests/mux, 1ae1a5d |
-| sign-off | SIGNOFF PASS in all modes | not signed off; the full-1 results by check are below | full-1 |
+| cells | about 50,000 planned | 60,721 after synthesis at `DESKEW_DEPTH` 3, the depth nearest the planned size (corrected to about 60,000); 74,448 standard cells routed, 13,203 of them hold buffers | full-3, e7654c6 |
+| lane clock, setup at SS | 1.0 GHz | sign-off with extracted parasitics: setup passes in every mode and corner; the flow's own measurement of the routed database gives WNS +27.1 ps | full-3, e7654c6 |
+| utilization | 50% | 48.5% placed; 52.4% routed (10,076 um2 cells with 13,203 hold and 737 clock buffers) | full-3, e7654c6 |
+| outline | 2:1, long edges north and south | core 253.15 x 126.36 um, aspect 2.003; die 257.47 x 130.68 um | full-3, e7654c6 |
+| M7 reservation | one track in three | 1,341 of 4,023 M7 tracks blocked, none open, no supply on them | full-3 routed |
+| SLVT share | at most 32% of cells | 1.47% | full-3 routed |
+| lane-clock skew over both trees | 80 ps | 44.0 ps SS, 44.0 ps FF | full-3 routed, extracted |
+| insertion delay | 350 ps | TX 304.8 ps, RX 296.0 ps, apb_clk 209.3 ps at SS | full-3 routed, extracted |
+| PIPE RX registers against R7's hold bound | 290 ps at Gen6 | 293.6 ps at SS (3.6 ps over), so hold repair delays the `pipe_rx_` inputs; functional hold passes in sign-off | full-3 routed |
+| forwarded clocks | pin arrival 120 to 180 ps (SS), 70 to 110 ps (FF); flit layer's tree 70 to 130 ps (SS), 40 to 80 ps (FF) | `fl_tx_clk` 183.2 ps SS, 113.2 ps FF (3.2 ps over); `fl_rx_clk` 173.3, 103.9; flit-layer tree 107.8 / 120.4 ps SS, 71.7 / 84.8 ps FF (RX 4.8 ps over) | full-3 routed |
+| detailed routing | no violation | 0 violations, 484,012 um, 775,284 vias | full-3 |
+| hold at SS and FF, every mode | no violation | sign-off: met in func_g6 and func_g5 at every corner; scan_shift -82.9 ps at SS (553 ends, data ports' shift budgets into lane registers), output hold -6.0 ps at FF (5 APB outputs) | full-3 |
+| static IR drop | 3% per rail | VDD 2.26% (15.8 mV), VSS 1.78% (12.5 mV) at 61.9 mW on the workload (the macros' share is their stated power, so both are estimates); the power grid's M5 to M8 stacks now have 7 cuts a level | full-3 |
+| scan shift through 16 chains | every chain flushes | passes: 11,347 flops, 256 pattern bits each, none wrong; chains 558 to 806 flops, balanced as the domains allow | full-3 routed |
+| gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passes on the final netlist: 20 switches (one at x1 inside an x8 to x1 to x8 change with replays pending), 100,451 pulses at each mux output, narrowest 0.500 ns, no flit lost or duplicated | full-3 final netlist |
+| link-reset runt test | no runt | none in 400 trials at both rates | tests/mux on the frozen RTL, beside full-3 |
+| sign-off | SIGNOFF PASS in all modes | not signed off; full-3's results by check are below and in its record | full-3 |
 
 ## What is closed
 
@@ -77,36 +80,39 @@ documents, run records and a bad-input test script.
 
 ## What is open
 
-- The second full pass (`full-3`, frozen RTL, flow and constraints of e7654c6): floorplan
-  and placement done, clock trees met setup (+3.1 ps at SS) with hold repaired to -131.4 ps
-  in the flow's view (an artifact of generated clocks with two corners loaded, see
-  `runs/full_pass_second.rst`), global route with no overflow (607,719 um), setup +3.5 ps
-  and hold met after repair; detailed routing, the ECO stage, GDS and the sign-off run in
-  one piece (`make -k signoff`) were still running.
-- First pass (`full-1`, earlier RTL, no ECO stage), signed off check by check: setup
-  passed everywhere (WNS +37.8 ps at SS); size, structure, equiv, gatesim, placement,
-  macros, grid, routing, LVS (metal traced; the kit has no LVS deck), power, IR drop
-  (1.92%), parasitics and corners passed. Its misses were hold on the `scan_in` ports
-  (-31.3 ps) and in scan_shift (-265 ps, 643 ends), slew (114 pins over 320 ps), 16
-  unbuffered `scan_in` ports, 284 unlisted crossings, DRC in the power grid's via stacks,
-  and rtl, which compared that older layout with the newer RTL. With the current
-  constraints its clocks check fails on the `pipe_phy_status` catch register, clocked with
-  the lane registers far from pclk_g6's mean (now listed under `[[timing.offset]]`, not
-  yet seen to pass), and on 4 clock pins over the 60 ps slew limit at TT (the mux
-  handshake flops on the pclk roots, 93 ps), which no flow change addresses yet.
-- The forwarded clocks reach their pins 24 to 33 ps later than the 180 ps (SS) and 110 ps
-  (FF) stated in the clocking document, whose targets assumed a mean register arrival of
-  about 250 ps; the measured mean is 309 ps at SS (full-2 at the tree), and the flit
-  layer's tree insertion is inside its window. The targets must be restated from routed
-  figures.
-- Insertion delay reached 361.2 ps at global route on full-1, over the 350 ps limit, and
-  the PIPE RX registers arrive after the 290 ps of R7, which hold repair covers with delay
-  on the `pipe_rx_` inputs.
-- The ECO stage's repair has run once, on the first pass's routed database (22 slew and 20
-  hold buffers), and its detailed routing of the kept wires was stopped at a million
-  violations; the stage now passes a clean database unchanged and routes the whole block
-  again after a repair. That path has not run to its end.
-- The gate-level rate-change test has not run on a final netlist of the frozen RTL.
+- Sign-off of full-3 (`signoff/pending` lists each miss with its figure):
+  - hold in scan_shift: -82.9 ps at SS on 553 ends, the data ports' shift budgets into the
+    lane registers, and output hold -6.0 ps at FF on 5 APB outputs. The flow's constraints
+    leave the data ports' shift budgets out: with them its hold repair at the tree found
+    11,078 ends and stopped converging, because after the tree its `scan_clk` clocks only
+    the sequencer's registers (`runs/full_pass_second.rst`);
+  - `scan_out[0]` and `scan_out[1]` have no port buffer: the scan stitch buffers the
+    inputs but moves each output onto its last flop without one;
+  - gatesim: the errors run on the synthesized netlist from one random start delivers a
+    corrupted partner flit at `fl_rx` (the RTL passes it); likely the same weakness that
+    a long Gen5 probe showed before (below);
+  - rtl: 1,231 registers' next states (most in the sequencer's APB registers) and 50 macro
+    inputs differ from the RTL over random cycles, although the layout matches the frozen
+    RTL and equiv passes; cause not found;
+  - routing (about 31,400 markers), DRC (V1 enclosure, M2/M3 corner spacing) and LVS (11
+    GDS pieces): the ECO stage wrote the database after extraction and lost the router's
+    patch wires. Fixed in b91a453; the rebuilt database `full-3b` has no joined GDS paths,
+    and its layout checks had not finished when this was written;
+  - crossings: 2 more synchronized bits (the pclk_g6 mux enables read back in LINK_STATUS)
+    had no entry; with the entries now committed the check passes on the same database;
+  - clocks, sdc, constrained, exceptions, goals and record had not finished when this was
+    written. On the first pass's database, with the current constraints, clocks failed on
+    4 clock pins over the 60 ps slew limit at TT (the mux handshake flops on the pclk
+    roots, 93 ps), which no flow change addresses yet, and on the `pipe_phy_status` catch
+    register far from pclk_g6's mean, now listed under `[[timing.offset]]` (not yet seen
+    to pass); sdc passed there.
+- Own checks on full-3 that miss their targets by a few ps: PIPE RX registers 293.6 ps
+  against R7's 290 ps (hold repair covers it), `fl_tx_clk` pin arrival 183.2 ps (SS) and
+  113.2 ps (FF) against 180 and 110, and the RX flit-layer tree at FF needing 84.8 ps
+  against its 40 to 80 ps window. The forwarded-clock targets of the clocking document
+  still rest on an assumed mean arrival and should be restated from these routed figures.
+- The ECO stage's repair path (repair, then routing the whole block again) has not run to
+  its end; its pass-through path ran on full-3 and full-3b.
 - Weaknesses found by probes and not settled: at `DESKEW_DEPTH` 3 one x1 to x2 step of
   the `g6_x1` run took 23.9 us against 3.3 us at depth 4 (a negotiation message seems to
   wait for its time-out), and in one long Gen5 sweep outside the bench a partner flit
