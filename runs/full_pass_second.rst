@@ -171,7 +171,21 @@ drc            fail      the V6 and M6 misses of the first pass are gone; 18,862
                          enclosures, 1,682 M3 and 280 M2 corner spacings and a few more;
                          11 M2 path pieces missing from the GDS
 lvs            fail      the same 11 path pieces missing from the GDS
+clocks         fail      26 clock pins over the 60 ps slew limit at TT (worst 139.9 ps, the
+                         mux handshake flops on the pclk nets ahead of the gates); port
+                         skew passes, with the ``pipe_phy_status`` catch register listed
+sdc,           pass
+constrained,
+exceptions
+goals          pass      4 of 4
+record         n/a       17 figures written to ``runs/signoff.csv`` (``--record``)
 =============  ========  ==================================================================
+
+The run ended with ``SIGNOFF FAIL twinberry_l0p (not signed off): 19 passed; failed:
+gatesim, crossings, routing, drc, lvs, slack, clocks, electrical; open: rtl; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`` after 78 minutes; its
+figures: setup slack +27.6 ps, hold slack -82.9 ps (scan_shift), 61.9 mW, 484,010 um of
+wire, 60,714 synthesized cells.
 
 The routing, DRC and LVS misses have one cause: the ECO stage, finding nothing to repair,
 wrote the routed database from its own session after ``extract_parasitics``, which drops
@@ -180,7 +194,12 @@ a patch"). The 11 missing GDS pieces are where KLayout joined the remaining shor
 segments while streaming (one 'Joining path' warning each in the merge log). Commit b91a453
 copies a clean routed database as a file instead; the eco and final stages were run again
 from the same routed database (run ``full-3b``, 10 minutes), whose merge log has no such
-warning, and the layout checks of that database were started.
+warning. The layout checks of that database (``--only routing,drc,lvs,placement,macros,grid``)
+then passed everything they judge: placement, grid and macros pass; routing, DRC and LVS
+failed only on the pending rows written for full-3, under which nothing failed any more.
+The DRC deck found no V6 spacing or M6 width miss, so the power grid's fix holds. The
+other checks were not run again on full-3b, whose netlist and placement equal full-3's and
+whose wires differ from them only by the patch shapes.
 
 Static IR drop on the workload's 61.9 mW was 2.26% on VDD (15.8 mV) and 1.78% on VSS,
 against 1.92% in the first pass, whose M5 to M8 stacks had 24 cuts a level where they now

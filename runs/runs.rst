@@ -21,6 +21,8 @@ ci-78837c4  detailed placement      78837c4    -10.5     n/a       n/a        n/
 full-2      global route            cc008c6    +4.5      0         +10.2      0         n/a    n/a          full_pass_first.rst
 full-3      detailed route, GDS,    5005373    +27.1     0         +1.9       0         0      16,747       full_pass_second.rst
             sign-off
+full-3b     ECO and GDS again,      5005373    +27.1     0         +1.9       0         0      16,747       full_pass_second.rst
+            layout checks
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -31,4 +33,6 @@ figures of full-1 are in its record. ci-78837c4 was timed by a script of its own
 ideal clocks and placement parasitics, and its TNS was not taken. The figures of full-3
 (frozen RTL, flow and constraints of e7654c6) are the ECO stage's own measurement of the
 extracted routed database with the flow's constraints (worst of both corners); its
-sign-off figures are in its record.
+sign-off figures are in its record. full-3b is full-3's routed database taken through the
+fixed ECO stage (b91a453) and the final stage again. ``runs/signoff.csv`` holds the main
+figures of full-3's sign-off run, written by ``signoff run --record``.

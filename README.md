@@ -13,14 +13,15 @@ modes func_g6, func_g5 and scan_shift.
 **Status: not signed off.** The RTL is frozen at 5005373 (*Twinberry-L0P specification*,
 'RTL freeze'). The second full pass (`full-3`, frozen RTL, flow and constraints of e7654c6)
 went from floorplan to GDS with 0 routing violations and was signed off in one run of the
-sign-off command: setup passes in every mode and corner, functional hold at every corner,
-slew, IR drop, power, equiv and 21 other checks pass. Its misses are listed under 'What is
-open'; most of the routing, DRC and LVS ones came from the ECO stage dropping the router's
-patch wires, fixed in b91a453, whose rebuilt database (`full-3b`) was being checked when
-this was written. Figures name the run (records in `runs/`) and the commit whose files made
-them. The RTL and CI figures are those of CI's run of 8b99f7d (38 minutes from a clean
-clone); later commits change only documents, run records, the sign-off lists, a bad-input
-test script and the ECO stage, which CI does not run.
+sign-off command (78 minutes, `runs/signoff.csv`): 19 checks pass, among them setup in
+every mode and corner, functional hold, slew, IR drop, power, equiv, sdc, constrained and
+exceptions. Its routing, DRC and LVS misses came from the ECO stage dropping the router's
+patch wires; with that fixed (b91a453) the same routed database (`full-3b`) passes
+routing, DRC, LVS, placement, macros and grid. What still fails is listed under 'What is
+open' and in `signoff/pending`. Figures name the run (records in `runs/`) and the commit
+whose files made them. The RTL and CI figures are those of CI's run of 8b99f7d (38
+minutes from a clean clone); the last clean-clone CI run is of 13df074, and later commits
+change only documents, run records and pending rows.
 
 ## Targets
 
@@ -32,7 +33,7 @@ test script and the ECO stage, which CI does not run.
 | NAK to first replayed beat | 7 cycles | 7 worst (`gen5`); 7 proved at x8 at both rates by the pipeline model, with the MARK pair of a width switch | bench, `make model`, 5005373 |
 | coverage | 90% of lines and branches | 99.87% lines, 99.41% branches | CI of 8b99f7d |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI of 8b99f7d |
-| cells | about 50,000 planned | 60,721 after synthesis at `DESKEW_DEPTH` 3, the depth nearest the planned size (corrected to about 60,000); 74,448 standard cells routed, 13,203 of them hold buffers | full-3, e7654c6 |
+| cells | about 50,000 planned | 60,714 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3, the depth nearest the planned size (corrected to about 60,000); 74,448 standard cells routed, 13,203 of them hold buffers | full-3, e7654c6 |
 | lane clock, setup at SS | 1.0 GHz | sign-off with extracted parasitics: setup passes in every mode and corner; the flow's own measurement of the routed database gives WNS +27.1 ps | full-3, e7654c6 |
 | utilization | 50% | 48.5% placed; 52.4% routed (10,076 um2 cells with 13,203 hold and 737 clock buffers) | full-3, e7654c6 |
 | outline | 2:1, long edges north and south | core 253.15 x 126.36 um, aspect 2.003; die 257.47 x 130.68 um | full-3, e7654c6 |
@@ -62,16 +63,18 @@ test script and the ECO stage, which CI does not run.
 - The flow runs from RTL to GDS with scripted floorplan, macro placement, power grid, M7
   reservation, scan swap and stitch, clock trees with the mux control registers and the
   forwarded clocks kept off the lane trees, routing, a routed-database ECO stage and GDS.
-- Clock-domain crossings: `[[crossing]]` entries for the link controller's synchronizers
-  and held words; the crossings check passes (7 of 7) on the first pass's final netlist
-  with the current configuration (c1bef9b).
-- Fixes for the first pass's misses, in the flow and constraints of 5136390 to 8b99f7d:
-  the power grid's M5 to M8 stacks now keep 7 V6 cuts at 0.08 um (the V6 spacing and M6
-  width misses), each `scan_in` port gets a buffer, every repair keeps 20% of the slew and
-  capacitance limits, the flow's constraints time the scan ports' functional budgets and
-  the shift paths between registers (a copy of `scan_clk` through each mux after the
-  tree), and the forwarded clocks are generated clocks of `scan_clk` in shift. Whether they
-  suffice is for the second pass's sign-off to show.
+- Clock-domain crossings: `[[crossing]]` entries for the link controller's synchronizers,
+  the mux enable read-backs and held words; the crossings check passes (7 of 7) on
+  full-3's final netlist.
+- The first pass's misses, fixed in the flow and constraints of 5136390 to 8b99f7d and
+  b91a453 and passing in full-3 or full-3b: the power grid's V6 spacing and M6 width (the
+  M5 to M8 stacks keep 7 cuts at 0.08 um; IR drop 2.26%), slew (20% repair margins),
+  functional hold of the `scan_in` ports (the flow carries their functional budgets),
+  `scan_in` port buffers, forwarded-clock output hold in shift (generated clocks of
+  `scan_clk`), routing, DRC and LVS of the final database.
+- Setup in every mode and corner, functional hold, slew, capacitance, IR drop, power,
+  equiv, structure, size, sdc, constrained and exceptions pass in sign-off (full-3);
+  routing, DRC, LVS, placement, macros and grid pass on full-3b.
 - Own checks, each seen to fail once on a bad input: floorplan and scan structure
   (including the scan balance rule, `tests/floorplan/unbalance_chains.tcl`), SLVT share,
   scan shift through every chain, four-state reset simulation, clock report, gate-level
@@ -80,39 +83,39 @@ test script and the ECO stage, which CI does not run.
 
 ## What is open
 
-- Sign-off of full-3 (`signoff/pending` lists each miss with its figure):
+- Sign-off misses of full-3 (`signoff/pending` lists each with its figure):
   - hold in scan_shift: -82.9 ps at SS on 553 ends, the data ports' shift budgets into the
     lane registers, and output hold -6.0 ps at FF on 5 APB outputs. The flow's constraints
     leave the data ports' shift budgets out: with them its hold repair at the tree found
     11,078 ends and stopped converging, because after the tree its `scan_clk` clocks only
-    the sequencer's registers (`runs/full_pass_second.rst`);
+    the sequencer's registers (`runs/full_pass_second.rst`). A flow-side budget against
+    the mean arrival that sign-off's shift mode takes is the fix not yet made;
+  - clocks: 26 clock pins over the 60 ps slew limit at TT (worst 139.9 ps), the clock
+    muxes' handshake flops, which hang on the pclk nets ahead of the mux gates where the
+    tree builder puts no buffer; port skew passes with the `pipe_phy_status` catch
+    register listed under `[[timing.offset]]`;
   - `scan_out[0]` and `scan_out[1]` have no port buffer: the scan stitch buffers the
-    inputs but moves each output onto its last flop without one;
+    inputs but moves each output onto its last flop without one (repair buffered the
+    other 14);
   - gatesim: the errors run on the synthesized netlist from one random start delivers a
     corrupted partner flit at `fl_rx` (the RTL passes it); likely the same weakness that
     a long Gen5 probe showed before (below);
   - rtl: 1,231 registers' next states (most in the sequencer's APB registers) and 50 macro
     inputs differ from the RTL over random cycles, although the layout matches the frozen
-    RTL and equiv passes; cause not found;
-  - routing (about 31,400 markers), DRC (V1 enclosure, M2/M3 corner spacing) and LVS (11
-    GDS pieces): the ECO stage wrote the database after extraction and lost the router's
-    patch wires. Fixed in b91a453; the rebuilt database `full-3b` has no joined GDS paths,
-    and its layout checks had not finished when this was written;
-  - crossings: 2 more synchronized bits (the pclk_g6 mux enables read back in LINK_STATUS)
-    had no entry; with the entries now committed the check passes on the same database;
-  - clocks, sdc, constrained, exceptions, goals and record had not finished when this was
-    written. On the first pass's database, with the current constraints, clocks failed on
-    4 clock pins over the 60 ps slew limit at TT (the mux handshake flops on the pclk
-    roots, 93 ps), which no flow change addresses yet, and on the `pipe_phy_status` catch
-    register far from pclk_g6's mean, now listed under `[[timing.offset]]` (not yet seen
-    to pass); sdc passed there.
+    RTL and equiv passes; cause not found (the first pass's guess, an older layout, was
+    wrong);
+  - crossings: 2 synchronized bits (the pclk_g6 mux enables read back in LINK_STATUS) had
+    no entry; with the entries committed the check passes on the same database (7 of 7).
+- Checks not run again on `full-3b`: all but the layout ones. Its netlist and placement
+  equal full-3's and its wires differ only by the patch shapes.
 - Own checks on full-3 that miss their targets by a few ps: PIPE RX registers 293.6 ps
   against R7's 290 ps (hold repair covers it), `fl_tx_clk` pin arrival 183.2 ps (SS) and
   113.2 ps (FF) against 180 and 110, and the RX flit-layer tree at FF needing 84.8 ps
   against its 40 to 80 ps window. The forwarded-clock targets of the clocking document
   still rest on an assumed mean arrival and should be restated from these routed figures.
 - The ECO stage's repair path (repair, then routing the whole block again) has not run to
-  its end; its pass-through path ran on full-3 and full-3b.
+  its end; its pass-through path ran on full-3 (where it lost the patch wires) and on
+  full-3b (fixed).
 - Weaknesses found by probes and not settled: at `DESKEW_DEPTH` 3 one x1 to x2 step of
   the `g6_x1` run took 23.9 us against 3.3 us at depth 4 (a negotiation message seems to
   wait for its time-out), and in one long Gen5 sweep outside the bench a partner flit
