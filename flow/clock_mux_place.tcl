@@ -1,15 +1,15 @@
 # Clock mux placement
 
-# Gate cells of a mux: the kit cells that its wrapper instantiates, not its control flops
-proc mux_gates {prefix} {
-  set gates {}
+# Cells of a mux: the kit cells that its wrapper instantiates (gates), or its control flops
+proc mux_cells {prefix flops} {
+  set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match "$prefix\[./\]*" [$inst getName]]} continue
     set master [$inst getMaster]
-    if {[string match {*DFF*} [$master getName]] || [$master getType] ne "CORE"} continue
-    lappend gates [list [$inst getName] $inst]
+    if {[string match {*DFF*} [$master getName]] != $flops || [$master getType] ne "CORE"} continue
+    lappend cells [list [$inst getName] $inst]
   }
-  return [lmap pair [lsort -index 0 $gates] {lindex $pair 1}]
+  return [lmap pair [lsort -index 0 $cells] {lindex $pair 1}]
 }
 
 proc row_at {y} {
@@ -64,10 +64,24 @@ set core [$block getCoreArea]
 set boundary [expr {[$core xMin] + 140 * $dbu}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set row [row_at [expr {[$core yMin] + 2 * $row_height}]]
-set rx_gates [mux_gates u_rx_clock_mux]
-set tx_gates [mux_gates u_tx_clock_mux]
+set rx_gates [mux_cells u_rx_clock_mux 0]
+set tx_gates [mux_cells u_tx_clock_mux 0]
 if {![llength $rx_gates] || ![llength $tx_gates]} {
   error "clock muxes: gate cells not found ([llength $rx_gates] RX, [llength $tx_gates] TX)"
 }
 place_gates $rx_gates $row [expr {$boundary - 2 * $dbu}] -1
 place_gates $tx_gates $row [expr {$boundary + 2 * $dbu}] 1
+
+# Fix each mux's control flops in the two rows above its gates
+# They are clocked from their gates' clock pin nets (cts_repair.tcl). Left to the placer,
+# they sat 130 um from the gates, and that wire gave them 140 ps of clock slew at TT.
+foreach {mux direction} {u_rx_clock_mux -1 u_tx_clock_mux 1} {
+  set flops [mux_cells $mux 1]
+  if {![llength $flops]} {
+    error "clock muxes: no control flops in $mux"
+  }
+  set half [expr {([llength $flops] + 1) / 2}]
+  set x [expr {$boundary + $direction * 2 * $dbu}]
+  place_gates [lrange $flops 0 [expr {$half - 1}]] [row_at [expr {[$core yMin] + 3 * $row_height}]] $x $direction
+  place_gates [lrange $flops $half end] [row_at [expr {[$core yMin] + 4 * $row_height}]] $x $direction
+}

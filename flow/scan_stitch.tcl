@@ -32,10 +32,11 @@ proc connect_input {iterm net} {
   $iterm connect $net
 }
 
-# Move a scan output port onto the last flop of its chain, and remove the tie cell and
-# port buffer that are left driving nothing
-proc drive_port {name net} {
-  set port [[ord::get_db_block] findBTerm $name]
+# Move a scan output port onto the last flop of its chain through a buffer beside the port,
+# and remove the tie cell and port buffer that are left driving nothing
+proc drive_port {chain net} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
   $port disconnect
   while {$old ne "NULL" && [$old getBTermCount] == 0 && [llength [$old getITerms]] == 1} {
@@ -50,7 +51,27 @@ proc drive_port {name net} {
     odb::dbNet_destroy $old
     set old $upstream
   }
-  $port connect $net
+  set name "scan_out\[$chain\]"
+  if {[$block findNet $name] ne "NULL"} {
+    set name "scan_out_buffered_$chain"
+  }
+  set out [odb::dbNet_create $block $name]
+  $port connect $out
+  port_buffer $port "scan_out_buffer_$chain" $net $out
+}
+
+# Place a port buffer beside its port
+proc port_buffer {port name in out} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  [$buffer findITerm A] connect $in
+  [$buffer findITerm Y] connect $out
+  set pin [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 # Put a buffer between a scan input port and its chain, beside the port. The flow buffers
@@ -63,16 +84,8 @@ proc buffer_input {chain} {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $port connect $net
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
   set out [odb::dbNet_create $block "scan_in_buffered_$chain"]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $out
-  set pin [$port getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
-  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  port_buffer $port "scan_in_buffer_$chain" $net $out
   return $out
 }
 
@@ -91,7 +104,7 @@ foreach domain {apb rx tx} {
       connect_input [$inst findITerm SI] $previous
       set previous [[$inst findITerm QN] getNet]
     }
-    drive_port "scan_out\[$chain\]" $previous
+    drive_port $chain $previous
     puts "scan stitch: chain $chain in the $domain domain, [llength $members] flops"
   }
 }

@@ -150,10 +150,9 @@ if {!$shift} {
 }
 if {$shift} {
   # Shift: every data port at 40% of the scan period, on the tester's side.
-  # The flow does not carry these. After its tree, scan_clk itself clocks only the sequencer's
-  # registers, so their mean arrival is not the one that this mode averages over all
-  # registers; with these budgets the flow's hold repair at the tree found 11,078 ends, and
-  # after 35 minutes the worst (-197 ps, a pipe_rx_ input) had not moved in 400 iterations.
+  # The flow takes these from other references (below). Taken from scan_clk's own mean in the
+  # flow, they found 11,078 hold ends at its tree, and after 35 minutes the worst (-197 ps, a
+  # pipe_rx_ input) had not moved in 400 iterations.
   port_budget input scan_clk mean 0 40 [get_ports {fl_tx_data* fl_tx_valid fl_tx_backlog* fl_rx_ready fl_ack_*}]
   port_budget input scan_clk mean 0 40 [get_ports {pipe_rx_* apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
   port_budget output scan_clk mean 0 40 [get_ports {fl_tx_ready fl_rx_data* fl_rx_valid}]
@@ -167,6 +166,19 @@ if {$shift} {
   set_input_delay -clock pclk_g6 -min $phy_status_mean [get_ports pipe_phy_status]
   set_input_delay -clock pclk_g6 -max [expr {$phy_status_mean + 0.4 * [dict get $periods pclk_g6]}] \
     [get_ports pipe_phy_status]
+}
+
+# Shift budgets in the flow
+# In shift the data ports count from the mean clock arrival over every register. In the flow,
+# after its tree, the lane registers hang on the generated scan clocks of the muxes and
+# scan_clk clocks only the sequencer, so the flow takes each group of ports from the mean of
+# the registers that capture it, moved by the distance to the mean over every register, with
+# margin. In the second full pass at SS the RX lane registers' mean lay 22 ps and the TX
+# lanes' 9 ps after that mean, and the sequencer's 85 ps before it.
+if {$mode eq "flow" && $tree_built} {
+  port_budget input rx_lclk_scan mean -0.5 40 [get_ports {pipe_rx_* fl_rx_ready fl_ack_*}] 1
+  port_budget input tx_lclk_scan mean -0.25 40 [get_ports {fl_tx_data* fl_tx_valid fl_tx_backlog*}] 1
+  port_budget output scan_clk mean -1 40 [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}] 1
 }
 
 # Scan ports
@@ -184,7 +196,7 @@ if {$mode in {func_g6 func_g5 flow}} {
 if {$mode ni {func_g6 func_g5}} {
   set add [expr {$mode eq "flow"}]
   port_budget input scan_clk mean 0 40 [get_ports scan_in*] $add
-  port_budget output scan_clk mean 0 40 [get_ports scan_out*] $add
+  port_budget output scan_clk mean [expr {$add ? -1 : 0}] 40 [get_ports scan_out*] $add
 }
 if {$mode eq "flow"} {
   port_budget input scan_clk mean 0 40 [get_ports {scan_en test_mode}]
