@@ -140,9 +140,9 @@ if {!$shift} {
   port_budget input $rx_lane_clock pin 30 45 [get_ports pipe_rx_*]
   port_budget output $tx_lane_clock pin 0 40 [get_ports {pipe_tx_* pipe_rate pipe_power_down*}]
 
-  # pipe_phy_status is caught on pclk_g6 at either rate. The flow takes its earliest arrival
-  # in any mode, which is at the pins in shift.
-  port_budget input pclk_g6 pin [expr {$mode eq "flow" ? 0 : 30}] 45 [get_ports pipe_phy_status]
+  # pipe_phy_status is caught on pclk_g6 at either rate, by a register on the lane tree. In
+  # shift that register is on scan_clk, which has no hold relation with pclk_g6.
+  port_budget input pclk_g6 pin 30 45 [get_ports pipe_phy_status]
 
   # APB
   port_budget input apb_clk mean 0 40 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
