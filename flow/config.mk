@@ -39,7 +39,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS = -noabc
+# FSM recoding is off: it made the core's writeback_source, which has no reset, one-hot,
+# and the sign-off comparison with the RTL cannot pair a recoded register without a reset
+export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000

@@ -70,6 +70,11 @@ from = ["u_link_ctrl.u_os_bus.src_hold", "u_link_ctrl.u_tx_snapshot.u_bus.src_ho
         "u_sequencer.u_apb_regs.cmd_width", "u_sequencer.u_apb_regs.cmd_os_type", "u_sequencer.u_apb_regs.cmd_os_arg"]
 reason = "held words: a handshake bus loads its hold register before it raises the request and keeps it until the acknowledge, and the receiver takes it on the synchronized request; firmware writes a configuration or command register before it flips the matching toggle, and the lane side takes the register on the synchronized toggle's edge"
 
+# Registers that synthesis removes
+[[retimed]]
+registers = ["u_link_ctrl.u_tx_snapshot.u_bus.src_hold[12]"]
+reason = "the TX snapshot's hold bit for LINK_STATUS lane_awake[0] always loads 1, since lane 0 is never shed, and has no reset, so synthesis replaces it with the constant; the bit that it feeds (dst_data[12]) rests on the random runs"
+
 # Inputs that the design does not read
 [[allow]]
 what = "unread_input"
