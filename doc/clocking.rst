@@ -177,15 +177,30 @@ ports                                                      clock      func_g6 (p
 In ``scan_shift`` all ports have 4,000 ps each way against ``scan_clk``, except
 ``pipe_phy_status``, which has 400 ps against ``pclk_g6``, and the forwarded clocks, which
 are clocks generated from ``scan_clk`` on their ports. The flow's own constraints carry
-the scan ports' functional budgets beside those on ``scan_clk``, a minimum of 0 at the pin
-for ``pipe_phy_status`` (the earlier of the two modes), and after the tree a copy of
-``scan_clk`` through each mux, so that its hold repair covers the shift paths between
-registers. They do not carry the shift budgets of the data ports: after the tree
-``scan_clk`` itself clocks only the sequencer's registers in the flow, so the mean arrival
-differs from the one that sign-off takes in shift, and with those budgets the hold repair
-at the tree did not converge. In the functional modes ``pipe_phy_status`` keeps its
-pclk_g6 budget at Gen5, because it is caught on pclk_g6 in both modes. ``link_rst_n`` and
-``apb_rst_n`` are asynchronous and are synchronized inside the block.
+the scan ports' functional budgets beside those on ``scan_clk``, the functional window of
+``pipe_phy_status`` (in shift its catch register is on ``scan_clk``, which has no hold
+relation with pclk_g6), and after the tree a copy of ``scan_clk`` through each mux, so that
+its hold repair covers the shift paths between registers. After the tree ``scan_clk``
+itself clocks only the sequencer's registers in the flow, so the data ports' shift budgets
+are taken there from the mean arrival of the registers that capture each group, moved by
+the distance to the mean over all registers that sign-off takes in shift, with margin.
+
+============================================================  ==============  =========================
+ports                                                         flow reference  minimum against it (ps)
+============================================================  ==============  =========================
+``pipe_rx_``, ``fl_rx_ready`` and ``fl_ack_`` inputs          RX lane copy    -50
+``fl_tx_data``, ``fl_tx_valid`` and ``fl_tx_backlog`` inputs  TX lane copy    -25
+``apb_`` outputs and ``scan_out``                             ``scan_clk``    -100 (held 100 ps longer)
+============================================================  ==============  =========================
+
+In the second full pass at SS the RX lane registers' mean arrival lay 22 ps and the TX
+lanes' 9 ps after the mean over all registers in shift, and the sequencer's 85 ps before
+it. Taken from ``scan_clk``'s own mean, the data ports' shift budgets left the hold repair
+at the tree with 11,078 ends that did not converge.
+
+In the functional modes ``pipe_phy_status`` keeps its pclk_g6 budget at Gen5, because it
+is caught on pclk_g6 in both modes. ``link_rst_n`` and ``apb_rst_n`` are asynchronous and
+are synchronized inside the block.
 
 At Gen6 the PIPE TX outputs leave the PIPE register with 1000 - 400 - 30 = 570 ps for the
 late clock (1.05 x 300 = 315 ps), the clock-to-output delay and the path to the pin, which
