@@ -1,38 +1,63 @@
 # Routed-database ECO
 
+# Measure the extracted routed database at each corner in a session of its own
+# (flow/eco_measure.tcl says why); the first session extracts the wires and writes the SPEF.
+# A session that fails, or a result that is missing or does not parse, stops the stage.
+set spef $::env(RESULTS_DIR)/5_route_pre_eco.spef
+file delete -force $spef
+set measured {}
+foreach corner {slow fast} {
+  set result $::env(REPORTS_DIR)/5_3_measure_$corner.txt
+  file delete -force $result
+  set ::env(ECO_MEASURE_FILE) $result
+  set all_corners $::env(CORNERS)
+  set ::env(CORNERS) $corner
+  exec $::env(OPENROAD_EXE) -no_splash -exit $::env(FLOW_DIR)/eco_measure.tcl \
+    > $::env(LOG_DIR)/5_3_measure_$corner.log 2>@1
+  set ::env(CORNERS) $all_corners
+  set file [open $result]
+  set line [string trim [read $file]]
+  close $file
+  if {![regexp {^corner (\S+) setup (-?[0-9.]+) hold (-?[0-9.]+) tns (-?[0-9.]+) slew ([0-9]+) cap ([0-9]+)$} \
+          $line -> name setup hold tns slew cap] || $name ne $corner} {
+    error "eco: the measurement of corner $corner does not parse: '$line'"
+  }
+  puts "eco: $line"
+  dict set measured $corner [list $setup $hold $slew $cap]
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_pre_eco.odb 5_route_pre_eco.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Extract the routed wires and load them in both corners
+# Load the extracted wires in both corners
 # The stock final report reads one SPEF for all corners; each corner reads it here, so that
 # the fast corner's hold is judged on the extracted wires too.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_route_pre_eco.spef
-write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
-puts "eco: before repair"
+puts "eco: both corners in one session, before repair (for reference)"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# A routed database with nothing to repair passes unchanged, since a repair means routing
-# the whole block again (below). OpenSTA's fanout count crashed on this design (signal 11 in
-# CheckFanouts), so only slew and capacitance are counted; sign-off judges fanout.
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set slew_misses [sta::max_slew_violation_count]
-set cap_misses [sta::max_capacitance_violation_count]
-puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps,\
-  $slew_misses slew and $cap_misses capacitance misses"
+# A routed database with nothing to repair at any corner passes unchanged, since a repair
+# means routing the whole block again (below). OpenSTA's fanout count crashed on this design
+# (signal 11 in CheckFanouts), so only slew and capacitance are counted; sign-off judges
+# fanout.
+set clean 1
+dict for {corner figures} $measured {
+  lassign $figures setup hold slew cap
+  if {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0} {
+    set clean 0
+  }
+}
 # The routed database is copied as a file, not written from this session: extraction drops
 # the router's patch wires, and a database written after it broke the minimum-area,
 # corner-spacing and via-enclosure rules by the thousand (run full-3, first sign-off).
-if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+if {$clean} {
   puts "eco: nothing to repair, the routed database passes unchanged"
   file copy -force $::env(RESULTS_DIR)/5_route_pre_eco.odb $::env(RESULTS_DIR)/5_route.odb
   file copy -force $::env(RESULTS_DIR)/5_route_pre_eco.sdc $::env(RESULTS_DIR)/5_route.sdc
