@@ -23,6 +23,8 @@ full-3      detailed route, GDS,    5005373    +27.1     0         +1.9       0 
             sign-off
 full-3b     ECO and GDS again,      5005373    +27.1     0         +1.9       0         0      16,747       full_pass_second.rst
             layout checks
+full-4      ECO re-route, GDS,      5005373    +18.5     0         -140.6     0         0      17,039       full_pass_third.rst
+            sign-off
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -34,5 +36,8 @@ ideal clocks and placement parasitics, and its TNS was not taken. The figures of
 (frozen RTL, flow and constraints of e7654c6) are the ECO stage's own measurement of the
 extracted routed database with the flow's constraints (worst of both corners); its
 sign-off figures are in its record. full-3b is full-3's routed database taken through the
-fixed ECO stage (b91a453) and the final stage again. ``runs/signoff.csv`` holds the main
-figures of full-3's sign-off run, written by ``signoff run --record``.
+fixed ECO stage (b91a453) and the final stage again. The figures of full-4 (frozen RTL, flow, constraints and
+testbench of 0924a35 to 20209f9) are its sign-off's: setup at SS in func_g6, hold the worst
+over every mode and corner (one end in scan_shift), and area the final floorplan check's
+(10,368 um2 of cells with taps and 6,671 um2 of macros). ``runs/signoff.csv`` holds the main
+figures of full-4's sign-off run, written by ``signoff run --record``.

@@ -8,48 +8,49 @@ and rate with the link partner from a small RV32I sequencer on the APB clock. It
 flat block, `twinberry_l0p`, on ASAP7 at a 1.0 GHz lane clock (SS, 0.63 V, 100 C), in the
 modes func_g6, func_g5 and scan_shift.
 
-![routed layout of the second full pass](runs/routed.png)
+![routed layout of the third full pass](runs/routed.png)
 
 **Status: not signed off.** The RTL is frozen at 5005373 (*Twinberry-L0P specification*,
-'RTL freeze'). The second full pass (`full-3`, frozen RTL, flow and constraints of e7654c6)
-went from floorplan to GDS with 0 routing violations and was signed off in one run of the
-sign-off command (78 minutes, `runs/signoff.csv`): 19 checks pass, among them setup in
-every mode and corner, functional hold, slew, IR drop, power, equiv, sdc, constrained and
-exceptions. Its routing, DRC and LVS misses came from the ECO stage dropping the router's
-patch wires; with that fixed (b91a453) the same routed database (`full-3b`) passes
-routing, DRC, LVS, placement, macros and grid. What still fails is listed under 'What is
-open' and in `signoff/pending`. Figures name the run (records in `runs/`) and the commit
-whose files made them. The RTL and CI figures are those of CI's run of 8b99f7d (38
-minutes from a clean clone); the last clean-clone CI run is of 13df074, and later commits
-change only documents, run records and pending rows.
+'RTL freeze'). The third full pass (`full-4`, frozen RTL with the flow and constraints of
+0924a35) went from RTL to GDS in one make run from an empty build folder (3 h 14 min on 8
+threads), with 0 routing violations after the ECO stage repaired one hold end and routed
+the block again. One run of the sign-off command on it (48 minutes, with the testbench of
+20209f9, `runs/signoff.csv`) passed 25 checks, among them bench, coverage, mutants,
+gatesim, rtl, equiv, crossings, routing, DRC, LVS, IR drop, power and electrical. Two
+checks fail, each on one cause, and `signoff/pending` lists them: one shift-mode hold end
+(`pipe_phy_status` into its catch register, -140.6 ps at SS) and 7 apb_clk pins over the
+clock slew limit at TT (78.9 ps). Figures name the run (records in `runs/`) and the commit
+whose files made them. CI's dry run of 20209f9 from a clean clone with an empty HOME passed
+in 20 min 55 s; later commits change only documents, run records and pending rows.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| flit interval at Gen6 x8 | 4 cycles | 4.0 | bench `workload`, CI of 8b99f7d |
-| flit interval at Gen6 x1 | 32 cycles | 32.0 | bench `g6_x1`, CI of 8b99f7d |
+| flit interval at Gen6 x8 | 4 cycles | 4.0 | bench `workload`, sign-off of full-4 (20209f9) |
+| flit interval at Gen6 x1 | 32 cycles | 32.0 | bench `g6_x1`, sign-off of full-4 (20209f9) |
 | flit input to PIPE output at x8 | 4 cycles | 3 worst (2 without a DF set) | bench, CI of 8b99f7d |
 | NAK to first replayed beat | 7 cycles | 7 worst (`gen5`); 7 proved at x8 at both rates by the pipeline model, with the MARK pair of a width switch | bench, `make model`, 5005373 |
-| coverage | 90% of lines and branches | 99.87% lines, 99.41% branches | CI of 8b99f7d |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI of 8b99f7d |
-| cells | about 50,000 planned | 60,714 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3, the depth nearest the planned size (corrected to about 60,000); 74,448 standard cells routed, 13,203 of them hold buffers | full-3, e7654c6 |
-| lane clock, setup at SS | 1.0 GHz | sign-off with extracted parasitics: setup passes in every mode and corner; the flow's own measurement of the routed database gives WNS +27.1 ps | full-3, e7654c6 |
-| utilization | 50% | 48.5% placed; 52.4% routed (10,076 um2 cells with 13,203 hold and 737 clock buffers) | full-3, e7654c6 |
-| outline | 2:1, long edges north and south | core 253.15 x 126.36 um, aspect 2.003; die 257.47 x 130.68 um | full-3, e7654c6 |
-| M7 reservation | one track in three | 1,341 of 4,023 M7 tracks blocked, none open, no supply on them | full-3 routed |
-| SLVT share | at most 32% of cells | 1.47% | full-3 routed |
-| lane-clock skew over both trees | 80 ps | 44.0 ps SS, 44.0 ps FF | full-3 routed, extracted |
-| insertion delay | 350 ps | TX 304.8 ps, RX 296.0 ps, apb_clk 209.3 ps at SS | full-3 routed, extracted |
-| PIPE RX registers against R7's hold bound | 290 ps at Gen6 | 293.6 ps at SS (3.6 ps over), so hold repair delays the `pipe_rx_` inputs; functional hold passes in sign-off | full-3 routed |
-| forwarded clocks | pin arrival 120 to 180 ps (SS), 70 to 110 ps (FF); flit layer's tree 70 to 130 ps (SS), 40 to 80 ps (FF) | `fl_tx_clk` 183.2 ps SS, 113.2 ps FF (3.2 ps over); `fl_rx_clk` 173.3, 103.9; flit-layer tree 107.8 / 120.4 ps SS, 71.7 / 84.8 ps FF (RX 4.8 ps over) | full-3 routed |
-| detailed routing | no violation | 0 violations, 484,012 um, 775,284 vias | full-3 |
-| hold at SS and FF, every mode | no violation | sign-off: met in func_g6 and func_g5 at every corner; scan_shift -82.9 ps at SS (553 ends, data ports' shift budgets into lane registers), output hold -6.0 ps at FF (5 APB outputs) | full-3 |
-| static IR drop | 3% per rail | VDD 2.26% (15.8 mV), VSS 1.78% (12.5 mV) at 61.9 mW on the workload (the macros' share is their stated power, so both are estimates); the power grid's M5 to M8 stacks now have 7 cuts a level | full-3 |
-| scan shift through 16 chains | every chain flushes | passes: 11,347 flops, 256 pattern bits each, none wrong; chains 558 to 806 flops, balanced as the domains allow | full-3 routed |
-| gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passes on the final netlist: 20 switches (one at x1 inside an x8 to x1 to x8 change with replays pending), 100,451 pulses at each mux output, narrowest 0.500 ns, no flit lost or duplicated | full-3 final netlist |
-| link-reset runt test | no runt | none in 400 trials at both rates | tests/mux on the frozen RTL, beside full-3 |
-| sign-off | SIGNOFF PASS in all modes | not signed off; full-3's results by check are below and in its record | full-3 |
+| coverage | 90% of lines and branches | 99.87% lines, 99.41% branches | sign-off of full-4 (20209f9) |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off of full-4 (20209f9) |
+| cells | about 50,000 planned | 59,908 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3, the depth nearest the planned size (corrected to about 60,000); 78,632 standard cells routed, 18,821 of them hold buffers | full-4, 0924a35 |
+| lane clock, setup at SS | 1.0 GHz | sign-off with extracted parasitics: setup passes in every mode and corner, worst +18.5 ps (func_g6, SS) | full-4, 0924a35 |
+| utilization | 50% | 48.3% placed; 53.3% routed (10,368 um2 of cells with taps) | full-4, 0924a35 |
+| outline | 2:1, long edges north and south | core 253.15 x 126.36 um, aspect 2.003; die 257.47 x 130.68 um | full-4, 0924a35 |
+| M7 reservation | one track in three | 1,341 of 4,023 M7 tracks blocked, none open, no supply on them | full-4 routed |
+| SLVT share | at most 32% of cells | 1.35% | full-4 routed |
+| lane-clock skew over both trees | 80 ps | 59.9 ps SS, 54.6 ps FF | full-4 routed, extracted |
+| insertion delay | 350 ps | TX 309.4 ps, RX 293.3 ps, apb_clk 229.0 ps at SS | full-4 routed, extracted |
+| PIPE RX registers against R7's hold bound | 290 ps at Gen6 | 281.7 ps at SS | full-4 routed |
+| forwarded clocks | pin arrival 120 to 180 ps (SS), 70 to 110 ps (FF); flit layer's tree 70 to 130 ps (SS), 40 to 80 ps (FF) | `fl_tx_clk` 173.5 ps SS, 109.3 ps FF; `fl_rx_clk` 168.7, 100.9; flit-layer tree 107.5 / 120.2 ps SS, 71.1 / 83.8 ps FF (RX 3.8 ps over) | full-4 routed |
+| detailed routing | no violation | 0 violations, 507,150 um, 818,070 vias (after the ECO stage's re-route) | full-4 |
+| hold at SS and FF, every mode | no violation | sign-off: met in func_g6 and func_g5 at every corner; in scan_shift met on every end but one, `pipe_phy_status` into its catch register (-140.6 ps SS, -108.6 ps FF) | full-4 |
+| clock slew | 60 ps | 7 apb_clk pins over at TT, worst 78.9 ps; every lane-clock pin within | full-4 |
+| static IR drop | 3% per rail | VDD 1.71% (12 mV), VSS 2.59% (18.1 mV) at 62.75 mW on the workload (the macros' share is their stated power, so both are estimates) | full-4 |
+| scan shift through 16 chains | every chain flushes | passes: 11,345 flops, chains 558 to 806 flops, balanced as the domains allow | full-4 routed |
+| gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passes on the final netlist: 20 switches (one at x1 inside an x8 to x1 to x8 change with replays pending), 100,451 pulses at each mux output, narrowest 0.500 ns, no flit lost or duplicated | full-4 final netlist |
+| link-reset runt test | no runt | none in 400 trials at both rates | tests/mux on the frozen RTL, beside full-4 |
+| sign-off | SIGNOFF PASS in all modes | not signed off: 25 checks pass, slack and clocks fail, each on the one cause above | full-4 |
 
 ## What is closed
 
@@ -57,73 +58,60 @@ change only documents, run records and pending rows.
   review's six cases entered and each covered by a test or run; RTL freeze declared at
   5005373 with the outline (core 253.152 x 126.36 um, die 257.472 x 130.68 um).
 - All twelve testbench runs pass in sign-off on the RTL; coverage (lines and branches) and
-  mutants meet their bars and run in CI.
+  mutants meet their bars and run in CI. Directed checks in the gaps and rate runs catch the
+  RX status crossing's held load pulse and the PHY status catch's warm-up count (20209f9).
 - The NAK-to-replay bound of 7 holds when a NAK meets a width switch's markers; the replay
   pipeline model proves it and fails on the earlier rule.
-- The flow runs from RTL to GDS with scripted floorplan, macro placement, power grid, M7
-  reservation, scan swap and stitch, clock trees with the mux control registers and the
-  forwarded clocks kept off the lane trees, routing, a routed-database ECO stage and GDS.
-- Clock-domain crossings: `[[crossing]]` entries for the link controller's synchronizers,
-  the mux enable read-backs and held words; the crossings check passes (7 of 7) on
-  full-3's final netlist.
-- The first pass's misses, fixed in the flow and constraints of 5136390 to 8b99f7d and
-  b91a453 and passing in full-3 or full-3b: the power grid's V6 spacing and M6 width (the
-  M5 to M8 stacks keep 7 cuts at 0.08 um; IR drop 2.26%), slew (20% repair margins),
-  functional hold of the `scan_in` ports (the flow carries their functional budgets),
-  `scan_in` port buffers, forwarded-clock output hold in shift (generated clocks of
-  `scan_clk`), routing, DRC and LVS of the final database.
-- Setup in every mode and corner, functional hold, slew, capacitance, IR drop, power,
-  equiv, structure, size, sdc, constrained and exceptions pass in sign-off (full-3);
-  routing, DRC, LVS, placement, macros and grid pass on full-3b.
+- The flow runs from RTL to GDS in one make run with scripted floorplan, macro placement,
+  power grid, M7 reservation, scan swap and stitch, clock trees with the mux control
+  registers and the forwarded clocks kept off the lane trees, routing, a routed-database
+  ECO stage that judges each corner in a session of its own, and GDS. The ECO stage's
+  repair path (repair, then routing the whole block again) ran to its end in full-4 with
+  no routing violation.
+- The second pass's misses, passing in full-4's sign-off: shift hold on the 553 data-port
+  ends and APB output hold in shift (the flow carries the shift budgets from the lane
+  clocks' means), the `scan_out` port buffers, clock slew of the mux handshake flops (fixed
+  beside their gates), the rtl comparison (synthesis without FSM recoding), and the gatesim
+  errors run (a race in the partner model).
+- Setup in every mode and corner, functional hold, electrical, IR drop, power, equiv, rtl,
+  gatesim, crossings, structure, size, routing, DRC, LVS, placement, macros, grid, sdc,
+  constrained, exceptions and goals pass in sign-off (full-4).
 - Own checks, each seen to fail once on a bad input: floorplan and scan structure
   (including the scan balance rule, `tests/floorplan/unbalance_chains.tcl`), SLVT share,
   scan shift through every chain, four-state reset simulation, clock report, gate-level
-  rate-change test, link-reset runt test. `make checks` judges utilization on the placed
-  database, as the specification states it, and prints it for the final one.
+  rate-change test, link-reset runt test. All pass on full-4 except one clock-report figure
+  (below). `make checks` judges utilization on the placed database, as the specification
+  states it, and prints it for the final one.
+- CI runs in about 21 minutes from a clean clone.
 
 ## What is open
 
-- Sign-off misses of full-3 (`signoff/pending` lists each with its figure):
-  - hold in scan_shift: -82.9 ps at SS on 553 ends, the data ports' shift budgets into the
-    lane registers, and output hold -6.0 ps at FF on 5 APB outputs. The flow's constraints
-    leave the data ports' shift budgets out: with them its hold repair at the tree found
-    11,078 ends and stopped converging, because after the tree its `scan_clk` clocks only
-    the sequencer's registers (`runs/full_pass_second.rst`). A flow-side budget against
-    the mean arrival that sign-off's shift mode takes is the fix not yet made;
-  - clocks: 26 clock pins over the 60 ps slew limit at TT (worst 139.9 ps), the clock
-    muxes' handshake flops, which hang on the pclk nets ahead of the mux gates where the
-    tree builder puts no buffer; port skew passes with the `pipe_phy_status` catch
-    register listed under `[[timing.offset]]`;
-  - `scan_out[0]` and `scan_out[1]` have no port buffer: the scan stitch buffers the
-    inputs but moves each output onto its last flop without one (repair buffered the
-    other 14);
-  - gatesim: the errors run on the synthesized netlist from one random start delivers a
-    corrupted partner flit at `fl_rx` (the RTL passes it); likely the same weakness that
-    a long Gen5 probe showed before (below);
-  - rtl: 1,231 registers' next states (most in the sequencer's APB registers) and 50 macro
-    inputs differ from the RTL over random cycles, although the layout matches the frozen
-    RTL and equiv passes; cause not found (the first pass's guess, an older layout, was
-    wrong);
-  - crossings: 2 synchronized bits (the pclk_g6 mux enables read back in LINK_STATUS) had
-    no entry; with the entries committed the check passes on the same database (7 of 7).
-- Checks not run again on `full-3b`: all but the layout ones. Its netlist and placement
-  equal full-3's and its wires differ only by the patch shapes.
-- Own checks on full-3 that miss their targets by a few ps: PIPE RX registers 293.6 ps
-  against R7's 290 ps (hold repair covers it), `fl_tx_clk` pin arrival 183.2 ps (SS) and
-  113.2 ps (FF) against 180 and 110, and the RX flit-layer tree at FF needing 84.8 ps
+- Sign-off misses of full-4 (`signoff/pending` lists each with its figure):
+  - hold in scan_shift on one end, `pipe_phy_status` into its catch register: -140.6 ps
+    at SS, -116.6 ps at TT, -108.6 ps at FF. The flow gives this port only its functional
+    budget, on the wrong reading that in shift its catch register sits on `scan_clk`
+    (f3c3b36); it is on `pclk_g6`, 199 ps after that clock's mean arrival at SS. The fix, a
+    flow budget counted from the catch register's clock pin, is described in
+    `runs/full_pass_third.rst` and has not been run;
+  - clock slew at TT: 7 pins of the apb_clk leaf net that the flow also chose for both
+    instruction memories' clock pins, worst 78.9 ps against 60. The fix, a buffer of its
+    own beside each macro's clock pin, has not been made.
+- Own target missed by a few ps in full-4: the RX flit-layer tree at FF would need 83.8 ps
   against its 40 to 80 ps window. The forwarded-clock targets of the clocking document
-  still rest on an assumed mean arrival and should be restated from these routed figures.
-- The ECO stage's repair path (repair, then routing the whole block again) has not run to
-  its end; its pass-through path ran on full-3 (where it lost the patch wires) and on
-  full-3b (fixed).
+  still rest on an assumed mean arrival and should be restated from the routed figures.
+- After the ECO stage's re-route the flow does not measure the new wires again; sign-off's
+  extraction is the only measurement of the final wires.
 - Weaknesses found by probes and not settled: at `DESKEW_DEPTH` 3 one x1 to x2 step of
   the `g6_x1` run took 23.9 us against 3.3 us at depth 4 (a negotiation message seems to
   wait for its time-out), and in one long Gen5 sweep outside the bench a partner flit
-  reached `fl_rx` damaged on an x8 to x4 step, with either TX scheduler.
-- Four mutants survive (listed in `tb/README.rst`).
-- CI takes 30 to 38 minutes from a clean clone, over the 20 aimed at: placement about 15
-  and the early sign-off of the placed database about 16 to 19, with the RTL checks beside
-  them.
+  reached `fl_rx` damaged on an x8 to x4 step, with either TX scheduler. The partner model
+  answers a WREQ before its own width switch's markers; whether the design's own TX may
+  send its MARK pair before its WACK is not checked.
+- Three mutants survive (the OS strobe in the TX warm-up, the ALU's SLT select and the
+  partner-reset detector's reset), each argued in `tb/README.rst`; the arguments for the
+  first and the last rest on reading the RTL.
+- The drc check draws 73 of the die's 364 windows a run; other draws (`--seed`) have not
+  been run on full-4.
 
 ## Using it
 
