@@ -166,7 +166,8 @@ The run ended with ``SIGNOFF FAIL twinberry_l0p (not signed off): 25 passed; fai
 clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. Its
 figures: setup slack +18.5 ps, hold slack -140.6 ps, 62.75 mW, 507,150 um of wire, 59,908
 synthesized cells (``runs/signoff.csv``). With the six rows of ``signoff/pending`` for the
-two misses, ``--only slack,clocks`` on the same database ends OPEN.
+two misses, ``signoff run --only slack,clocks`` on the same database (45 minutes) gives both
+checks OPEN, with a PARTIAL verdict as any ``--only`` run does.
 
 Of the second pass's misses, shift hold on the 553 data-port ends, APB output hold in
 shift, the ``scan_out`` buffers, the mux handshake flops' clock slew, the rtl comparison and

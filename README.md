@@ -20,8 +20,8 @@ gatesim, rtl, equiv, crossings, routing, DRC, LVS, IR drop, power and electrical
 checks fail, each on one cause, and `signoff/pending` lists them: one shift-mode hold end
 (`pipe_phy_status` into its catch register, -140.6 ps at SS) and 7 apb_clk pins over the
 clock slew limit at TT (78.9 ps). Figures name the run (records in `runs/`) and the commit
-whose files made them. CI's dry run of 20209f9 from a clean clone with an empty HOME passed
-in 20 min 55 s; later commits change only documents, run records and pending rows.
+whose files made them. CI's dry run of 0ecff26 from a clean clone with an empty HOME passed
+in 19 min 12 s; later commits change only documents and run records.
 
 ## Targets
 
@@ -82,7 +82,7 @@ in 20 min 55 s; later commits change only documents, run records and pending row
   rate-change test, link-reset runt test. All pass on full-4 except one clock-report figure
   (below). `make checks` judges utilization on the placed database, as the specification
   states it, and prints it for the final one.
-- CI runs in about 21 minutes from a clean clone.
+- CI runs in about 20 minutes from a clean clone (19 min 12 s for 0ecff26).
 
 ## What is open
 
