@@ -34,6 +34,14 @@ none. The outline at freeze is a core of 253.152 x 126.36 um inside a die of 257
 130.68 um. A later RTL change needs a reason from a report, a review or a failing test,
 and names it.
 
+One change has followed the freeze. The RX lane front retired a shed lane on MARK copy 0,
+after which the lane no longer held the others in lockstep. At Gen5 with that lane skewed
+by two lane cycles, its stall fell between the two copies, the lane fell a word behind,
+and the destriper framed copy 1 against a stale word as a flit, which reached ``fl_rx``
+corrupted. The bench run ``shed`` fails on the frozen RTL at its first x8 to x4 step, and
+so does one seed of the long Gen5 ``sweep``. The lane now retires on MARK copy 1. The
+firmware image and the outline are unchanged.
+
 Units
 -----
 

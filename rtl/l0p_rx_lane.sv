@@ -58,6 +58,7 @@ module l0p_rx_lane #(
   logic [1:0]  in_width;
   logic        in_os;
   logic        in_leaving;
+  logic        in_copy1;
 
   logic [63:0] class_data;
   logic        class_valid;
@@ -116,14 +117,19 @@ module l0p_rx_lane #(
                  | (in_data[23:16] & in_data[55:48])
                  | (in_data[39:32] & in_data[55:48]);
 
-  // Flag a MARK to a width that leaves this lane out. The partner stops
+  // Flag MARK copy 1 to a width that leaves this lane out. The partner stops
   // sending on the lane after it, and the lane must not hold up the others
-  // while the switch is still on its way to the framing.
+  // while the switch is still on its way to the framing. A lane retired on
+  // copy 0 stopped holding the lockstep, so a Gen5 stall that a lane skew put
+  // between the copies let it fall a word behind and misframe copy 1.
   assign in_width = (in_data[25:24] & in_data[41:40])
                   | (in_data[25:24] & in_data[57:56])
                   | (in_data[41:40] & in_data[57:56]);
+  assign in_copy1 = (in_data[26] & in_data[42])
+                  | (in_data[26] & in_data[58])
+                  | (in_data[42] & in_data[58]);
   assign in_os = in_block_start && in_header;
-  assign in_leaving = in_os && in_type == TYPE_MARK && LANE >= (1 << in_width);
+  assign in_leaving = in_os && in_type == TYPE_MARK && in_copy1 && LANE >= (1 << in_width);
 
   // register the classified word
   always_ff @(posedge gclk) begin
