@@ -13,5 +13,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
 # Margins in ps
+# Hold at the tree is repaired to no margin, and to the full margin on the global routes
 export HOLD_SLACK_MARGIN = 10
+export CTS_HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0

@@ -41,7 +41,8 @@ proc register_leaves {root} {
 
 set block [ord::get_db_block]
 
-# Hang each macro clock pin on the leaf net of the nearest register of its own tree
+# Clock each macro from the net above the leaf of the nearest register of its own tree
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 dict for {name root_name} $::macro_clock_nets {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
@@ -62,8 +63,42 @@ dict for {name root_name} $::macro_clock_nets {
   if {$best eq ""} {
     error "cts: no register leaf under $root_name for $name"
   }
-  $pin connect $best
-  puts "cts: $name clk joined to [$best getName], [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um from its nearest register"
+  set microns [expr {$best_distance / double([$block getDbUnitsPerMicron])}]
+
+  # Give each macro a clock buffer of its own beside its pin, driven from the net above its
+  # leaf. Hung on the leaf itself, the pins of both instruction macros, 39 and 42 um away,
+  # slowed that leaf's registers to 78.9 ps of clock slew at TT, and the replay macros were
+  # clocked 25 to 35 ps after the mean of the TX registers (third full pass). With the 50 ps
+  # hold of every macro input, that cost 6,319 hold buffers, most of them on the write data
+  # straight from the fl_tx_data pins. One level up, the replay clock pins are expected 15 to
+  # 25 ps before that mean at SS, inside the 50 ps that the port registers keep from it.
+  set leaf_driver ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  if {$leaf_driver eq "" || ![is_buffer $leaf_driver]} {
+    error "cts: the leaf [$best getName] chosen for $name has no buffer driving it"
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set stem [string map {\\ {} [ _ ] _} $name]
+  set buffer [odb::dbInst_create $block $macro_buffer ${stem}_clkbuf]
+  set net [odb::dbNet_create $block ${stem}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set box [$inst getBBox]
+  set gap [expr {3 * [$block getDbUnitsPerMicron]}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $gap - [$macro_buffer getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  $buffer setLocation $x [expr {$pin_y - [$macro_buffer getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: $name clk driven by [$buffer getName] from [$parent getName], beside the pin ($microns um from its nearest register)"
 }
 
 # Hang the lane mux control registers on their gates' clock pin nets
@@ -106,13 +141,7 @@ set functional_clocks [lsearch -all -inline -not $clock_names *scan*]
 set_false_path -from [get_clocks $scan_clocks] -to [get_clocks $functional_clocks]
 set_false_path -from [get_clocks $functional_clocks] -to [get_clocks $scan_clocks]
 
-# Repair setup and hold on the built tree
-estimate_parasitics -placement
-repair_timing_helper
-
-# Legalize the repair buffers
+# Legalize the moved and added buffers
+# Setup and hold are repaired after this session, one corner a session (flow/cts_timing.tcl).
 detailed_placement
 check_placement -verbose
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1

@@ -29,11 +29,11 @@ FLOW_INPUTS_floorplan := $(wildcard sdc/*.sdc sdc/*.tcl) flow/floorplan.mk flow/
 FLOW_SETTINGS_floorplan := $(FLOW_DONT_USE)
 FLOW_INPUTS_place := flow/place.mk flow/scan_stitch.tcl
 FLOW_SETTINGS_place := $(FLOW_DONT_USE)
-FLOW_INPUTS_cts := flow/cts.mk flow/cts_detach.tcl flow/cts_repair.tcl
+FLOW_INPUTS_cts := flow/cts.mk flow/cts_detach.tcl flow/cts_repair.tcl flow/repair_corners.tcl flow/repair_corner.tcl
 FLOW_SETTINGS_cts := $(FLOW_DONT_USE)
-FLOW_INPUTS_route := flow/route.mk flow/route_report.tcl
+FLOW_INPUTS_route := flow/route.mk flow/route_report.tcl flow/repair_corners.tcl flow/repair_corner.tcl
 FLOW_SETTINGS_route := $(FLOW_DONT_USE)
-FLOW_INPUTS_eco := flow/eco.mk flow/eco.tcl flow/eco_measure.tcl
+FLOW_INPUTS_eco := flow/eco.mk flow/eco.tcl flow/eco_measure.tcl flow/eco_repair.tcl
 FLOW_SETTINGS_eco := $(FLOW_DONT_USE)
 FLOW_INPUTS_final := flow/finish.mk flow/route_upper_layers.tcl
 FLOW_SETTINGS_final := $(FLOW_DONT_USE)
@@ -78,15 +78,24 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/place.su
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-place
 	touch $@
 
+# The tree is built and hooked up in one session, repaired one corner a session, and its
+# clock slew, skew and insertion are printed at every corner before routing
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/place.done $(FLOW_STAMPS)/cts.sum
 	@echo "flow: clock trees"
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-4_1_cts
+	REPAIR_STAGE=cts $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/repair_corners.tcl \
+		RUN_LOG_NAME_STEM=4_2_repair run
+	scripts/clock_report.sh --odb $(FLOW_RESULTS)/4_cts.odb --corner slow --corner typ --corner fast \
+		--mode func_g6 --jobs 3 --report-only
 	touch $@
 
-# Global route, detailed route and fill cells
+# Global route, its repair one corner a session, detailed route and fill cells
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/route.sum
 	@echo "flow: routing"
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_1_grt
+	REPAIR_STAGE=grt $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/repair_corners.tcl \
+		RUN_LOG_NAME_STEM=5_1_repair run
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route_pre_eco.sdc
 	touch $@

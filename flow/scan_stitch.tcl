@@ -25,6 +25,27 @@ proc u_order {flops} {
   return [concat $west $east]
 }
 
+# Order a strip one clock net at a time from west to east, each net's flops in a U. The tree
+# builder gives each lane gate's registers and the ungated registers trees of their own, which
+# part at the mux output, so a shift path between them gets no common clock path past the mux
+# and 5% OCV on the rest. Such hops carried about 1,400 hold buffers in the third full pass.
+proc clock_net_order {flops} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {name members} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap inst $members {lindex [centre $inst] 0}]] / [llength $members]}]
+    lappend keyed [list $x $name]
+  }
+  set order {}
+  foreach item [lsort -index 0 -integer [lsort -index 1 $keyed]] {
+    lappend order {*}[u_order [dict get $groups [lindex $item 1]]]
+  }
+  return $order
+}
+
 proc connect_input {iterm net} {
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
@@ -98,14 +119,15 @@ foreach domain {apb rx tx} {
     set chain [lindex $chains $position]
     set first [expr {$position * $count / [llength $chains]}]
     set last [expr {($position + 1) * $count / [llength $chains] - 1}]
-    set members [u_order [lrange $flops $first $last]]
+    set members [clock_net_order [lrange $flops $first $last]]
     set previous [buffer_input $chain]
     foreach inst $members {
       connect_input [$inst findITerm SI] $previous
       set previous [[$inst findITerm QN] getNet]
     }
     drive_port $chain $previous
-    puts "scan stitch: chain $chain in the $domain domain, [llength $members] flops"
+    set clock_nets [llength [lsort -unique [lmap inst $members {[[$inst findITerm CLK] getNet] getName}]]]
+    puts "scan stitch: chain $chain in the $domain domain, [llength $members] flops on $clock_nets clock nets"
   }
 }
 

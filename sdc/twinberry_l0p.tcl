@@ -173,12 +173,25 @@ if {$shift} {
 # after its tree, the lane registers hang on the generated scan clocks of the muxes and
 # scan_clk clocks only the sequencer, so the flow takes each group of ports from the mean of
 # the registers that capture it, moved by the distance to the mean over every register, with
-# margin. In the second full pass at SS the RX lane registers' mean lay 22 ps and the TX
-# lanes' 9 ps after that mean, and the sequencer's 85 ps before it.
+# margin. In the third full pass the RX lane registers' mean lay 22.9 ps (SS) and 14.8 ps
+# (FF) after that mean, the TX lanes' 3.3 and 2.4 ps, and the sequencer's 90.2 and 59.0 ps
+# before it. The offsets of -50 and -25 ps taken before were worth about 2,200 hold buffers
+# there, by the routed slacks.
 if {$mode eq "flow" && $tree_built} {
-  port_budget input rx_lclk_scan mean -0.5 40 [get_ports {pipe_rx_* fl_rx_ready fl_ack_*}] 1
-  port_budget input tx_lclk_scan mean -0.25 40 [get_ports {fl_tx_data* fl_tx_valid fl_tx_backlog*}] 1
+  port_budget input rx_lclk_scan mean -0.25 40 [get_ports {pipe_rx_* fl_rx_ready fl_ack_*}] 1
+  port_budget input tx_lclk_scan mean -0.1 40 [get_ports {fl_tx_data* fl_tx_valid fl_tx_backlog*}] 1
   port_budget output scan_clk mean -1 40 [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}] 1
+
+  # Shift counts pipe_phy_status from pclk_g6's mean arrival, which lies by the root with the
+  # mux handshake flops, while its catch register hangs with the lane registers 199 ps later
+  # at SS (third full pass). The flow therefore counts it from the catch register's own clock
+  # pin, from 200 ps before it to 200 ps after it, so that hold repair puts that delay on the
+  # path. OpenSTA keeps one input delay a clock edge on a port, so the reference pin takes
+  # both bounds and replaces the functional budget, which both bounds cover at SS.
+  set phy_status_catch [get_pins -of_objects [get_cells u_link_ctrl.u_phy_status_catch.seen*] \
+    -filter "direction == input && is_clock"]
+  set_input_delay -clock pclk_g6 -reference_pin $phy_status_catch -min -200 [get_ports pipe_phy_status]
+  set_input_delay -clock pclk_g6 -reference_pin $phy_status_catch -max 200 [get_ports pipe_phy_status]
 }
 
 # Scan ports
@@ -195,7 +208,18 @@ if {$mode in {func_g6 func_g5 flow}} {
 }
 if {$mode ni {func_g6 func_g5}} {
   set add [expr {$mode eq "flow"}]
-  port_budget input scan_clk mean 0 40 [get_ports scan_in*] $add
+  if {$mode eq "flow" && $tree_built} {
+    # After the tree scan_clk reaches only the sequencer, 59 to 90 ps before the mean over
+    # every register, so the scan inputs of the lane chains take their shift budget from
+    # their lane copy, as the data ports above do
+    set shift_references [dict create apb {scan_clk 0} rx {rx_lclk_scan -0.25} tx {tx_lclk_scan -0.1}]
+    for {set chain 0} {$chain < [llength $scan_chain_domains]} {incr chain} {
+      lassign [dict get $shift_references [lindex $scan_chain_domains $chain]] clock offset
+      port_budget input $clock mean $offset 40 [get_ports "scan_in\[$chain\]"] 1
+    }
+  } else {
+    port_budget input scan_clk mean 0 40 [get_ports scan_in*] $add
+  }
   port_budget output scan_clk mean [expr {$add ? -1 : 0}] 40 [get_ports scan_out*] $add
 }
 if {$mode eq "flow"} {
