@@ -1,122 +1,131 @@
 # Routed-database ECO
 
-# Measure the extracted routed database at each corner in a session of its own
-# (flow/eco_measure.tcl says why); the first session extracts the wires and writes the SPEF.
-# A session that fails, or a result that is missing or does not parse, stops the stage.
-set spef $::env(RESULTS_DIR)/5_route_pre_eco.spef
-file delete -force $spef
-set measured {}
-foreach corner {slow fast} {
-  set result $::env(REPORTS_DIR)/5_3_measure_$corner.txt
-  file delete -force $result
-  set ::env(ECO_MEASURE_FILE) $result
+set stage_start [clock seconds]
+puts "eco: stage started [clock format $stage_start -gmt 1 -format {%Y-%m-%d %H:%M:%S UTC}]"
+
+# Run one openroad session with the given corners loaded
+# A session that exits with an error stops the stage.
+proc run_session {script corners log} {
   set all_corners $::env(CORNERS)
-  set ::env(CORNERS) $corner
-  exec $::env(OPENROAD_EXE) -no_splash -exit $::env(FLOW_DIR)/eco_measure.tcl \
-    > $::env(LOG_DIR)/5_3_measure_$corner.log 2>@1
+  set ::env(CORNERS) $corners
+  set start [clock seconds]
+  set failed [catch {
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+      $::env(FLOW_DIR)/$script > $::env(LOG_DIR)/$log 2>@1
+  } message]
   set ::env(CORNERS) $all_corners
-  set file [open $result]
-  set line [string trim [read $file]]
-  close $file
-  if {![regexp {^corner (\S+) setup (-?[0-9.]+) hold (-?[0-9.]+) tns (-?[0-9.]+) slew ([0-9]+) cap ([0-9]+)$} \
-          $line -> name setup hold tns slew cap] || $name ne $corner} {
-    error "eco: the measurement of corner $corner does not parse: '$line'"
+  set minutes [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
+  if {$failed} {
+    error "eco: $script ($corners) failed after $minutes min, see $log: $message"
   }
-  puts "eco: $line"
-  dict set measured $corner [list $setup $hold $slew $cap]
+  puts "eco: $script ($corners) took $minutes min"
 }
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_pre_eco.odb 5_route_pre_eco.sdc
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-
-# Load the extracted wires in both corners
-# The stock final report reads one SPEF for all corners; each corner reads it here, so that
-# the fast corner's hold is judged on the extracted wires too.
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-
-puts "eco: both corners in one session, before repair (for reference)"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
-# A routed database with nothing to repair at any corner passes unchanged, since a repair
-# means routing the whole block again (below). OpenSTA's fanout count crashed on this design
-# (signal 11 in CheckFanouts), so only slew and capacitance are counted; sign-off judges
-# fanout.
-set clean 1
-dict for {corner figures} $measured {
-  lassign $figures setup hold slew cap
-  if {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0} {
-    set clean 0
+# Extract a routed database and time it at each corner, one session a corner
+# flow/eco_measure.tcl says why. The first session extracts the wires and writes the SPEF,
+# the second reads it. A result that is missing or does not parse stops the stage.
+proc measure {stem label title} {
+  file delete -force $::env(RESULTS_DIR)/$stem.spef
+  set ::env(ECO_MEASURE_STEM) $stem
+  set measured {}
+  foreach corner {slow fast} {
+    set result $::env(REPORTS_DIR)/${label}_$corner.txt
+    file delete -force $result
+    set ::env(ECO_MEASURE_FILE) $result
+    run_session eco_measure.tcl $corner ${label}_$corner.log
+    set file [open $result]
+    set line [string trim [read $file]]
+    close $file
+    if {![regexp {^corner (\S+) setup_wns (-?[0-9.]+) setup_tns (-?[0-9.]+) hold_wns (-?[0-9.]+) hold_tns (-?[0-9.]+) slew ([0-9]+) cap ([0-9]+)$} \
+            $line -> name setup setup_tns hold hold_tns slew cap] || $name ne $corner} {
+      error "eco: the measurement of $stem at corner $corner does not parse: '$line'"
+    }
+    puts "eco: $title mode flow $line"
+    dict set measured $corner [dict create setup $setup hold $hold slew $slew cap $cap line $line]
   }
-}
-# The routed database is copied as a file, not written from this session: extraction drops
-# the router's patch wires, and a database written after it broke the minimum-area,
-# corner-spacing and via-enclosure rules by the thousand (run full-3, first sign-off).
-if {$clean} {
-  puts "eco: nothing to repair, the routed database passes unchanged"
-  file copy -force $::env(RESULTS_DIR)/5_route_pre_eco.odb $::env(RESULTS_DIR)/5_route.odb
-  file copy -force $::env(RESULTS_DIR)/5_route_pre_eco.sdc $::env(RESULTS_DIR)/5_route.sdc
-  exit
+  return $measured
 }
 
-# Note each cell's master and place before the repair
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Repair slew, capacitance and fanout, then setup and hold, on the extracted wires
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-detailed_placement
-check_placement -verbose
-
-# Count the nets on a new, resized or moved cell, then destroy every net's wires
-# The global router gives guides for every net when it ends its incremental mode, and the
-# detailed router then routes every net from them: on the first pass's database, with the
-# old wires kept, it ran to a million violations and 31 GB. So the whole block is routed
-# again from the guides, which takes about as long as the route stage.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+# Decide the repairs of each corner
+# Setup and hold misses are judged at the corner that shows them, slew and capacitance
+# misses at either.
+proc repairs_of {figures} {
+  set repairs {}
+  if {[dict get $figures slew] > 0 || [dict get $figures cap] > 0} {
+    lappend repairs design
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set changed [$net getName] $net
+  if {[dict get $figures setup] < 0} {
+    lappend repairs setup
+  }
+  if {[dict get $figures hold] < 0} {
+    lappend repairs hold
+  }
+  return $repairs
+}
+
+proc finish {start} {
+  set end [clock seconds]
+  puts "eco: stage ended [clock format $end -gmt 1 -format {%Y-%m-%d %H:%M:%S UTC}],\
+    [format %.1f [expr {($end - $start) / 60.0}]] min"
+}
+
+file delete -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route.sdc
+
+# Measure the routed database
+set before [measure 5_route_pre_eco 5_3_measure routed]
+
+set repair_corners {}
+set repairs {}
+dict for {corner figures} $before {
+  set corner_repairs [repairs_of $figures]
+  if {[llength $corner_repairs]} {
+    lappend repair_corners $corner
+    foreach repair $corner_repairs {
+      if {$repair ni $repairs} {
+        lappend repairs $repair
+      }
     }
   }
 }
-puts "eco: [dict size $changed] nets on new, resized or moved cells"
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+# Pass a clean routed database unchanged
+# The database is copied as a file, never written from a session that extracted it:
+# extraction drops the router's patch wires, and a database written after it broke the
+# minimum-area, corner-spacing and via-enclosure rules by the thousand (run full-3, first
+# sign-off). The measurement above is then the result's.
+if {![llength $repairs]} {
+  puts "eco: nothing to repair, the routed database passes unchanged"
+  file copy -force $::env(RESULTS_DIR)/5_route_pre_eco.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_route_pre_eco.sdc $::env(RESULTS_DIR)/5_route.sdc
+  dict for {corner figures} $before {
+    puts "eco: result mode flow [dict get $figures line]"
   }
+  finish $stage_start
+  exit
 }
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+# Repair and route the changed nets
+# The session loads only the corners that miss. With both loaded, the lane clocks that
+# the constraints generate on the mux outputs get the slow corner's latency at the fast
+# corner too, so a fast-only hold repair sees the hold that sign-off sees.
+puts "eco: repair [join $repairs {, }] with corners $repair_corners loaded"
+set ::env(ECO_REPAIRS) $repairs
+run_session eco_repair.tcl $repair_corners 5_4_eco_repair.log
+if {![file exists $::env(RESULTS_DIR)/5_route.odb]} {
+  error "eco: the repair session wrote no 5_route.odb"
+}
 
-# Fill and connect the new cells
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-puts "eco: after repair, on estimated wires for the new nets"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# Measure the result
+# A corner that met everything before and misses now was broken by a repair that did not
+# load it, so the stage stops.
+set after [measure 5_route 5_4_measure result]
+set broken {}
+dict for {corner figures} $after {
+  if {$corner ni $repair_corners && [llength [repairs_of $figures]]} {
+    lappend broken $corner
+  }
+}
+finish $stage_start
+if {[llength $broken]} {
+  error "eco: the repair broke corner(s) $broken, which its session did not load"
+}
