@@ -125,6 +125,42 @@ register tree afterwards (the replay macros to tx_lclk, the sequencer macros to 
 The ``apb_clk`` path has an input buffer, the scan clock mux and a separate tree, about
 250 ps in all at SS.
 
+The slew at every register clock pin must stay at or below 60 ps at TT, which is where
+sign-off judges it. The macros' clock pins are held to their own Liberty limit instead
+(227 ps). A leaf net that also feeds a macro clock pin far from its
+registers is the usual cause of a miss. In the third full pass the ``apb_clk`` leaf
+``clknet_leaf_29_apb_root_clk`` carried both instruction memories' clock pins, and 7
+registers on it reached up to 78.9 ps at TT.
+
+Clock report
+------------
+
+``scripts/clock_report.sh`` (``make clock-report``) measures the built trees. It runs one
+OpenROAD session for each corner and mode, because OpenSTA mixes the corners' latencies in
+a generated clock when several corners are loaded. The corners are ``slow``, ``fast`` and
+``typ``. Each reads the Liberty files that the flow's configuration gives for it: the slow
+and fast lists of the flow, and for ``typ`` the platform's TT files of the flow's Vt
+flavours with the macros' views. You can choose corners and modes, for example:
+
+.. code-block:: text
+
+   scripts/clock_report.sh --odb build/flow/results/asap7/twinberry_l0p/base/4_cts.odb \
+       --corner typ --mode func_g6 --jobs 3 --work /tmp/clkrep --report-only
+
+On a database without detailed routing the wires are estimated from placement, with the
+clock wires on M5 as the clock tree step sets them. A routed database is read with the
+SPEF beside it or extracted once. Every figure is printed with its limit. By default the
+report exits with 1 when a figure misses its limit. With ``--report-only`` it exits with 0
+on misses, so that a flow step can print the figures and go on, but a crash, a missing
+file, a figure that cannot be measured or a session whose summary does not match its
+figures still fails. ``--work`` moves the logs from ``build/clkrep``.
+
+The clock-pin slew appears as ``clock_slew_max_ps`` (registers, judged at ``typ`` only)
+and ``clock_slew_macro_max_ps`` (macros, printed only), each with its worst pin and net.
+Placement estimates read low on slew. On the clock tree database of the third full pass
+the worst register was already the one that sign-off found, but at 65.6 ps with one pin
+over, against 78.9 ps with 7 pins over on the routed database with its SPEF.
+
 PIPE RX hold
 ------------
 
@@ -188,15 +224,18 @@ the distance to the mean over all registers that sign-off takes in shift, with m
 ============================================================  ==============  =========================
 ports                                                         flow reference  minimum against it (ps)
 ============================================================  ==============  =========================
-``pipe_rx_``, ``fl_rx_ready`` and ``fl_ack_`` inputs          RX lane copy    -50
-``fl_tx_data``, ``fl_tx_valid`` and ``fl_tx_backlog`` inputs  TX lane copy    -25
+``pipe_rx_``, ``fl_rx_ready`` and ``fl_ack_`` inputs          RX lane copy    -25
+``fl_tx_data``, ``fl_tx_valid`` and ``fl_tx_backlog`` inputs  TX lane copy    -10
 ``apb_`` outputs and ``scan_out``                             ``scan_clk``    -100 (held 100 ps longer)
 ============================================================  ==============  =========================
 
-In the second full pass at SS the RX lane registers' mean arrival lay 22 ps and the TX
-lanes' 9 ps after the mean over all registers in shift, and the sequencer's 85 ps before
-it. Taken from ``scan_clk``'s own mean, the data ports' shift budgets left the hold repair
-at the tree with 11,078 ends that did not converge.
+In the third full pass the RX lane registers' mean arrival lay 22.9 ps (SS) and 14.8 ps
+(FF) after the mean over all registers in shift, the TX lanes' 3.3 and 2.4 ps, and the
+sequencer's 90.2 and 59.0 ps before it. The offsets above keep 8 to 10 ps of margin at
+FF, where shift hold binds. The scan inputs of the RX and TX chains take the same
+references and offsets, while those of the sequencer's chains stay on ``scan_clk``. Taken
+from ``scan_clk``'s own mean, the data ports' shift budgets left the hold repair at the
+tree with 11,078 ends that did not converge in the second full pass.
 
 In the functional modes ``pipe_phy_status`` keeps its pclk_g6 budget at Gen5, because it
 is caught on pclk_g6 in both modes. ``link_rst_n`` and ``apb_rst_n`` are asynchronous and
@@ -215,31 +254,102 @@ at the boundary between RX and TX, straight north of the muxes, and each chain i
 125 um long. During a rate change the forwarded clocks stop low for up to about 12 ns and
 resume at the new rate. In ``scan_shift`` they carry ``scan_clk``.
 
-The flit-layer port budgets count from M, the mean clock arrival at the block's flit-layer
-port registers, which is about 250 ps after the edge at the pclk pins at SS. For these
-budgets to hold on the flit layer's side, its own registers must see the clock at M as
-well. Its tree must therefore have an insertion of M - A from the forwarded-clock pin,
-where A is the arrival at that pin. Any difference between its register arrival and M is
-taken from its share of the 400 ps budgets.
+The flit-layer port budgets count from M, the mean clock arrival at the block's port
+registers of each direction. Data into the block may change at the pins from M to M + 0.4 T
+after the edge, and data out of the block changes there from M to M + 0.6 T, where T is the
+lane period. The flit layer's own port registers see the clock at A + I, where A is the
+arrival at the forwarded-clock pin and I is the insertion of the flit layer's tree from
+that pin. Each direction has ports both ways (``fl_tx_data`` in and ``fl_tx_ready`` out,
+``fl_ack_`` in and ``fl_rx_data`` out), so I must meet four checks on the flit layer's
+side. Its clock is early or late by the pin's early and late arrival (A_e, A_l) and by 5%
+of I, and its data paths by 5% either way:
 
-==================================================================  ===========  ===========
-target                                                              SS (ps)      FF (ps)
-==================================================================  ===========  ===========
-A, arrival at ``fl_tx_clk`` and ``fl_rx_clk`` after the pclk edge   120 to 180   70 to 110
-difference between the two forwarded clocks                         20 at most   15 at most
-M, mean arrival at the block's flit-layer port registers            about 250    about 150
-insertion of the flit layer's tree from the pin, M - A              70 to 130    40 to 80
-==================================================================  ===========  ===========
+.. code-block:: text
 
-The FF column takes the tree at about 0.6 of its SS delay, as in 'PIPE RX hold'. The
-targets are the same in both rate modes, since the path has the same cells. The clock
-report (``make clock-report``) measures them. At the clock tree of the final RTL, with
-placement parasitics, M came out at 309 ps (SS) and 195 ps (FF) rather than 250 and 150,
-so A reached 204 to 213 ps (SS) and 124 to 130 ps (FF), over its window, while M - A was
-110 to 112 ps and 73 to 74 ps, inside the windows that the flit layer's tree needs. The
-targets for A follow M and will be restated from a routed run. The Liberty models then
-carry the routed figures as the delay from ``pclk_g6`` or ``pclk_g5`` to the
-forwarded-clock pins, and the flit layer builds its tree from them.
+   hold into the block       A_e + 0.95 (I + q)  >=  M
+   hold in the flit layer    M + 0.95 p  >=  A_l + 1.05 I + t_hold + 10
+   setup into the block      A_l + 1.05 (I + Q)  <=  M + 0.4 T
+   setup in the flit layer   M + 0.6 T + 1.05 P + t_setup + 0.03 T  <=  A_e + 0.95 I + T
+
+Here q and Q are the flit layer's shortest and longest delay from its clock pin to a pin of
+the block, p and P the same from a pin of the block to its register's D input, and 10 ps
+and 0.03 T are the hold and setup uncertainties. The flit layer is taken to be built like
+the block. Each input of the block is driven by a ``BUFx4_ASAP7_75t_L`` (the driver that
+the block's constraints assume) behind a ``DFFHQNx1_ASAP7_75t_L``, and each output feeds a
+``BUFx4_ASAP7_75t_L`` in front of the capturing ``DFFHQNx1_ASAP7_75t_L``, with no hold
+delay on either path. The kit's Liberty gives these values at 5 fF, 15 ps input slew and
+20 ps clock slew.
+
+======  ========  ========  ========  ============  =============
+corner  q (ps)    Q (ps)    p (ps)    t_hold (ps)   t_setup (ps)
+======  ========  ========  ========  ============  =============
+SS      86.8      91.0      29.3      18.4          11.3
+TT      62.3      64.0      21.5      13.5          6.5
+FF      46.8      49.0      17.0      11.0          3.6
+======  ========  ========  ========  ============  =============
+
+The two hold checks bound I, and the setup checks lie more than 250 ps beyond them at Gen6
+and further at Gen5. With the routed arrivals of the third full pass in ``func_g6`` the
+windows for I are as follows.
+
+=========  ======  ========  ========  ========  ===============  ========
+direction  corner  A_e (ps)  A_l (ps)  M (ps)    window for I     M - A
+                                                 (ps)             (ps)
+=========  ======  ========  ========  ========  ===============  ========
+TX         SS      147.5     173.5     268.0     40.0 to 89.5     107.5
+RX         SS      143.3     168.7     276.2     53.1 to 101.8    120.2
+TX         FF      94.6      109.3     173.0     35.7 to 56.0     71.1
+RX         FF      87.3      100.9     177.9     48.6 to 68.7     83.8
+=========  ======  ========  ========  ========  ===============  ========
+
+M - A (with A midway between A_e and A_l) is the tree that would put the flit layer's
+registers at the block's mean. It lies above the window by 15 ps at FF and by 18 ps at SS
+in both directions, so the RX figure of 83.8 ps at FF is outside, and so are the other
+three. At that insertion the flit layer's short input path misses hold, because its
+buffer is shorter than the register's hold time, the 10 ps uncertainty and the derates
+together. The forwarded clock's buffer chain cannot close this gap. A faster or slower
+chain moves A, and M - A and the window move with it, apart from 5% of the change. The gap
+is closed only by hold delay, either about 20 ps in front of the flit layer's registers,
+or in the block by holding ``fl_tx_ready``, ``fl_rx_data`` and ``fl_rx_valid`` about 20 ps
+past M (a hold budget of -20 ps on those 514 outputs, with hold buffers on their paths).
+Without either, the flit layer clocks its port registers before M, as the targets below
+do. Its paths from the block's outputs then give up that lead from their 400 ps, and its
+paths into the block gain it.
+
+The flit layer's tree is one set of cells, so its insertion at FF is its insertion at SS
+times the tree's own ratio r of FF to SS delay. In the third full pass the block's clock
+paths had ratios from 0.60 (the ``fl_rx_clk`` chain) to 0.74 (the ``apb_clk`` tree), and
+0.66 to 0.67 for the lane trees. For every r in that range, an insertion at SS of 59.5 to
+75.7 ps (TX) or 80.9 to 92.9 ps (RX) falls inside the windows at both corners. The targets
+for the flit layer's trees are the middle of those ranges, taken to FF with the lane
+trees' ratio of 0.67. The pin windows then follow from the two hold checks with I at its
+target and M as routed:
+
+.. code-block:: text
+
+   A_e  >=  M - 0.95 (I + q)
+   A_l  <=  M + 0.95 p - t_hold - 10 - 1.05 I
+
+===================================================  ===========  ===========
+target                                               SS (ps)      FF (ps)
+===================================================  ===========  ===========
+insertion of the flit layer's TX tree from the pin   68           46
+insertion of the flit layer's RX tree from the pin   87           58
+``fl_tx_clk`` arrival, early to late                 121 to 196   85 to 119
+``fl_rx_clk`` arrival, early to late                 112 to 184   79 to 112
+difference between the two forwarded clocks          20 at most   15 at most
+===================================================  ===========  ===========
+
+The targets are the same in both rate modes, since the path has the same cells. The pin
+windows hold only while M stays where the third full pass put it, so the clock report
+(``make clock-report``) also solves the four checks with each run's own M and arrivals
+(``fl_tx_flit_tree_min_ps``, ``fl_tx_flit_tree_max_ps`` and the RX pair) and fails when a
+tree target falls outside that window. It prints M - A as ``fl_tx_flit_insertion_ps`` and
+``fl_rx_flit_insertion_ps`` without a limit. A flit layer with other port cells or with
+hold delay on its port paths gets its windows from the same four checks with its own q,
+Q, p and P. The block's Liberty model carries the routed delay from ``pclk_g6`` or
+``pclk_g5`` to the forwarded-clock pins, and the flit layer builds its trees to the
+targets from it.
 
 Pulse width
 -----------

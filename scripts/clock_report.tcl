@@ -35,7 +35,7 @@ proc detail_routed {block} {
 }
 
 # Extract a routed database with the kit's rules
-# The kit has one set of rules, so both corners read the same SPEF. The extractor leaves a
+# The kit has one set of rules, so every corner reads the same SPEF. The extractor leaves a
 # capacitance file in the working folder, so it runs in the report's own folder.
 proc extract {spef} {
   global platform work
@@ -60,20 +60,19 @@ set corner $::env(CLOCK_REPORT_CORNER)
 set mode $::env(CLOCK_REPORT_MODE)
 set rate [dict get {func_g6 g6 func_g5 g5} $mode]
 
-# Read the kit's NLDM Liberty for one corner
+# Read the flow's Liberty for one corner
 # A session holds one corner only, because OpenSTA mixes the corners' latencies in the
 # source latency of a generated clock when several are loaded.
-set tag [dict get {slow SS fast FF} $corner]
-set libraries $platform/lib/NLDM
-foreach vt {LVT SLVT} {
-  read_liberty $libraries/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty $libraries/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-  read_liberty $libraries/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty $libraries/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty $libraries/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+set tag [dict get {slow SS fast FF typ TT} $corner]
+if {![info exists ::env(CLOCK_REPORT_LIBS)] || ![llength $::env(CLOCK_REPORT_LIBS)]} {
+  stop "no Liberty files given for the $corner corner"
 }
-read_liberty $libraries/fakeram_256x128.lib
-read_liberty $libraries/fakeram7_256x32.lib
+foreach library $::env(CLOCK_REPORT_LIBS) {
+  if {![file exists $library]} {
+    stop "no Liberty file $library"
+  }
+  read_liberty $library
+}
 
 # Check that every cell with signal pins has a timing model
 set masters {}
@@ -181,8 +180,9 @@ proc clock_sinks {clock} {
 }
 
 # Record a figure against its limits and print it
-# A figure without a value could not be measured, and fails.
+# A figure without a value could not be measured, and stops the report as an error.
 set failures 0
+set unmeasured_figures 0
 set limits {}
 if {[info exists ::env(CLOCK_REPORT_LIMITS)]} {
   foreach setting $::env(CLOCK_REPORT_LIMITS) {
@@ -202,7 +202,7 @@ if {[info exists ::env(CLOCK_REPORT_LIMITS)]} {
 # A limit given as one number replaces the figure's upper bound, or its lower bound where it
 # has no upper one
 proc figure {name value low high {detail ""}} {
-  global corner mode failures limits
+  global corner mode failures unmeasured_figures limits
   if {[dict exists $limits $name]} {
     set bounds [dict get $limits $name]
     if {[llength $bounds] == 2} {
@@ -226,6 +226,7 @@ proc figure {name value low high {detail ""}} {
   if {$value eq ""} {
     set result FAIL
     set shown "unmeasured"
+    incr unmeasured_figures
   } else {
     set shown [format "%.1f" $value]
     if {($low ne "" && $value < $low) || ($high ne "" && $value > $high)} {
@@ -236,7 +237,7 @@ proc figure {name value low high {detail ""}} {
       set result PASS
     }
   }
-  if {$result eq "FAIL"} {
+  if {$result eq "FAIL" && $value ne ""} {
     incr failures
   }
   puts [string trimright [format "FIGURE %-5s %-8s %-28s %10s  %-16s %-4s %s" $corner $mode $name $shown $limit $result $detail]]
@@ -284,13 +285,33 @@ proc others_named {names} {
 }
 
 # Limits in ps
-# Skew and insertion are the specification's clock-tree targets. The forwarded-clock targets
-# are those of the clocking document for the corner: the arrival at the pins, the difference
-# between them, and the insertion that the flit layer's tree must have from its pin.
+# Skew and insertion are the specification's clock-tree targets. The forwarded-clock windows
+# are those of the clocking document for the corner: for each pin the window of its early and
+# late arrival and the flit layer's tree, which must lie inside the window that the flit
+# ports leave it, and the difference between the two pins. Hold is signed off at SS and FF
+# only, so the typical corner prints them without limits.
 set skew_limit 80
 set insertion_limit 350
-set forwarded [dict get {slow {120 180 20 70 130} fast {70 110 15 40 80}} $corner]
-lassign $forwarded arrival_low arrival_high difference_limit flit_low flit_high
+set forwarded [dict get {
+  slow {tx {121 196 68} rx {112 184 87} difference 20}
+  fast {tx {85 119 46} rx {79 112 58} difference 15}
+  typ {tx {"" "" ""} rx {"" "" ""} difference ""}
+} $corner]
+set difference_limit [dict get $forwarded difference]
+
+# Flit layer's port paths, ps
+# The flit layer is taken to be built like the block: a DFFHQNx1_ASAP7_75t_L behind a
+# BUFx4_ASAP7_75t_L into 5 fF at each input of the block, and a BUFx4_ASAP7_75t_L in front of
+# the capturing DFFHQNx1_ASAP7_75t_L at each output, with no hold delay. Values are the
+# kit's Liberty at 15 ps input and 20 ps clock slew.
+set flit_paths [dict get {
+  slow {launch_min 86.8 launch_max 91.0 capture_min 29.3 capture_max 29.3 hold 18.4 setup 11.3}
+  fast {launch_min 46.8 launch_max 49.0 capture_min 17.0 capture_max 17.0 hold 11.0 setup 3.6}
+  typ {launch_min 62.3 launch_max 64.0 capture_min 21.5 capture_max 21.5 hold 13.5 setup 6.5}
+} $corner]
+
+# Sign-off judges clock-pin slew at the typical corner only
+set slew_limit [dict get {slow "" fast "" typ 60} $corner]
 
 # PIPE RX hold bound on the port registers' clock arrival
 # RX data is valid from 30% of the period after the pin edge. With the data early by 5%, the
@@ -344,6 +365,41 @@ if {$unmeasured} {
 figure apb_insertion_min_ps $low "" ""
 figure apb_insertion_max_ps $high "" $insertion_limit
 
+# Find the worst slew at register and macro clock pins
+# The slew is the larger of the rising and falling edge at the pin, over every clock.
+# Sign-off's clock slew bar covers the registers only. The macros' clock pins are printed
+# beside them and left to the macros' own Liberty limit.
+if {[dict exists $limits clock_slew_max_ps]} {
+  set slew_limit [lindex [dict get $limits clock_slew_max_ps] end]
+}
+set worst {register {"" ""} macro {"" ""}}
+set counts {register 0 macro 0}
+set over 0
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+  set kind [expr {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] ? "macro" : "register"}]
+  dict incr counts $kind
+  if {$kind eq "register" && $slew_limit ne "" && $slew > $slew_limit} {
+    incr over
+  }
+  if {[lindex [dict get $worst $kind] 0] eq "" || $slew > [lindex [dict get $worst $kind] 0]} {
+    dict set worst $kind [list $slew $pin]
+  }
+}
+note "clock pins: [dict get $counts register] on registers, [dict get $counts macro] on macros"
+foreach {kind name} {register clock_slew_max_ps macro clock_slew_macro_max_ps} {
+  lassign [dict get $worst $kind] slew pin
+  set detail ""
+  if {$pin ne ""} {
+    set detail "[get_full_name $pin] on [get_full_name [$pin net]]"
+    if {$kind eq "register" && $slew_limit ne ""} {
+      append detail ", $over of [dict get $counts register] pins over"
+    }
+  }
+  figure $name $slew "" [expr {$kind eq "register" ? $slew_limit : ""}] $detail
+}
+
 # Find the latest PIPE RX port register
 set rx_sinks [dict get $sinks_of rx]
 set worst ""
@@ -396,7 +452,9 @@ foreach side {tx rx} {
 # Each pin carries a generated clock of its own, whose arrival at the pin is the master's
 # arrival there. Where the constraints define none, the lane clock itself is taken.
 set nominal {}
+set pin_arrivals {}
 foreach side {tx rx} {
+  lassign [dict get $forwarded $side] arrival_low arrival_high
   set port fl_${side}_clk
   set pin [sta::find_pin $port]
   set arrival {}
@@ -411,6 +469,7 @@ foreach side {tx rx} {
   if {[llength $arrival]} {
     lassign $arrival early late
     dict set nominal $side [expr {($early + $late) / 2}]
+    dict set pin_arrivals $side $arrival
   } else {
     lassign {"" ""} early late
   }
@@ -445,13 +504,39 @@ foreach side {tx rx} {
   set average [mean $times]
   figure fl_${side}_port_mean_ps $average "" ""
 
-  # Take the insertion that the flit layer's tree must have to reach the same mean
+  # Take the insertion that would put the flit layer's registers at the same mean
   if {$average ne "" && [dict exists $nominal $side]} {
     set insertion [expr {$average - [dict get $nominal $side]}]
   } else {
     set insertion ""
   }
-  figure fl_${side}_flit_insertion_ps $insertion $flit_low $flit_high
+  figure fl_${side}_flit_insertion_ps $insertion "" ""
+
+  # Bound the flit layer's tree by the flit ports' budgets
+  # The budgets let data into the block change from M to M + 0.4 T, and promise data out of
+  # it from M to M + 0.6 T, where M is the mean above. The flit layer's clock is early or
+  # late by the pin's arrival and 5% of its own tree, its data paths 5% either way, and its
+  # captures carry 10 ps of hold and 3% of setup uncertainty.
+  set target [lindex [dict get $forwarded $side] 2]
+  if {$average ne "" && [dict exists $pin_arrivals $side]} {
+    lassign [dict get $pin_arrivals $side] early late
+    set period [expr {[[sta::find_clock ${side}_lclk_$rate] period] * 1e12}]
+    set budget [expr {0.4 * $period}]
+    dict with flit_paths {
+      set bounds_low [list \
+        [expr {($average - $early) / 0.95 - $launch_min}] "hold into the block" \
+        [expr {($average - $budget + 1.05 * $capture_max + $setup + 0.03 * $period - $early) / 0.95}] "setup in the flit layer"]
+      set bounds_high [list \
+        [expr {($average + 0.95 * $capture_min - $hold - 10 - $late) / 1.05}] "hold in the flit layer" \
+        [expr {($average + $budget - $late) / 1.05 - $launch_max}] "setup into the block"]
+    }
+    lassign [lrange [lsort -real -stride 2 -decreasing $bounds_low] 0 1] tree_low low_reason
+    lassign [lrange [lsort -real -stride 2 -increasing $bounds_high] 0 1] tree_high high_reason
+  } else {
+    lassign {"" "" "" ""} tree_low low_reason tree_high high_reason
+  }
+  figure fl_${side}_flit_tree_min_ps $tree_low "" $target $low_reason
+  figure fl_${side}_flit_tree_max_ps $tree_high $target "" $high_reason
 }
 
 # Refuse a limit given for a figure that does not exist
@@ -459,5 +544,8 @@ if {[dict size $limits]} {
   stop "no figure named [join [dict keys $limits] {, }]"
 }
 
-note "$corner $mode: $failures figures failed"
+note "$corner $mode: $failures figures failed, $unmeasured_figures unmeasured"
+if {$unmeasured_figures} {
+  exit 2
+}
 exit [expr {$failures ? 1 : 0}]
