@@ -12,11 +12,14 @@ missed in operation, rate and width changes included. It is medium where the har
 reset to appear or falls on a timing budget or the power policy, and low where a test
 criterion or the sizing is wrong.
 
-The column *covered by* names the testbench runs by their ``+test`` names, the project's
-scripts, or the sign-off checks that cover the case, each with its result at commit
-f02e13f. A check marked *planned* does not exist yet, and one marked *being added* is being
-written. A case is closed when every check that covers it exists and passes, and open
-otherwise.
+The column *covered by* names the testbench runs by their ``+test`` names, the protocol
+models, the project's scripts and the sign-off checks or items that cover the case. Each
+result is that of run full-4 (RTL 5005373, flow and constraints 0924a35, testbench 20209f9,
+run record *Third full pass*) unless another run is named. The testbench runs in CI and in
+sign-off, where ``gatesim`` also runs it on the synthesized and final netlists. The scripts
+run in ``make checks``, and the protocol models in ``make model`` outside CI, with the
+results given in *Twinberry-L0P protocol models*. A case is closed when every check that
+covers it passes, and open otherwise.
 
 First review
 ------------
@@ -49,10 +52,11 @@ First review
        window (Gen5). A MARK pair whose copy 0 has not gone out waits for the replay's
        first flit, so a width switch adds nothing.
      - Replay pipeline model, which reaches 7 at both rates and no more, with the MARK
-       pair included (the earlier rule failed with 9 and 11). Bench ``nak`` and ``gen5``, with the NAK one cycle before a
-       flit boundary, at it, during a replay and on a Gen5 stall (pass, worst 6 and 7
-       cycles). Sign-off ``goals`` on the NAK replay figure (planned).
-     - open
+       pair included (the earlier rule failed with 9 and 11). Bench ``nak`` and ``gen5``,
+       with the NAK one cycle before a flit boundary, at it, during a replay and on a Gen5
+       stall (pass, worst 6 and 7 cycles). Sign-off ``goals``, ``bench_max_nak_replay_cycles``
+       at most 7 (pass at 7).
+     - closed
    * - R2
      - Deskew was set only when a lane was added. Nothing is added after ``link_rst_n``,
        and after a rate change the offsets are wrong (1.6 ns of skew is 2 cycles at Gen6
@@ -66,8 +70,10 @@ First review
        it is left out and reported.
      - Bench ``skew`` (skew up to the limit, changed at each rate switch, one lane
        beyond it) and ``rate`` (pass). Gate-level rate-change test,
-       ``scripts/gate_rate.sh`` (being added).
-     - open
+       ``scripts/gate_rate.sh``, on the final netlist: 20 rate switches under traffic,
+       with the link up at the expected width and rate after each and no flit lost or
+       duplicated (pass).
+     - closed
    * - R3
      - At 32 GT/s the PIPE takes no data in one cycle of 65 and each block needs a sync
        header. Because the pipeline could not hold a beat inside a flit, about one flit
@@ -77,7 +83,7 @@ First review
        keeps a 65-cycle frame whose data cycles hold whole flits at any width, refuses
        a flit start that would reach the stall, and pauses replay reads for it. Gen5 x8
        carries 64 beats in 65 cycles, and the throughput targets are measured at Gen6.
-     - Bench ``gen5`` with a beat-exact scoreboard (passes).
+     - Bench ``gen5`` with a beat-exact scoreboard (pass).
      - closed
    * - R4
      - The RX width was decided by a single one-cycle marker. One corrupted marker (about
@@ -87,8 +93,8 @@ First review
      - The marker is sent on two consecutive flit boundaries and taken on a majority of
        the active lanes within a stated bit-error tolerance. Each negotiation step has a
        time-out and retries, and the APB realign command derives width and deskew again.
-     - Bench ``errors`` (bit errors in one marker and in one negotiation message) and
-       ``width`` (pass).
+     - Bench ``errors`` (bit errors in one marker and in one negotiation message, a lost
+       negotiation message, the realign command) and ``width`` (pass).
      - closed
    * - R5
      - During a rate change the two muxes switched on different edges, ``fl_ack_`` has
@@ -99,10 +105,12 @@ First review
      - While the sequencer freezes the ACK transfer to tx_lclk, ACKs are merged on
        rx_lclk into one cumulative number and a sticky NAK. One select bit drives both
        muxes. ``pipe_phy_status`` is caught in a sticky flag on pclk_g6.
-     - Bench ``rate`` with the lost and duplicated flit scoreboard (passes). Gate-level
-       rate-change test with ACKs and NAKs sent across each switch,
-       ``scripts/gate_rate.sh`` (being added).
-     - open
+     - Bench ``rate`` with the lost and duplicated flit scoreboard and a PHY status
+       pulse caught and cleared (pass). Gate-level rate-change test,
+       ``scripts/gate_rate.sh``, on the final netlist: ACKs held and a NAK merged in the
+       frozen transfer in 11 of its 20 switches, no flit lost or duplicated (pass). Replay
+       message model, with replies merged during the freeze (no error).
+     - closed
    * - R6
      - ``link_rst_n`` at Gen5 preset the mux to Gen6 about 2 ns before g5 was off, which
        put low pulses of 100 ps and 400 ps on the lane clock while the lane flops were in
@@ -114,8 +122,9 @@ First review
        is held until the lane clock has run on g6. An APB reset alone leaves the select
        as it is, and the firmware start-up completes or abandons a change under way.
      - Bench ``resets`` (``link_rst_n`` at each step of a rate switch and in steady Gen5,
-       ``apb_rst_n`` during a rate change) (passes). Four-state reset simulation,
-       ``scripts/reset_sim.sh`` (passes on the RTL and the synthesized netlist).
+       ``apb_rst_n`` during a rate change) (pass). Four-state reset simulation,
+       ``scripts/reset_sim.sh``, on the RTL and the final netlist (pass). Link-reset runt
+       test, ``scripts/mux_runt.sh``, 400 trials at both rates on the frozen RTL (pass).
      - closed
    * - R7
      - Pin buffer, mux, a separate scan mux and the lane clock gate used about 170 ps at
@@ -127,9 +136,12 @@ First review
        budgeted by stage to about 300 ps, and clock cells may be SLVT. Delay cells on the
        RX inputs (the platform's HB cells, freed from its dont-use list) are planned in
        case the tree cannot reach the RX port registers by about 290 ps.
-     - Clock report script, ``scripts/clock_report.sh``, insertion and skew on the routed
-       design (being added). Sign-off ``slack``, hold at SS and FF (planned).
-     - open
+     - Clock report, ``scripts/clock_report.sh``, on the final database: insertion at SS
+       of 309.4 ps (TX), 293.3 ps (RX) and 229.0 ps (``apb_clk``), lane skew 59.9 ps, RX
+       port registers at 281.7 ps against 290 ps (pass). Sign-off ``slack``, hold in
+       ``func_g6`` and ``func_g5`` at SS, TT and FF (pass). The final netlist holds no HB
+       delay cell.
+     - closed
    * - R8
      - Width down was tested only at the end of a busy period, and a link whose traffic
        stopped kept its width. With whole-cycle B and G a 4-cycle busy period added
@@ -138,8 +150,9 @@ First review
      - The down test also runs when the running idle count passes a programmable
        runway, which is then taken as the idle period. B and G keep 4 fraction bits.
        The citation is sections III-A and IV.
-     - Bench ``policy``, with the reference model's cases and a run in which traffic
-       stops and the width steps down to x1 (passes).
+     - Bench ``policy``, with the reference model's cases from ``tests/cases/policy.hex``
+       (smoothing, down at a busy end, runway, queue thresholds), and ``width``, in which
+       the policy steps down to x1 as traffic thins and stops (pass).
      - closed
    * - R9
      - The 500 ps pulse criterion failed on each steady Gen6 cycle with real delays,
@@ -150,9 +163,10 @@ First review
        500 ps can only be a runt from the switching logic. Duty-cycle distortion of the
        real cells is judged by the pulse-width slack at every corner. The requirement is
        unchanged.
-     - Gate-level rate-change test, ``scripts/gate_rate.sh`` (being added). Sign-off
-       ``slack``, pulse width (planned).
-     - open
+     - Gate-level rate-change test, ``scripts/gate_rate.sh``, on the final netlist:
+       100,451 pulses at each mux output, none under 0.500 ns (pass). Sign-off ``slack``,
+       pulse width in every mode at SS, TT and FF (pass, least slack 383.5 ps).
+     - closed
    * - R10
      - An 8-beat egress buffer (4,096 flops) outweighed the deskew FIFOs, so
        DESKEW_DEPTH no longer set the size, and its whole range moved the cell count by
@@ -161,9 +175,10 @@ First review
      - The egress buffer holds one flit (4 beats). The first synthesis sets
        DESKEW_DEPTH, and if no value in range comes near 50,000 cells the planned size is
        corrected in the specification.
-     - Cell count of the first synthesis at each depth, recorded with the runs (done:
-       59,661 cells at depth 3 to 68,423 at depth 6, planned size corrected to about
-       60,000, default depth 3).
+     - Cell count of the first synthesis at each depth, run synth-d3-6 (run record
+       *Deskew depth at the first synthesis*): 59,661 cells at depth 3 to 68,423 at depth
+       6, planned size corrected to about 60,000, default depth 3. Sign-off ``size`` (pass,
+       59,908 synthesized cells).
      - closed
 
 The same review found no failing case for the fresh TX latency of 2 edges, the replay
@@ -195,7 +210,7 @@ Second review
        one such flag per width for each replay slot, so a replay at another width knows
        whether it needs a DF. Gen5 needs none, because the sync header marks data.
      - Bench ``df``, flits that look like ordered sets at each width, with replays
-       (passes).
+       (pass).
      - closed
    * - S2
      - At Gen5 a reset of one end alone brings it up at Gen6 while the partner stays at
@@ -205,7 +220,7 @@ Second review
        cycles. An RX that sees electrical idle on all its active lanes for 32 lane cycles
        outside its own TX's idle period takes it as a partner reset, returns to x8 and
        trains, and the firmware returns the rate to Gen6.
-     - Bench ``resets``, with a reset of the partner alone in steady Gen5 (passes).
+     - Bench ``resets``, with a reset of the partner alone in steady Gen5 (pass).
      - closed
    * - S3
      - After an idle gap the RX could not find the start of the next flit, because the
@@ -215,7 +230,7 @@ Second review
      - Every lane cycle between flits carries an ordered set, IDLE when there is nothing
        else, so the stream is a sequence of whole blocks framed from the last ALIGN. At
        Gen5 every flit and ordered set starts on a block boundary.
-     - Bench ``gaps``, random idle gaps both ways (passes).
+     - Bench ``gaps``, random idle gaps both ways (pass).
      - closed
    * - S4
      - A link reset during a rate change leaves the sequencer running, and its next
@@ -226,7 +241,7 @@ Second review
        dropped, so the firmware must notice the reset, abandon its operation and clear
        the flag before it can act again.
      - Bench ``resets``, ``link_rst_n`` at seven steps of a rate change with the firmware
-       running (passes).
+       running (pass).
      - closed
    * - S5
      - The forwarded clocks ``fl_tx_clk`` and ``fl_rx_clk`` had no arrival budget, so the
@@ -236,10 +251,11 @@ Second review
        pins, and the insertion the flit layer's tree needs to meet the mean arrival at
        the port registers, are given as targets in *Twinberry-L0P clocking*, section
        'Forwarded clocks'.
-     - Clock report script, ``scripts/clock_report.sh``, arrival at both pins and at the
-       flit-layer port registers in both rate modes on the routed design (being added).
-       The first clock-tree pass could not measure them. Sign-off ``slack`` and
-       ``clocks`` on the flit-layer ports (planned).
+     - Clock report, ``scripts/clock_report.sh``, on the final database in both rate
+       modes: arrival at ``fl_tx_clk`` 173.5 ps and at ``fl_rx_clk`` 168.7 ps (SS), and
+       the flit layer's tree within its window except RX at FF, 83.8 ps against 40 to
+       80 ps (fail). Sign-off ``slack`` on the flit-layer ports in ``func_g6`` and
+       ``func_g5``, and the port skew items of ``clocks`` (pass).
      - open
    * - S6
      - Asserting ``link_rst_n`` could put a runt pulse on the lane clocks and the
@@ -250,9 +266,24 @@ Second review
        that the reset turns off is cleared through the D input of its flop on that
        input's own clock, so a clock stops only after a whole pulse. The minimum width of
        ``link_rst_n`` is stated in *Twinberry-L0P specification*, section 'Resets'.
-     - Mux runt test, ``scripts/mux_runt.sh``, ``link_rst_n`` asserted in each state of
-       the mux with the pulse width checked at both mux outputs (being added). Bench
-       ``resets``, which fails on a lane-clock phase under half a period in RTL (passes).
-       Four-state reset simulation, ``scripts/reset_sim.sh`` (passes on the RTL and the
-       synthesized netlist).
-     - open
+     - Link-reset runt test, ``scripts/mux_runt.sh``: ``link_rst_n`` asserted at every
+       10 ps of the pclk_g6 and pclk_g5 phases at both rates, 400 trials, with the pulse
+       width checked at both mux outputs and both forwarded clocks, on the frozen RTL
+       (pass). Bench ``resets``, which fails on a lane-clock phase under half a period in
+       RTL (pass). Four-state reset simulation, ``scripts/reset_sim.sh``, on the RTL and
+       the final netlist (pass).
+     - closed
+
+S5 stays open on the RX figure at FF, 3.8 ps outside its window. The forwarded-clock
+targets of *Twinberry-L0P clocking* rest on an assumed mean arrival and are still to be
+restated from the routed figures.
+
+Sign-off of full-4 fails on one hold end in ``scan_shift``, ``pipe_phy_status`` into the
+sticky catch register of R5, by 140.6 ps at SS. The functional modes meet hold on that
+path, so R5's function is not in question, but the miss stands in ``signoff/pending``
+until a run with the fix passes.
+
+Two weaknesses found by probes concern width changes, and no test fails on them yet. At
+``DESKEW_DEPTH`` 3 one x1 to x2 step of the ``g6_x1`` run took 23.9 us against 3.3 us at
+depth 4, as if a negotiation message had waited for its time-out. In one long Gen5 sweep
+outside the testbench a partner flit reached ``fl_rx`` damaged on an x8 to x4 step.

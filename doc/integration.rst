@@ -1,97 +1,259 @@
 Twinberry-L0P integration
 =========================
 
-Twinberry-L0P is one x8 root port's link-width and rate-change engine, a hard block of
-254.34 um by 129.06 um with its supply on M8 and M9. You place it with its north edge
-toward the flit layer, its south edge toward the PHY's PIPE interface and its APB edge
-(west in R0) toward the SoC's APB fabric. The opposite edge has no pins. The ports and
-registers are specified in *Twinberry-L0P interface*, the floorplan in *Twinberry-L0P
-floorplan* and the clocks in *Twinberry-L0P clocking*.
+Twinberry-L0P is one x8 root port's link-width and rate-change engine, a hard block with
+its signal pins on M4 and M5 and its supply pins on M9. You place it with its north edge
+toward the flit layer, its south edge toward the PHY's PIPE interface and its west edge
+toward the SoC's APB fabric. The east edge has no pins. The ports and registers are
+specified in *Twinberry-L0P interface*, the floorplan in *Twinberry-L0P floorplan* and the
+clocks in *Twinberry-L0P clocking*.
 
-Hand-off views
---------------
+Figures marked full-4 come from the routed database of that run (run record *Third full
+pass*) and from its sign-off.
 
-The Makefile builds the views from the routed database of the release run.
+Outline
+-------
 
-==============  ==============================================================================
-view            content
-==============  ==============================================================================
-GDS             the full layout, with the kit's standard cells merged in and each SRAM
-                macro as an empty cell of its LEF size
-LEF             the abstract, with the outline, signal pins on M3 to M6, supply pins on M9,
-                and obstructions that leave the reserved M7 tracks open
-Liberty         one timing model for each mode (``func_g6``, ``func_g5``, ``scan_shift``) at
-                each corner (SS, TT, FF), nine files in all
-netlist         the final Verilog netlist, with scan chains, clock trees and buffers
-SPEF            the parasitics extracted from the routed layout
-SDC             one constraint file for each mode, as used for sign-off
-==============  ==============================================================================
+The die is 257.472 um by 130.68 um (33,646 um2), and the core inside it is 253.152 um by
+126.36 um, inset by 2.16 um on every side. Coordinates below are in micrometres from the
+lower-left corner of the die with the block in R0.
 
-Each Liberty model is written in a session that loads only its corner. With several
-corners loaded, the fast model receives the slow clock-to-output delays, which would hide
-hold misses in the chip. The models are written from an SDC without ``set_driving_cell``,
-because the model writer adds the clock port's driver to each arc (about 25 ps).
+Place the block in R0 or MY, so that its north edge faces the flit layer. In MY the APB
+edge faces east, and every x coordinate below becomes 257.472 - x.
 
-The SRAM macros are the kit's stand-ins (``fakeram_256x128`` and ``fakeram7_256x32``). The
-kit ships no layout for them, so the GDS holds only their outlines, and the chip must
-supply the memories that take their place. They also have only a typical timing view,
-which the block times with a 10% derate. Every figure in the SS and FF models for a path
-through a macro is therefore an estimate.
+Pins
+----
 
-Placement and routing over the block
-------------------------------------
+Every signal pin is a rectangle that reaches the die edge, 0.024 um by 0.084 um on M5 at
+the north and south edges and 0.084 um by 0.024 um on M4 at the west edge. Pins stand at
+least 0.096 um apart, centre to centre. The table gives each group's pins as placed in
+full-4, from the centre of the first pin to that of the last, along x on the north and
+south edges and along y on the west edge.
 
-Place the block in R0 or MY, so that its north edge faces the flit layer.
+=====  =====  ========================================================  ====  =================
+edge   layer  group                                                     pins  placed (um)
+=====  =====  ========================================================  ====  =================
+north  M5     ``fl_rx_data``, ``fl_rx_valid``, ``fl_rx_ready``          514   56.08 to 132.11
+north  M5     ``fl_rx_clk``, ``fl_ack_valid``, ``fl_ack_nak``,          14    133.16 to 134.41
+              ``fl_ack_seq``, ``fl_tx_clk``
+north  M5     ``fl_tx_valid``, ``fl_tx_ready``, ``fl_tx_backlog``       10    142.38 to 143.24
+north  M5     ``fl_tx_data``                                            512   153.42 to 247.12
+south  M5     ``pipe_rx_``                                              552   52.24 to 134.03
+south  M5     ``pclk_g6``, ``pclk_g5``                                  2     143.82 to 143.92
+south  M5     ``pipe_rate``, ``pipe_phy_status``                        2     144.20 to 144.30
+south  M5     ``pipe_tx_``, ``pipe_power_down``                         568   146.22 to 246.73
+west   M4     ``test_mode``, ``scan_en``, ``scan_clk``, ``scan_in``,    35    22.86 to 26.12
+              ``scan_out``
+west   M4     ``link_rst_n``, ``apb_rst_n``, ``apb_clk``, ``apb_``      89    61.16 to 69.61
+=====  =====  ========================================================  ====  =================
 
-The block uses M1 to M7 for signals and M8 and M9 for power. One M7 track in three is left
-free over the whole block for the SoC's fabric routes. The reserved tracks are listed in
-*Twinberry-L0P floorplan*, section 'Routing layers', in the block's coordinates. Place the
-block so that its M7 tracks fall on your M7 track grid. The reserved tracks then fall on
-yours, and over the block you route on them only. The block has no pin or via on them.
-Inside the block they are held free by routing obstructions, which the LEF leaves out.
+Inside a group the pins keep the order of the pin script (``flow/pins.tcl``). The PIPE
+groups run from lane 0 at the west end, each lane's data word followed by its per-lane
+bits. ``fl_rx_data`` runs in slices of 64 bits from bit 0 at the west end, and
+``fl_tx_data`` in quarters of 128 bits, each above the replay macro that holds it. The
+clock and reset pins stand at these centres:
 
-Route no signal on M8 or M9 over the block, since its power mesh uses both.
+===============  =====  =====  ==================
+pin              edge   layer  centre (um)
+===============  =====  =====  ==================
+``pclk_g6``      south  M5     x = 143.820
+``pclk_g5``      south  M5     x = 143.916
+``fl_rx_clk``    north  M5     x = 133.164
+``fl_tx_clk``    north  M5     x = 134.412
+``apb_clk``      west   M4     y = 61.356
+``scan_clk``     west   M4     y = 23.052
+``link_rst_n``   west   M4     y = 61.164
+``apb_rst_n``    west   M4     y = 61.260
+===============  =====  =====  ==================
+
+Routing over the block
+----------------------
+
+The block uses M1 to M7 for its own signals and M8 and M9 for its power mesh. Route no
+signal on M8 or M9 over the block.
+
+One M7 track in three is left free over the whole block for your fabric routes. M7 is
+vertical, with tracks at x = 0.016 + 0.064k, and the reserved tracks are those at
+x = 0.144 + 0.192n for n = 0 to 1,340, 1,341 tracks in all, each over the full height of
+the die. The block has no wire, via or supply shape on them. In full-4 the floorplan check
+found all 1,341 blocked and no supply shape on or beside them, and the final layout has no
+signal wire or via landing on them. Place the block so that its M7 tracks fall on your M7
+track grid, and over the block route on the reserved tracks only. Inside the block they
+are held free by routing obstructions, which belong to the block's flow and are not meant
+to appear in its abstract.
 
 Power
 -----
 
-The VDD and VSS pins are the full-height M9 straps of the block's mesh, at the positions
-given in *Twinberry-L0P floorplan*, section 'Power grid'. Connect to them by continuing
-your M9 straps across the block at the same positions, or from the layer above.
+The VDD and VSS pins are the M9 straps of the block's mesh. Each is 1.6 um wide and runs
+over the core height, from y = 2.151 to y = 128.529. Each net has 11 straps at a pitch of
+23.04 um, and the two nets alternate every 11.52 um.
 
-The block's static drop is held to the limit in *Twinberry-L0P floorplan*, section 'IR
-drop', measured from its M9 pins. The drop of your grid down to those pins adds to it and
-must come out of the chip's share of the total.
+=====  =====  ==========  =====  =================================
+net    layer  width (um)  pins   strap centres (um)
+=====  =====  ==========  =====  =================================
+VSS    M9     1.6         11     x = 6.16 + 23.04k, k = 0 to 10
+VDD    M9     1.6         11     x = 17.68 + 23.04k, k = 0 to 10
+=====  =====  ==========  =====  =================================
+
+Connect to them by continuing your M9 straps across the block at the same positions, or
+from the layer above. The block's own grid runs down through M8, M6 and M5 straps to the
+M1 and M2 rails, as *Twinberry-L0P floorplan*, section 'Power grid', describes.
+
+The block's static drop is limited to 3% per rail, measured from its M9 pins. In full-4
+sign-off found 1.71% on VDD and 2.59% on VSS at 62.75 mW on the simulated workload. The
+drop of your grid down to these pins adds to the block's, so the chip's budget must cover
+the sum.
 
 Clocks
 ------
 
-``pclk_g6`` and ``pclk_g5`` come from the same PHY PLL and enter on the south edge between
-the two PIPE groups. Both must run whenever ``link_rst_n`` is high and through each lane
-reset, because the lane-clock muxes need both to switch and to reset. The PHY's data must
-be timed against the clock as it arrives at the block's pins, since the PIPE budgets count
-from that edge.
+===============  =====  ===========  ==================================================================
+pin              dir    period (ns)  what the block needs or gives
+===============  =====  ===========  ==================================================================
+``pclk_g6``      in     1.0          64 GT/s lane clock from the PHY
+``pclk_g5``      in     2.0          32 GT/s lane clock from the same PLL as ``pclk_g6``
+``apb_clk``      in     5.0          asynchronous to the lane clocks
+``scan_clk``     in     10.0         scan shift only
+``fl_tx_clk``    out    1.0 or 2.0   TX lane clock for the flit layer, ``scan_clk`` in scan shift
+``fl_rx_clk``    out    1.0 or 2.0   RX lane clock for the flit layer, ``scan_clk`` in scan shift
+===============  =====  ===========  ==================================================================
 
-``apb_clk`` must run during ``apb_rst_n`` and whenever the firmware runs. ``scan_clk`` is
-used only in scan shift and can be stopped otherwise. Tie ``test_mode`` and ``scan_en``
-low in functional use.
+``pclk_g6`` and ``pclk_g5`` must run whenever ``link_rst_n`` is high and through each lane
+reset, because the lane-clock muxes need both to switch and to reset. The PIPE budgets
+count from the edge of the PHY clock at the block's pin, so time the PHY's data against
+the clock as it arrives there. ``apb_clk`` must run during ``apb_rst_n`` and whenever the
+firmware runs. ``scan_clk`` can be stopped outside scan shift. Tie ``test_mode`` and
+``scan_en`` low in functional use.
 
-The flit layer runs on the forwarded clocks ``fl_tx_clk`` and ``fl_rx_clk``. Build its
-tree so that its registers see the clock at the block's mean arrival, as described in
-*Twinberry-L0P clocking*, section 'Forwarded clocks'. The forwarded clocks stop low for up
-to about 12 ns during a rate change, stop for up to about 10 ns when ``link_rst_n`` falls
-at Gen5, and carry ``scan_clk`` in scan shift. No transfer is due on the flit ports at
-those times, because the block stops new flits before a rate change and holds its ports
-idle in reset.
+The flit-layer and APB budgets count from the mean arrival of the port's clock over the
+block's registers, and sign-off holds the port registers close to that mean. Full-4's
+sign-off found the mean at 267.0 ps (SS) and 170.0 ps (FF) on ``tx_lclk_g6``, 271.5 ps and
+170.0 ps on ``rx_lclk_g6``, and 149.5 ps and 93.5 ps on ``apb_clk``, each counted from the
+edge at the clock's input pin. The flit layer's tree must bring its own registers to the
+arrival of the block's flit-layer port registers, so it needs an insertion from the
+forwarded-clock pin equal to that arrival less the arrival at the pin (*Twinberry-L0P
+clocking*, section 'Forwarded clocks'). The windows below are the targets of that section,
+and the figures are those of the clock report on full-4 with extracted parasitics, at
+Gen6. Gen5 gives the same figures or lower ones.
+
+=========================================================  ===========  ===========  ======================
+figure                                                     target SS    target FF    full-4, SS / FF (ps)
+                                                           (ps)         (ps)
+=========================================================  ===========  ===========  ======================
+arrival at ``fl_tx_clk`` after the ``pclk`` edge, late     120 to 180   70 to 110    173.5 / 109.3
+arrival at ``fl_rx_clk`` after the ``pclk`` edge, late     120 to 180   70 to 110    168.7 / 100.9
+difference between the two forwarded clocks                20 at most   15 at most
+insertion that your tree needs, TX                         70 to 130    40 to 80     107.5 / 71.1
+insertion that your tree needs, RX                         70 to 130    40 to 80     120.2 / 83.8
+=========================================================  ===========  ===========  ======================
+
+The RX figure at FF lies 3.8 ps over its window, so a flit-layer tree built to the window
+takes that much from its share of the 400 ps budgets. The record does not give the early
+arrivals at the pins or the difference between the two forwarded clocks.
+
+The forwarded clocks stop low for up to about 12 ns during a rate change and for up to
+about 10 ns when ``link_rst_n`` falls at Gen5, and carry ``scan_clk`` in scan shift. No
+transfer is due on the flit ports at those times, because the block stops new flits before
+a rate change and holds its ports idle in reset.
+
+Constraints by mode
+-------------------
+
+The block is signed off in three modes, each with its own constraint file in ``sdc/``.
+
+==============  =======================  =================================================================
+mode            ``test_mode``,           what the constraints hold
+                ``scan_en``
+==============  =======================  =================================================================
+``func_g6``     0                        The main mode. Each mux output carries a generated clock of each
+                                         PHY clock (``tx_lclk_g6``, ``tx_lclk_g5``, ``rx_lclk_g6``,
+                                         ``rx_lclk_g5``), each forwarded-clock port two more
+                                         (``fl_tx_clk_g6`` and so on), and the two rates are physically
+                                         exclusive. The port budgets are taken on the Gen6 clocks, and
+                                         each chain's ``scan_in`` and ``scan_out`` are timed on the clock
+                                         of the chain's domain.
+``func_g5``     0                        As ``func_g6``, with the port budgets on the Gen5 clocks, so
+                                         each budget keeps its share of the 2 ns period.
+                                         ``pipe_phy_status`` stays on ``pclk_g6``.
+``scan_shift``  1                        The g6 and g5 gates of both muxes are held off, so ``scan_clk``
+                                         reaches the lane registers through the muxes and the
+                                         sequencer through the APB root's scan clock mux. ``pclk_g6``
+                                         still clocks the PHY status catch register and the mux
+                                         control flops. The forwarded clocks are generated from
+                                         ``scan_clk`` (``fl_tx_clk_scan``, ``fl_rx_clk_scan``).
+                                         ``pipe_phy_status`` has 0 to 40% of the ``pclk_g6`` period
+                                         from that clock's mean arrival, and every other data port 0
+                                         to 40% of the scan period from ``scan_clk``'s mean arrival.
+==============  =======================  =================================================================
+
+In the functional modes the flit-layer and APB ports have 40% of the period each way,
+counted from the mean arrival of their clock. The ``pipe_rx_`` inputs and
+``pipe_phy_status`` are valid from 30% to 45% of the period after the PHY clock edge at the
+block's pins, and the ``pipe_tx_``, ``pipe_rate`` and ``pipe_power_down`` outputs are due
+40% before it. The figures in picoseconds are in *Twinberry-L0P clocking*, section 'Port
+budgets'.
+
+Every mode also holds the following:
+
+- the four port clocks at the periods above, with a setup uncertainty of 3% of each
+  period and a hold uncertainty of 10 ps;
+- a derate of 5% early and late on cells and nets, and 10% on the SRAM macros, whose timing
+  view is typical only;
+- ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on every output;
+- a bound of 1 ns, without clock latency and without a hold check, between the sequencer's
+  clock (``apb_clk``, or ``scan_clk`` in shift) and the lane clocks, because every such
+  crossing goes through a synchronizer or a held bus;
+- a bound of 1 ns from ``link_rst_n`` and ``apb_rst_n`` to every register, without a hold
+  check, because both are synchronized in every domain.
+
+The files in ``sdc/`` measure mean clock arrivals with procedures of the sign-off
+installation, so they can be read only beside it. For your own timing, take the
+stand-alone constraints of the hand-off views below, in which those references are
+resolved.
+
+Hand-off views
+--------------
+
+Two Makefile targets are being added for the views. ``make views`` builds them from the
+routed database of the release run into ``build/views/``, and ``make views-check`` checks
+them.
+
+==============  ==============================================================================
+view            content
+==============  ==============================================================================
+GDS             the full layout, with each SRAM macro as its outline only
+LEF             the abstract of the block
+Liberty         one timing model for each mode (``func_g6``, ``func_g5``, ``scan_shift``) at
+                each corner
+netlist         the final Verilog netlist, with scan chains, clock trees and buffers
+SPEF            the parasitics extracted from the routed layout
+SDC             one stand-alone constraint file for each mode
+==============  ==============================================================================
+
+The figures of the view checks are given in the release record in ``runs/``.
+
+Estimated models
+----------------
+
+The SRAM macros are the kit's stand-ins (``fakeram_256x128`` and ``fakeram7_256x32``). The
+kit ships no layout for them, so the GDS holds only their outlines, and the chip must
+supply the memories that take their place. They have only a typical timing view, which the
+block times with a 10% derate at every corner. Every SS and FF figure for a path through a
+macro is therefore an estimate, and so is every model arc that passes through one.
+
+The macros' power is only what the stand-in Liberty views and their stated power give,
+3.5 mW for each ``fakeram_256x128`` and 0.4 mW for each ``fakeram7_256x32``, 15.2 mW for
+the seven. The block's power and drop figures are therefore estimates too.
 
 Resets
 ------
 
 ``link_rst_n`` resets the lane side and ``apb_rst_n`` the sequencer and its registers.
-Both are asynchronous, active low, and synchronized inside the block.
-
-Hold ``link_rst_n`` low for at least 40 ns and ``apb_rst_n`` low for at least 20 ns, with
-the clocks above running. Shorter pulses may be missed by the synchronizers.
+Both are asynchronous, active low, and synchronized inside the block. Hold each low, with
+the clocks above running, for at least the width given in *Twinberry-L0P specification*,
+section 'Resets' (20 ns for ``link_rst_n``, 15 ns for ``apb_rst_n``). Shorter pulses may be
+missed by the synchronizers.
 
 ============================  ===============================================================
 condition                     what you see at the ports
@@ -147,6 +309,24 @@ Scan
 ----
 
 The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at 100
-MHz on ``scan_clk`` with ``test_mode`` and ``scan_en`` high. The chains hold about 660
-flops each, an estimate until the chains are stitched. The flit layer's test mode must
-accept ``scan_clk`` on the forwarded clocks during scan shift.
+MHz on ``scan_clk`` with ``test_mode`` and ``scan_en`` high. No chain leaves its clock
+domain. Chains 0 to 2 hold the ``apb_clk`` domain, chains 3 to 11 the RX lane domain and
+chains 12 to 15 the TX lane domain. In full-4 the chains hold 11,345 flops, 558 to 806 a
+chain, and the scan shift simulation flushed all 16 on the final netlist. The flit layer's
+test mode must accept ``scan_clk`` on the forwarded clocks during scan shift.
+
+What is open
+------------
+
+The block is not signed off. The open items that bear on integration are these:
+
+- Sign-off of full-4 fails on two items. In ``scan_shift`` one hold end misses,
+  ``pipe_phy_status`` into its catch register, by 140.6 ps at SS. At the typical corner 7
+  clock pins on the ``apb_clk`` leaf net that also drives both instruction memories' clock
+  pins have a slew of up to 78.9 ps against 60 ps. Neither fix has been run yet.
+- The forwarded-clock targets still rest on an assumed mean arrival and are to be restated
+  from the routed figures, and the RX figure at FF above misses its window.
+- After the last re-route the new wires were measured only by sign-off's extraction.
+- Two weaknesses found by probes are not settled: an x1 to x2 step that took 23.9 us at
+  ``DESKEW_DEPTH`` 3 against 3.3 us at depth 4, and one damaged partner flit at ``fl_rx`` on
+  an x8 to x4 step in a long Gen5 sweep outside the testbench.
