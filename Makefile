@@ -8,6 +8,7 @@ PLACED_ODB := build/flow/results/asap7/twinberry_l0p/base/3_place.odb
 all: final
 
 include flow/flow.mk
+include flow/views.mk
 
 # Run what CI runs: the RTL checks beside the flow to placement and its checks
 test:
@@ -57,8 +58,11 @@ FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 
 signoff: sign-off checks
 
+# Flags of the sign-off command, such as -j 12 --record or --release
+SIGNOFF_FLAGS ?=
+
 sign-off: $(FLOW_STAMPS)/final.done
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 checks: $(FLOW_STAMPS)/final.done
 	scripts/check_floorplan.sh $(PLACED_ODB)
@@ -69,6 +73,13 @@ checks: $(FLOW_STAMPS)/final.done
 	scripts/clock_report.sh --odb $(FINAL_ODB)
 	scripts/gate_rate.sh $(FINAL_ODB)
 	scripts/mux_runt.sh
+
+# Build the hand-off views of the routed block in build/views, and check them (make -j4)
+views: $(VIEWS_FILES)
+	@scripts/views/summary.sh views $(VIEWS_WORK)
+
+views-check: $(VIEWS_CHECKS)
+	@scripts/views/summary.sh checks $(VIEWS_CHECK)
 
 clean:
 	rm -rf build/flow build/signoff

@@ -1,0 +1,139 @@
+# Timing model against flat timing
+
+import re
+import sys
+from bisect import bisect_left
+
+model_file, flat_file, mode, corner, load = sys.argv[1:6]
+load = float(load)
+tolerance = 2.0
+
+
+def interpolate(index, values, x):
+    if len(values) == 1:
+        return values[0]
+    at = min(max(bisect_left(index, x), 1), len(index) - 1)
+    x0, x1 = index[at - 1], index[at]
+    return values[at - 1] + (values[at] - values[at - 1]) * (x - x0) / (x1 - x0)
+
+
+def numbers(text):
+    return [float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", text)]
+
+
+# Read the model's arcs: setup and hold by data edge, clock-to-output at the load
+model = {}
+combinational = 0
+text = open(model_file).read()
+for pin, body in re.findall(r'pin\("([^"]+)"\) \{(.*?)\n    \}', text, re.S):
+    for arc in re.findall(r"timing\(\) \{(.*?)\n      \}", body, re.S):
+        kind = re.search(r"timing_type : (\w+);", arc).group(1)
+        related = re.search(r'related_pin : "([^"]+)";', arc)
+        if kind == "combinational":
+            combinational += 1
+            continue
+        if not related:
+            continue
+        clock = related.group(1)
+        tables = {name: (numbers(index), numbers(values)) for name, index, values in
+                  re.findall(r"(\w+)\([^)]*\) \{\s*(?:index_1\(([^)]*)\);)?\s*values\(([^)]*)\);", arc)}
+        check = re.fullmatch(r"(setup|hold)_(rising|falling)", kind)
+        edge = re.fullmatch(r"(rising|falling)_edge", kind)
+        if check:
+            clock_edge = "rise" if check.group(2) == "rising" else "fall"
+            for data_edge in ("rise", "fall"):
+                index, values = tables[f"{data_edge}_constraint"]
+                model[(check.group(1), pin, clock, clock_edge, data_edge)] = interpolate(index, values, 0.0)
+        elif edge:
+            clock_edge = "rise" if edge.group(1) == "rising" else "fall"
+            for data_edge in ("rise", "fall"):
+                index, values = tables[f"cell_{data_edge}"]
+                model[("output", pin, clock, clock_edge, data_edge)] = interpolate(index, values, load)
+
+# Read the flat figures, with the constraints' derates and without them
+flat = {"derated": {}, "plain": {}}
+estimates = set()
+bounded = set()
+for line in open(flat_file):
+    kind, port, clock, clock_edge, edge, derates, value, estimate = line.split()
+    if kind == "bounded":
+        bounded.add(port)
+        continue
+    flat[derates][(kind, port, clock, clock_edge, edge)] = float(value)
+    if estimate == "1" and corner != "typ":
+        estimates.add((kind, port, clock, clock_edge, edge))
+if not flat["plain"] or not flat["derated"]:
+    sys.exit(f"model {mode} {corner}: FAIL, no flat figures in {flat_file}")
+
+
+# Optimism of the model against flat timing: positive where the model promises more than the
+# netlist gives (less setup or hold, an earlier latest or a later earliest output)
+def optimism(kind, model_value, flat_value):
+    return model_value - flat_value if kind == "output_min" else flat_value - model_value
+
+
+rows = {}
+compared = set()
+for key, value in flat["plain"].items():
+    kind = key[0]
+    model_key = ("output",) + key[1:] if kind.startswith("output") else key
+    if model_key not in model:
+        continue
+    compared.add(model_key)
+    row = rows.setdefault((kind, key[2]), {"arcs": 0, "estimates": 0, "over": 0, "plain": None, "derated": None})
+    row["arcs"] += 1
+    row["estimates"] += key in estimates
+    for derates in ("plain", "derated"):
+        if key not in flat[derates]:
+            continue
+        gap = optimism(kind, model[model_key], flat[derates][key])
+        if derates == "plain" and abs(gap) > tolerance:
+            row["over"] += 1
+        if row[derates] is None or abs(gap) > abs(row[derates][0]):
+            row[derates] = (gap, f"{key[1]} ({key[4]}){' est' if key in estimates else ''}")
+
+# Arcs on one side only, apart from two known kinds: the resets' recovery and removal, which
+# the constraints bound by set_max_delay instead, and the opposite edges of a clock output
+flat_only = [key for key in flat["plain"] if key[0] != "output_min"
+             and (("output",) + key[1:] if key[0].startswith("output") else key) not in model]
+model_only = []
+not_compared = []
+for key in model:
+    if key in compared:
+        continue
+    kind, port, clock, clock_edge, edge = key
+    if kind in ("setup", "hold") and port in bounded:
+        not_compared.append(key)
+    elif kind == "output" and any(other[1] == port and other[2] == clock for other in compared):
+        not_compared.append(key)
+    else:
+        model_only.append(key)
+
+# Print the table of the mode and corner
+print(f"model {mode} {corner}: {len(compared)} arcs compared, {combinational} combinational and "
+      f"{len(not_compared)} reset or clock-output arcs not compared")
+print(f"  {'figure':<11}{'clock':<9}{'arcs':>6}{'SRAM':>6}{'over':>6}   {'model optimism, no derates':<44}{'with the derates':<40}")
+failed = False
+for (kind, clock), row in sorted(rows.items()):
+    judged = kind != "output_min"
+    cells = []
+    for derates in ("plain", "derated"):
+        gap, where = row[derates] if row[derates] else (0.0, "-")
+        bad = judged and derates == "plain" and abs(gap) > tolerance
+        failed |= bad
+        cells.append(f"{gap:7.1f} ps{' !' if bad else '  '} {where}")
+    over = row["over"] if judged else "-"
+    print(f"  {kind:<11}{clock:<9}{row['arcs']:>6}{row['estimates']:>6}{over:>6}   {cells[0]:<44}{cells[1]:<40}".rstrip())
+if estimates:
+    print(f"  SRAM: arcs whose worst path passes an SRAM, which has a typical view only, so they are estimates at {corner};"
+          f" over: arcs beyond {tolerance} ps")
+for key in flat_only[:5]:
+    print(f"  in flat timing only: {' '.join(key)}")
+for key in model_only[:5]:
+    print(f"  in the model only: {' '.join(key)}")
+if flat_only or model_only:
+    print(f"  {len(flat_only)} arcs in flat timing only, {len(model_only)} in the model only")
+    failed = True
+print(f"model {mode} {corner}: {'FAIL' if failed else 'PASS'} (setup, hold and latest output within {tolerance} ps of"
+      " flat timing without derates; the derates and the earliest output are shown, not judged)")
+sys.exit(1 if failed else 0)
