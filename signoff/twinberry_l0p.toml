@@ -3,6 +3,12 @@ include = "signoff/twinberry_l0p.limits.toml"
 design = "design.json"
 patience = 4
 
+# Bench runs beyond the twelve of design.json: Gen5 width steps against lane skew
+[[extra_bench]]
+top = "l0p_tb"
+files = ["tb/*.sv"]
+plusargs = ["+test=shed", "+test=sweep +seed=23 +steps=60 +skew +kinds=30 +gaps=5 +switch_delay=200"]
+
 [files]
 synth = "build/flow/results/asap7/twinberry_l0p/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/twinberry_l0p/base/6_final.odb"
