@@ -104,11 +104,10 @@ global_route -end_incremental
 # On a routed block the router can stop in pin access with DRT-1231 on a pin of a net that
 # the repair did not touch. That net's wires are destroyed as well and routing starts again,
 # twice at most.
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 set attempt 1
 while {[catch {
-  tee -file $::env(LOG_DIR)/5_4_eco_route_$attempt.log {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-  }
+  tee -file $::env(LOG_DIR)/5_4_eco_route_$attempt.log [list detailed_route -output_drc $drc_report -verbose 1]
 } message]} {
   set stuck {}
   set file [open $::env(LOG_DIR)/5_4_eco_route_$attempt.log]
@@ -144,7 +143,7 @@ if {![design_is_routed]} {
 }
 
 # Count the violations left by the router
-set file [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+set file [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 puts "eco_repair: $violations routing violations after $attempt attempt(s)"
