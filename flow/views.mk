@@ -72,6 +72,7 @@ $(VIEWS_GDS): $(VIEWS_ROUTED) scripts/views/gds.py
 # The kit's extraction rules hold one corner, which the flow extracted from the final database
 $(VIEWS_SPEF): $(VIEWS_ROUTED)
 	@$(VIEWS_STEP) spef $(VIEWS_WORK)/spef.log cp $(VIEWS_FLOW_SPEF) $@
+	@echo "views: $(@F), one extraction corner, $$(grep -m1 '^\*PROGRAM' $@)"
 
 # Hand-off constraints, and those of the models, one session each
 $(VIEWS_DIR)/sdc/%.sdc: $(VIEWS_ROUTED) $(VIEWS_SPEF) sdc/%.sdc sdc/twinberry_l0p.tcl sdc/scan_chains.tcl \
@@ -109,13 +110,15 @@ $(VIEWS_CHECK)/layout-gds.status: $(VIEWS_GDS) $(VIEWS_VERILOG) scripts/views/ch
 	@$(VIEWS_STEP) -k layout-gds $(VIEWS_CHECK)/layout-gds $(PYTHON_EXE) scripts/views/check_gds.py \
 		$(VIEWS_GDS) $(VIEWS_VERILOG) $(VIEWS_DIE) $(VIEWS_MACRO_LEFS)
 
-$(VIEWS_CHECK)/sdc-%.status: $(VIEWS_DIR)/sdc/%.sdc $(VIEWS_VERILOG) $(VIEWS_SPEF) scripts/views/check_sdc.sh scripts/views/check_sdc.tcl
+$(VIEWS_CHECK)/sdc-%.status: $(VIEWS_DIR)/sdc/%.sdc $(VIEWS_VERILOG) $(VIEWS_SPEF) scripts/views/check_sdc.sh scripts/views/check_sdc.tcl \
+		$(call views_seq,slow)
 	@VIEWS_LIBS="$(call views_libs,slow)" VIEWS_VERILOG=$(VIEWS_VERILOG) VIEWS_SPEF=$(VIEWS_SPEF) \
 		$(VIEWS_STEP) -k sdc-$* $(VIEWS_CHECK)/sdc-$* scripts/views/check_sdc.sh $< $(VIEWS_CHECK)/sdc-$*.sta.log
 
 # Flat timing of the routed netlist under each model's constraints, then the comparison
 define views_compare
-$(VIEWS_CHECK)/flat-$(1)-$(2).tsv: $(VIEWS_WORK)/sdc/$(1).model.sdc $(VIEWS_VERILOG) $(VIEWS_SPEF) scripts/views/flat_ports.tcl
+$(VIEWS_CHECK)/flat-$(1)-$(2).tsv: $(VIEWS_WORK)/sdc/$(1).model.sdc $(VIEWS_VERILOG) $(VIEWS_SPEF) scripts/views/flat_ports.tcl \
+		$(call views_seq,$(2))
 	@VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_VERILOG=$(VIEWS_VERILOG) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) \
 		VIEWS_SDC=$$< VIEWS_OUTPUT=$$@ $(VIEWS_STEP) -k flat-$(1)-$(2) $(VIEWS_CHECK)/flat-$(1)-$(2).log \
 		sta -no_init -no_splash -exit scripts/views/flat_ports.tcl

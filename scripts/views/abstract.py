@@ -6,15 +6,15 @@ import sys
 import klayout.db as db
 
 raw_lef, tech_lef, reserved_list, output = sys.argv[1:5]
-nm = 1000
+per_micron = 1000
 
 
-def um(value):
-    return int(round(float(value) * nm))
+def nanometres(value):
+    return int(round(float(value) * per_micron))
 
 
-def text(value):
-    return f"{value / nm:.3f}".rstrip("0").rstrip(".")
+def microns(value):
+    return f"{value / per_micron:.3f}".rstrip("0").rstrip(".")
 
 
 # Read the routing layers' spacing from the technology LEF
@@ -24,13 +24,13 @@ for name, body in re.findall(r"^LAYER (\S+)\s*\n(.*?)^END \1", open(tech_lef).re
         continue
     rule = re.search(r"^\s*SPACING ([\d.]+)", body, re.M)
     if rule:
-        spacing[name] = um(rule.group(1))
+        spacing[name] = nanometres(rule.group(1))
         continue
 
-    # M8 and M9 give a table only: take its widest spacing, which the straps need
+    # M8 and M9 have a spacing table only, so take its widest spacing, which the straps need
     table = re.search(r"SPACINGTABLE.*?;", body, re.S).group(0)
     rows = re.findall(r"WIDTH\s+[\d.]+((?:\s+[\d.]+)+)", table)
-    spacing[name] = max(um(value) for row in rows for value in row.split())
+    spacing[name] = max(nanometres(value) for row in rows for value in row.split())
 layers = [name for name in spacing if re.fullmatch(r"M\d", name)]
 
 # Read the die and the reserved M7 tracks
@@ -38,10 +38,10 @@ reserved = []
 for line in open(reserved_list):
     words = line.split()
     if words[0] == "die":
-        die = db.Box(*(um(word) for word in words[1:5]))
+        die = db.Box(*(nanometres(word) for word in words[1:5]))
     else:
-        reserved.append(db.Box(*(um(word) for word in words[1:5])))
-print(f"abstract: die {text(die.width())} x {text(die.height())} um, {len(reserved)} reserved M7 tracks")
+        reserved.append(db.Box(*(nanometres(word) for word in words[1:5])))
+print(f"abstract: die {microns(die.width())} x {microns(die.height())} um, {len(reserved)} reserved M7 tracks")
 
 # Split the raw abstract at its obstructions, and collect the pin shapes by layer
 lef = open(raw_lef).read()
@@ -56,7 +56,7 @@ for block in re.findall(r"^  PIN .*?^  END \S+", head, re.M | re.S):
         if words[:1] == ["LAYER"]:
             layer = words[1]
         elif words[:1] == ["RECT"]:
-            pins.setdefault(layer, db.Region()).insert(db.Box(*(um(word) for word in words[1:5])))
+            pins.setdefault(layer, db.Region()).insert(db.Box(*(nanometres(word) for word in words[1:5])))
 
 # Cover each routing layer, leaving the pins with their spacing and the reserved M7 tracks open
 lines = ["  OBS"]
@@ -75,7 +75,7 @@ for layer in layers:
             boxes.append(piece.bbox())
     lines.append(f"    LAYER {layer} ;")
     for box in sorted(boxes, key=lambda box: (box.bottom, box.left)):
-        lines.append(f"      RECT {text(box.left)} {text(box.bottom)} {text(box.right)} {text(box.top)} ;")
+        lines.append(f"      RECT {microns(box.left)} {microns(box.bottom)} {microns(box.right)} {microns(box.top)} ;")
     print(f"abstract: {layer} obstructed by {len(boxes)} rectangles, {blocked.area() / die.area():.1%} of the die")
 lines.append("  END")
 end = tail[tail.index("END twinberry_l0p"):]

@@ -178,8 +178,8 @@ for {set x $first} {$x + $clear <= [$master getWidth]} {incr x $pitch} {
 }
 set open_share [expr {$reserved * 2.0 * [um $clear] / $width}]
 set m7_share [expr {[dict exists $obstructed M7] ? [dict get $obstructed M7] / $die_area : 0.0}]
-puts [format "check_lef: %d reserved M7 tracks, %d of them obstructed; the rest of M7 is %.1f%% covered" \
-  $reserved $blocked [expr {100 * $m7_share / (1 - $open_share)}]]
+puts [format "check_lef: %d reserved M7 tracks, %d of them obstructed, and M7 beside them %.1f%% covered" \
+  $reserved $blocked [expr {min(100.0, 100 * $m7_share / (1 - $open_share))}]]
 if {$blocked > 5} {
   fail "[expr {$blocked - 5}] more reserved M7 tracks are obstructed"
 }

@@ -177,7 +177,7 @@ foreach derates {derated plain} {
 
   # Record setup and hold at the port for each check that an input reaches on its own clock.
   # A bound by set_max_delay (the resets) is no check and is only noted. Inputs are traced in
-  # groups that share no endpoint, because each search costs about 0.2 s however small.
+  # groups whose cones share no vertex, because each search costs about 0.2 s however small.
   set checks 0
   foreach group $groups {
     foreach edge {rise fall} {

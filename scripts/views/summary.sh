@@ -31,7 +31,7 @@ for status in "$folder"/*.status; do
   printf '  %-28s %6s s  %s\n' "$name" "$seconds" "$result"
 done
 if [ $failed -ne 0 ]; then
-  echo "views: $kind: FAIL ($failed of them)"
+  echo "views: $kind FAIL, $failed of them failed"
   exit 1
 fi
-echo "views: $kind: all passed"
+echo "views: $kind PASS, all of them passed"

@@ -23,7 +23,18 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $::env(VIEWS_VERILOG)
-puts "views: wrote [file tail $::env(VIEWS_VERILOG)] without [llength $physical] physical-only masters"
+set scan_flops 0
+set tree_cells 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+  if {[string match clk* [$inst getName]]} {
+    incr tree_cells
+  }
+}
+puts "views: wrote [file tail $::env(VIEWS_VERILOG)] without [llength $physical] physical-only masters,\
+  with $scan_flops scan flops and $tree_cells clock tree cells"
 
 # Write the abstract
 # Its obstructions cover all of M7, the reserved tracks too, so abstract.py rebuilds them.
