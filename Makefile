@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/twinberry_l0p.toml
 PLACED_ODB := build/flow/results/asap7/twinberry_l0p/base/3_place.odb
 
-.PHONY: all test verify layout-checks bench early check-floorplan checks sign-off clock-report model fw gate-rate mux-runt signoff clean
+.PHONY: all test verify layout-checks bench early check-floorplan checks sign-off release clock-report model fw gate-rate mux-runt signoff clean
 
 all: final
 
@@ -58,11 +58,16 @@ FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 
 signoff: sign-off checks
 
-# Flags of the sign-off command, such as -j 12 --record or --release
-SIGNOFF_FLAGS ?=
+# Flags of the sign-off command. The command refuses --record with --release, so the
+# release bars are a run of their own (make release).
+SIGNOFF_FLAGS ?= -j 12 --record
 
 sign-off: $(FLOW_STAMPS)/final.done
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+
+# Apply the release bars to the signed-off database
+release: $(FLOW_STAMPS)/final.done
+	signoff run $(SIGNOFF_CONFIG) -j 12 --release --out build/signoff/release
 
 checks: $(FLOW_STAMPS)/final.done
 	scripts/check_floorplan.sh $(PLACED_ODB)

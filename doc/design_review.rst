@@ -251,11 +251,11 @@ Second review
        pins, and the insertion the flit layer's tree needs to meet the mean arrival at
        the port registers, are given as targets in *Twinberry-L0P clocking*, section
        'Forwarded clocks'.
-     - Clock report, ``scripts/clock_report.sh``, on the final database in both rate
-       modes: arrival at ``fl_tx_clk`` 173.5 ps and at ``fl_rx_clk`` 168.7 ps (SS), and
-       the flit layer's tree within its window except RX at FF, 83.8 ps against 40 to
-       80 ps (fail). Sign-off ``slack`` on the flit-layer ports in ``func_g6`` and
-       ``func_g5``, and the port skew items of ``clocks`` (pass).
+     - Clock report, ``scripts/clock_report.sh``, on the closure pass's final database in
+       both rate modes: every pin window met, and every flit-layer tree target inside its
+       window except TX at FF, whose window starts at 46.2 ps against a 46 ps target
+       (fail). Sign-off ``slack`` on the flit-layer ports in ``func_g6`` and ``func_g5``,
+       and the port skew items of ``clocks`` (pass).
      - open
    * - S6
      - Asserting ``link_rst_n`` could put a runt pulse on the lane clocks and the
@@ -274,16 +274,16 @@ Second review
        the final netlist (pass).
      - closed
 
-S5 stays open on the RX figure at FF, 3.8 ps outside its window. The forwarded-clock
-targets of *Twinberry-L0P clocking* rest on an assumed mean arrival and are still to be
-restated from the routed figures.
+S5 stays open on the TX window at FF, 0.2 ps above its target. The windows are now
+derived from the flit ports' budgets and routed arrivals in *Twinberry-L0P clocking*,
+section 'Forwarded clocks'.
 
-Sign-off of full-4 fails on one hold end in ``scan_shift``, ``pipe_phy_status`` into the
-sticky catch register of R5, by 140.6 ps at SS. The functional modes meet hold on that
-path, so R5's function is not in question, but the miss stands in ``signoff/pending``
-until a run with the fix passes.
+The sign-off misses of full-4 (shift hold on ``pipe_phy_status`` into the sticky catch
+register of R5, and clock slew at TT) pass in the closure pass.
 
-Two weaknesses found by probes concern width changes, and no test fails on them yet. At
-``DESKEW_DEPTH`` 3 one x1 to x2 step of the ``g6_x1`` run took 23.9 us against 3.3 us at
-depth 4, as if a negotiation message had waited for its time-out. In one long Gen5 sweep
-outside the testbench a partner flit reached ``fl_rx`` damaged on an x8 to x4 step.
+The two width-change weaknesses of the earlier probes are settled by bench runs. The
+damaged partner flit on an x8 to x4 step was a design fault in the RX lane, found by the
+``shed`` and ``sweep`` runs and fixed after the freeze; the 23.9 us step was a partner
+model fault, and each negotiated step is now bounded in the bench. A later draw of the
+sign-off command found one more fault, in RX alignment after training, which no finding
+above covers and which is open (*Closure pass* run record).

@@ -318,15 +318,17 @@ test mode must accept ``scan_clk`` on the forwarded clocks during scan shift.
 What is open
 ------------
 
-The block is not signed off. The open items that bear on integration are these:
+Release 1.0 passes the sign-off command (closure pass, *Release 1.0* run record), and
+these items bear on integration:
 
-- Sign-off of full-4 fails on two items. In ``scan_shift`` one hold end misses,
-  ``pipe_phy_status`` into its catch register, by 140.6 ps at SS. At the typical corner 7
-  clock pins on the ``apb_clk`` leaf net that also drives both instruction memories' clock
-  pins have a slew of up to 78.9 ps against 60 ps. Neither fix has been run yet.
-- The forwarded-clock targets still rest on an assumed mean arrival and are to be restated
-  from the routed figures, and the RX figure at FF above misses its window.
-- After the last re-route the new wires were measured only by sign-off's extraction.
-- Two weaknesses found by probes are not settled: an x1 to x2 step that took 23.9 us at
-  ``DESKEW_DEPTH`` 3 against 3.3 us at depth 4, and one damaged partner flit at ``fl_rx`` on
-  an x8 to x4 step in a long Gen5 sweep outside the testbench.
+- A design fault in RX alignment corrupts a flit when the first word of the first flit
+  after training votes to ALIGN on one lane. Bench run ``df`` from one seed shows it, on
+  the RTL and on both netlists. A fix at the RX lane front has passed the bench in RTL and
+  has not been through the flow.
+- The Liberty models give output delays up to 21.5 ps early at SS, because the model
+  writer leaves out the wire from each output's driver to its pin, and they carry no
+  derates. Time the block's outputs flat, or add that margin.
+- Hold at FF is under 7 ps in every mode at sign-off (worst +1.7 ps in ``scan_shift``),
+  so a top level that clocks the block later than its model assumes will need hold
+  repair on its side.
+- At FF the window for the flit layer's TX tree starts 0.2 ps above its 46 ps target.

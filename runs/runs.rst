@@ -25,6 +25,11 @@ full-3b     ECO and GDS again,      5005373    +27.1     0         +1.9       0 
             layout checks
 full-4      ECO re-route, GDS,      5005373    +18.5     0         -140.6     0         0      17,039       full_pass_third.rst
             sign-off
+probe-1     global route, one       5005373    -104.2    -104      +10.0      0         n/a    n/a          closure_pass.rst
+            corner a pass
+probe-2     clock tree              5005373    +2.3      0         +0.0       n/a       n/a    n/a          closure_pass.rst
+closure     ECO, GDS, sign-off,     8c14ffb    +32.1     0         +1.7       0         0      16,601       closure_pass.rst
+            release bars
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -39,5 +44,14 @@ sign-off figures are in its record. full-3b is full-3's routed database taken th
 fixed ECO stage (b91a453) and the final stage again. The figures of full-4 (frozen RTL, flow, constraints and
 testbench of 0924a35 to 20209f9) are its sign-off's: setup at SS in func_g6, hold the worst
 over every mode and corner (one end in scan_shift), and area the final floorplan check's
-(10,368 um2 of cells with taps and 6,671 um2 of macros). ``runs/signoff.csv`` holds the main
-figures of full-4's sign-off run, written by ``signoff run --record``.
+(10,368 um2 of cells with taps and 6,671 um2 of macros).
+
+The probe runs read a3cfbfb with uncommitted edits of the flow and constraints, from an
+empty build folder. probe-1 had the first form of the ``pipe_phy_status`` budget and the
+sequencer macros' own clock buffers; its WNS is that of its tree stage, where the budget's
+maximum counted from the catch register broke setup on that one end, and its hold is the
+fast corner's at the tree. probe-2 had every change of 8d29575 but the last form of the
+global-route passes, and stopped after the tree. The closure row is its sign-off's (hold the worst
+over every mode and corner, at scan_shift FF), and its area the final floorplan check's
+(9,930 um2 of cells with taps and 6,671 um2 of macros). ``runs/signoff.csv`` holds the main
+figures of the closure's sign-off run, written by ``signoff run --record``.
