@@ -10,6 +10,7 @@ module l0p_rx_lane #(
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        rate,
+  input  logic [1:0]  width,
   input  logic        active,
 
   // PIPE lane
@@ -39,6 +40,7 @@ module l0p_rx_lane #(
   localparam logic [15:0] OS_HEADER = 16'hC35A;
   localparam logic [7:0]  TYPE_ALIGN = 8'h33;
   localparam logic [7:0]  TYPE_MARK = 8'h55;
+  localparam logic [7:0]  TYPE_DF = 8'h3C;
 
   logic gate_enable;
   logic gclk;
@@ -59,6 +61,8 @@ module l0p_rx_lane #(
   logic        in_os;
   logic        in_leaving;
   logic        in_copy1;
+  logic [5:0]  flit_words;
+  logic [5:0]  flit_left;
 
   logic [63:0] class_data;
   logic        class_valid;
@@ -138,13 +142,35 @@ module l0p_rx_lane #(
     class_leaving <= in_leaving;
   end
 
+  // Follow the Gen6 flits on this lane, so that a flit word that looks like
+  // ALIGN opens no window. The framing notes training until the first flit
+  // start reaches it, several lane cycles after the lane front, and a window
+  // opened then stalls every lane and overflows the deskew FIFOs. The block
+  // after a DF is a flit whatever it holds, and any other flit starts with a
+  // word that is not an OS header.
+  assign flit_words = 6'd32 >> width;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n || rate_local) begin
+      flit_left <= '0;
+    end else if (in_valid) begin
+      if (flit_left != '0) begin
+        flit_left <= flit_left - 6'd1;
+      end else if (in_os && in_type == TYPE_DF) begin
+        flit_left <= flit_words;
+      end else if (!in_os) begin
+        flit_left <= flit_words - 6'd1;
+      end
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       class_valid <= 1'b0;
       align_hit <= 1'b0;
     end else begin
       class_valid <= in_valid;
-      align_hit <= in_valid && in_os && in_type == TYPE_ALIGN;
+      align_hit <= in_valid && in_os && in_type == TYPE_ALIGN && flit_left == '0;
     end
   end
 

@@ -101,6 +101,7 @@ module l0p_rx_path #(
       .rst_n            (rst_n),
       .scan_en          (scan_en),
       .rate             (rate),
+      .width            (rx_width),
       .active           (active[lane]),
       .pipe_data        (pipe_rx_data[64*lane +: 64]),
       .pipe_data_valid  (pipe_rx_data_valid[lane]),
