@@ -318,17 +318,20 @@ module l0p_apb_regs (
   assign reg_clk_sel       = link_ctrl[3];
   assign reg_policy_enable = link_ctrl[4];
 
-  // Reset command toggles and their data with the lane side only, so an APB reset sends no command
+  // Reset command toggles and their data with the lane side only, so an APB reset sends no command.
+  // The toggles take a plain XOR and no write enable. With the enable, synthesis merged the reset
+  // into both arms of a mux on the toggle's own output, and a four-state netlist simulation then
+  // kept them at X through reset.
   always_ff @(posedge clk) begin
     if (!link_rst_n) begin
       cmd_retrain_tgl   <= 1'b0;
       cmd_realign_tgl   <= 1'b0;
       cmd_phy_clear_tgl <= 1'b0;
     end
-    else if (write_hit[REG_LINK_CMD]) begin
-      cmd_retrain_tgl   <= cmd_retrain_tgl ^ write_value[REG_LINK_CMD][0];
-      cmd_realign_tgl   <= cmd_realign_tgl ^ write_value[REG_LINK_CMD][1];
-      cmd_phy_clear_tgl <= cmd_phy_clear_tgl ^ write_value[REG_LINK_CMD][2];
+    else begin
+      cmd_retrain_tgl   <= cmd_retrain_tgl ^ (write_hit[REG_LINK_CMD] && write_value[REG_LINK_CMD][0]);
+      cmd_realign_tgl   <= cmd_realign_tgl ^ (write_hit[REG_LINK_CMD] && write_value[REG_LINK_CMD][1]);
+      cmd_phy_clear_tgl <= cmd_phy_clear_tgl ^ (write_hit[REG_LINK_CMD] && write_value[REG_LINK_CMD][2]);
     end
   end
 
