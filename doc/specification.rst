@@ -34,13 +34,28 @@ none. The outline at freeze is a core of 253.152 x 126.36 um inside a die of 257
 130.68 um. A later RTL change needs a reason from a report, a review or a failing test,
 and names it.
 
-One change has followed the freeze. The RX lane front retired a shed lane on MARK copy 0,
+Three changes have followed the freeze. The RX lane front retired a shed lane on MARK copy 0,
 after which the lane no longer held the others in lockstep. At Gen5 with that lane skewed
 by two lane cycles, its stall fell between the two copies, the lane fell a word behind,
 and the destriper framed copy 1 against a stale word as a flit, which reached ``fl_rx``
 corrupted. The bench run ``shed`` fails on the frozen RTL at its first x8 to x4 step, and
 so does one seed of the long Gen5 ``sweep``. The lane now retires on MARK copy 1. The
 firmware image and the outline are unchanged.
+
+A second change followed a sampled gate-level run of the bench run ``df`` at x4, which
+reached ``fl_rx`` with a damaged flit, as did the same run on the RTL with the simulator's
+random start values of seed 8. The first word of the first flit after training, behind a
+DF set, looked like ALIGN on lane 2. The lane found ALIGN there while the framing still
+noted training, and the window that opened stalled the lanes until a deskew FIFO dropped
+a word. Each lane now follows the Gen6 flits in its raw stream (section 'Training and
+alignment'). The bench run ``first_flit`` fails on the RTL before this change.
+
+A third change followed the four-state reset simulation of the synthesized netlist, in
+which ``fl_tx_ready`` and the PIPE TX outputs stayed unknown after reset. Synthesis had put
+the reset of the three ``LINK_CMD`` toggles into both arms of a multiplexer that their own
+state selects, which holds an unknown state through reset in simulation, although any real
+state resets. The toggles now take their write as an XOR term with no enable, an
+equivalent form that synthesis builds with the reset after the multiplexer.
 
 Units
 -----
@@ -289,8 +304,15 @@ Which lanes may open a window depends on the state of the RX:
   when the RX width increases.
 - While it is aligned, only an active lane that is not failed, and only after the RX has
   decoded an ALIGN in its framed stream since the last flit. An aligned RX therefore aligns
-  again from the second ALIGN of the partner's training onward, and data inside a flit that
-  looks like ALIGN cannot open a window.
+  again from the second ALIGN of the partner's training onward.
+
+At Gen6 each lane also follows the flits in its raw stream, and finds no ALIGN inside one.
+A flit takes 32/W lane words on each lane at width W, and starts either with the word after
+a DF set or with a word that is not an OS header. The framed stream notes the end of
+training only once the first flit reaches it, several lane cycles after the lane front, so
+without this a word of that flit that looks like ALIGN would open a window, stall the
+lanes and overflow the deskew FIFOs. Data inside a flit that looks like ALIGN therefore
+cannot open a window.
 
 Once a window is open, every active lane can join it, a failed one included.
 
