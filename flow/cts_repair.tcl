@@ -110,12 +110,15 @@ puts "cts: [dict size $::mux_register_gates] mux control registers joined to the
 
 # Drive the forwarded clocks from the mux outputs
 # Each port's buffer is moved beside its mux and made strong enough for the wire across the
-# block; detailed placement below legalizes it.
-set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+# block; detailed placement below legalizes it. The TX buffer is LVT: with SLVT, fl_tx_clk
+# left the block 2 ps too early at FF for the flit layer's TX tree target (window from 46.2
+# ps against 46 in the closure run, 43.9 with LVT on the same routed block).
+set strong [dict create u_tx_clock_mux [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] \
+  u_rx_clock_mux [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]]
 dict for {name mux} $::forwarded_buffers {
   set buffer [$block findInst $name]
   set join [$block findInst $mux.u_join]
-  $buffer swapMaster $strong
+  $buffer swapMaster [dict get $strong $mux]
   $buffer setLocation {*}[$join getLocation]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$join findITerm Y] getNet]

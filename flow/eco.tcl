@@ -47,17 +47,18 @@ proc measure {stem label title} {
 }
 
 # Decide the repairs of each corner
-# Setup and hold misses are judged at the corner that shows them, slew and capacitance
-# misses at either.
+# Setup and hold are judged at the corner that shows them, slew and capacitance misses at
+# either. Hold is repaired below its margin, since a block's hold reads a few ps worse in
+# the chip's flat timing than alone.
 proc repairs_of {figures} {
   set repairs {}
   if {[dict get $figures slew] > 0 || [dict get $figures cap] > 0} {
     lappend repairs design
   }
-  if {[dict get $figures setup] < 0} {
+  if {[dict get $figures setup] < $::env(ECO_SETUP_MARGIN)} {
     lappend repairs setup
   }
-  if {[dict get $figures hold] < 0} {
+  if {[dict get $figures hold] < $::env(ECO_HOLD_MARGIN)} {
     lappend repairs hold
   }
   return $repairs
@@ -72,60 +73,63 @@ proc finish {start} {
 file delete -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route.sdc
 
 # Measure the routed database
-set before [measure 5_route_pre_eco 5_3_measure routed]
+set stem 5_route_pre_eco
+set figures [measure $stem 5_3_measure routed]
 
-set repair_corners {}
-set repairs {}
-dict for {corner figures} $before {
-  set corner_repairs [repairs_of $figures]
-  if {[llength $corner_repairs]} {
-    lappend repair_corners $corner
-    foreach repair $corner_repairs {
-      if {$repair ni $repairs} {
-        lappend repairs $repair
-      }
+# Repair one corner a round, in a session that loads only that corner
+# With both corners loaded, the lane clocks that the constraints generate on the mux outputs
+# get the slow corner's latency at the fast corner too, so a two-corner repair mends hold
+# ends that sign-off does not fail (647 buffers in the closure run). The slow corner goes
+# first, so that the fast corner's hold repair comes last and sees the slow corner's
+# buffers. Each round routes its changed nets and is measured at both corners. A corner is
+# not repaired twice in a row, since its second round would find what its first left.
+set max_rounds 3
+set round 0
+set last_corner ""
+while {1} {
+  set corner ""
+  foreach candidate {slow fast} {
+    set corner_repairs [repairs_of [dict get $figures $candidate]]
+    if {$candidate ne $last_corner && [llength $corner_repairs]} {
+      set corner $candidate
+      break
     }
   }
+  if {$corner eq "" || $round == $max_rounds} {
+    break
+  }
+  set last_corner $corner
+  incr round
+  puts "eco: round $round, repair [join $corner_repairs {, }] at corner $corner"
+  set ::env(ECO_REPAIRS) $corner_repairs
+  set ::env(ECO_INPUT) $stem
+  set ::env(ECO_OUTPUT) 5_4_eco_$round
+  set ::env(ECO_ROUND) $round
+  run_session eco_repair.tcl $corner 5_4_eco_repair_$round.log
+  set stem 5_4_eco_$round
+  if {![file exists $::env(RESULTS_DIR)/$stem.odb]} {
+    error "eco: round $round wrote no $stem.odb"
+  }
+  set figures [measure $stem 5_4_measure_$round "round $round"]
 }
 
-# Pass a clean routed database unchanged
+# Pass on the last database
 # The database is copied as a file, never written from a session that extracted it:
 # extraction drops the router's patch wires, and a database written after it broke the
 # minimum-area, corner-spacing and via-enclosure rules by the thousand (run full-3, first
-# sign-off). The measurement above is then the result's.
-if {![llength $repairs]} {
+# sign-off). The last measurement is then the result's.
+if {$round == 0} {
   puts "eco: nothing to repair, the routed database passes unchanged"
-  file copy -force $::env(RESULTS_DIR)/5_route_pre_eco.odb $::env(RESULTS_DIR)/5_route.odb
-  file copy -force $::env(RESULTS_DIR)/5_route_pre_eco.sdc $::env(RESULTS_DIR)/5_route.sdc
-  dict for {corner figures} $before {
-    puts "eco: result mode flow [dict get $figures line]"
-  }
-  finish $stage_start
-  exit
 }
-
-# Repair and route the changed nets
-# The session loads only the corners that miss. With both loaded, the lane clocks that
-# the constraints generate on the mux outputs get the slow corner's latency at the fast
-# corner too, so a fast-only hold repair sees the hold that sign-off sees.
-puts "eco: repair [join $repairs {, }] with corners $repair_corners loaded"
-set ::env(ECO_REPAIRS) $repairs
-run_session eco_repair.tcl $repair_corners 5_4_eco_repair.log
-if {![file exists $::env(RESULTS_DIR)/5_route.odb]} {
-  error "eco: the repair session wrote no 5_route.odb"
+file copy -force $::env(RESULTS_DIR)/$stem.odb $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/$stem.sdc $::env(RESULTS_DIR)/5_route.sdc
+dict for {corner corner_figures} $figures {
+  puts "eco: result mode flow [dict get $corner_figures line]"
 }
-
-# Measure the result
-# A corner that met everything before and misses now was broken by a repair that did not
-# load it, so the stage stops.
-set after [measure 5_route 5_4_measure result]
-set broken {}
-dict for {corner figures} $after {
-  if {$corner ni $repair_corners && [llength [repairs_of $figures]]} {
-    lappend broken $corner
+dict for {corner corner_figures} $figures {
+  set left [repairs_of $corner_figures]
+  if {[llength $left]} {
+    puts "eco: WARNING corner $corner still needs [join $left {, }] after $round round(s), left to sign-off"
   }
 }
 finish $stage_start
-if {[llength $broken]} {
-  error "eco: the repair broke corner(s) $broken, which its session did not load"
-}

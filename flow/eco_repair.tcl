@@ -1,7 +1,10 @@
 # Routed-database repair and incremental route
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_pre_eco.odb 5_route_pre_eco.sdc
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set round $::env(ECO_ROUND)
+load_design $input.odb $input.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -10,9 +13,9 @@ set repairs $::env(ECO_REPAIRS)
 # Read the extracted wires for each loaded corner
 # read_spef leaves the database's wires as they are, unlike extract_parasitics.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_pre_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$input.spef
 }
-puts "eco_repair: corners $::env(CORNERS), repairs $repairs, before repair"
+puts "eco_repair: round $round, $input.odb, corners $::env(CORNERS), repairs $repairs, before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -104,13 +107,13 @@ global_route -end_incremental
 # On a routed block the router can stop in pin access with DRT-1231 on a pin of a net that
 # the repair did not touch. That net's wires are destroyed as well and routing starts again,
 # twice at most.
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt
 set attempt 1
 while {[catch {
-  tee -file $::env(LOG_DIR)/5_4_eco_route_$attempt.log [list detailed_route -output_drc $drc_report -verbose 1]
+  tee -file $::env(LOG_DIR)/5_4_eco_route_${round}_$attempt.log [list detailed_route -output_drc $drc_report -verbose 1]
 } message]} {
   set stuck {}
-  set file [open $::env(LOG_DIR)/5_4_eco_route_$attempt.log]
+  set file [open $::env(LOG_DIR)/5_4_eco_route_${round}_$attempt.log]
   foreach line [split [read $file] \n] {
     if {![string match {*DRT-1231*} $line]} {
       continue
@@ -156,5 +159,5 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/$output.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc
