@@ -6,6 +6,10 @@ from bisect import bisect_left
 
 model_file, flat_file, mode, corner, load = sys.argv[1:6]
 load = float(load)
+
+# Judge setup, hold and the latest output to 2 ps, a fifth of the 10 ps hold uncertainty that
+# the constraints give every clock, so that a model error stays well inside the margin a top
+# level keeps for its own clock skew.
 tolerance = 2.0
 
 
@@ -26,6 +30,10 @@ model = {}
 combinational = 0
 text = open(model_file).read()
 for pin, body in re.findall(r'pin\("([^"]+)"\) \{(.*?)\n    \}', text, re.S):
+    # Read each output's table at the load plus the pin's own capacitance, as STA does. The writer
+    # gives the pin the capacitance of the block's net and indexes the table by the total load.
+    own = re.search(r"\n      capacitance : ([\d.]+);", body)
+    pin_load = load + (float(own.group(1)) if own else 0.0)
     for arc in re.findall(r"timing\(\) \{(.*?)\n      \}", body, re.S):
         kind = re.search(r"timing_type : (\w+);", arc).group(1)
         related = re.search(r'related_pin : "([^"]+)";', arc)
@@ -48,7 +56,7 @@ for pin, body in re.findall(r'pin\("([^"]+)"\) \{(.*?)\n    \}', text, re.S):
             clock_edge = "rise" if edge.group(1) == "rising" else "fall"
             for data_edge in ("rise", "fall"):
                 index, values = tables[f"cell_{data_edge}"]
-                model[("output", pin, clock, clock_edge, data_edge)] = interpolate(index, values, load)
+                model[("output", pin, clock, clock_edge, data_edge)] = interpolate(index, values, pin_load)
 
 # Read the flat figures, with the constraints' derates and without them
 flat = {"derated": {}, "plain": {}}
@@ -74,6 +82,7 @@ def optimism(kind, model_value, flat_value):
 
 rows = {}
 compared = set()
+beyond = []
 for key, value in flat["plain"].items():
     kind = key[0]
     model_key = ("output",) + key[1:] if kind.startswith("output") else key
@@ -89,6 +98,8 @@ for key, value in flat["plain"].items():
         gap = optimism(kind, model[model_key], flat[derates][key])
         if derates == "plain" and abs(gap) > tolerance:
             row["over"] += 1
+            if kind != "output_min":
+                beyond.append((abs(gap), gap, kind, key[2], f"{key[1]} ({key[3]} clock, {key[4]} data)"))
         if row[derates] is None or abs(gap) > abs(row[derates][0]):
             row[derates] = (gap, f"{key[1]} ({key[4]}){' est' if key in estimates else ''}")
 
@@ -127,6 +138,10 @@ for (kind, clock), row in sorted(rows.items()):
 if estimates:
     print(f"  SRAM: arcs whose worst path passes an SRAM, which has a typical view only, so they are estimates at {corner};"
           f" over: arcs beyond {tolerance} ps")
+for _, gap, kind, clock, where in sorted(beyond, reverse=True)[:10]:
+    print(f"  beyond {tolerance} ps: {kind} {clock} {where} {gap:.1f} ps")
+if len(beyond) > 10:
+    print(f"  beyond {tolerance} ps: {len(beyond) - 10} more")
 for key in flat_only[:5]:
     print(f"  in flat timing only: {' '.join(key)}")
 for key in model_only[:5]:

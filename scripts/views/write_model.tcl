@@ -16,6 +16,9 @@ puts "views: $mode model at the $corner corner"
 # port's driver to every arc
 read_sdc $::env(VIEWS_SDC)
 
-# Write the model. The writer leaves the constraints' derates out, so the model has none.
+# Write the model
+# The writer leaves the constraints' derates out. It gives each output pin the capacitance of
+# the block's net and builds the pin's table with that net as a capacitance alone, so the
+# transition at the pin is the driver's own and part of the wire's delay is lost.
 write_timing_model -library_name twinberry_l0p_${mode}_$corner -cell_name twinberry_l0p $::env(VIEWS_OUTPUT)
 puts "views: wrote [file tail $::env(VIEWS_OUTPUT)]"
