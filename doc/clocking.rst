@@ -249,9 +249,10 @@ Forwarded clocks
 ----------------
 
 ``fl_tx_clk`` and ``fl_rx_clk`` are tapped at the mux outputs, ahead of the lane gates and
-the tree, and each has a separate buffer chain to its pin. Both pins sit on the north edge
-at the boundary between RX and TX, straight north of the muxes, and each chain is about
-125 um long. During a rate change the forwarded clocks stop low for up to about 12 ns and
+the tree, and each is driven to its pin by one ``BUFx12f`` placed beside its mux. Both pins
+sit on the north edge at the boundary between RX and TX, straight north of the muxes, and
+each wire is about 125 um long. The TX buffer is LVT and the RX buffer SLVT. With SLVT on
+both, ``fl_tx_clk`` left the block about 2 ps too early at FF for the TX tree target below. During a rate change the forwarded clocks stop low for up to about 12 ns and
 resume at the new rate. In ``scan_shift`` they carry ``scan_clk``.
 
 The flit-layer port budgets count from M, the mean clock arrival at the block's port

@@ -76,36 +76,43 @@ file delete -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route.s
 set stem 5_route_pre_eco
 set figures [measure $stem 5_3_measure routed]
 
-# Repair one corner a round, in a session that loads only that corner
-# With both corners loaded, the lane clocks that the constraints generate on the mux outputs
-# get the slow corner's latency at the fast corner too, so a two-corner repair mends hold
-# ends that sign-off does not fail (647 buffers in the closure run). The slow corner goes
-# first, so that the fast corner's hold repair comes last and sees the slow corner's
-# buffers. Each round routes its changed nets and is measured at both corners. A corner is
-# not repaired twice in a row, since its second round would find what its first left.
+# Repair, route the changed nets and measure again, at most three rounds
+# A round repairs every corner that misses in one session, so that the changed nets are
+# routed once. With both corners loaded, the lane clocks that the constraints generate on
+# the mux outputs get the slow corner's latency at the fast corner too, and the repair mends
+# some hold ends that sign-off does not fail (647 buffers in the closure run). Repairing one
+# corner a round instead cost a routing pass a corner, and in the second full run the
+# router stopped three times with DRT-1231 after the first round's two buffers, which ended
+# the stage. A round that would repeat the corners of the last one stops the loop, since it
+# would find what the last one left.
 set max_rounds 3
 set round 0
-set last_corner ""
+set last_corners ""
 while {1} {
-  set corner ""
+  set corners {}
+  set repairs {}
   foreach candidate {slow fast} {
     set corner_repairs [repairs_of [dict get $figures $candidate]]
-    if {$candidate ne $last_corner && [llength $corner_repairs]} {
-      set corner $candidate
-      break
+    if {[llength $corner_repairs]} {
+      lappend corners $candidate
+      foreach repair $corner_repairs {
+        if {$repair ni $repairs} {
+          lappend repairs $repair
+        }
+      }
     }
   }
-  if {$corner eq "" || $round == $max_rounds} {
+  if {![llength $corners] || $round == $max_rounds || $corners eq $last_corners} {
     break
   }
-  set last_corner $corner
+  set last_corners $corners
   incr round
-  puts "eco: round $round, repair [join $corner_repairs {, }] at corner $corner"
-  set ::env(ECO_REPAIRS) $corner_repairs
+  puts "eco: round $round, repair [join $repairs {, }] with corners $corners loaded"
+  set ::env(ECO_REPAIRS) $repairs
   set ::env(ECO_INPUT) $stem
   set ::env(ECO_OUTPUT) 5_4_eco_$round
   set ::env(ECO_ROUND) $round
-  run_session eco_repair.tcl $corner 5_4_eco_repair_$round.log
+  run_session eco_repair.tcl $corners 5_4_eco_repair_$round.log
   set stem 5_4_eco_$round
   if {![file exists $::env(RESULTS_DIR)/$stem.odb]} {
     error "eco: round $round wrote no $stem.odb"

@@ -104,9 +104,11 @@ puts "eco_repair: [expr {$cells_after - [dict size $cells_before]}] cells added,
 global_route -end_incremental
 
 # Route the changed nets
-# On a routed block the router can stop in pin access with DRT-1231 on a pin of a net that
-# the repair did not touch. That net's wires are destroyed as well and routing starts again,
-# twice at most.
+# On a routed block the router can stop with DRT-1231 on a pin of a net that the repair did
+# not touch. In the second full run, destroying that net's wires and routing again stopped
+# on another net each time, ten minutes in. So after the first stop every signal and clock
+# wire is destroyed, and the router works from the global routing guides alone, as the
+# route stage does.
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt
 set attempt 1
 while {[catch {
@@ -137,8 +139,18 @@ while {[catch {
   if {$attempt > 2 || ![llength $stuck]} {
     error "eco_repair: detailed routing failed on attempt $attempt ($message)"
   }
-  puts "eco_repair: DRT-1231 on attempt $attempt, destroying the wires of $stuck"
-  destroy_wires $block $stuck
+  if {$attempt == 1} {
+    set signal_nets {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK}} {
+        lappend signal_nets [$net getName]
+      }
+    }
+    puts "eco_repair: DRT-1231 on attempt $attempt, destroying the wires of every signal and clock net"
+    puts "eco_repair: [destroy_wires $block $signal_nets] wires destroyed"
+  } else {
+    error "eco_repair: detailed routing from the guides stopped ($message)"
+  }
   incr attempt
 }
 if {![design_is_routed]} {
