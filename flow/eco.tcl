@@ -112,7 +112,11 @@ while {1} {
   set ::env(ECO_INPUT) $stem
   set ::env(ECO_OUTPUT) 5_4_eco_$round
   set ::env(ECO_ROUND) $round
-  run_session eco_repair.tcl $corners 5_4_eco_repair_$round.log
+  if {[catch {run_session eco_repair.tcl $corners 5_4_eco_repair_$round.log} message]} {
+    puts "eco: WARNING $message"
+    puts "eco: WARNING round $round failed, so the database before it passes on"
+    break
+  }
   set stem 5_4_eco_$round
   if {![file exists $::env(RESULTS_DIR)/$stem.odb]} {
     error "eco: round $round wrote no $stem.odb"
@@ -121,6 +125,9 @@ while {1} {
 }
 
 # Pass on the last database
+# A round whose routing fails leaves the database before it, whose misses are then left to
+# sign-off. In full-5 the router still left 411 violations (shorts and end-of-line spacing)
+# after every wire had been destroyed and routed again from the guides.
 # The database is copied as a file, never written from a session that extracted it:
 # extraction drops the router's patch wires, and a database written after it broke the
 # minimum-area, corner-spacing and via-enclosure rules by the thousand (run full-3, first

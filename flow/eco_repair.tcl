@@ -104,55 +104,13 @@ puts "eco_repair: [expr {$cells_after - [dict size $cells_before]}] cells added,
 global_route -end_incremental
 
 # Route the changed nets
-# On a routed block the router can stop with DRT-1231 on a pin of a net that the repair did
-# not touch. In the second full run, destroying that net's wires and routing again stopped
-# on another net each time, ten minutes in. So after the first stop every signal and clock
-# wire is destroyed, and the router works from the global routing guides alone, as the
-# route stage does.
+# On this routed block the router stops with DRT-1231 on pins of nets that the repair did not
+# touch. In full-5, destroying each such net's wires and routing again stopped on another
+# net three times, ten minutes into each attempt, and routing every net again from the
+# global routing guides left 411 violations. A stop therefore fails the round, and the ECO
+# stage passes on the database from before it.
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt
-set attempt 1
-while {[catch {
-  tee -file $::env(LOG_DIR)/5_4_eco_route_${round}_$attempt.log [list detailed_route -output_drc $drc_report -verbose 1]
-} message]} {
-  set stuck {}
-  set file [open $::env(LOG_DIR)/5_4_eco_route_${round}_$attempt.log]
-  foreach line [split [read $file] \n] {
-    if {![string match {*DRT-1231*} $line]} {
-      continue
-    }
-    foreach token [regexp -all -inline {\S+} $line] {
-      # Try the name as printed, plain, and with the database's escaped brackets in the cell name
-      set token [string trim $token {()'".,:;}]
-      set plain [string map {\\ {}} $token]
-      set escaped [string map {[ \\[ ] \\]} [file dirname $plain]]/[file tail $plain]
-      foreach name [list $token $plain $escaped] {
-        set iterm [$block findITerm $name]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          lappend stuck [[$iterm getNet] getName]
-          break
-        }
-      }
-    }
-  }
-  close $file
-  set stuck [lsort -unique $stuck]
-  if {$attempt > 2 || ![llength $stuck]} {
-    error "eco_repair: detailed routing failed on attempt $attempt ($message)"
-  }
-  if {$attempt == 1} {
-    set signal_nets {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {SIGNAL CLOCK}} {
-        lappend signal_nets [$net getName]
-      }
-    }
-    puts "eco_repair: DRT-1231 on attempt $attempt, destroying the wires of every signal and clock net"
-    puts "eco_repair: [destroy_wires $block $signal_nets] wires destroyed"
-  } else {
-    error "eco_repair: detailed routing from the guides stopped ($message)"
-  }
-  incr attempt
-}
+tee -file $::env(LOG_DIR)/5_4_eco_route_$round.log [list detailed_route -output_drc $drc_report -verbose 1]
 if {![design_is_routed]} {
   error "eco_repair: the design has unrouted nets"
 }
@@ -161,7 +119,7 @@ if {![design_is_routed]} {
 set file [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
-puts "eco_repair: $violations routing violations after $attempt attempt(s)"
+puts "eco_repair: $violations routing violations"
 if {$violations > 0} {
   error "eco_repair: detailed routing left $violations violations"
 }
