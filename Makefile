@@ -69,15 +69,19 @@ sign-off: $(FLOW_STAMPS)/final.done
 release: $(FLOW_STAMPS)/final.done
 	signoff run $(SIGNOFF_CONFIG) -j 12 --release --out build/signoff/release
 
+# Run every check even when one fails, and fail at the end
 checks: $(FLOW_STAMPS)/final.done
-	scripts/check_floorplan.sh $(PLACED_ODB)
-	CHECK_LATER=1 scripts/check_floorplan.sh $(FINAL_ODB)
-	scripts/slvt_share.sh $(FINAL_ODB)
-	scripts/scan_shift.sh $(FINAL_ODB)
-	scripts/reset_sim.sh
-	scripts/clock_report.sh --odb $(FINAL_ODB)
-	scripts/gate_rate.sh $(FINAL_ODB)
-	scripts/mux_runt.sh
+	@failed=""; \
+	scripts/check_floorplan.sh $(PLACED_ODB) || failed="$$failed floorplan-placed"; \
+	CHECK_LATER=1 scripts/check_floorplan.sh $(FINAL_ODB) || failed="$$failed floorplan-final"; \
+	scripts/slvt_share.sh $(FINAL_ODB) || failed="$$failed slvt-share"; \
+	scripts/scan_shift.sh $(FINAL_ODB) || failed="$$failed scan-shift"; \
+	scripts/reset_sim.sh || failed="$$failed reset-sim"; \
+	scripts/clock_report.sh --odb $(FINAL_ODB) || failed="$$failed clock-report"; \
+	scripts/gate_rate.sh $(FINAL_ODB) || failed="$$failed gate-rate"; \
+	scripts/mux_runt.sh || failed="$$failed mux-runt"; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; \
+	echo "checks: PASS"
 
 # Build the hand-off views of the routed block in build/views, and check them (make -j4)
 views: $(VIEWS_FILES)
