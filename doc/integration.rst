@@ -318,17 +318,24 @@ test mode must accept ``scan_clk`` on the forwarded clocks during scan shift.
 What is open
 ------------
 
-Release 1.0 passes the sign-off command (closure pass, *Release 1.0* run record), and
-these items bear on integration:
+Release 1.1 (full-5, *Release 1.1* run record) is not signed off, and these items bear on
+integration:
 
-- A design fault in RX alignment corrupts a flit when the first word of the first flit
-  after training votes to ALIGN on one lane. Bench run ``df`` from one seed shows it, on
-  the RTL and on both netlists. A fix at the RX lane front has passed the bench in RTL and
-  has not been through the flow.
-- The Liberty models give output delays up to 21.5 ps early at SS, because the model
-  writer leaves out the wire from each output's driver to its pin, and they carry no
-  derates. Time the block's outputs flat, or add that margin.
-- Hold at FF is under 7 ps in every mode at sign-off (worst +1.7 ps in ``scan_shift``),
-  so a top level that clocks the block later than its model assumes will need hold
-  repair on its side.
-- At FF the window for the flit layer's TX tree starts 0.2 ps above its 46 ps target.
+- Hold in ``scan_shift`` misses at seven scan inputs of the RX lane chains, by up to 27.0
+  ps at SS, 17.8 ps at TT and 15.2 ps at FF (``scan_in[10]`` to the first flop of its chain
+  at worst). Shift at the top must either drive those inputs later than scan_clk's mean
+  arrival in the block by that much, or wait for a block that mends them. Every functional
+  mode meets setup and hold at every corner.
+- Functional hold at FF is +2.3 ps at worst (``func_g6`` and ``func_g5``), so a top level
+  that clocks the block later than its model assumes will need hold repair on its side.
+- The Liberty models give the latest output delay up to 8.4, 8.8 and 9.0 ps early at SS,
+  TT and FF, on ``fl_tx_clk``, ``fl_rx_clk``, ``pipe_rate`` and ``fl_tx_ready``, because
+  the model writer takes the net from each output's driver to its pin as a capacitance
+  alone, and they carry no derates. Time the block's outputs flat, or add that margin.
+  The forwarded clocks reach their pins with a transition of about 78 ps at SS in flat
+  timing, since their buffers stand beside the muxes, about 128 um away.
+- The RX lane front can mark a lane failed after an IDLE word two bits off the header ahead
+  of a training ALIGN, which caps the width until the next alignment that includes the lane
+  (found with a scratch bench, not yet fixed).
+- The clock report's bound on the PIPE RX registers' clock arrival is missed by 1.7 ps at
+  SS; sign-off's hold on the PIPE RX inputs passes.

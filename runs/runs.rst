@@ -30,6 +30,10 @@ probe-1     global route, one       5005373    -104.2    -104      +10.0      0 
 probe-2     clock tree              5005373    +2.3      0         +0.0       n/a       n/a    n/a          closure_pass.rst
 closure     ECO, GDS, sign-off,     8c14ffb    +32.1     0         +1.7       0         0      16,601       closure_pass.rst
             release bars
+full-5      routed; ECO stopped     9c056b0    +13.1     0         -11.2      0         0      n/a          release_1_1.rst
+            (DRT-1231)
+full-5b     GDS, sign-off (ECO      9c056b0    +13.1     0         -27.0      0         0      16,590       release_1_1.rst
+            passed over)
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -55,3 +59,10 @@ global-route passes, and stopped after the tree. The closure row is its sign-off
 over every mode and corner, at scan_shift FF), and its area the final floorplan check's
 (9,930 um2 of cells with taps and 6,671 um2 of macros). ``runs/signoff.csv`` holds the main
 figures of the closure's sign-off run, written by ``signoff run --record``.
+
+full-5 read 4e2a015 (RTL of 9c056b0) from an empty build folder; its row is the ECO stage's
+own measurement of the routed database (worst of both corners, hold at FF), before both
+forms of the stage stopped. full-5b is the same database taken through the final stage
+when the ECO stage of 57392ef passes it on; its row is its sign-off's (hold the worst over
+every mode and corner, at scan_shift SS), and its area the final floorplan check's (9,919
+um2 of cells with taps and 6,671 um2 of macros).

@@ -8,106 +8,135 @@ and rate with the link partner from a small RV32I sequencer on the APB clock. It
 flat block, `twinberry_l0p`, on ASAP7 at a 1.0 GHz lane clock (SS, 0.63 V, 100 C), in the
 modes func_g6, func_g5 and scan_shift.
 
-![routed layout of the closure pass](runs/routed.png)
+![routed layout of full-5](runs/routed.png)
 
-**Status: release 1.0 passes the sign-off command, but the block is not ready for
-hand-off.** Release 1.0 is commit 6b04c53 (RTL, constraints and flow of 50c2baf, with one
-RTL change after the freeze, *Twinberry-L0P specification*, 'RTL freeze'). Its closure pass
-went from RTL to GDS in one make run from an empty build folder (1 h 58 min on 8 threads),
-and `signoff run signoff/twinberry_l0p.toml -j 11 --record` on that database gave
-**SIGNOFF PASS** (28 checks, `runs/signoff.csv`), and the release run on the same database
-(`--release`) gave SIGNOFF PASS too (29 checks, the record check among them). A second draw of the
-sampled checks (`--seed 2`) on the same database fails two: gatesim, where bench run `df`
-from one random start delivers a corrupted flit, a design fault in RX alignment that is
-older than the freeze and also fails on the RTL, and mutants, with 25 of 30 caught against
-the 85% bar. Two own checks fail as well (below). The records are `runs/closure_pass.rst`
-and `runs/release_1_0.rst`; every figure names its run and the commit whose files made it.
-CI's dry run of 0a3f5b0 from a clean clone with an empty HOME passed in 13 min 44 s; later
-commits change only documents and run records.
+**Status: release 1.1 is not signed off.** On full-5's routed database the sign-off
+command passes 27 checks and fails one, slack: seven scan inputs of the RX lane chains miss
+hold in scan_shift by up to 27.0 ps at SS (`signoff/pending`). Every functional mode meets
+setup and hold at every corner, and a second draw of the sampled checks (`--seed 2`) passes
+gatesim, rtl and mutants.
 
-The commits after 6b04c53 add records, documents and the `release` target and change no
-input of the flow, so the head of main rebuilds release 1.0: `make -k signoff` (the flow,
-the sign-off command with `-j 12 --record`, and the own checks), then `make release` (the
-release bars) and `make -j3 views views-check`.
+Release 1.1 is full-5, one make run from an empty build folder in a checkout where the lock
+check runs. Its RTL, constraints and flow to the routed database are those of 4e2a015, with
+three RTL changes after the freeze (*Twinberry-L0P specification*, 'RTL freeze'). Both
+forms of its ECO stage stopped in routing, and the make run was resumed at 57392ef, whose
+ECO stage passes the routed database on when a round cannot be routed
+(`runs/release_1_1.rst`). The make run's `signoff run signoff/twinberry_l0p.toml -j 12
+--record` gave **SIGNOFF FAIL** (`runs/signoff.csv`), so `make release` was not run.
+Release 1.0 (`runs/closure_pass.rst`, `runs/release_1_0.rst`) passed the sign-off command
+but carried the RX alignment fault that release 1.1 fixes. Every figure names its run and
+the commit whose files made it. XXCI
+
+The head of main rebuilds release 1.1: `make -k signoff` (the flow, the sign-off command
+with `-j 12 --record`, and the own checks); its ECO stage now tries one round and then
+passes the routed database on, as the resumed run did. `make release` applies the release
+bars, and `make -j3 views views-check` builds and checks the views.
 
 ## Targets
 
-Figures are the closure pass's (release 1.0, 6b04c53) unless the row says otherwise.
+Figures are full-5's (release 1.1) unless the row says otherwise.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| flit interval at Gen6 x8 | 4 cycles | 4.0 | bench `workload`, sign-off of closure |
-| flit interval at Gen6 x1 | 32 cycles | 32.0 | bench `g6_x1`, sign-off of closure |
-| flit input to PIPE output at x8 | 4 cycles | 3 worst (2 without a DF set) | bench, sign-off of closure |
-| NAK to first replayed beat | 7 cycles | 7 worst; 7 proved at x8 at both rates by the pipeline model, with the MARK pair of a width switch | bench, sign-off of closure; `make model`, 5005373 |
-| coverage | 90% of lines and branches | 99.87% lines, 99.41% branches | sign-off of closure |
-| mutants | 85% of all, 70% in control | 29 of 30, 19 of 20; the `--seed 2` draw 25 of 30 (miss), 17 of 20 | sign-off of closure |
-| cells | about 50,000 planned | 60,164 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3; 72,631 standard cells routed, 11,803 of them hold buffers (18,126 in full-4) | closure |
-| lane clock, setup at SS | 1.0 GHz | setup passes in every mode and corner, worst +32.1 ps (func_g6, SS) | sign-off of closure |
-| hold at every corner, every mode | no violation | passes everywhere, worst +1.7 ps (scan_shift, FF); `pipe_phy_status` in shift +108.9 ps at FF (-108.6 in full-4) | sign-off of closure |
-| utilization | 50% | 51.9% routed (cells, taps and macros) | closure |
-| outline | 2:1, long edges north and south; die area at most 33,647 um2 | core 253.15 x 126.36 um; die 257.47 x 130.68 um, 33,646 um2 | sign-off of closure |
-| M7 reservation | one track in three | 1,341 of 4,023 M7 tracks blocked, none open, no supply on them | closure, floorplan check |
-| SLVT share | at most 32% of cells | passes | closure |
-| clock slew | 60 ps at TT | 35.6 ps, 0 of 11,407 register clock pins over (78.9 ps and 7 over in full-4) | sign-off of closure |
-| lane-clock skew over both trees | 80 ps | 40.8 ps SS, 41.9 ps FF | closure, clock report |
-| insertion delay | 350 ps | up to 323.3 ps at SS | closure, clock report |
-| PIPE RX registers against R7's hold bound | 290 ps at Gen6 | 284.6 ps at SS | closure, clock report |
-| forwarded clocks | pin and flit-layer tree windows derived in *Twinberry-L0P clocking*, 'Forwarded clocks' | every pin window met; the TX tree window at FF starts 0.2 ps above its 46 ps target (miss) | closure, clock report |
-| detailed routing | no violation | 0 violations, 487,674 um, 770,001 vias | closure |
-| static IR drop | 3% per rail | VDD 2.39%, VSS 1.93% at 62.07 mW on the workload (the macros' share is their stated power, so both are estimates) | sign-off of closure |
-| scan shift through 16 chains | every chain flushes | passes, 11,345 flops | closure |
-| gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passes on the final netlist: 20 switches (one at x1 inside an x8 to x1 to x8 change with replays pending), 100,451 pulses at each mux output, narrowest 0.500 ns | closure |
-| link-reset runt test | no runt | passes | closure |
-| sign-off | SIGNOFF PASS in all modes | SIGNOFF PASS; the `--seed 2` draw fails gatesim and mutants | closure |
+| flit interval at Gen6 x8 | 4 cycles | 4 | bench `workload`, sign-off of full-5 |
+| flit interval at Gen6 x1 | 32 cycles | 32 | bench `g6_x1`, sign-off of full-5 |
+| flit input to PIPE output at x8 | 4 cycles | 2 (sign-off's figure; the bench printed 3 worst with a DF set in the closure pass) | sign-off of full-5 |
+| NAK to first replayed beat | 7 cycles | 6 (sign-off's figure); 7 proved at x8 at both rates by the pipeline model, with the MARK pair of a width switch | sign-off of full-5; `make model`, 5005373 |
+| coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | sign-off of full-5 |
+| mutants | 85% of all, 70% in control | 29 of 30, 19 of 20; the `--seed 2` draw passes (28 of 30 and 17 of 20 by the design's own bench alone; the extra bench catches the rest of the 30) | sign-off of full-5 |
+| cells | about 50,000 planned | 60,919 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3; 72,060 standard cells routed, 10,597 of them hold buffers (11,803 in the closure pass) | full-5 |
+| lane clock, setup at SS | 1.0 GHz | setup passes in every mode and corner, worst +13.1 ps (func_g6, SS) | sign-off of full-5 |
+| hold at every corner, every mode | no violation | **miss**: scan_shift -27.0 ps SS, -17.8 TT, -15.2 FF, 7 ends, all scan inputs of RX lane chains; every functional mode passes | sign-off of full-5 |
+| utilization | 50% | 51.9% routed (cells, taps and macros) | full-5, floorplan check |
+| outline | 2:1, long edges north and south; die area at most 33,647 um2 | core 253.15 x 126.36 um; die 257.47 x 130.68 um, 33,646 um2 | sign-off of full-5 |
+| M7 reservation | one track in three | 1,341 of 4,023 M7 tracks blocked, none open, no supply on them | full-5, floorplan check |
+| SLVT share | at most 32% of cells | 1.45% | full-5 |
+| clock slew | 60 ps at TT | passes (clocks check, 39 of 39) | sign-off of full-5 |
+| lane-clock skew over both trees | 80 ps | 36.6 ps SS, 45.3 ps FF | full-5, clock report |
+| insertion delay | 350 ps | up to 296.5 ps at SS | full-5, clock report |
+| PIPE RX registers against R7's hold bound | 290 ps at Gen6 | **miss**: 291.7 ps at SS (284.6 in the closure pass) | full-5, clock report |
+| forwarded clocks | pin and flit-layer tree windows derived in *Twinberry-L0P clocking*, 'Forwarded clocks' | every window met; TX tree window at FF 37.7 to 57.5 ps around its 46 ps target (46.2 to 66.1 in the closure pass) | full-5, clock report |
+| detailed routing | no violation | 0 violations, 492,452 um, 772,953 vias | full-5 |
+| static IR drop | 3% per rail | passes at 61.96 mW on the workload (the macros' share is their stated power, so both are estimates) | sign-off of full-5 |
+| four-state reset simulation | no unknown output after reset | passes on the RTL and on the synthesized netlist (18,099 failures on the netlist of release 1.0) | full-5 |
+| scan shift through 16 chains | every chain flushes | passes, 11,393 flops | full-5 |
+| gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passes on the final netlist: 20 switches (one inside an x8 to x1 to x8 change with replays pending), 100,451 pulses at each mux output, narrowest 0.500 ns, 17,628 design and 18,986 partner flits in order | full-5 |
+| link-reset runt test | no runt | passes | full-5 |
+| sign-off | SIGNOFF PASS in all modes | **SIGNOFF FAIL**, 27 checks pass, slack fails (the hold misses above); the `--seed 2` draw passes gatesim (24 of 24), rtl and mutants | full-5 |
 
 ## What is closed
 
 - Specification, interface, clocking, floorplan, integration and review documents, with
   each review finding naming the test or run that covers it; the outline derived from the
   measured area.
-- The testbench: twelve runs in sign-off and two more (`shed`, `sweep`) in coverage and
-  mutants; each negotiated width step is bounded by one negotiation time-out, and the
-  partner checks that the design's MARK pair follows its WACK. The RX lane fault that
-  `shed` found (a shed lane retired on MARK copy 0 fell out of step and misframed a flit)
-  is fixed in 8c14ffb.
-- Both sign-off misses of full-4 are closed at their cause: shift hold on
-  `pipe_phy_status` (the flow counts it from the catch register's clock pin) and clock
-  slew at TT (each macro has a clock buffer of its own).
-- The flow repairs timing one corner a session after the tree and after global routing;
-  the ECO stage routes only the nets that its repair changes (29 minutes against 70) and
-  measures its result at each corner; the clock report runs at the tree at SS, TT and FF.
-- Hold buffers: 11,803 against 18,126 in full-4, by class in `runs/closure_pass.rst`.
-- The hand-off views build from the Makefile (`make views`), and the LEF, GDS and the
-  three stand-alone SDCs pass their checks (`make views-check`).
+- The RX alignment fault that the second draw of release 1.0 found: a flit word that looked
+  like ALIGN at a lane front while the framing still noted training opened a window and
+  overflowed the deskew FIFOs. Each lane now follows the Gen6 flits in its raw stream
+  (6c697ca). Bench run `first_flit` puts such a word into the first flit after training on
+  every lane at every width, in the first word behind a DF and in every later word without
+  one; it fails on the RTL before the change with seeds 1, 2, 3 and 8 and passes after it.
+- The five survivors of release 1.0's `--seed 2` mutant draw are caught by new checks
+  (the IDLE header sweep of `first_flit`, an up test of the width policy in `g6_x1`, a bank
+  check of the instruction memories), `tb/README.rst`.
+- The four-state reset simulation of the synthesized netlist: the `LINK_CMD` toggles take
+  their write as an XOR term, which synthesis builds with the reset after the multiplexer
+  (9c056b0). The simulation passes on the netlist of full-5.
+- The forwarded TX clock's buffer is LVT, so the TX flit-layer tree target lies inside its
+  window at FF (37.7 to 57.5 ps around the 46 ps target in full-5).
+- The view check reads each output table at the constraints' load plus the pin's own
+  capacitance, as STA does; release 1.0's 21.5 ps was mostly that.
+- The testbench: twelve runs in sign-off and three more (`shed`, `sweep`, `first_flit`) in
+  coverage and mutants; the flow repairs timing one corner a session after the tree and
+  after global routing; the clock report runs at the tree at SS, TT and FF; the hand-off
+  views build from the Makefile.
 - Own checks, each seen to fail once on a bad input: floorplan and scan structure, SLVT
   share, scan shift, four-state reset simulation, clock report, gate-level rate-change
   test, link-reset runt test, and the view checks.
 
 ## What is open
 
-- A design fault in RX alignment (`runs/closure_pass.rst`, sign-off): the first word of
-  the first flit after training can vote to ALIGN on one lane and open an alignment window
-  before the destriper clears `training_seen`, and the deskew FIFOs then drop a word on
-  every lane. Bench run `df` with `+verilator+seed+8` shows it on the RTL and on both
-  netlists. A lane-front fix passed every bench run in RTL and has not been through the
-  flow; no directed run reaches the fault on every seed.
-- The `--seed 2` draw's mutants: 25 of 30 caught (85% needed).
-- The four-state reset simulation fails on the synthesized netlist, from the pessimism of
-  three command toggles whose reset synthesis folded into their feedback; forced to 0 or
-  1 in reset, the run passes.
-- The clock report's TX flit-layer tree window at FF misses its target by 0.2 ps.
-- The hand-off Liberty models fail their comparison with flat timing: output delays up to
-  21.5 ps early at SS, because `write_timing_model` leaves out the wire from the output
-  driver to the pin; the models also carry no derates (`runs/release_1_0.rst`).
-- The ECO stage repairs in one session with every corner that misses, which gives the
-  lane clocks mixed latencies again: it added 647 hold buffers in the closure pass, about
-  600 of them on ends that neither corner alone fails.
+- The RX lane change has a weakness under bit errors, found with a scratch copy of the
+  bench and not in the committed one. A lane takes an IDLE word whose header is two bits
+  off as a flit start and then finds no ALIGN for 32/W - 1 words, so with such an error on
+  the IDLE ahead of a training ALIGN that lane misses the window and is marked failed,
+  which caps the width until the next alignment that includes it (the RTL before the change
+  passed the same errors). The TX sends a DF ahead of any flit whose first word is within
+  two bits of the header, so a lane could start a flit only on a word three or more bits
+  off; that change has not been made or run.
+- The Liberty models fail their comparison with flat timing by up to 8.5, 8.9 and 9.1 ps
+  (SS, TT, FF) on the latest output delay, mostly on `fl_tx_clk`, `fl_rx_clk` and
+  `pipe_rate` (release 1.0's views; full-5's views: 8.4, 8.8 and 9.0 ps). `write_timing_model` takes the net from an
+  output's driver to its pin as a capacitance alone, and the forwarded clocks' buffers
+  stand beside their muxes at the south edge, about 128 um from their pins, where flat
+  timing gives `fl_tx_clk` a transition of 77.7 ps at SS against the model's 24.6.
+- Hold in scan_shift misses at seven scan inputs of RX lane chains (`signoff/pending`,
+  `runs/release_1_1.rst`). Shift counts the scan inputs from scan_clk's mean arrival, which
+  lies at a TX register (277.6 ps at SS), while the flow counts the RX chains from their
+  lane copy less 25 ps, an offset taken from full-4's means; the capturing RX lane flop is
+  clocked at 348.5 ps, so the flow saw -9.1 ps where sign-off sees -27.0. The ECO stage that
+  would have mended the flow's view stopped on DRT-1231 (next item). The flow's reference for
+  these inputs should follow the one that sign-off computes, which needs a run from the
+  clock tree.
+- The ECO stage cannot route its repairs on full-5's routed block. Repairing one corner a
+  round, the router stopped three times with DRT-1231 on untouched nets after the first
+  round's two buffers; repairing both corners in one session (686 cells, with the lane
+  clocks' mixed latencies that one corner a session avoids) it stopped on the same SE pin
+  of an RX egress flop, and a route of every net from the guides then left 411 violations.
+  The stage now passes on the routed database when a round fails. One site of placement
+  padding around each new cell did not help: a trial of the stage with it on the same
+  database stopped on the same pin, and the cause is not known.
+- The clock report's PIPE RX bound misses by 1.7 ps at SS (291.7 ps against 290, at
+  `u_rx_path.g_lane[6].u_lane.elec_idle`); sign-off's hold on the PIPE RX inputs passes.
 - The PIPE budgets count from the lane clocks at the mux outputs, 98 ps after the pclk pin
   at SS; counted from the pin, both directions still pass (full-4's database).
-- Three survivors of the default mutant draw are argued in `tb/README.rst`; the arguments
-  for two rest on reading the RTL. The drc check draws 73 of 364 windows a run, and no
-  other draw of them has been run on the closure database.
+- Mutants: the default draw on full-5 leaves the OS strobe mutant, argued in `tb/README.rst`,
+  and in control the lost reset of `train_partner` in the TX scheduler, which is not argued. The header
+  and scan-clock mutants of the second draw are caught only by the extra bench, which does
+  not count at a release.
+- With the firmware loaded 360 ns later than the bench does, `workload` asked for x4 early
+  on both RTLs (B is 0 before the first flit); the bench's start-up was left as it is.
+- The drc check draws 73 of 364 windows a run, and no other draw of them has been run on
+  the full-5 database.
 
 ## Using it
 
