@@ -25,7 +25,8 @@ ECO stage passes the routed database on when a round cannot be routed
 --record` gave **SIGNOFF FAIL** (`runs/signoff.csv`), so `make release` was not run.
 Release 1.0 (`runs/closure_pass.rst`, `runs/release_1_0.rst`) passed the sign-off command
 but carried the RX alignment fault that release 1.1 fixes. Every figure names its run and
-the commit whose files made it. XXCI
+the commit whose files made it. CI's dry run of 20fea81 from a clean clone with an empty
+HOME passed in 15 min 7 s; later commits change only documents.
 
 The head of main rebuilds release 1.1: `make -k signoff` (the flow, the sign-off command
 with `-j 12 --record`, and the own checks); its ECO stage now tries one round and then
