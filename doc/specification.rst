@@ -34,7 +34,7 @@ none. The outline at freeze is a core of 253.152 x 126.36 um inside a die of 257
 130.68 um. A later RTL change needs a reason from a report, a review or a failing test,
 and names it.
 
-Three changes have followed the freeze. The RX lane front retired a shed lane on MARK copy 0,
+Four changes have followed the freeze. The RX lane front retired a shed lane on MARK copy 0,
 after which the lane no longer held the others in lockstep. At Gen5 with that lane skewed
 by two lane cycles, its stall fell between the two copies, the lane fell a word behind,
 and the destriper framed copy 1 against a stale word as a flit, which reached ``fl_rx``
@@ -56,6 +56,13 @@ the reset of the three ``LINK_CMD`` toggles into both arms of a multiplexer that
 state selects, which holds an unknown state through reset in simulation, although any real
 state resets. The toggles now take their write as an XOR term with no enable, an
 equivalent form that synthesis builds with the reset after the multiplexer.
+
+A fourth change narrows the second. A lane took any word that was not an OS header as the
+start of a flit, so an IDLE with two header bits in error just ahead of a training ALIGN
+hid that ALIGN, and the lane was marked failed. The bench run ``first_flit`` sends such an
+IDLE on each lane at x8, x4, x2 and x1 and fails on the RTL before this change, with no
+link after the retraining at x8. A lane now starts a flit only on a word three or more
+bits from the header, since the TX puts a DF ahead of any closer one.
 
 Units
 -----
@@ -308,7 +315,9 @@ Which lanes may open a window depends on the state of the RX:
 
 At Gen6 each lane also follows the flits in its raw stream, and finds no ALIGN inside one.
 A flit takes 32/W lane words on each lane at width W, and starts either with the word after
-a DF set or with a word that is not an OS header. The framed stream notes the end of
+a DF set or with a word whose header field is three or more bits from the OS header, since
+the TX sends a DF ahead of any flit whose first lane word comes closer. A word one or two
+bits off, such as an IDLE damaged on the line, starts no flit. The framed stream notes the end of
 training only once the first flit reaches it, several lane cycles after the lane front, so
 without this a word of that flit that looks like ALIGN would open a window, stall the
 lanes and overflow the deskew FIFOs. Data inside a flit that looks like ALIGN therefore

@@ -52,7 +52,9 @@ module l0p_rx_lane #(
   logic [1:0]  in_sync;
 
   logic [15:0] header_diff;
+  logic [15:0] header_diff_less;
   logic        header_near;
+  logic        header_close;
   logic        gen5_os;
   logic        in_header;
   logic        in_block_start;
@@ -111,7 +113,9 @@ module l0p_rx_lane #(
 
   // recognize an OS header
   assign header_diff = in_data[15:0] ^ OS_HEADER;
-  assign header_near = (header_diff & (header_diff - 16'd1)) == 16'd0;
+  assign header_diff_less = header_diff & (header_diff - 16'd1);
+  assign header_near = header_diff_less == 16'd0;
+  assign header_close = (header_diff_less & (header_diff_less - 16'd1)) == 16'd0;
   assign gen5_os = in_start && in_sync == 2'b01;
   assign in_header = rate_local ? gen5_os : header_near;
   assign in_block_start = rate_local ? in_start : 1'b1;
@@ -146,8 +150,10 @@ module l0p_rx_lane #(
   // ALIGN opens no window. The framing notes training until the first flit
   // start reaches it, several lane cycles after the lane front, and a window
   // opened then stalls every lane and overflows the deskew FIFOs. The block
-  // after a DF is a flit whatever it holds, and any other flit starts with a
-  // word that is not an OS header.
+  // after a DF is a flit whatever it holds. Any other flit starts with a word
+  // three or more bits from the OS header, because a closer one is sent behind
+  // a DF, so an IDLE with two header bits in error starts no flit and hides no
+  // ALIGN behind it.
   assign flit_words = 6'd32 >> width;
 
   always_ff @(posedge gclk) begin
@@ -158,7 +164,7 @@ module l0p_rx_lane #(
         flit_left <= flit_left - 6'd1;
       end else if (in_os && in_type == TYPE_DF) begin
         flit_left <= flit_words;
-      end else if (!in_os) begin
+      end else if (!header_close) begin
         flit_left <= flit_words - 6'd1;
       end
     end

@@ -169,17 +169,65 @@ if {$shift} {
 }
 
 # Shift budgets in the flow
-# In shift the data ports count from the mean clock arrival over every register. In the flow,
-# after its tree, the lane registers hang on the generated scan clocks of the muxes and
-# scan_clk clocks only the sequencer, so the flow takes each group of ports from the mean of
-# the registers that capture it, moved by the distance to the mean over every register, with
-# margin. In the third full pass the RX lane registers' mean lay 22.9 ps (SS) and 14.8 ps
-# (FF) after that mean, the TX lanes' 3.3 and 2.4 ps, and the sequencer's 90.2 and 59.0 ps
-# before it. The offsets of -50 and -25 ps taken before were worth about 2,200 hold buffers
-# there, by the routed slacks.
+# In shift the data ports count from the mean scan_clk arrival over every register. In the
+# flow, after its tree, the lane registers hang on the generated scan clocks of the muxes and
+# scan_clk clocks only the sequencer, so the flow finds that mean over all three clocks and
+# counts from the register nearest it, as shift does. Offsets from each group's own mean
+# missed it in full-5: the RX lane registers lay 43 ps after it at SS, not the 25 ps
+# allowed, and 7 scan inputs failed shift hold by up to 27.0 ps.
+proc shift_reference {} {
+  ::clock_arrival::measure scan_clk
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set times {}
+  foreach clock {scan_clk rx_lclk_scan tx_lclk_scan} {
+    if {![dict exists $latencies $clock]} {
+      error "shift_reference: $clock reaches no register"
+    }
+    dict for {pin corners} [dict get $latencies $clock] {
+      dict for {corner time} $corners {
+        dict lappend times $corner $time
+      }
+    }
+  }
+  set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+
+  # Take the rising register nearest the mean at every corner
+  set best ""
+  foreach clock {scan_clk rx_lclk_scan tx_lclk_scan} {
+    dict for {pin corners} [dict get $latencies $clock] {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $clock]} {
+        continue
+      }
+      set off 0
+      dict for {corner time} [dict get $rising $clock] {
+        set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+      }
+      if {$best eq "" || $off < $best_off} {
+        set best [list -clock $clock -reference_pin $pin]
+        set best_off $off
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "shift_reference: no register rises near the mean scan clock arrival"
+  }
+  puts "shift_reference: [sta::get_full_name [lindex $best 3]] on [lindex $best 1],\
+    [format %.1f [sta::time_sta_ui $best_off]] ps from the mean"
+  return $best
+}
+
+# Apply a shift budget from the reference with an offset in ps
+proc shift_budget {direction reference offset ports} {
+  set period [dict get $::periods scan_clk]
+  set_${direction}_delay {*}$reference -add_delay -min $offset $ports
+  set_${direction}_delay {*}$reference -add_delay -max [expr {$offset + 0.4 * $period}] $ports
+}
+
 if {$mode eq "flow" && $tree_built} {
-  port_budget input rx_lclk_scan mean -0.25 40 [get_ports {pipe_rx_* fl_rx_ready fl_ack_*}] 1
-  port_budget input tx_lclk_scan mean -0.1 40 [get_ports {fl_tx_data* fl_tx_valid fl_tx_backlog*}] 1
+  set shift_from [shift_reference]
+  shift_budget input $shift_from 0 [get_ports {pipe_rx_* fl_rx_ready fl_ack_*}]
+  shift_budget input $shift_from 0 [get_ports {fl_tx_data* fl_tx_valid fl_tx_backlog*}]
   port_budget output scan_clk mean -1 40 [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}] 1
 
   # Shift counts pipe_phy_status from pclk_g6's mean arrival, which lies by the root with the
@@ -209,13 +257,17 @@ if {$mode in {func_g6 func_g5 flow}} {
 if {$mode ni {func_g6 func_g5}} {
   set add [expr {$mode eq "flow"}]
   if {$mode eq "flow" && $tree_built} {
-    # After the tree scan_clk reaches only the sequencer, 59 to 90 ps before the mean over
-    # every register, so the scan inputs of the lane chains take their shift budget from
-    # their lane copy, as the data ports above do
-    set shift_references [dict create apb {scan_clk 0} rx {rx_lclk_scan -0.25} tx {tx_lclk_scan -0.1}]
+    # The scan inputs of the lane chains count from the shift reference too, 25 ps early.
+    # Their hold fell by up to 20 ps from the global routes to the routed wires in full-5,
+    # against the 10 ps of the repair margin. The sequencer's chains keep scan_clk's own
+    # mean, 59 to 90 ps before the reference.
     for {set chain 0} {$chain < [llength $scan_chain_domains]} {incr chain} {
-      lassign [dict get $shift_references [lindex $scan_chain_domains $chain]] clock offset
-      port_budget input $clock mean $offset 40 [get_ports "scan_in\[$chain\]"] 1
+      set port [get_ports "scan_in\[$chain\]"]
+      if {[lindex $scan_chain_domains $chain] eq "apb"} {
+        port_budget input scan_clk mean 0 40 $port 1
+      } else {
+        shift_budget input $shift_from -25 $port
+      }
     }
   } else {
     port_budget input scan_clk mean 0 40 [get_ports scan_in*] $add
