@@ -60,9 +60,14 @@ equivalent form that synthesis builds with the reset after the multiplexer.
 A fourth change narrows the second. A lane took any word that was not an OS header as the
 start of a flit, so an IDLE with two header bits in error just ahead of a training ALIGN
 hid that ALIGN, and the lane was marked failed. The bench run ``first_flit`` sends such an
-IDLE on each lane at x8, x4, x2 and x1 and fails on the RTL before this change, with no
-link after the retraining at x8. A lane now starts a flit only on a word three or more
-bits from the header, since the TX puts a DF ahead of any closer one.
+IDLE on each lane at x8, x4, x2 and x1 and fails on the RTL before this change, the design
+retraining after the first damaged IDLE at x8. A lane now starts a flit only on a word
+three or more bits from the header, since the TX puts a DF ahead of any closer one. That
+form alone failed the bench run ``skew`` (seed 1): a retrain command set the RX to x8 while
+x4 flits still arrived, lanes 1 to 3 counted them in x8 flits, lost their phase on a flit
+word two bits off the header, and hid the first training ALIGN, so the window that stood
+marked them failed. A lane therefore follows flits only while the RX is aligned, which is
+when a flit word could open a window.
 
 Units
 -----
@@ -313,7 +318,8 @@ Which lanes may open a window depends on the state of the RX:
   decoded an ALIGN in its framed stream since the last flit. An aligned RX therefore aligns
   again from the second ALIGN of the partner's training onward.
 
-At Gen6 each lane also follows the flits in its raw stream, and finds no ALIGN inside one.
+At Gen6 each lane also follows the flits in its raw stream while the RX is aligned, and
+finds no ALIGN inside one.
 A flit takes 32/W lane words on each lane at width W, and starts either with the word after
 a DF set or with a word whose header field is three or more bits from the OS header, since
 the TX sends a DF ahead of any flit whose first lane word comes closer. A word one or two

@@ -103,6 +103,7 @@ module l0p_rx_path #(
       .rate             (rate),
       .width            (rx_width),
       .active           (active[lane]),
+      .aligned          (rx_aligned),
       .pipe_data        (pipe_rx_data[64*lane +: 64]),
       .pipe_data_valid  (pipe_rx_data_valid[lane]),
       .pipe_start_block (pipe_rx_start_block[lane]),
