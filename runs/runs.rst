@@ -34,6 +34,8 @@ full-5      routed; ECO stopped     9c056b0    +13.1     0         -11.2      0 
             (DRT-1231)
 full-5b     GDS, sign-off (ECO      9c056b0    +13.1     0         -27.0      0         0      16,590       release_1_1.rst
             passed over)
+full-8      GDS, sign-off (ECO      8ccfc5e    +21.7     0         +0.4       0         0      16,640       signoff_pass.rst
+            passed over)
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -66,3 +68,9 @@ forms of the stage stopped. full-5b is the same database taken through the final
 when the ECO stage of 57392ef passes it on; its row is its sign-off's (hold the worst over
 every mode and corner, at scan_shift SS), and its area the final floorplan check's (9,919
 um2 of cells with taps and 6,671 um2 of macros).
+
+full-8 read 637ea06 (RTL of 8ccfc5e) from an empty build folder; its sign-off ran at
+f3831af, which only removes the pending rows that nothing failed under. Its row is its
+sign-off's (setup at SS in func_g6, hold the worst over every mode and corner) and its area
+the final floorplan check's (9,969 um2 of cells with taps by sign-off's count, 6,671 um2 of
+macros).

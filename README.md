@@ -8,30 +8,18 @@ and rate with the link partner from a small RV32I sequencer on the APB clock. It
 flat block, `twinberry_l0p`, on ASAP7 at a 1.0 GHz lane clock (SS, 0.63 V, 100 C), in the
 modes func_g6, func_g5 and scan_shift.
 
-![routed layout of full-5](runs/routed.png)
+![routed layout of full-8](runs/routed.png)
 
-**Status: release 1.1 is not signed off.** On full-5's routed database the sign-off
-command passes 27 checks and fails one, slack: seven scan inputs of the RX lane chains miss
-hold in scan_shift by up to 27.0 ps at SS (`signoff/pending`). Every functional mode meets
-setup and hold at every corner, and a second draw of the sampled checks (`--seed 2`) passes
-gatesim, rtl and mutants.
+**Status: full-8 is signed off.** On full-8's routed database (flow of 637ea06, RTL of
+8ccfc5e) `make -k signoff` at f3831af gave **SIGNOFF PASS** (28 checks, lock check run)
+and `make checks` passed (`runs/signoff_pass.rst`, `runs/signoff.csv`): setup +21.7 ps at
+SS, hold +0.4 ps worst over every mode and corner. `make release`, the `--seed 2` draw and
+the views have not been run on this database. CI's dry run of 637ea06 from a clean clone
+with an empty HOME passed in 14 min 40 s; later commits change only records and
+`signoff/pending`.
 
-Release 1.1 is full-5, one make run from an empty build folder in a checkout where the lock
-check runs. Its RTL, constraints and flow to the routed database are those of 4e2a015, with
-three RTL changes after the freeze (*Twinberry-L0P specification*, 'RTL freeze'). Both
-forms of its ECO stage stopped in routing, and the make run was resumed at 57392ef, whose
-ECO stage passes the routed database on when a round cannot be routed
-(`runs/release_1_1.rst`). The make run's `signoff run signoff/twinberry_l0p.toml -j 12
---record` gave **SIGNOFF FAIL** (`runs/signoff.csv`), so `make release` was not run.
-Release 1.0 (`runs/closure_pass.rst`, `runs/release_1_0.rst`) passed the sign-off command
-but carried the RX alignment fault that release 1.1 fixes. Every figure names its run and
-the commit whose files made it. CI's dry run of 20fea81 from a clean clone with an empty
-HOME passed in 15 min 7 s; later commits change only documents.
-
-The head of main rebuilds release 1.1: `make -k signoff` (the flow, the sign-off command
-with `-j 12 --record`, and the own checks); its ECO stage now tries one round and then
-passes the routed database on, as the resumed run did. `make release` applies the release
-bars, and `make -j3 views views-check` builds and checks the views.
+The targets table below still gives full-5's figures (release 1.1), except where a row
+names full-8.
 
 ## Targets
 
