@@ -84,28 +84,17 @@ Figures are full-5's (release 1.1) unless the row says otherwise.
 
 ## What is open
 
-- The RX lane change has a weakness under bit errors, found with a scratch copy of the
-  bench and not in the committed one. A lane takes an IDLE word whose header is two bits
-  off as a flit start and then finds no ALIGN for 32/W - 1 words, so with such an error on
-  the IDLE ahead of a training ALIGN that lane misses the window and is marked failed,
-  which caps the width until the next alignment that includes it (the RTL before the change
-  passed the same errors). The TX sends a DF ahead of any flit whose first word is within
-  two bits of the header, so a lane could start a flit only on a word three or more bits
-  off; that change has not been made or run.
+- The RX lane weakness under bit errors (a lane took an IDLE word two header bits off as a
+  flit start) is fixed in f128b02 and 8ccfc5e; bench run `first_flit` now damages such an
+  IDLE on one lane in every Gen6 training and passes at 637ea06 (seeds 1, 2, 3).
 - The Liberty models fail their comparison with flat timing by up to 8.5, 8.9 and 9.1 ps
   (SS, TT, FF) on the latest output delay, mostly on `fl_tx_clk`, `fl_rx_clk` and
   `pipe_rate` (release 1.0's views; full-5's views: 8.4, 8.8 and 9.0 ps). `write_timing_model` takes the net from an
   output's driver to its pin as a capacitance alone, and the forwarded clocks' buffers
   stand beside their muxes at the south edge, about 128 um from their pins, where flat
   timing gives `fl_tx_clk` a transition of 77.7 ps at SS against the model's 24.6.
-- Hold in scan_shift misses at seven scan inputs of RX lane chains (`signoff/pending`,
-  `runs/release_1_1.rst`). Shift counts the scan inputs from scan_clk's mean arrival, which
-  lies at a TX register (277.6 ps at SS), while the flow counts the RX chains from their
-  lane copy less 25 ps, an offset taken from full-4's means; the capturing RX lane flop is
-  clocked at 348.5 ps, so the flow saw -9.1 ps where sign-off sees -27.0. The ECO stage that
-  would have mended the flow's view stopped on DRT-1231 (next item). The flow's reference for
-  these inputs should follow the one that sign-off computes, which needs a run from the
-  clock tree.
+- Hold in scan_shift passes in full-8's sign-off; the flow counts the shift budgets from
+  the register nearest scan_clk's mean arrival, as sign-off does (f128b02).
 - The ECO stage cannot route its repairs on full-5's routed block. Repairing one corner a
   round, the router stopped three times with DRT-1231 on untouched nets after the first
   round's two buffers; repairing both corners in one session (686 cells, with the lane
