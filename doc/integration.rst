@@ -215,9 +215,11 @@ resolved.
 Hand-off views
 --------------
 
-Two Makefile targets are being added for the views. ``make views`` builds them from the
-routed database of the release run into ``build/views/``, and ``make views-check`` checks
-them.
+You build the views from the routed database of the release run with ``make -j4 views``,
+which writes them to ``build/views/``, and check them with ``make -j4 views-check``. To
+build the views of another run, give its results folder as ``VIEWS_RESULTS`` and an output
+folder as ``VIEWS_DIR``. ``scripts/views/README.rst`` describes each view, how it is
+written and what its check holds.
 
 ==============  ==============================================================================
 view            content
@@ -231,7 +233,18 @@ SPEF            the parasitics extracted from the routed layout
 SDC             one stand-alone constraint file for each mode
 ==============  ==============================================================================
 
-The figures of the view checks are given in the release record in ``runs/``.
+Read the LEF with the kit's technology LEF, and the GDS in place of the block's abstract
+when you stream out the chip. Each Liberty model holds one mode at one corner
+(``lib/twinberry_l0p_MODE_CORNER.lib``), so load the model of the mode and corner that you
+time. Each SDC in ``sdc/`` stands alone and sources nothing, and its reference pins and
+mean arrivals are plain values of the slow corner. The SPEF holds the kit's one extraction
+corner and serves every corner. The figures of the view checks are given in the release
+record in ``runs/``.
+
+The models write each output's table with the net from its driver to its pin as a
+capacitance alone, so they give the latest output delay of ``fl_tx_clk``, ``fl_rx_clk``,
+``pipe_rate`` and ``fl_tx_ready`` up to about 9 ps early, and they carry no derates. Time
+those outputs flat with the netlist and SPEF, or add that margin to the model.
 
 Estimated models
 ----------------
