@@ -22,7 +22,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -59,7 +59,7 @@
       "+test=skew",
       "+test=errors",
       "+test=resets",
-      "+test=df",
+      "+test=df +scan_clk",
       "+test=gaps",
       "+test=policy"
     ]

@@ -7,8 +7,7 @@ patience = 4
 [[extra_bench]]
 top = "l0p_tb"
 files = ["tb/*.sv"]
-plusargs = ["+test=shed", "+test=sweep +seed=23 +steps=60 +skew +kinds=30 +gaps=5 +switch_delay=200",
-            "+test=first_flit +scan_clk"]
+plusargs = ["+test=shed", "+test=sweep +seed=23 +steps=60 +skew +kinds=30 +gaps=5 +switch_delay=200"]
 
 [files]
 synth = "build/flow/results/asap7/twinberry_l0p/base/1_2_yosys.v"
