@@ -67,6 +67,10 @@ Figures are full-5's (release 1.1) unless the row says otherwise.
 - The five survivors of release 1.0's `--seed 2` mutant draw are caught by new checks
   (the IDLE header sweep of `first_flit`, an up test of the width policy in `g6_x1`, a bank
   check of the instruction memories), `tb/README.rst`.
+- The control survivors of the `--seed 2` mutant draw on the current RTL: egress fills at x1
+  in `g6_x1` and Gen5 sync header errors in `gen5` catch two of them, the third is argued,
+  and `df` runs `first_flit` with `scan_clk` toggling in the release bench. The draw then
+  catches 30 of 30 and 19 of 20 by the bench of `design.json` alone (`tb/README.rst`).
 - The four-state reset simulation of the synthesized netlist: the `LINK_CMD` toggles take
   their write as an XOR term, which synthesis builds with the reset after the multiplexer
   (9c056b0). The simulation passes on the netlist of full-5.
@@ -74,10 +78,10 @@ Figures are full-5's (release 1.1) unless the row says otherwise.
   window at FF (37.7 to 57.5 ps around the 46 ps target in full-5).
 - The view check reads each output table at the constraints' load plus the pin's own
   capacitance, as STA does; release 1.0's 21.5 ps was mostly that.
-- The testbench: twelve runs in sign-off and three more (`shed`, `sweep`, `first_flit`) in
-  coverage and mutants; the flow repairs timing one corner a session after the tree and
-  after global routing; the clock report runs at the tree at SS, TT and FF; the hand-off
-  views build from the Makefile.
+- The testbench: twelve runs in sign-off, `df` among them running `first_flit` with
+  `scan_clk` toggling, and two more (`shed`, `sweep`) in coverage and mutants; the flow
+  repairs timing one corner a session after the tree and after global routing; the clock
+  report runs at the tree at SS, TT and FF; the hand-off views build from the Makefile.
 - Own checks, each seen to fail once on a bad input: floorplan and scan structure, SLVT
   share, scan shift, four-state reset simulation, clock report, gate-level rate-change
   test, link-reset runt test, and the view checks.
@@ -107,10 +111,11 @@ Figures are full-5's (release 1.1) unless the row says otherwise.
   `u_rx_path.g_lane[6].u_lane.elec_idle`); sign-off's hold on the PIPE RX inputs passes.
 - The PIPE budgets count from the lane clocks at the mux outputs, 98 ps after the pclk pin
   at SS; counted from the pin, both directions still pass (full-4's database).
-- Mutants: the default draw on full-5 leaves the OS strobe mutant, argued in `tb/README.rst`,
-  and in control the lost reset of `train_partner` in the TX scheduler, which is not argued. The header
-  and scan-clock mutants of the second draw are caught only by the extra bench, which does
-  not count at a release.
+- Mutants: the default draw leaves the OS strobe and ALU mutants and, in control, the lost
+  reset of `train_partner` or, when the check proves that one equivalent, the partner-reset
+  detector mutant, all argued in `tb/README.rst`. The `--seed 2` draw leaves `framed_word`
+  inverted in the destriper's `switch_pending`, argued there as well; the bench of
+  `design.json` catches every other mutant of that draw.
 - With the firmware loaded 360 ns later than the bench does, `workload` asked for x4 early
   on both RTLs (B is 0 before the first flit); the bench's start-up was left as it is.
 - The drc check draws 73 of 364 windows a run, and no other draw of them has been run on
