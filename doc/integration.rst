@@ -8,8 +8,8 @@ toward the SoC's APB fabric. The east edge has no pins. The ports and registers 
 specified in *Twinberry-L0P interface*, the floorplan in *Twinberry-L0P floorplan* and the
 clocks in *Twinberry-L0P clocking*.
 
-Figures marked full-4 come from the routed database of that run (run record *Third full
-pass*) and from its sign-off.
+Figures marked full-9 come from the routed database of release 1.2 (run record *Release
+1.2*) and from its sign-off.
 
 Outline
 -------
@@ -27,7 +27,7 @@ Pins
 Every signal pin is a rectangle that reaches the die edge, 0.024 um by 0.084 um on M5 at
 the north and south edges and 0.084 um by 0.024 um on M4 at the west edge. Pins stand at
 least 0.096 um apart, centre to centre. The table gives each group's pins as placed in
-full-4, from the centre of the first pin to that of the last, along x on the north and
+full-9, from the centre of the first pin to that of the last, along x on the north and
 south edges and along y on the west edge.
 
 =====  =====  ========================================================  ====  =================
@@ -75,7 +75,7 @@ signal on M8 or M9 over the block.
 One M7 track in three is left free over the whole block for your fabric routes. M7 is
 vertical, with tracks at x = 0.016 + 0.064k, and the reserved tracks are those at
 x = 0.144 + 0.192n for n = 0 to 1,340, 1,341 tracks in all, each over the full height of
-the die. The block has no wire, via or supply shape on them. In full-4 the floorplan check
+the die. The block has no wire, via or supply shape on them. In full-9 the floorplan check
 found all 1,341 blocked and no supply shape on or beside them, and the final layout has no
 signal wire or via landing on them. Place the block so that its M7 tracks fall on your M7
 track grid, and over the block route on the reserved tracks only. Inside the block they
@@ -100,10 +100,9 @@ Connect to them by continuing your M9 straps across the block at the same positi
 from the layer above. The block's own grid runs down through M8, M6 and M5 straps to the
 M1 and M2 rails, as *Twinberry-L0P floorplan*, section 'Power grid', describes.
 
-The block's static drop is limited to 3% per rail, measured from its M9 pins. In full-4
-sign-off found 1.71% on VDD and 2.59% on VSS at 62.75 mW on the simulated workload. The
-drop of your grid down to these pins adds to the block's, so the chip's budget must cover
-the sum.
+The block's static drop is limited to 3% per rail, measured from its M9 pins. In full-9
+sign-off found 1.63% on VDD and 1.75% on VSS on the simulated workload. The drop of your
+grid down to these pins adds to the block's, so the chip's budget must cover the sum.
 
 Clocks
 ------
@@ -127,30 +126,38 @@ firmware runs. ``scan_clk`` can be stopped outside scan shift. Tie ``test_mode``
 ``scan_en`` low in functional use.
 
 The flit-layer and APB budgets count from the mean arrival of the port's clock over the
-block's registers, and sign-off holds the port registers close to that mean. Full-4's
-sign-off found the mean at 267.0 ps (SS) and 170.0 ps (FF) on ``tx_lclk_g6``, 271.5 ps and
-170.0 ps on ``rx_lclk_g6``, and 149.5 ps and 93.5 ps on ``apb_clk``, each counted from the
-edge at the clock's input pin. The flit layer's tree must bring its own registers to the
+block's registers, and sign-off holds the port registers close to that mean. In full-9
+the clock report found the mean over the flit-layer port registers at 270.1 ps (SS) and
+174.0 ps (FF) on ``tx_lclk_g6``, and 275.5 ps and 178.6 ps on ``rx_lclk_g6``. The
+``apb_clk`` tree reaches its registers 146.2 to 167.9 ps (SS) and 88.5 to 107.5 ps (FF)
+after the edge. Each figure counts from the edge at the clock's input pin. The flit layer's tree must bring its own registers to the
 arrival of the block's flit-layer port registers, so it needs an insertion from the
 forwarded-clock pin equal to that arrival less the arrival at the pin (*Twinberry-L0P
-clocking*, section 'Forwarded clocks'). The windows below are the targets of that section,
-and the figures are those of the clock report on full-4 with extracted parasitics, at
-Gen6. Gen5 gives the same figures or lower ones.
+clocking*, section 'Forwarded clocks'). The targets below are those of that section, and
+the figures are those of the clock report on full-9 with extracted parasitics, at Gen6.
+Gen5 gives the same figures or lower ones. For each run the report also solves the
+section's four checks for the window of the flit layer's tree insertion, and the target
+must lie inside it.
 
 =========================================================  ===========  ===========  ======================
-figure                                                     target SS    target FF    full-4, SS / FF (ps)
+figure                                                     target SS    target FF    full-9, SS / FF (ps)
                                                            (ps)         (ps)
 =========================================================  ===========  ===========  ======================
-arrival at ``fl_tx_clk`` after the ``pclk`` edge, late     120 to 180   70 to 110    173.5 / 109.3
-arrival at ``fl_rx_clk`` after the ``pclk`` edge, late     120 to 180   70 to 110    168.7 / 100.9
-difference between the two forwarded clocks                20 at most   15 at most
-insertion that your tree needs, TX                         70 to 130    40 to 80     107.5 / 71.1
-insertion that your tree needs, RX                         70 to 130    40 to 80     120.2 / 83.8
+arrival at ``fl_tx_clk`` after the ``pclk`` edge           121 to 196   85 to 119    155.4 to 182.6 /
+                                                                                     96.7 to 111.6
+arrival at ``fl_rx_clk`` after the ``pclk`` edge           112 to 184   79 to 112    143.0 to 168.2 /
+                                                                                     87.5 to 101.2
+difference between the two forwarded clocks                20 at most   15 at most   13.4 / 9.8
+insertion of your TX tree, with the window it must meet    68           46           window 33.9 to 82.8 /
+                                                                                     34.6 to 54.9
+insertion of your RX tree, with the window it must meet    87           58           window 52.7 to 101.6 /
+                                                                                     49.1 to 69.1
 =========================================================  ===========  ===========  ======================
 
-The RX figure at FF lies 3.8 ps over its window, so a flit-layer tree built to the window
-takes that much from its share of the 400 ps budgets. The record does not give the early
-arrivals at the pins or the difference between the two forwarded clocks.
+Each target lies inside its window in full-9. A tree that would bring your registers to
+the block's mean arrival would need 101.0 ps (TX) and 119.9 ps (RX) at SS, and 69.9 and
+84.2 ps at FF, which lie above the windows, so build to the targets. *Twinberry-L0P
+clocking*, section 'Forwarded clocks', gives the reason and the remedy by hold delay.
 
 The forwarded clocks stop low for up to about 12 ns during a rate change and for up to
 about 10 ns when ``link_rst_n`` falls at Gen5, and carry ``scan_clk`` in scan shift. No
@@ -324,31 +331,25 @@ Scan
 The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at 100
 MHz on ``scan_clk`` with ``test_mode`` and ``scan_en`` high. No chain leaves its clock
 domain. Chains 0 to 2 hold the ``apb_clk`` domain, chains 3 to 11 the RX lane domain and
-chains 12 to 15 the TX lane domain. In full-4 the chains hold 11,345 flops, 558 to 806 a
+chains 12 to 15 the TX lane domain. In full-9 the chains hold 11,393 flops, 558 to 806 a
 chain, and the scan shift simulation flushed all 16 on the final netlist. The flit layer's
 test mode must accept ``scan_clk`` on the forwarded clocks during scan shift.
 
 What is open
 ------------
 
-Release 1.1 (full-5, *Release 1.1* run record) is not signed off, and these items bear on
-integration:
+Release 1.2 (full-9, *Release 1.2* run record) passes sign-off in every mode at SS, TT and
+FF. These items bear on integration:
 
-- Hold in ``scan_shift`` misses at seven scan inputs of the RX lane chains, by up to 27.0
-  ps at SS, 17.8 ps at TT and 15.2 ps at FF (``scan_in[10]`` to the first flop of its chain
-  at worst). Shift at the top must either drive those inputs later than scan_clk's mean
-  arrival in the block by that much, or wait for a block that mends them. Every functional
-  mode meets setup and hold at every corner.
-- Functional hold at FF is +2.3 ps at worst (``func_g6`` and ``func_g5``), so a top level
-  that clocks the block later than its model assumes will need hold repair on its side.
+- Hold at FF is +0.4 ps at worst in every mode, at an address pin of a replay macro
+  (``u_tx_path.u_replay.g_macro[0].u_sram.u_macro/addr_in[7]``), and that figure rests on
+  the macro's typical view. A top level that clocks the block later than its model
+  assumes will need hold repair on its side.
 - The Liberty models give the latest output delay up to 8.4, 8.8 and 9.0 ps early at SS,
   TT and FF, on ``fl_tx_clk``, ``fl_rx_clk``, ``pipe_rate`` and ``fl_tx_ready``, because
   the model writer takes the net from each output's driver to its pin as a capacitance
   alone, and they carry no derates. Time the block's outputs flat, or add that margin.
-  The forwarded clocks reach their pins with a transition of about 78 ps at SS in flat
-  timing, since their buffers stand beside the muxes, about 128 um away.
-- The RX lane front can mark a lane failed after an IDLE word two bits off the header ahead
-  of a training ALIGN, which caps the width until the next alignment that includes the lane
-  (found with a scratch bench, not yet fixed).
-- The clock report's bound on the PIPE RX registers' clock arrival is missed by 1.7 ps at
-  SS; sign-off's hold on the PIPE RX inputs passes.
+  The forwarded clocks' buffers stand beside the muxes at the south edge, about 128 um
+  from their pins.
+- The SRAM macros are stand-ins with a typical view only, so every figure through them is
+  an estimate (section 'Estimated models').

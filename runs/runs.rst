@@ -36,6 +36,8 @@ full-5b     GDS, sign-off (ECO      9c056b0    +13.1     0         -27.0      0 
             passed over)
 full-8      GDS, sign-off (ECO      8ccfc5e    +21.7     0         +0.4       0         0      16,640       signoff_pass.rst
             passed over)
+full-9      GDS, sign-off,          8ccfc5e    +21.7     0         +0.4       0         0      16,640       release_1_2.rst
+            release bars, views
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -74,3 +76,7 @@ f3831af, which only removes the pending rows that nothing failed under. Its row 
 sign-off's (setup at SS in func_g6, hold the worst over every mode and corner) and its area
 the final floorplan check's (9,969 um2 of cells with taps by sign-off's count, 6,671 um2 of
 macros).
+
+full-9 read 2a28b8c (RTL of 8ccfc5e, flow of 637ea06) from an empty build folder in one
+make run, whose sign-off step and own checks read b6f37fc (testbench changes only). Every
+stage repeated full-8's figures. Its row is its sign-off's, as for full-8.

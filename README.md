@@ -8,50 +8,52 @@ and rate with the link partner from a small RV32I sequencer on the APB clock. It
 flat block, `twinberry_l0p`, on ASAP7 at a 1.0 GHz lane clock (SS, 0.63 V, 100 C), in the
 modes func_g6, func_g5 and scan_shift.
 
-![routed layout of full-8](runs/routed.png)
+![routed layout of full-9, release 1.2](runs/routed.png)
 
-**Status: full-8 is signed off.** On full-8's routed database (flow of 637ea06, RTL of
-8ccfc5e) `make -k signoff` at f3831af gave **SIGNOFF PASS** (28 checks, lock check run)
-and `make checks` passed (`runs/signoff_pass.rst`, `runs/signoff.csv`): setup +21.7 ps at
-SS, hold +0.4 ps worst over every mode and corner. `make release`, the `--seed 2` draw and
-the views have not been run on this database. CI's dry run of 637ea06 from a clean clone
-with an empty HOME passed in 14 min 40 s; later commits change only records and
-`signoff/pending`.
+**Status: release 1.2 (run full-9) is signed off.** One `make -k -j2 signoff` from an
+empty build folder, in a checkout where the lock check runs, built the block to GDS at
+2a28b8c and ran the sign-off command and the own checks at b6f37fc (which changes
+only the testbench and its notes): **SIGNOFF PASS** (28 checks) and `checks: PASS`.
+The release bars (`make release`) and a second draw of the sampled checks (`--seed 2`) ran on the same database; `runs/release_1_2.rst` gives their verdicts. The views were built from the same database; their LEF, GDS and SDC
+checks pass, and the nine Liberty models fail their comparison with flat timing (below).
+The record is `runs/release_1_2.rst`; `runs/signoff.csv` holds the recorded figures.
 
-The targets table below still gives full-5's figures (release 1.1), except where a row
-names full-8.
+To rebuild release 1.2, check out its commit with an empty `build/` and run
+`make -k -j2 signoff`, then `make release` and `make -j2 views views-check`.
 
 ## Targets
 
-Figures are full-5's (release 1.1) unless the row says otherwise.
+Figures are release 1.2's (run full-9, flow at 2a28b8c, sign-off at b6f37fc) unless a
+row names another run.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| flit interval at Gen6 x8 | 4 cycles | 4 | bench `workload`, sign-off of full-5 |
-| flit interval at Gen6 x1 | 32 cycles | 32 | bench `g6_x1`, sign-off of full-5 |
-| flit input to PIPE output at x8 | 4 cycles | 2 (sign-off's figure; the bench printed 3 worst with a DF set in the closure pass) | sign-off of full-5 |
-| NAK to first replayed beat | 7 cycles | 6 (sign-off's figure); 7 proved at x8 at both rates by the pipeline model, with the MARK pair of a width switch | sign-off of full-5; `make model`, 5005373 |
-| coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | sign-off of full-5 |
-| mutants | 85% of all, 70% in control | 29 of 30, 19 of 20; the `--seed 2` draw passes (28 of 30 and 17 of 20 by the design's own bench alone; the extra bench catches the rest of the 30) | sign-off of full-5 |
-| cells | about 50,000 planned | 60,919 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3; 72,060 standard cells routed, 10,597 of them hold buffers (11,803 in the closure pass) | full-5 |
-| lane clock, setup at SS | 1.0 GHz | setup passes in every mode and corner, worst +13.1 ps (func_g6, SS) | sign-off of full-5 |
-| hold at every corner, every mode | no violation | **miss**: scan_shift -27.0 ps SS, -17.8 TT, -15.2 FF, 7 ends, all scan inputs of RX lane chains; every functional mode passes | sign-off of full-5 |
-| utilization | 50% | 51.9% routed (cells, taps and macros) | full-5, floorplan check |
-| outline | 2:1, long edges north and south; die area at most 33,647 um2 | core 253.15 x 126.36 um; die 257.47 x 130.68 um, 33,646 um2 | sign-off of full-5 |
-| M7 reservation | one track in three | 1,341 of 4,023 M7 tracks blocked, none open, no supply on them | full-5, floorplan check |
-| SLVT share | at most 32% of cells | 1.45% | full-5 |
-| clock slew | 60 ps at TT | passes (clocks check, 39 of 39) | sign-off of full-5 |
-| lane-clock skew over both trees | 80 ps | 36.6 ps SS, 45.3 ps FF | full-5, clock report |
-| insertion delay | 350 ps | up to 296.5 ps at SS | full-5, clock report |
-| PIPE RX registers against R7's hold bound | 290 ps at Gen6 | **miss**: 291.7 ps at SS (284.6 in the closure pass) | full-5, clock report |
-| forwarded clocks | pin and flit-layer tree windows derived in *Twinberry-L0P clocking*, 'Forwarded clocks' | every window met; TX tree window at FF 37.7 to 57.5 ps around its 46 ps target (46.2 to 66.1 in the closure pass) | full-5, clock report |
-| detailed routing | no violation | 0 violations, 492,452 um, 772,953 vias | full-5 |
-| static IR drop | 3% per rail | passes at 61.96 mW on the workload (the macros' share is their stated power, so both are estimates) | sign-off of full-5 |
-| four-state reset simulation | no unknown output after reset | passes on the RTL and on the synthesized netlist (18,099 failures on the netlist of release 1.0) | full-5 |
-| scan shift through 16 chains | every chain flushes | passes, 11,393 flops | full-5 |
-| gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passes on the final netlist: 20 switches (one inside an x8 to x1 to x8 change with replays pending), 100,451 pulses at each mux output, narrowest 0.500 ns, 17,628 design and 18,986 partner flits in order | full-5 |
-| link-reset runt test | no runt | passes | full-5 |
-| sign-off | SIGNOFF PASS in all modes | **SIGNOFF FAIL**, 27 checks pass, slack fails (the hold misses above); the `--seed 2` draw passes gatesim (24 of 24), rtl and mutants | full-5 |
+| flit interval at Gen6 x8 | 4 cycles | 4 | sign-off, bench `workload` |
+| flit interval at Gen6 x1 | 32 cycles | 32 | sign-off, bench `g6_x1` |
+| flit input to PIPE output at x8 | 4 cycles | 2 (sign-off's figure; 3 at worst over the bench runs) | sign-off |
+| NAK to first replayed beat | 7 cycles | 6 (sign-off's figure; 7 at worst over the bench runs); 7 proved at x8 at both rates by the pipeline model, with the MARK pair of a width switch | sign-off; `make model` at 5005373 |
+| coverage | 90% of lines and branches | 99.9% lines, 99.4% branches, by the bench of `design.json` alone | sign-off |
+| mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95.0%) by the bench of `design.json` alone, every survivor argued in `tb/README.rst`; the `--seed 2` draw: see `runs/release_1_2.rst` | sign-off; `--seed 2` draw |
+| cells | about 50,000 planned | 61,845 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3; 74,315 standard cells routed, 11,889 of them hold buffers | sign-off; SLVT check |
+| lane clock, setup at SS | 1.0 GHz | setup passes in every mode and corner, worst +21.7 ps (func_g6 and func_g5, SS) | sign-off |
+| hold at every corner, every mode | no violation | passes; worst +0.4 ps at FF in every mode, at a replay macro's address pin (rests on the SRAM's typical view) | sign-off |
+| utilization | 50% | 48.9% placed, 52.4% routed (cells, taps and macros); the 48% to 52% band is judged at placement | floorplan check |
+| outline | 2:1, long edges north and south; die area at most 33,647 um2 | core 253.15 x 126.36 um; die 257.47 x 130.68 um, 33,646 um2 | sign-off |
+| M7 reservation | one track in three | 1,341 of 4,023 M7 tracks blocked, none open, no supply on them | floorplan check |
+| SLVT share | at most 32% of cells | 1.43% (1,061 of 74,315) | SLVT check |
+| clock slew | 60 ps at TT | passes (sign-off's clocks check); the clock report gives 33.6 ps SS and 24.4 ps FF worst | sign-off; clock report |
+| lane-clock skew over both trees | 80 ps | 47.2 ps SS, 51.0 ps FF | clock report |
+| insertion delay | 350 ps | up to 300.5 ps at SS | clock report |
+| PIPE RX registers against R7's hold bound | 290 ps at Gen6 | 283.6 ps at SS | clock report |
+| forwarded clocks | pin and flit-layer tree windows derived in *Twinberry-L0P clocking*, 'Forwarded clocks' | every window met; `fl_tx_clk` 155.4 to 182.6 ps SS against 121 to 196; TX tree target 46 ps inside its FF window of 34.6 to 54.9 ps | clock report |
+| detailed routing | no violation | 0 violations, 502,139 um, 796,183 vias | flow |
+| static IR drop | 3% per rail | 1.63% VDD, 1.75% VSS at 62.12 mW on the workload (the macros' share is their stated power, so both are estimates) | sign-off |
+| four-state reset simulation | no unknown output after reset | passes on the RTL and on the synthesized netlist | own check |
+| scan shift through 16 chains | every chain flushes | passes, 11,393 flops | own check |
+| gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passes on the final netlist: 20 switches (one inside an x8 to x1 to x8 change with replays pending), 100,451 pulses at each mux output, narrowest 0.500 ns, 17,628 design and 18,986 partner flits in order | own check |
+| link-reset runt test | no runt | passes | own check |
+| hand-off views | each view read back and compared | LEF, GDS and the three SDCs pass; the nine Liberty models give the latest output delay up to 8.4, 8.8 and 9.0 ps early (SS, TT, FF) on four outputs, so their check fails | `make views-check` |
+| sign-off | SIGNOFF PASS in all modes | **SIGNOFF PASS**, 28 checks; release bars: see `runs/release_1_2.rst` | sign-off; `make release` |
 
 ## What is closed
 
@@ -73,9 +75,15 @@ Figures are full-5's (release 1.1) unless the row says otherwise.
   catches 30 of 30 and 19 of 20 by the bench of `design.json` alone (`tb/README.rst`).
 - The four-state reset simulation of the synthesized netlist: the `LINK_CMD` toggles take
   their write as an XOR term, which synthesis builds with the reset after the multiplexer
-  (9c056b0). The simulation passes on the netlist of full-5.
+  (9c056b0). The simulation passes on the netlists of full-5, full-8 and full-9.
 - The forwarded TX clock's buffer is LVT, so the TX flit-layer tree target lies inside its
-  window at FF (37.7 to 57.5 ps around the 46 ps target in full-5).
+  window at FF (34.6 to 54.9 ps around the 46 ps target in full-9).
+- Hold in scan_shift: the flow counts the shift budgets from the register nearest
+  scan_clk's mean arrival, as sign-off does (f128b02), and sign-off passes it since full-8.
+- The RX lane weakness under bit errors (a lane took an IDLE word two header bits off as a
+  flit start), fixed in f128b02 and 8ccfc5e; bench run `first_flit` damages such an IDLE on
+  one lane in every Gen6 training, and it is now part of the release bench's `df` run.
+- The clock report's PIPE RX bound, met in full-8 and full-9 (283.6 ps at SS against 290).
 - The view check reads each output table at the constraints' load plus the pin's own
   capacitance, as STA does; release 1.0's 21.5 ps was mostly that.
 - The testbench: twelve runs in sign-off, `df` among them running `first_flit` with
@@ -88,38 +96,34 @@ Figures are full-5's (release 1.1) unless the row says otherwise.
 
 ## What is open
 
-- The RX lane weakness under bit errors (a lane took an IDLE word two header bits off as a
-  flit start) is fixed in f128b02 and 8ccfc5e; bench run `first_flit` now damages such an
-  IDLE on one lane in every Gen6 training and passes at 637ea06 (seeds 1, 2, 3).
-- The Liberty models fail their comparison with flat timing by up to 8.5, 8.9 and 9.1 ps
-  (SS, TT, FF) on the latest output delay, mostly on `fl_tx_clk`, `fl_rx_clk` and
-  `pipe_rate` (release 1.0's views; full-5's views: 8.4, 8.8 and 9.0 ps). `write_timing_model` takes the net from an
-  output's driver to its pin as a capacitance alone, and the forwarded clocks' buffers
-  stand beside their muxes at the south edge, about 128 um from their pins, where flat
-  timing gives `fl_tx_clk` a transition of 77.7 ps at SS against the model's 24.6.
-- Hold in scan_shift passes in full-8's sign-off; the flow counts the shift budgets from
-  the register nearest scan_clk's mean arrival, as sign-off does (f128b02).
-- The ECO stage cannot route its repairs on full-5's routed block. Repairing one corner a
-  round, the router stopped three times with DRT-1231 on untouched nets after the first
-  round's two buffers; repairing both corners in one session (686 cells, with the lane
-  clocks' mixed latencies that one corner a session avoids) it stopped on the same SE pin
-  of an RX egress flop, and a route of every net from the guides then left 411 violations.
-  The stage now passes on the routed database when a round fails. One site of placement
-  padding around each new cell did not help: a trial of the stage with it on the same
-  database stopped on the same pin, and the cause is not known.
-- The clock report's PIPE RX bound misses by 1.7 ps at SS (291.7 ps against 290, at
-  `u_rx_path.g_lane[6].u_lane.elec_idle`); sign-off's hold on the PIPE RX inputs passes.
+- The Liberty models fail their comparison with flat timing: the latest output delay is up
+  to 8.4, 8.8 and 9.0 ps early (SS, TT, FF) on `fl_tx_clk`, `fl_rx_clk`, `pipe_rate` and
+  `fl_tx_ready`, in every mode (release 1.2's views). `write_timing_model` takes the net
+  from an output's driver to its pin as a capacitance alone, and the forwarded clocks'
+  buffers stand beside their muxes at the south edge, about 128 um from their pins. Moving
+  them to the pins needs a new run and has not been made.
+- The ECO stage cannot route a repair round. On full-5's database the router stopped three
+  times with DRT-1231 on untouched nets, and a route of every net from the guides left 411
+  violations; on full-8's the round of 7 hold buffers stopped on DRT-1231 after 22.3
+  minutes. In full-9 the same round was stopped by hand during pin access, because full-8
+  had shown its end on the same database. The stage passes on the routed database when a
+  round fails, so the released database is the route stage's own. The cause of DRT-1231
+  is not known.
+- The flow's own view of the routed block, which times shift and function together, reads
+  hold -4.5 ps at FF on three scan inputs into RX lane flops, which sign-off's `scan_shift`
+  mode passes.
 - The PIPE budgets count from the lane clocks at the mux outputs, 98 ps after the pclk pin
   at SS; counted from the pin, both directions still pass (full-4's database).
-- Mutants: the default draw leaves the OS strobe and ALU mutants and, in control, the lost
-  reset of `train_partner` or, when the check proves that one equivalent, the partner-reset
-  detector mutant, all argued in `tb/README.rst`. The `--seed 2` draw leaves `framed_word`
-  inverted in the destriper's `switch_pending`, argued there as well; the bench of
-  `design.json` catches every other mutant of that draw.
+- Mutants: the default draw leaves the OS strobe and ALU mutants and, in control, the
+  partner-reset detector mutant (or the lost reset of `train_partner`, when the check draws
+  it), all argued in `tb/README.rst`. The `--seed 2` draw leaves `framed_word` inverted in
+  the destriper's `switch_pending`, argued there with a simulation probe rather than a proof.
 - With the firmware loaded 360 ns later than the bench does, `workload` asked for x4 early
   on both RTLs (B is 0 before the first flit); the bench's start-up was left as it is.
-- The drc check draws 73 of 364 windows a run, and no other draw of them has been run on
-  the full-5 database.
+- The drc check draws 73 of 364 windows a run; only the draws of the sign-off runs have
+  been run.
+- Hold buffers are 16.0% of the standard cells (11,889 of 74,315), against about 3,400
+  planned in *Twinberry-L0P floorplan*.
 
 ## Using it
 
@@ -156,4 +160,5 @@ through `.ci/run`.
 - `tb/README.rst`, `tests/gate/README.rst`, `tests/mux/README.rst`, `scripts/README.rst`,
   `scripts/views/README.rst`: the testbench and the project's own tests, scripts and views
 - `runs/`: the table of runs and a record of each run that decided something; the closure
-  pass in `runs/closure_pass.rst` and release 1.0 in `runs/release_1_0.rst`
+  pass in `runs/closure_pass.rst`, and releases 1.0, 1.1 and 1.2 in `runs/release_1_0.rst`,
+  `runs/release_1_1.rst` and `runs/release_1_2.rst`
