@@ -22,9 +22,10 @@ b6f37fc from 18:54                                             then 65 min of   
                                                                checks
 ``make -j2 views``, then                           19:46 UTC   12 min, then        views written; 9 of 23 checks fail
 ``make -k -j2 views-check``                                    12 min              (the models, below)
-``signoff run ... --seed 2``                       20:21 UTC   running             not yet recorded
+``signoff run ... --seed 2``                       20:21 UTC   29 min              PASS: gatesim 24 of 24, rtl, mutants
 ``--only mutants,gatesim,rtl -j 3``
 ``make release``                                   20:48 UTC   running             not yet recorded
+CI dry run of 1d1f736, clean clone, empty HOME     20:57 UTC   33 min 32 s         pass (beside the release run)
 =================================================  ==========  ==================  ======================================
 
 The machine of this run was slower than that of full-8: detailed routing took 93 minutes
@@ -106,6 +107,17 @@ VDD and 1.75% on VSS, 502,139 um of wire. Coverage by the bench of ``design.json
 20 in control (95.0%) by that bench alone; the survivors are the OS strobe, ALU and
 partner-reset detector mutants, each argued in ``tb/README.rst``. Gatesim passes 24 of 24
 with the new ``df +scan_clk`` run.
+
+Sampled checks, second draw
+---------------------------
+
+``signoff run signoff/twinberry_l0p.toml --seed 2 --only mutants,gatesim,rtl -j 3`` on the
+same database passes all three. Gatesim passes 24 of 24 runs. The mutant draw catches 30
+of 30 (100%) and 19 of 20 in control (95.0%) by the bench of ``design.json`` alone, where
+release 1.1's draw caught 28 of 30 and 17 of 20 that way. The survivor is ``framed_word``
+inverted in the destriper's ``switch_pending``, argued in ``tb/README.rst``. The rtl check
+compares 16 of 36,277 points over 20,000 random cycles rather than by proof, as in the
+first draw.
 
 Testbench changes in this run
 -----------------------------

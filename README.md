@@ -14,7 +14,7 @@ modes func_g6, func_g5 and scan_shift.
 empty build folder, in a checkout where the lock check runs, built the block to GDS at
 2a28b8c and ran the sign-off command and the own checks at b6f37fc (which changes
 only the testbench and its notes): **SIGNOFF PASS** (28 checks) and `checks: PASS`.
-The release bars (`make release`) and a second draw of the sampled checks (`--seed 2`) ran on the same database; `runs/release_1_2.rst` gives their verdicts. The views were built from the same database; their LEF, GDS and SDC
+A second draw of the sampled checks (`--seed 2`) on the same database passes mutants, gatesim and rtl. The release bars (`make release`) ran on the same database; `runs/release_1_2.rst` gives their verdict. The views were built from the same database; their LEF, GDS and SDC
 checks pass, and the nine Liberty models fail their comparison with flat timing (below).
 The record is `runs/release_1_2.rst`; `runs/signoff.csv` holds the recorded figures.
 
@@ -33,7 +33,7 @@ row names another run.
 | flit input to PIPE output at x8 | 4 cycles | 2 (sign-off's figure; 3 at worst over the bench runs) | sign-off |
 | NAK to first replayed beat | 7 cycles | 6 (sign-off's figure; 7 at worst over the bench runs); 7 proved at x8 at both rates by the pipeline model, with the MARK pair of a width switch | sign-off; `make model` at 5005373 |
 | coverage | 90% of lines and branches | 99.9% lines, 99.4% branches, by the bench of `design.json` alone | sign-off |
-| mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95.0%) by the bench of `design.json` alone, every survivor argued in `tb/README.rst`; the `--seed 2` draw: see `runs/release_1_2.rst` | sign-off; `--seed 2` draw |
+| mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95.0%) by the bench of `design.json` alone, every survivor argued in `tb/README.rst`; the `--seed 2` draw on the same database: 30 of 30 and 19 of 20 by that bench alone, gatesim 24 of 24 | sign-off; `--seed 2` draw |
 | cells | about 50,000 planned | 61,845 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3; 74,315 standard cells routed, 11,889 of them hold buffers | sign-off; SLVT check |
 | lane clock, setup at SS | 1.0 GHz | setup passes in every mode and corner, worst +21.7 ps (func_g6 and func_g5, SS) | sign-off |
 | hold at every corner, every mode | no violation | passes; worst +0.4 ps at FF in every mode, at a replay macro's address pin (rests on the SRAM's typical view) | sign-off |
