@@ -24,7 +24,8 @@ b6f37fc from 18:54                                             then 65 min of   
 ``make -k -j2 views-check``                                    12 min              (the models, below)
 ``signoff run ... --seed 2``                       20:21 UTC   29 min              PASS: gatesim 24 of 24, rtl, mutants
 ``--only mutants,gatesim,rtl -j 3``
-``make release``                                   20:48 UTC   running             not yet recorded
+``make release``                                   20:48 UTC   67 min              **SIGNOFF PASS**, 29 checks with the
+                                                                                   release bars
 CI dry run of 1d1f736, clean clone, empty HOME     20:57 UTC   33 min 32 s         pass (beside the release run)
 =================================================  ==========  ==================  ======================================
 
@@ -107,6 +108,17 @@ VDD and 1.75% on VSS, 502,139 um of wire. Coverage by the bench of ``design.json
 20 in control (95.0%) by that bench alone; the survivors are the OS strobe, ALU and
 partner-reset detector mutants, each argued in ``tb/README.rst``. Gatesim passes 24 of 24
 with the new ``df +scan_clk`` run.
+
+Release bars
+------------
+
+``make release`` (``signoff run signoff/twinberry_l0p.toml -j 12 --release``) on the same
+database applied the release bars with nothing in ``signoff/pending`` and passed 29
+checks, the record check among them: its 17 recorded figures agree with
+``runs/signoff.csv``. Frozen, antenna, rebuilt, levels and faults do not apply. The
+coverage and mutant figures that bind at a release are those of the bench of
+``design.json`` alone: 99.9% of lines, 99.4% of branches, 28 of 30 mutants and 19 of 20
+in control.
 
 Sampled checks, second draw
 ---------------------------

@@ -12,13 +12,17 @@ modes func_g6, func_g5 and scan_shift.
 
 **Status: release 1.2 (run full-9) is signed off.** One `make -k -j2 signoff` from an
 empty build folder, in a checkout where the lock check runs, built the block to GDS at
-2a28b8c and ran the sign-off command and the own checks at b6f37fc (which changes
-only the testbench and its notes): **SIGNOFF PASS** (28 checks) and `checks: PASS`.
-A second draw of the sampled checks (`--seed 2`) on the same database passes mutants, gatesim and rtl. The release bars (`make release`) ran on the same database; `runs/release_1_2.rst` gives their verdict. The views were built from the same database; their LEF, GDS and SDC
-checks pass, and the nine Liberty models fail their comparison with flat timing (below).
-The record is `runs/release_1_2.rst`; `runs/signoff.csv` holds the recorded figures.
+2a28b8c and ran the sign-off command and the own checks at b6f37fc, which changes only
+the testbench and its notes: **SIGNOFF PASS** (28 checks) and `checks: PASS`. On the same
+database `make release` passed 29 checks with the release bars, and a second draw of the
+sampled checks (`--seed 2`) passed mutants, gatesim and rtl. The ECO stage's repair round
+was stopped by hand during that run (see 'What is open'), so the released database is the
+route stage's own. The views were built from the same database; their LEF, GDS and SDC
+checks pass, and the nine Liberty models fail their comparison with flat timing (table
+below). The record is `runs/release_1_2.rst`, and `runs/signoff.csv` holds the recorded
+figures.
 
-To rebuild release 1.2, check out its commit with an empty `build/` and run
+To rebuild release 1.2, check out b6f37fc with an empty `build/` and run
 `make -k -j2 signoff`, then `make release` and `make -j2 views views-check`.
 
 ## Targets
@@ -53,7 +57,7 @@ row names another run.
 | gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passes on the final netlist: 20 switches (one inside an x8 to x1 to x8 change with replays pending), 100,451 pulses at each mux output, narrowest 0.500 ns, 17,628 design and 18,986 partner flits in order | own check |
 | link-reset runt test | no runt | passes | own check |
 | hand-off views | each view read back and compared | LEF, GDS and the three SDCs pass; the nine Liberty models give the latest output delay up to 8.4, 8.8 and 9.0 ps early (SS, TT, FF) on four outputs, so their check fails | `make views-check` |
-| sign-off | SIGNOFF PASS in all modes | **SIGNOFF PASS**, 28 checks; release bars: see `runs/release_1_2.rst` | sign-off; `make release` |
+| sign-off | SIGNOFF PASS in all modes | **SIGNOFF PASS**, 28 checks; with the release bars, 29 checks pass | sign-off; `make release` |
 
 ## What is closed
 
