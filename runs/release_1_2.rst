@@ -70,9 +70,30 @@ a round fails::
     eco: WARNING corner fast still needs hold after 1 round(s), left to sign-off
     eco: stage ended 2026-12-22 19:36:30 UTC, 14.0 min
 
-The ECO stage's routing of a repair round therefore remains open, and this run added
-nothing about the cause of DRT-1231. The database that sign-off read is the route stage's
-own, as in full-8.
+The database that sign-off read is therefore the route stage's own, as in full-8.
+
+Two trials on full-9's routed database, outside the make run and after the release, went
+after the cause. Each stored net of the routed database keeps its global-routing guides
+(75,499 of 75,502 signal and clock nets). ``detailed_route`` on the database with no change
+at all read all 716,440 guides, ran track assignment over the whole block and began to
+route every net again, so the router does not treat a routed net as done while it has
+guides. That is also why the repair round took as long as a full route and stopped on
+pins of nets that the repair never touched. The second trial ran the stage's repair
+session (``flow/eco_repair.tcl``, fast corner, the same 7 buffers and 14 nets) with the
+guides of every unchanged net cleared after the incremental global route::
+
+    eco_repair: 7 cells added, 14 nets changed, 0 of them had wires
+    eco_repair: guides cleared on 75492 unchanged nets
+    [INFO DRT-0157] Number of guides:     102
+    [INFO DRT-0199]   Number of violations = 127.
+    [INFO DRT-0199]   Number of violations = 122.
+
+No DRT-1231 came, but the violations did not fall: 19 M1 and 103 M2 spacing violations
+stood after both of the first two iterations, of 14.5 and 15 minutes each, because the
+router still sweeps the whole die. The trial was stopped there. Where the violations lie
+was not read, since the router writes its report only at the end. The change was not
+committed, because a stage that routes this way would spend many such iterations before
+it failed.
 
 Sign-off
 --------
@@ -203,6 +224,7 @@ What failed or went unchecked
 -----------------------------
 
 - The nine Liberty models fail their comparison with flat timing (above).
-- The ECO stage's repair round was stopped by hand; its routing remains open (DRT-1231 in
-  full-5 and full-8).
+- The ECO stage's repair round was stopped by hand. Its routing remains open: the router
+  routes every net that keeps its guides, and with the guides of unchanged nets cleared it
+  left 122 spacing violations after two iterations (trial above).
 - The drc check draws its windows; only this run's draw was run on this database.

@@ -111,8 +111,12 @@ row names another run.
   violations; on full-8's the round of 7 hold buffers stopped on DRT-1231 after 22.3
   minutes. In full-9 the same round was stopped by hand during pin access, because full-8
   had shown its end on the same database. The stage passes on the routed database when a
-  round fails, so the released database is the route stage's own. The cause of DRT-1231
-  is not known.
+  round fails, so the released database is the route stage's own. A trial on full-9's
+  database found that the router routes every net that still has its global-routing
+  guides, and the routed database keeps them for every net; with the guides of the
+  unchanged nets cleared, no DRT-1231 came, but 122 M1 and M2 spacing violations stood
+  after two iterations of 15 minutes (`runs/release_1_2.rst`). That change is not in the
+  flow.
 - The flow's own view of the routed block, which times shift and function together, reads
   hold -4.5 ps at FF on three scan inputs into RX lane flops, which sign-off's `scan_shift`
   mode passes.
