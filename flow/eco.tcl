@@ -1,6 +1,13 @@
 # Routed-database ECO
 
 set stage_start [clock seconds]
+
+# Sign-off's modes, each timed from its own constraints, copied beside the database so that
+# the flow's loader reads them (they find the shared part through TWINBERRY_SDC_DIR)
+set eco_modes {func_g6 func_g5 scan_shift}
+foreach mode $eco_modes {
+  file copy -force $::env(TWINBERRY_SDC_DIR)/$mode.sdc $::env(RESULTS_DIR)/eco_$mode.sdc
+}
 puts "eco: stage started [clock format $stage_start -gmt 1 -format {%Y-%m-%d %H:%M:%S UTC}]"
 
 # Run one openroad session with the given corners loaded
@@ -21,27 +28,101 @@ proc run_session {script corners log} {
   puts "eco: $script ($corners) took $minutes min"
 }
 
-# Extract a routed database and time it at each corner, one session a corner
+# Run openroad sessions side by side, each with its own corner and settings, and wait for all
+# Each job is {script corners log settings}, settings a dict of environment variables. A
+# session that exits with an error, or leaves no status, stops the stage.
+proc run_sessions {jobs threads} {
+  set start [clock seconds]
+  set commands {}
+  foreach job $jobs {
+    lassign $job script corners log settings
+    set assignments [list CORNERS=$corners]
+    dict for {name value} $settings {
+      lappend assignments $name=$value
+    }
+    set status $::env(LOG_DIR)/$log.status
+    file delete -force $status
+    lappend commands "( env [join [lmap a $assignments {shell_quote $a}]] [shell_quote $::env(OPENROAD_EXE)]\
+      -no_init -no_splash -threads $threads -exit [shell_quote $::env(FLOW_DIR)/$script]\
+      > [shell_quote $::env(LOG_DIR)/$log] 2>&1; echo \$? > [shell_quote $status] ) &"
+  }
+  exec bash -c "[join $commands \n]\nwait" 2>@1
+  set minutes [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
+  foreach job $jobs {
+    lassign $job script corners log
+    set status $::env(LOG_DIR)/$log.status
+    if {![file exists $status]} {
+      error "eco: $script ($corners) left no status, see $log"
+    }
+    set file [open $status]
+    set code [string trim [read $file]]
+    close $file
+    if {$code ne "0"} {
+      error "eco: $script ($corners) failed with status $code, see $log"
+    }
+  }
+  puts "eco: [llength $jobs] session(s) of [lindex $jobs 0 0] took $minutes min"
+}
+
+proc shell_quote {text} {
+  return "'[string map {' '\\''} $text]'"
+}
+
+# Extract a routed database and time it in each mode at each corner, one session each
 # flow/eco_measure.tcl says why. The first session extracts the wires and writes the SPEF,
-# the second reads it. A result that is missing or does not parse stops the stage.
+# the six timing sessions then run side by side. A result that is missing or does not parse
+# stops the stage. The figures of a corner are the worst over the modes.
 proc measure {stem label title} {
   file delete -force $::env(RESULTS_DIR)/$stem.spef
-  set ::env(ECO_MEASURE_STEM) $stem
+  set result $::env(REPORTS_DIR)/${label}_extract.txt
+  file delete -force $result
+  run_sessions [list [list eco_measure.tcl slow ${label}_extract.log \
+    [dict create ECO_MEASURE_STEM $stem ECO_MEASURE_MODE extract ECO_MEASURE_FILE $result]]] \
+    $::env(NUM_CORES)
+  if {![file exists $::env(RESULTS_DIR)/$stem.spef]} {
+    error "eco: the extraction of $stem wrote no SPEF"
+  }
+  set jobs {}
+  foreach corner {slow fast} {
+    foreach mode $::eco_modes {
+      set result $::env(REPORTS_DIR)/${label}_${corner}_$mode.txt
+      file delete -force $result
+      lappend jobs [list eco_measure.tcl $corner ${label}_${corner}_$mode.log \
+        [dict create ECO_MEASURE_STEM $stem ECO_MEASURE_MODE $mode ECO_MEASURE_FILE $result]]
+    }
+  }
+  run_sessions $jobs 2
   set measured {}
   foreach corner {slow fast} {
-    set result $::env(REPORTS_DIR)/${label}_$corner.txt
-    file delete -force $result
-    set ::env(ECO_MEASURE_FILE) $result
-    run_session eco_measure.tcl $corner ${label}_$corner.log
-    set file [open $result]
-    set line [string trim [read $file]]
-    close $file
-    if {![regexp {^corner (\S+) setup_wns (-?[0-9.]+) setup_tns (-?[0-9.]+) hold_wns (-?[0-9.]+) hold_tns (-?[0-9.]+) slew ([0-9]+) cap ([0-9]+)$} \
-            $line -> name setup setup_tns hold hold_tns slew cap] || $name ne $corner} {
-      error "eco: the measurement of $stem at corner $corner does not parse: '$line'"
+    set worst {}
+    foreach mode $::eco_modes {
+      set result $::env(REPORTS_DIR)/${label}_${corner}_$mode.txt
+      if {![file exists $result]} {
+        error "eco: the measurement of $stem in $mode at corner $corner wrote no result"
+      }
+      set file [open $result]
+      set line [string trim [read $file]]
+      close $file
+      if {![regexp {^corner (\S+) mode (\S+) setup_wns (-?[0-9.]+) setup_tns (-?[0-9.]+) hold_wns (-?[0-9.]+) hold_tns (-?[0-9.]+) hold_below_margin ([0-9]+) slew ([0-9]+) cap ([0-9]+)$} \
+              $line -> name name_mode setup setup_tns hold hold_tns below slew cap] || $name ne $corner || $name_mode ne $mode} {
+        error "eco: the measurement of $stem in $mode at corner $corner does not parse: '$line'"
+      }
+      puts "eco: $title $line"
+      set figures [dict create setup $setup hold $hold below $below slew $slew cap $cap line $line]
+      dict set measured $corner modes $mode $figures
+      foreach key {setup hold} {
+        if {![dict exists $worst $key] || [dict get $figures $key] < [dict get $worst $key]} {
+          dict set worst $key [dict get $figures $key]
+          dict set worst ${key}_mode $mode
+        }
+      }
+      foreach key {slew cap} {
+        dict set worst $key [expr {max([dict get $figures $key], [dict exists $worst $key] ? [dict get $worst $key] : 0)}]
+      }
     }
-    puts "eco: $title mode flow $line"
-    dict set measured $corner [dict create setup $setup hold $hold slew $slew cap $cap line $line]
+    dict for {key value} $worst {
+      dict set measured $corner $key $value
+    }
   }
   return $measured
 }
@@ -78,13 +159,15 @@ set figures [measure $stem 5_3_measure routed]
 
 # Repair, route the changed nets and measure again, at most three rounds
 # A round repairs every corner that misses in one session, so that the changed nets are
-# routed once. With both corners loaded, the lane clocks that the constraints generate on
-# the mux outputs get the slow corner's latency at the fast corner too, and the repair mends
-# some hold ends that sign-off does not fail (647 buffers in the closure run). Repairing one
-# corner a round instead cost a routing pass a corner, and in the second full run the
-# router stopped three times with DRT-1231 after the first round's two buffers, which ended
-# the stage. A round that would repeat the corners of the last one stops the loop, since it
-# would find what the last one left.
+# routed once. It repairs under the flow's constraints, which time the functional and shift
+# paths together, so that one round serves every mode; they also fail a few scan-input hold
+# ends that the shift mode passes (run full-9: -4.5 ps at the fast corner against the
+# margin of 5 ps), which then get a buffer too. With both corners loaded, the lane clocks
+# that the constraints generate on the mux outputs get the slow corner's latency at the fast
+# corner too, and the repair mends some hold ends that sign-off does not fail (647 buffers
+# in the closure run); a round that repairs one corner alone does not have that fault. A
+# round that would repeat the corners of the last one stops the loop, since it would find
+# what the last one left.
 set max_rounds 3
 set round 0
 set last_corners ""
@@ -138,7 +221,9 @@ if {$round == 0} {
 file copy -force $::env(RESULTS_DIR)/$stem.odb $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/$stem.sdc $::env(RESULTS_DIR)/5_route.sdc
 dict for {corner corner_figures} $figures {
-  puts "eco: result mode flow [dict get $corner_figures line]"
+  dict for {mode mode_figures} [dict get $corner_figures modes] {
+    puts "eco: result [dict get $mode_figures line]"
+  }
 }
 dict for {corner corner_figures} $figures {
   set left [repairs_of $corner_figures]

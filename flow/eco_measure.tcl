@@ -1,34 +1,57 @@
-# Routed-database timing at one corner
+# Routed-database timing at one corner in one mode
 
-# flow/eco.tcl runs this script once a corner, in a session of its own with CORNERS set to
-# that corner alone. With both corners loaded in one session, OpenSTA gives the lane clocks
-# that the constraints generate on the mux outputs the slow corner's latency at the fast
-# corner too, and reports hold misses that sign-off, which times one corner a session, does
-# not see (runs/full_pass_second.rst, clock trees). The session that finds no SPEF extracts
-# the routed wires and writes it, the next one reads it. This session never writes the
-# database, since extraction drops the router's patch wires.
+# flow/eco.tcl runs this script once a corner and mode, in a session of its own with CORNERS
+# set to that corner alone. With both corners loaded in one session, OpenSTA gives the lane
+# clocks that the constraints generate on the mux outputs the slow corner's latency at the
+# fast corner too, and reports hold misses that sign-off, which times one corner a session,
+# does not see (run record *Second full pass*, clock trees). The modes are sign-off's own
+# (sdc/func_g6.sdc, sdc/func_g5.sdc, sdc/scan_shift.sdc), read with the tree built; the
+# flow's merged constraints leave the test controls free and fail scan-input hold ends that
+# the shift mode passes (run full-9: -4.5 ps at the fast corner). A session of mode 'extract'
+# extracts the routed wires and writes the SPEF first, and the timing sessions read it. No
+# session writes the database, since extraction drops the router's patch wires.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stem $::env(ECO_MEASURE_STEM)
-load_design $stem.odb $stem.sdc
-set_propagated_clock [all_clocks]
+set mode $::env(ECO_MEASURE_MODE)
+set spef $::env(RESULTS_DIR)/$stem.spef
 
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   error "eco_measure: CORNERS must name one corner, not '$corner'"
 }
 
-# Extract or read the wires
-set spef $::env(RESULTS_DIR)/$stem.spef
-if {![file exists $spef]} {
+# Extract the routed wires, in a session with the flow's constraints, which load in seconds
+if {$mode eq "extract"} {
+  load_design $stem.odb $stem.sdc
   puts "eco_measure: extracting $stem.odb"
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  set out [open $::env(ECO_MEASURE_FILE) w]
+  puts $out "extracted $stem.spef"
+  close $out
+  return
+}
+
+# Read the mode's constraints with the tree built, as sign-off reads them
+# They compute port budgets from the clock arrivals at this corner, which takes about four
+# minutes a session on this block.
+# The constraints run at the global level and set variables of their own, so the settings
+# are read again from the environment after them.
+set ::clock_tree_built 1
+load_design $stem.odb eco_$mode.sdc
+set stem $::env(ECO_MEASURE_STEM)
+set mode $::env(ECO_MEASURE_MODE)
+set spef $::env(RESULTS_DIR)/$stem.spef
+set corner $::env(CORNERS)
+set_propagated_clock [all_clocks]
+if {![file exists $spef]} {
+  error "eco_measure: no $stem.spef"
 }
 read_spef -corner $corner $spef
 
 # Report the worst ends
-puts "eco_measure: $stem.odb, corner $corner"
+puts "eco_measure: $stem.odb, corner $corner, mode $mode"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
@@ -36,6 +59,15 @@ report_tns -min -digits 1
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
 report_checks -path_delay max -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -digits 1 -fields {slew cap input_pins}
+
+# Count the hold ends below the ECO's hold margin
+set below 0
+foreach pin [sta::endpoints] {
+  set slack [get_property $pin slack_min]
+  if {$slack ne "INF" && $slack < $::env(ECO_HOLD_MARGIN)} {
+    incr below
+  }
+}
 
 # Write the result line
 # OpenSTA's fanout count crashed on this design (signal 11 in CheckFanouts), so only slew
@@ -48,6 +80,6 @@ set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 
 set out [open $::env(ECO_MEASURE_FILE) w]
-puts $out [format "corner %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f slew %d cap %d" \
-  $corner $setup_slack $setup_tns $hold_slack $hold_tns $slew_misses $cap_misses]
+puts $out [format "corner %s mode %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f hold_below_margin %d slew %d cap %d" \
+  $corner $mode $setup_slack $setup_tns $hold_slack $hold_tns $below $slew_misses $cap_misses]
 close $out

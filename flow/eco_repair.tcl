@@ -4,6 +4,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set round $::env(ECO_ROUND)
+
+# Read the database with the flow's constraints, which time every mode's paths
 load_design $input.odb $input.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -103,25 +105,137 @@ puts "eco_repair: [expr {$cells_after - [dict size $cells_before]}] cells added,
 
 global_route -end_incremental
 
+# Keep the guides of the nets to route, and clear the others
+# The routed database keeps every net's global-routing guides, and the detailed router
+# routes each net that has guides again: with all of them kept, a round on full-9's database
+# read 716,440 guides and started to route the whole block. Routing the neighbours of the
+# new cells again too (nets with a pin or an M1 to M3 guide within 1 um) made it worse in a
+# trial on that database: 452 violations after the first pass and 156 after the second,
+# against 127 and 122 with the changed nets alone.
+set to_route $changed
+set route_set [dict create]
+foreach name $to_route {
+  dict set route_set $name 1
+}
+# The cleared guides are kept here, so that a net that the router stops on can have them back.
+set cleared 0
+set saved_guides [dict create]
+foreach net [$block getNets] {
+  set guides [$net getGuides]
+  if {![dict exists $route_set [$net getName]] && [llength $guides]} {
+    set saved {}
+    foreach guide $guides {
+      set via_layer [$guide getViaLayer]
+      lappend saved [list [$guide getLayer] $via_layer [[$guide getBox] ll] [[$guide getBox] ur] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set saved_guides [$net getName] $saved
+    $net clearGuides
+    incr cleared
+  }
+}
+
+# Give a net its cleared guides back
+proc restore_guides {block name} {
+  global saved_guides
+  if {![dict exists $saved_guides $name]} {
+    return 0
+  }
+  set net [$block findNet $name]
+  foreach saved [dict get $saved_guides $name] {
+    lassign $saved layer via_layer ll ur congested jumper connected
+    set box [odb::Rect]
+    $box init {*}$ll {*}$ur
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $connected
+  }
+  dict unset saved_guides $name
+  return 1
+}
+set guided 0
+foreach name $to_route {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getGuides]]} {
+    incr guided
+  }
+}
+puts "eco_repair: guides kept on $guided of [llength $to_route] nets to route, cleared on $cleared others"
+
 # Route the changed nets
-# On this routed block the router stops with DRT-1231 on pins of nets that the repair did not
-# touch. In full-5, destroying each such net's wires and routing again stopped on another
-# net three times, ten minutes into each attempt, and routing every net again from the
-# global routing guides left 411 violations. A stop therefore fails the round, and the ECO
-# stage passes on the database from before it.
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt
-tee -file $::env(LOG_DIR)/5_4_eco_route_$round.log [list detailed_route -output_drc $drc_report -verbose 1]
+# The router passes over the whole block in each iteration. On full-9's routed database it
+# reported about 122 M1 and M2 spacing violations between wires that it was not asked to
+# route, in every trial, however many cells changed; from the third iteration on it rips
+# those wires up, and then stops with DRT-1231 (a pin without an access point) on pins of
+# nets without guides. It therefore runs two iterations, which routed the changed nets and
+# mended their own violations in the trials (ECO_DROUTE_END_ITER = 1: the iterations count
+# from 0, and the one named runs too; with 2, the third ran and stopped on DRT-1231). A
+# DRT-1231 stop still gives the named nets their guides back, destroys their wires and
+# routes again, three attempts at most.
+proc pin_net {block pin} {
+  foreach name [list $pin [string map {\\ ""} $pin]] {
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [[$iterm getNet] getName]
+    }
+  }
+  return ""
+}
+set attempts 3
+for {set attempt 1} {1} {incr attempt} {
+  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc_${round}_$attempt.rpt
+  set log $::env(LOG_DIR)/5_4_eco_route_${round}_$attempt.log
+  file delete -force $drc_report
+  set start [clock seconds]
+  set failed [catch {tee -file $log [list detailed_route -output_drc $drc_report -verbose 1 \
+    -droute_end_iter $::env(ECO_DROUTE_END_ITER)]} message]
+  set minutes [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
+  if {!$failed} {
+    puts "eco_repair: detailed route attempt $attempt took $minutes min"
+    break
+  }
+  set file [open $log]
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+  close $file
+  set stopped {}
+  foreach {match pin} $pins {
+    set name [pin_net $block $pin]
+    if {$name eq ""} {
+      error "eco_repair: DRT-1231 names $pin, which is no connected pin of this block"
+    }
+    if {$name ni $stopped} {
+      lappend stopped $name
+    }
+  }
+  puts "eco_repair: detailed route attempt $attempt failed after $minutes min: $message"
+  if {![llength $stopped] || $attempt == $attempts} {
+    error "eco_repair: detailed routing failed in attempt $attempt"
+  }
+  puts "eco_repair: DRT-1231 on the nets [join $stopped {, }]; their wires are destroyed and routed again"
+  destroy_wires $block $stopped
+  foreach name $stopped {
+    restore_guides $block $name
+    lappend to_route $name
+  }
+}
 if {![design_is_routed]} {
   error "eco_repair: the design has unrouted nets"
 }
 
-# Count the violations left by the router
-set file [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-puts "eco_repair: $violations routing violations"
-if {$violations > 0} {
-  error "eco_repair: detailed routing left $violations violations"
+# Sort the router's violations into those on the routed nets and those between other wires
+# flow/eco_violations.tcl says how. Sign-off's drc check judges the layout in the end.
+source $::env(FLOW_DIR)/eco_violations.tcl
+lassign [eco_sort_violations $drc_report $to_route] count own other_kinds
+puts "eco_repair: $count routing violations, [llength $own] on the [llength $to_route] routed nets,\
+  [expr {$count - [llength $own]}] between other wires"
+foreach line $own {
+  puts "eco_repair:   on a routed net: $line"
+}
+dict for {kind number} $other_kinds {
+  puts "eco_repair:   between other wires: $number $kind"
+}
+if {[llength $own] > 0} {
+  error "eco_repair: detailed routing left [llength $own] violations on the routed nets"
 }
 
 # Fill and connect the new cells

@@ -1,0 +1,22 @@
+Sorting of the router's violations after an ECO round
+=====================================================
+
+The ECO stage routes only the nets that its repair changed and then reads the detailed
+router's report (``detailed_route -output_drc``). ``flow/eco_violations.tcl`` sorts each
+violation by its sources: one that names a routed net fails the round, any other lies
+between wires that the round did not route and is counted by type and layer.
+
+``tests/eco/run.sh`` runs the sorting in ``tclsh`` on three reports written by hand in the
+router's format (type, sources, optional comment, box and layer) and on a missing file:
+
+==============  ==========================================================================
+report          expected result
+==============  ==========================================================================
+``clean.rpt``   two violations, none on the routed nets ``hold1`` and ``hold2``
+``own.rpt``     two violations, the M3 short on ``hold1`` counted against the round
+``broken.rpt``  an error: a violation whose box line does not parse
+missing file    an error: no report
+==============  ==========================================================================
+
+The script prints each result and ends with ``eco_violations: PASS`` or ``FAIL``. It runs
+in ``make test``.
