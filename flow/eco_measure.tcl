@@ -30,7 +30,7 @@ if {$mode eq "extract"} {
   set out [open $::env(ECO_MEASURE_FILE) w]
   puts $out "extracted $stem.spef"
   close $out
-  return
+  exit
 }
 
 # Read the mode's constraints with the tree built, as sign-off reads them
