@@ -38,6 +38,8 @@ full-8      GDS, sign-off (ECO      8ccfc5e    +21.7     0         +0.4       0 
             passed over)
 full-9      GDS, sign-off,          8ccfc5e    +21.7     0         +0.4       0         0      16,640       release_1_2.rst
             release bars, views
+full-10     ECO round routed, GDS,  8ccfc5e    +21.7     0         +3.2       0         0      16,641       eco_incremental.rst
+            sign-off, views
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -80,3 +82,10 @@ macros).
 full-9 read 2a28b8c (RTL of 8ccfc5e, flow of 637ea06) from an empty build folder in one
 make run, whose sign-off step and own checks read b6f37fc (testbench changes only). Every
 stage repeated full-8's figures. Its row is its sign-off's, as for full-8.
+
+full-10 took full-9's routed database through the ECO stage of b1fc9e7, which routes only
+the changed nets, and then through the final stage and sign-off, in one make run in
+full-9's checkout: no input of an earlier stage differs. Its row is its sign-off's, and its
+area the final floorplan check's (9,970 um2 of cells with taps by sign-off's count, 6,671
+um2 of macros). Its DRC figure is sign-off's drc check; the ECO round's router reported 122
+spacing violations between wires that the round did not route, none on its own nets.

@@ -10,25 +10,29 @@ modes func_g6, func_g5 and scan_shift.
 
 ![routed layout of full-9, release 1.2](runs/routed.png)
 
-**Status: release 1.2 (run full-9) is signed off.** One `make -k -j2 signoff` from an
-empty build folder, in a checkout where the lock check runs, built the block to GDS at
-2a28b8c and ran the sign-off command and the own checks at b6f37fc, which changes only
-the testbench and its notes: **SIGNOFF PASS** (28 checks) and `checks: PASS`. On the same
-database `make release` passed 29 checks with the release bars, and a second draw of the
-sampled checks (`--seed 2`) passed mutants, gatesim and rtl. The ECO stage's repair round
-was stopped by hand during that run (see 'What is open'), so the released database is the
-route stage's own. The views were built from the same database; their LEF, GDS and SDC
-checks pass, and the nine Liberty models fail their comparison with flat timing (table
-below). The record is `runs/release_1_2.rst`, and `runs/signoff.csv` holds the recorded
-figures.
+**Status: run full-10 is signed off; release 1.2 (run full-9) is the last release.**
+full-10 took full-9's routed database through the ECO stage that now routes only the nets
+its repair changes (flow at b1fc9e7), then the final stage, sign-off and the own checks,
+in one `make -k -j2 signoff` in full-9's checkout (no input of an earlier stage differs):
+**SIGNOFF PASS** (28 checks) and `checks: PASS`. The ECO round added 7 hold buffers and
+routed their 14 nets in 38 minutes with no violation on them; hold at FF rose from +0.4 to
++3.2 ps. The views were rebuilt from full-10; their LEF, GDS and SDC checks pass, and the
+nine Liberty models fail their comparison with flat timing (table below). The record is
+`runs/eco_incremental.rst`; `runs/signoff.csv` holds full-10's figures. The picture is
+full-9's routed layout, which the round's 7 cells do not visibly change.
 
-To rebuild release 1.2, check out b6f37fc with an empty `build/` and run
-`make -k -j2 signoff`, then `make release` and `make -j2 views views-check`.
+Release 1.2 (run full-9, one `make -k -j2 signoff` from an empty build folder at
+2a28b8c, sign-off at b6f37fc) passed sign-off, the release bars (29 checks) and a second
+draw of the sampled checks; its record is `runs/release_1_2.rst`. To rebuild it, check out
+b6f37fc with an empty `build/` and run `make -k -j2 signoff`, then `make release` and
+`make -j2 views views-check`. To rebuild full-10, do the same at the commit of this README:
+from an empty build folder the make run repeats full-9's stages to routing and then the new
+ECO stage.
 
 ## Targets
 
-Figures are release 1.2's (run full-9, flow at 2a28b8c, sign-off at b6f37fc) unless a
-row names another run.
+Figures are run full-10's (ECO stage of b1fc9e7 on full-9's routed database; stages before
+it are full-9's, flow at 2a28b8c) unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,30 +41,36 @@ row names another run.
 | flit input to PIPE output at x8 | 4 cycles | 2 (sign-off's figure; 3 at worst over the bench runs) | sign-off |
 | NAK to first replayed beat | 7 cycles | 6 (sign-off's figure; 7 at worst over the bench runs); 7 proved at x8 at both rates by the pipeline model, with the MARK pair of a width switch | sign-off; `make model` at 5005373 |
 | coverage | 90% of lines and branches | 99.9% lines, 99.4% branches, by the bench of `design.json` alone | sign-off |
-| mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95.0%) by the bench of `design.json` alone, every survivor argued in `tb/README.rst`; the `--seed 2` draw on the same database: 30 of 30 and 19 of 20 by that bench alone, gatesim 24 of 24 | sign-off; `--seed 2` draw |
-| cells | about 50,000 planned | 61,845 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3; 74,315 standard cells routed, 11,889 of them hold buffers | sign-off; SLVT check |
+| mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95.0%) by the bench of `design.json` alone, every survivor argued in `tb/README.rst`; the `--seed 2` draw on full-9: 30 of 30 and 19 of 20 by that bench alone, gatesim 24 of 24 | sign-off; `--seed 2` draw (full-9) |
+| cells | about 50,000 planned | 61,845 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3; 74,322 standard cells routed, 11,896 of them hold buffers | sign-off; SLVT check |
 | lane clock, setup at SS | 1.0 GHz | setup passes in every mode and corner, worst +21.7 ps (func_g6 and func_g5, SS) | sign-off |
-| hold at every corner, every mode | no violation | passes; worst +0.4 ps at FF in every mode, at a replay macro's address pin (rests on the SRAM's typical view) | sign-off |
+| hold at every corner, every mode | no violation | passes; worst +3.2 ps at FF in scan_shift (`apb_paddr[5]` into an APB register), +5.2 ps at FF in func_g6 and func_g5 | sign-off |
 | utilization | 50% | 48.9% placed, 52.4% routed (cells, taps and macros); the 48% to 52% band is judged at placement | floorplan check |
 | outline | 2:1, long edges north and south; die area at most 33,647 um2 | core 253.15 x 126.36 um; die 257.47 x 130.68 um, 33,646 um2 | sign-off |
 | M7 reservation | one track in three | 1,341 of 4,023 M7 tracks blocked, none open, no supply on them | floorplan check |
-| SLVT share | at most 32% of cells | 1.43% (1,061 of 74,315) | SLVT check |
+| SLVT share | at most 32% of cells | 1.43% (1,061 of 74,322) | SLVT check |
 | clock slew | 60 ps at TT | passes (sign-off's clocks check); the clock report gives 33.6 ps SS and 24.4 ps FF worst | sign-off; clock report |
 | lane-clock skew over both trees | 80 ps | 47.2 ps SS, 51.0 ps FF | clock report |
 | insertion delay | 350 ps | up to 300.5 ps at SS | clock report |
 | PIPE RX registers against R7's hold bound | 290 ps at Gen6 | 283.6 ps at SS | clock report |
 | forwarded clocks | pin and flit-layer tree windows derived in *Twinberry-L0P clocking*, 'Forwarded clocks' | every window met; `fl_tx_clk` 155.4 to 182.6 ps SS against 121 to 196; TX tree target 46 ps inside its FF window of 34.6 to 54.9 ps | clock report |
-| detailed routing | no violation | 0 violations, 502,139 um, 796,183 vias | flow |
+| detailed routing | no violation | route stage (full-9): 0 violations, 502,139 um, 796,183 vias; ECO round: 0 violations on its 14 nets, and 122 M1/M2 spacing reports between untouched wires that the router gives on this database with or without a change (not read in the layout); 502,152 um | flow |
 | static IR drop | 3% per rail | 1.63% VDD, 1.75% VSS at 62.12 mW on the workload (the macros' share is their stated power, so both are estimates) | sign-off |
 | four-state reset simulation | no unknown output after reset | passes on the RTL and on the synthesized netlist | own check |
 | scan shift through 16 chains | every chain flushes | passes, 11,393 flops | own check |
 | gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passes on the final netlist: 20 switches (one inside an x8 to x1 to x8 change with replays pending), 100,451 pulses at each mux output, narrowest 0.500 ns, 17,628 design and 18,986 partner flits in order | own check |
 | link-reset runt test | no runt | passes | own check |
 | hand-off views | each view read back and compared | LEF, GDS and the three SDCs pass; the nine Liberty models give the latest output delay up to 8.4, 8.8 and 9.0 ps early (SS, TT, FF) on four outputs, so their check fails | `make views-check` |
-| sign-off | SIGNOFF PASS in all modes | **SIGNOFF PASS**, 28 checks; with the release bars, 29 checks pass | sign-off; `make release` |
+| sign-off | SIGNOFF PASS in all modes | **SIGNOFF PASS**, 28 checks (full-10); with the release bars, 29 checks passed on full-9 (release 1.2) | sign-off; `make release` |
 
 ## What is closed
 
+- The ECO stage routes only the nets that its repair changes: the unchanged nets' guides
+  are cleared so that the router keeps their wires, the router's report is sorted so that
+  a violation on a routed net fails the round, and the stage times the result in each of
+  sign-off's modes at both corners, one session each (b1fc9e7). In full-10 it routed 7
+  hold buffers' 14 nets with no violation on them; the stage took 54 minutes, the round 41
+  (`runs/eco_incremental.rst`).
 - Specification, interface, clocking, floorplan, integration and review documents, with
   each review finding naming the test or run that covers it; the outline derived from the
   measured area.
@@ -96,30 +106,31 @@ row names another run.
   report runs at the tree at SS, TT and FF; the hand-off views build from the Makefile.
 - Own checks, each seen to fail once on a bad input: floorplan and scan structure, SLVT
   share, scan shift, four-state reset simulation, clock report, gate-level rate-change
-  test, link-reset runt test, and the view checks.
+  test, link-reset runt test, the view checks, and the ECO stage's sorting of the router's
+  violations (`tests/eco`, in `make test`).
 
 ## What is open
 
 - The Liberty models fail their comparison with flat timing: the latest output delay is up
   to 8.4, 8.8 and 9.0 ps early (SS, TT, FF) on `fl_tx_clk`, `fl_rx_clk`, `pipe_rate` and
-  `fl_tx_ready`, in every mode (release 1.2's views). `write_timing_model` takes the net
-  from an output's driver to its pin as a capacitance alone, and the forwarded clocks'
-  buffers stand beside their muxes at the south edge, about 128 um from their pins. Moving
-  them to the pins needs a new run and has not been made.
-- The ECO stage cannot route a repair round. On full-5's database the router stopped three
-  times with DRT-1231 on untouched nets, and a route of every net from the guides left 411
-  violations; on full-8's the round of 7 hold buffers stopped on DRT-1231 after 22.3
-  minutes. In full-9 the same round was stopped by hand during pin access, because full-8
-  had shown its end on the same database. The stage passes on the routed database when a
-  round fails, so the released database is the route stage's own. A trial on full-9's
-  database found that the router routes every net that still has its global-routing
-  guides, and the routed database keeps them for every net; with the guides of the
-  unchanged nets cleared, no DRT-1231 came, but 122 M1 and M2 spacing violations stood
-  after two iterations of 15 minutes (`runs/release_1_2.rst`). That change is not in the
-  flow.
-- The flow's own view of the routed block, which times shift and function together, reads
-  hold -4.5 ps at FF on three scan inputs into RX lane flops, which sign-off's `scan_shift`
-  mode passes.
+  `fl_tx_ready`, in every mode (release 1.2's and full-10's views). `write_timing_model`
+  takes the net from an output's driver to its pin as a capacitance alone, and the
+  forwarded clocks' buffers stand beside their muxes at the south edge, about 128 um from
+  their pins. A buffer at each pin would add its delay (about 15 ps at SS) to the pin
+  arrival, and in full-10 the RX flit-layer tree window at SS ends only 14.6 ps above its
+  target, so that fix would use up or break the window; it was not tried.
+- The ECO stage routes a repair round, but slowly: its router passes over the whole block
+  twice (about 15 minutes each) for 14 nets, and on this database it reports 122 M1 and M2
+  spacing violations between wires that the round did not route, in every trial with or
+  without a change. Whether they are real in the layout was not read; sign-off's drc check
+  draws 73 of 364 windows a run. A third router iteration rips wires up around them and
+  stops with DRT-1231, so the stage runs two (`runs/eco_incremental.rst`).
+- The ECO round repairs under the flow's merged constraints, so one hold end stays under
+  its 5 ps margin: `apb_paddr[5]` in `scan_shift` at FF, +3.2 ps at sign-off.
+- The flow's merged view of the routed block, which times shift and function together,
+  read hold -4.5 ps at FF on three scan inputs into RX lane flops, which sign-off's
+  `scan_shift` mode passes; the ECO stage now judges by sign-off's modes, but its repair
+  still buffers those three ends.
 - The PIPE budgets count from the lane clocks at the mux outputs, 98 ps after the pclk pin
   at SS; counted from the pin, both directions still pass (full-4's database).
 - Mutants: the default draw leaves the OS strobe and ALU mutants and, in control, the
@@ -130,7 +141,7 @@ row names another run.
   on both RTLs (B is 0 before the first flit); the bench's start-up was left as it is.
 - The drc check draws 73 of 364 windows a run; only the draws of the sign-off runs have
   been run.
-- Hold buffers are 16.0% of the standard cells (11,889 of 74,315), against about 3,400
+- Hold buffers are 16.0% of the standard cells (11,896 of 74,322), against about 3,400
   planned in *Twinberry-L0P floorplan*.
 
 ## Using it
@@ -143,7 +154,7 @@ those.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: lock, design, bench, coverage and mutants beside the flow through placement, then early sign-off of the placed database and the floorplan check |
+| `make test` | what CI runs: lock, design, bench, coverage and mutants beside the flow through placement, then early sign-off of the placed database and the floorplan check, and the ECO violation-sorting test |
 | `make verify`, `make bench` | the RTL checks of `make test`, or the testbench alone |
 | `make synth` ... `make final` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`) into `build/flow/`; a stage is redone when its inputs' content changes, and `make` builds them all |
 | `make -k signoff` | the flow, the sign-off command on the final database (`SIGNOFF_FLAGS`, by default `-j 12 --record`), then `make checks` |
