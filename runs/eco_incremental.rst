@@ -42,8 +42,9 @@ r2        as e1, router limited to three              102     127             12
           iterations                                                                          counts from 0, so it must be 1
 ========  ==========================================  ======  ==============  ==============  =====================================
 
-Release 1.2's record says that no DRT-1231 came in trial e1. That is wrong: its router log
-shows two, in the third iteration, shortly before the trial was stopped.
+Release 1.2's record said that no DRT-1231 came in trial e1. That was wrong: its router log
+shows two, in the third iteration, shortly before the trial was stopped; that record now
+says so.
 
 The findings:
 
@@ -62,10 +63,16 @@ The findings:
   ``u_tx_path.u_restriper.g_lane[6].u_lane.pipe_data[51]``), in e1, r1 and r2 alike.
 - Routing the neighbours of the new cells again made the result worse, not better.
 
-Whether the 122 reports are real in the layout was not established. The route stage's own
-router ended with 0 violations on the same wires, and sign-off's drc check passed every
-window that it drew on full-9 (73 of 364 windows); no window was aimed at the reports'
-places.
+The router's report of full-10's round (below) names the sources of each of the 122: every
+one involves a clock net, and every clock net named carries one of the tree's non-default
+rules (``CTS_NDR_*``: 18 nm wide, 36 nm apart on M1 to M3, read from the final database).
+103 are on M2, with gaps of 27 nm (85) and 18 nm (18), which the layer's own minimum
+spacing of 18 nm in the kit's technology LEF allows and the rule's 36 nm does not; 19 are
+on M1 beside clock-gate and mux output pins, whose gaps were not measured. So at least the
+M2 reports are against the non-default rule, not the kit's own spacing. The route stage's
+router ended with 0 violations on the same wires; why it reports them on reading the
+database back was not found. Sign-off's drc check, which applies the kit's rules, passed
+every window that it drew (73 of 364 a run); no window was aimed at the reports' places.
 
 The stage now
 -------------
@@ -202,8 +209,10 @@ at SS, so the buffer would leave the window with no margin or close it. It was n
 What is open
 ------------
 
-- The router's 122 reports between untouched wires: whether they are real was not read
-  from the layout (sign-off's drc draws 73 of 364 windows a run).
+- The router's 122 reports between untouched wires: every one is on a clock net with the
+  tree's 36 nm non-default spacing, and the 103 on M2 have gaps of 18 or 27 nm, within the
+  kit's 18 nm; the 19 on M1 were not measured, and why the router reports them only on
+  reading the database back was not found.
 - The round's time is the router's passes over the whole block (two of about 15 minutes),
   not the 14 nets.
 - One hold end stays under the stage's margin (``apb_paddr[5]`` in ``scan_shift`` at FF,

@@ -88,7 +88,9 @@ guides of every unchanged net cleared after the incremental global route::
     [INFO DRT-0199]   Number of violations = 127.
     [INFO DRT-0199]   Number of violations = 122.
 
-No DRT-1231 came, but the violations did not fall: 19 M1 and 103 M2 spacing violations
+No DRT-1231 came in those two iterations (the log shows two in the third, shortly before
+the trial was stopped; this sentence said none came until run record *Incremental ECO*
+found them), but the violations did not fall: 19 M1 and 103 M2 spacing violations
 stood after both of the first two iterations, of 14.5 and 15 minutes each, because the
 router still sweeps the whole die. The trial was stopped there. Where the violations lie
 was not read, since the router writes its report only at the end. The change was not

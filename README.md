@@ -54,7 +54,7 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
 | insertion delay | 350 ps | up to 300.5 ps at SS | clock report |
 | PIPE RX registers against R7's hold bound | 290 ps at Gen6 | 283.6 ps at SS | clock report |
 | forwarded clocks | pin and flit-layer tree windows derived in *Twinberry-L0P clocking*, 'Forwarded clocks' | every window met; `fl_tx_clk` 155.4 to 182.6 ps SS against 121 to 196; TX tree target 46 ps inside its FF window of 34.6 to 54.9 ps | clock report |
-| detailed routing | no violation | route stage (full-9): 0 violations, 502,139 um, 796,183 vias; ECO round: 0 violations on its 14 nets, and 122 M1/M2 spacing reports between untouched wires that the router gives on this database with or without a change (not read in the layout); 502,152 um | flow |
+| detailed routing | no violation | route stage (full-9): 0 violations, 502,139 um, 796,183 vias; ECO round: 0 violations on its 14 nets, and 122 M1/M2 spacing reports between untouched wires, each against a clock net's 36 nm non-default spacing (the 103 on M2 meet the kit's 18 nm); 502,152 um | flow |
 | static IR drop | 3% per rail | 1.63% VDD, 1.75% VSS at 62.12 mW on the workload (the macros' share is their stated power, so both are estimates) | sign-off |
 | four-state reset simulation | no unknown output after reset | passes on the RTL and on the synthesized netlist | own check |
 | scan shift through 16 chains | every chain flushes | passes, 11,393 flops | own check |
@@ -121,9 +121,9 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
   target, so that fix would use up or break the window; it was not tried.
 - The ECO stage routes a repair round, but slowly: its router passes over the whole block
   twice (about 15 minutes each) for 14 nets, and on this database it reports 122 M1 and M2
-  spacing violations between wires that the round did not route, in every trial with or
-  without a change. Whether they are real in the layout was not read; sign-off's drc check
-  draws 73 of 364 windows a run. A third router iteration rips wires up around them and
+  spacing violations between wires that the round did not route, in every trial. Each is
+  on a clock net with the tree's 36 nm non-default spacing; the 103 on M2 have gaps of 18
+  or 27 nm, which the kit's 18 nm spacing allows, and the 19 on M1 were not measured. A third router iteration rips wires up around them and
   stops with DRT-1231, so the stage runs two (`runs/eco_incremental.rst`).
 - The ECO round repairs under the flow's merged constraints, so one hold end stays under
   its 5 ps margin: `apb_paddr[5]` in `scan_shift` at FF, +3.2 ps at sign-off.
