@@ -203,8 +203,11 @@ stand-alone SDCs pass; the nine Liberty models fail as in release 1.2 (latest ou
 ``fl_tx_clk`` 8.4, 8.8 and 9.0 ps early at SS, TT and FF; 9, 6 and 7 arcs beyond 2 ps).
 The fix named in release 1.2, a buffer at each forwarded-clock pin, adds that buffer's
 delay to the pin arrival. In full-10 the RX flit-layer tree window at SS ends 14.6 ps above
-its target (101.6 against 87 ps), and the forwarded clock's BUFx12f takes about that much
-at SS, so the buffer would leave the window with no margin or close it. It was not tried.
+its target (101.6 against 87 ps). The kit's table gives the BUFx12f now used 23.3 ps
+rising and 28.9 ps falling at SS for an 80 ps input edge and 5.8 fF (the edge at the pin is
+77.7 ps today; ``report_dcalc`` on full-10's ``output1208`` reads the same table), so the
+buffer would put the window's top 9 to 14 ps below the target, unless the targets were
+derived again with it. It was not tried.
 
 What is open
 ------------

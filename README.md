@@ -116,9 +116,12 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
   `fl_tx_ready`, in every mode (release 1.2's and full-10's views). `write_timing_model`
   takes the net from an output's driver to its pin as a capacitance alone, and the
   forwarded clocks' buffers stand beside their muxes at the south edge, about 128 um from
-  their pins. A buffer at each pin would add its delay (about 15 ps at SS) to the pin
-  arrival, and in full-10 the RX flit-layer tree window at SS ends only 14.6 ps above its
-  target, so that fix would use up or break the window; it was not tried.
+  their pins. A buffer at each pin would add its delay to the pin arrival: 23.3 ps
+  rising and 28.9 ps falling at SS for the BUFx12f now used, by the kit's table at an 80 ps
+  input edge (the edge at the pin today is 77.7 ps) and 5.8 fF. In full-10 the RX
+  flit-layer tree window at SS ends only 14.6 ps above its 87 ps target, so that fix would
+  move the window's top below the target unless the targets of *Twinberry-L0P clocking*
+  were derived again with the buffer; it was not tried.
 - The ECO stage routes a repair round, but slowly: its router passes over the whole block
   twice (about 15 minutes each) for 14 nets, and on this database it reports 122 M1 and M2
   spacing violations between wires that the round did not route, in every trial. Each is
