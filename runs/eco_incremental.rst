@@ -206,7 +206,8 @@ delay to the pin arrival. In full-10 the RX flit-layer tree window at SS ends 14
 its target (101.6 against 87 ps). The kit's table gives the BUFx12f now used 23.3 ps
 rising and 28.9 ps falling at SS for an 80 ps input edge and 5.8 fF (the edge at the pin is
 77.7 ps today; ``report_dcalc`` on full-10's ``output1208`` reads the same table), so the
-buffer would put the window's top 9 to 14 ps below the target, unless the targets were
+buffer would put the window's top 8 to 13 ps below the target (the top falls by the added
+arrival over 1.05, as in *Twinberry-L0P clocking*), unless the targets were
 derived again with it. It was not tried.
 
 What is open
