@@ -9,7 +9,10 @@ specified in *Twinberry-L0P interface*, the floorplan in *Twinberry-L0P floorpla
 clocks in *Twinberry-L0P clocking*.
 
 Figures marked full-9 come from the routed database of release 1.2 (run record *Release
-1.2*) and from its sign-off.
+1.2*) and from its sign-off. Release 1.3 (run full-10, run record *Incremental ECO*) is that
+database with 7 hold buffers that the ECO stage added and routed on 14 nets; its pins,
+outline, clock tree, clock figures, drop and power equal full-9's within 0.1 ps and 0.01
+mW, so the full-9 figures below stand for it, and ``make views`` builds the views from it.
 
 Outline
 -------
@@ -338,12 +341,12 @@ test mode must accept ``scan_clk`` on the forwarded clocks during scan shift.
 What is open
 ------------
 
-Release 1.2 (full-9, *Release 1.2* run record) passes sign-off in every mode at SS, TT and
-FF. These items bear on integration:
+Release 1.3 (full-10, *Incremental ECO* run record) passes sign-off in every mode at SS, TT
+and FF. These items bear on integration:
 
-- Hold at FF is +0.4 ps at worst in every mode, at an address pin of a replay macro
-  (``u_tx_path.u_replay.g_macro[0].u_sram.u_macro/addr_in[7]``), and that figure rests on
-  the macro's typical view. A top level that clocks the block later than its model
+- Hold at FF is +3.2 ps at worst, in ``scan_shift`` at ``apb_paddr[5]``, and +5.2 ps in the
+  functional modes (release 1.2: +0.4 ps at a replay macro's address pin, which rests on
+  the macro's typical view). A top level that clocks the block later than its model
   assumes will need hold repair on its side.
 - The Liberty models give the latest output delay up to 8.4, 8.8 and 9.0 ps early at SS,
   TT and FF, on ``fl_tx_clk``, ``fl_rx_clk``, ``pipe_rate`` and ``fl_tx_ready``, because

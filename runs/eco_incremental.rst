@@ -194,6 +194,16 @@ rate-change test on the final netlist  pass
 link-reset runt test                   pass
 =====================================  ==========================================================
 
+Release bars
+------------
+
+``make release`` on full-10's database, started at 03:47 UTC once the sign-off run had
+written ``runs/signoff.csv``, passed 29 checks with the release bars in 65 minutes (the
+record check compares 19 items with that file); frozen, antenna, rebuilt, levels and
+faults do not apply. full-10 is therefore release 1.3. A CI dry run of ecc6deb (clean
+clone, empty HOME, beside the release run) passed in 39 min 44 s, the new ECO sorting test
+among its steps.
+
 Views of full-10
 ----------------
 

@@ -39,7 +39,8 @@ full-8      GDS, sign-off (ECO      8ccfc5e    +21.7     0         +0.4       0 
 full-9      GDS, sign-off,          8ccfc5e    +21.7     0         +0.4       0         0      16,640       release_1_2.rst
             release bars, views
 full-10     ECO round routed, GDS,  8ccfc5e    +21.7     0         +3.2       0         0      16,641       eco_incremental.rst
-            sign-off, views
+            sign-off, release
+            bars, views
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the

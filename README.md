@@ -10,11 +10,12 @@ modes func_g6, func_g5 and scan_shift.
 
 ![routed layout of full-9, release 1.2](runs/routed.png)
 
-**Status: run full-10 is signed off; release 1.2 (run full-9) is the last release.**
+**Status: release 1.3 (run full-10) is signed off.**
 full-10 took full-9's routed database through the ECO stage that now routes only the nets
 its repair changes (flow at b1fc9e7), then the final stage, sign-off and the own checks,
 in one `make -k -j2 signoff` in full-9's checkout (no input of an earlier stage differs):
-**SIGNOFF PASS** (28 checks) and `checks: PASS`. The ECO round added 7 hold buffers and
+**SIGNOFF PASS** (28 checks) and `checks: PASS`; on the same database `make release`
+passed 29 checks with the release bars. The ECO round added 7 hold buffers and
 routed their 14 nets in 38 minutes with no violation on them; hold at FF rose from +0.4 to
 +3.2 ps. The views were rebuilt from full-10; their LEF, GDS and SDC checks pass, and the
 nine Liberty models fail their comparison with flat timing (table below). The record is
@@ -25,7 +26,7 @@ Release 1.2 (run full-9, one `make -k -j2 signoff` from an empty build folder at
 2a28b8c, sign-off at b6f37fc) passed sign-off, the release bars (29 checks) and a second
 draw of the sampled checks; its record is `runs/release_1_2.rst`. To rebuild it, check out
 b6f37fc with an empty `build/` and run `make -k -j2 signoff`, then `make release` and
-`make -j2 views views-check`. To rebuild full-10, do the same at the commit of this README:
+`make -j2 views views-check`. To rebuild release 1.3, do the same at any commit from b1fc9e7 on:
 from an empty build folder the make run repeats full-9's stages to routing and then the new
 ECO stage.
 
@@ -61,7 +62,7 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
 | gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passes on the final netlist: 20 switches (one inside an x8 to x1 to x8 change with replays pending), 100,451 pulses at each mux output, narrowest 0.500 ns, 17,628 design and 18,986 partner flits in order | own check |
 | link-reset runt test | no runt | passes | own check |
 | hand-off views | each view read back and compared | LEF, GDS and the three SDCs pass; the nine Liberty models give the latest output delay up to 8.4, 8.8 and 9.0 ps early (SS, TT, FF) on four outputs, so their check fails | `make views-check` |
-| sign-off | SIGNOFF PASS in all modes | **SIGNOFF PASS**, 28 checks (full-10); with the release bars, 29 checks passed on full-9 (release 1.2) | sign-off; `make release` |
+| sign-off | SIGNOFF PASS in all modes | **SIGNOFF PASS**, 28 checks; with the release bars, 29 checks pass | sign-off; `make release` |
 
 ## What is closed
 
