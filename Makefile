@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/twinberry_l0p.toml
 PLACED_ODB := build/flow/results/asap7/twinberry_l0p/base/3_place.odb
 
-.PHONY: all test verify layout-checks eco-test bench early check-floorplan checks sign-off release clock-report model fw gate-rate mux-runt signoff clean
+.PHONY: all test verify layout-checks eco-test views-test bench early check-floorplan checks sign-off release clock-report model fw gate-rate mux-runt signoff clean
 
 all: final
 
@@ -12,11 +12,15 @@ include flow/views.mk
 
 # Run what CI runs: the RTL checks beside the flow to placement and its checks
 test:
-	$(MAKE) -j2 verify layout-checks eco-test
+	$(MAKE) -j2 verify layout-checks eco-test views-test
 
 # Sort reports of known content as the ECO stage sorts the router's violations
 eco-test:
 	tests/eco/run.sh
+
+# Add port wires to a small timing model of known figures, and refuse two bad inputs
+views-test:
+	python3 tests/views/run.py
 
 layout-checks: early check-floorplan
 

@@ -112,9 +112,16 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.done $(FLOW_STAMPS)/final.sum
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish do-gds
 	touch $@
 
-# Picture of the placed design
-.PHONY: place-picture
+# Pictures of the placed and the routed design (runs/routed.png is made by routed-picture)
+.PHONY: place-picture routed-picture
 place-picture: $(FLOW_WORK)/place.png
+routed-picture: $(FLOW_WORK)/routed.png
+
+$(FLOW_WORK)/routed.png: $(FLOW_STAMPS)/final.done flow/picture.tcl flow/picture.py
+	PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_DEF=$(FLOW_WORK)/routed.def \
+		openroad -no_init -no_splash -exit flow/picture.tcl
+	PICTURE_DEF=$(FLOW_WORK)/routed.def PICTURE_PNG=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+		klayout -z -r flow/picture.py
 
 $(FLOW_WORK)/place.png: $(FLOW_STAMPS)/place.done flow/picture.tcl flow/picture.py
 	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_DEF=$(FLOW_WORK)/place.def \

@@ -89,11 +89,16 @@ $(VIEWS_WORK)/sdc/%.model.sdc: $(VIEWS_ROUTED) $(VIEWS_SPEF) sdc/%.sdc sdc/twinb
 
 # Timing models, one session for each mode and corner
 define views_model
-$(VIEWS_DIR)/lib/twinberry_l0p_$(1)_$(2).lib: $(VIEWS_WORK)/sdc/$(1).model.sdc scripts/views/write_model.tcl $(call views_seq,$(2))
+$(VIEWS_WORK)/lib/twinberry_l0p_$(1)_$(2).raw.lib: $(VIEWS_WORK)/sdc/$(1).model.sdc scripts/views/write_model.tcl $(call views_seq,$(2))
 	@mkdir -p $$(@D)
 	@VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) \
 		VIEWS_SDC=$$< VIEWS_OUTPUT=$$@ $(VIEWS_STEP) lib-$(1)-$(2) $(VIEWS_WORK)/lib-$(1)-$(2).log \
 		openroad -no_init -no_splash -exit scripts/views/write_model.tcl
+
+# The writer's output arcs lack the port wires' resistance against the outside load
+$(VIEWS_DIR)/lib/twinberry_l0p_$(1)_$(2).lib: $(VIEWS_WORK)/lib/twinberry_l0p_$(1)_$(2).raw.lib $(VIEWS_SPEF) scripts/views/port_wires.py
+	@mkdir -p $$(@D)
+	@$(VIEWS_STEP) port-wires-$(1)-$(2) $(VIEWS_WORK)/port-wires-$(1)-$(2).log $(PYTHON_EXE) scripts/views/port_wires.py $$< $(VIEWS_SPEF) $$@
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(mode),$(corner)))))
 

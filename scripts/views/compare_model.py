@@ -27,6 +27,7 @@ def numbers(text):
 
 # Read the model's arcs: setup and hold by data edge, clock-to-output at the load
 model = {}
+transitions = {}
 combinational = 0
 text = open(model_file).read()
 for pin, body in re.findall(r'pin\("([^"]+)"\) \{(.*?)\n    \}', text, re.S):
@@ -57,13 +58,21 @@ for pin, body in re.findall(r'pin\("([^"]+)"\) \{(.*?)\n    \}', text, re.S):
             for data_edge in ("rise", "fall"):
                 index, values = tables[f"cell_{data_edge}"]
                 model[("output", pin, clock, clock_edge, data_edge)] = interpolate(index, values, pin_load)
+                # The latest transition of the pin's arcs, shown beside flat timing's
+                index, values = tables[f"{data_edge}_transition"]
+                key = ("transition", pin, data_edge)
+                transitions[key] = max(transitions.get(key, 0.0), interpolate(index, values, pin_load))
 
 # Read the flat figures, with the constraints' derates and without them
 flat = {"derated": {}, "plain": {}}
+flat_transitions = {}
 estimates = set()
 bounded = set()
 for line in open(flat_file):
     kind, port, clock, clock_edge, edge, derates, value, estimate = line.split()
+    if kind == "transition":
+        flat_transitions[(kind, port, edge)] = float(value)
+        continue
     if kind == "bounded":
         bounded.add(port)
         continue
@@ -146,9 +155,28 @@ for key in flat_only[:5]:
     print(f"  in flat timing only: {' '.join(key)}")
 for key in model_only[:5]:
     print(f"  in the model only: {' '.join(key)}")
+# Transitions at the output pins, model against flat timing at the same load: shown, not judged
+if not flat_transitions:
+    print(f"  no output transitions in {flat_file}")
+    failed = True
+else:
+    gaps = []
+    for key, value in flat_transitions.items():
+        if key in transitions:
+            gaps.append((value - transitions[key], f"{key[1]} ({key[2]})", value, transitions[key]))
+    unmatched = len(set(flat_transitions) ^ set(transitions))
+    if gaps:
+        low, high = min(gaps), max(gaps)
+        print(f"  transition at the output pins ({len(gaps)} compared, {unmatched} on one side only; shown, not judged):"
+              f" model up to {high[0]:.1f} ps faster than flat timing at {high[1]} ({high[3]:.1f} against {high[2]:.1f} ps)"
+              + (f", up to {-low[0]:.1f} ps slower at {low[1]} ({low[3]:.1f} against {low[2]:.1f} ps)" if low[0] < 0
+               else ", never slower"))
+    else:
+        print(f"  no output transition of the model matches flat timing's")
+        failed = True
 if flat_only or model_only:
     print(f"  {len(flat_only)} arcs in flat timing only, {len(model_only)} in the model only")
     failed = True
 print(f"model {mode} {corner}: {'FAIL' if failed else 'PASS'} (setup, hold and latest output within {tolerance} ps of"
-      " flat timing without derates; the derates and the earliest output are shown, not judged)")
+      " flat timing without derates; the derates, the earliest output and the transitions are shown, not judged)")
 sys.exit(1 if failed else 0)

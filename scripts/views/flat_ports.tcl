@@ -210,6 +210,20 @@ foreach derates {derated plain} {
   puts "views-check: $derates, $checks input checks"
 }
 
+# Record each output's transition at its load, without derates, to show beside the model's
+set slews 0
+foreach port [all_outputs] {
+  foreach edge {rise fall} {
+    set value [get_property $port slew_max_$edge]
+    if {$value eq "" || ![string is double $value]} {
+      error "no $edge transition at [get_name $port]"
+    }
+    dict set worst [list transition [get_name $port] - - $edge plain] [list [format %.3f $value] 0]
+    incr slews
+  }
+}
+puts "views-check: $slews output transitions"
+
 # Write the worst of each, minimum delays as they are
 set out [open $output w]
 dict for {key figures} $worst {

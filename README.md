@@ -8,7 +8,7 @@ and rate with the link partner from a small RV32I sequencer on the APB clock. It
 flat block, `twinberry_l0p`, on ASAP7 at a 1.0 GHz lane clock (SS, 0.63 V, 100 C), in the
 modes func_g6, func_g5 and scan_shift.
 
-![routed layout of full-9, release 1.2](runs/routed.png)
+![routed layout of full-10, release 1.3](runs/routed.png)
 
 **Status: release 1.3 (run full-10) is signed off.**
 full-10 took full-9's routed database through the ECO stage that now routes only the nets
@@ -20,7 +20,7 @@ routed their 14 nets in 38 minutes with no violation on them; hold at FF rose fr
 +3.2 ps. The views were rebuilt from full-10; their LEF, GDS and SDC checks pass, and the
 nine Liberty models fail their comparison with flat timing (table below). The record is
 `runs/eco_incremental.rst`; `runs/signoff.csv` holds full-10's figures. The picture is
-full-9's routed layout, which the round's 7 cells do not visibly change.
+full-10's routed layout (`make routed-picture`).
 
 Release 1.2 (run full-9, one `make -k -j2 signoff` from an empty build folder at
 2a28b8c, sign-off at b6f37fc) passed sign-off, the release bars (29 checks) and a second
@@ -61,7 +61,7 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
 | scan shift through 16 chains | every chain flushes | passes, 11,393 flops | own check |
 | gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passes on the final netlist: 20 switches (one inside an x8 to x1 to x8 change with replays pending), 100,451 pulses at each mux output, narrowest 0.500 ns, 17,628 design and 18,986 partner flits in order | own check |
 | link-reset runt test | no runt | passes | own check |
-| hand-off views | each view read back and compared | LEF, GDS and the three SDCs pass; the nine Liberty models give the latest output delay up to 8.4, 8.8 and 9.0 ps early (SS, TT, FF) on four outputs, so their check fails | `make views-check` |
+| hand-off views | each view read back and compared | LEF, GDS and the three SDCs pass; the nine Liberty models, with the port wires added, give the latest output delay of `pipe_rate` and `fl_tx_ready` 2.1 to 3.4 ps late, so their check fails (9.0 ps early before) | `make views-check` |
 | sign-off | SIGNOFF PASS in all modes | **SIGNOFF PASS**, 28 checks; with the release bars, 29 checks pass | sign-off; `make release` |
 
 ## What is closed
@@ -112,17 +112,15 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
 
 ## What is open
 
-- The Liberty models fail their comparison with flat timing: the latest output delay is up
-  to 8.4, 8.8 and 9.0 ps early (SS, TT, FF) on `fl_tx_clk`, `fl_rx_clk`, `pipe_rate` and
-  `fl_tx_ready`, in every mode (release 1.2's and full-10's views). `write_timing_model`
-  takes the net from an output's driver to its pin as a capacitance alone, and the
-  forwarded clocks' buffers stand beside their muxes at the south edge, about 128 um from
-  their pins. A buffer at each pin would add its delay to the pin arrival: 23.3 ps
-  rising and 28.9 ps falling at SS for the BUFx12f now used, by the kit's table at an 80 ps
-  input edge (the edge at the pin today is 77.7 ps) and 5.8 fF. In full-10 the RX
-  flit-layer tree window at SS ends only 14.6 ps above its 87 ps target, so that fix would
-  move the window's top below the target unless the targets of *Twinberry-L0P clocking*
-  were derived again with the buffer; it was not tried.
+- The Liberty models fail their comparison with flat timing, now by up to 3.4 ps the
+  other way: `scripts/views/port_wires.py` adds to each clock-to-output table the port
+  wire's resistance against the outside load (ln 2 times the driving-point resistance from
+  the SPEF), which `write_timing_model` leaves out; the forwarded clocks then agree within
+  2 ps, and `pipe_rate` and `fl_tx_ready`, driven by BUFx2 cells 63 and 36 um from their
+  pins, are 2.1 to 3.4 ps late (full-10's views, rebuilt at this commit; before, the
+  models were up to 9.0 ps early on four outputs). The models' transitions at the pins
+  get the wire's edge by the same first-order model, up to 10.6 ps faster than flat
+  timing (before, up to 73.4 ps); they are shown, not judged.
 - The ECO stage routes a repair round, but slowly: its router passes over the whole block
   twice (about 15 minutes each) for 14 nets, and on this database it reports 122 M1 and M2
   spacing violations between wires that the round did not route, in every trial. Each is
@@ -158,13 +156,14 @@ those.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: lock, design, bench, coverage and mutants beside the flow through placement, then early sign-off of the placed database and the floorplan check, and the ECO violation-sorting test |
+| `make test` | what CI runs: lock, design, bench, coverage and mutants beside the flow through placement, then early sign-off of the placed database and the floorplan check, the ECO violation-sorting test and the port-wire test of the timing models |
 | `make verify`, `make bench` | the RTL checks of `make test`, or the testbench alone |
 | `make synth` ... `make final` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`) into `build/flow/`; a stage is redone when its inputs' content changes, and `make` builds them all |
 | `make -k signoff` | the flow, the sign-off command on the final database (`SIGNOFF_FLAGS`, by default `-j 12 --record`), then `make checks` |
 | `make release` | the sign-off command with the release bars, into `build/signoff/release` |
 | `make views`, `make views-check` | the hand-off views into `build/views/` (`scripts/views/README.rst`) and their checks |
 | `make checks` | the project's own checks on the final database |
+| `make routed-picture` | the picture of the routed layout, `build/flow/routed.png` (copied to `runs/routed.png`) |
 | `make clock-report`, `make gate-rate`, `make mux-runt` | the clock report, the gate-level rate-change test and the link-reset runt test alone |
 | `make model` | the Murphi models of the replay protocol (outside CI) |
 | `make fw` | assembles `fw/l0p_fw.S` into `fw/l0p_fw.hex` |
