@@ -18,7 +18,7 @@ test:
 eco-test:
 	tests/eco/run.sh
 
-# Add port wires to a small timing model of known figures, and refuse two bad inputs
+# Write timed output figures into a small timing model of known result, and refuse bad inputs
 views-test:
 	python3 tests/views/run.py
 

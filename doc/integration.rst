@@ -237,7 +237,8 @@ view            content
 GDS             the full layout, with each SRAM macro as its outline only
 LEF             the abstract of the block
 Liberty         one timing model for each mode (``func_g6``, ``func_g5``, ``scan_shift``) at
-                each corner
+                each corner, with the latest clock-to-output delays, and its early twin with
+                the earliest
 netlist         the final Verilog netlist, with scan chains, clock trees and buffers
 SPEF            the parasitics extracted from the routed layout
 SDC             one stand-alone constraint file for each mode
@@ -251,10 +252,15 @@ mean arrivals are plain values of the slow corner. The SPEF holds the kit's one 
 corner and serves every corner. The figures of the view checks are given in the release
 record in ``runs/``.
 
-The models write each output's table with the net from its driver to its pin as a
-capacitance alone, so they give the latest output delay of ``fl_tx_clk``, ``fl_rx_clk``,
-``pipe_rate`` and ``fl_tx_ready`` up to about 9 ps early, and they carry no derates. Time
-those outputs flat with the netlist and SPEF, or add that margin to the model.
+Read each model for maximum delays and its early twin
+(``lib/twinberry_l0p_MODE_CORNER_early.lib``) for minimum delays, in OpenSTA with
+``read_liberty -max`` and ``read_liberty -min``, and time the top with propagated clocks:
+the clock-to-output delays count from the clock's edge at the block's pin, and with an
+ideal clock OpenSTA takes the block's insertion delay out of them. Each output table is
+timed at each of its loads with the block's parasitics, so it holds the wire from the
+driver to the pin; the forwarded clocks' drivers stand about 140 um from their pins, and
+``fl_tx_clk`` has a transition of 98.5 ps in flat timing of full-10 at SS with the
+constraints' 5 fF. The models carry no derates: apply your own.
 
 Estimated models
 ----------------
@@ -348,11 +354,7 @@ and FF. These items bear on integration:
   functional modes (release 1.2: +0.4 ps at a replay macro's address pin, which rests on
   the macro's typical view). A top level that clocks the block later than its model
   assumes will need hold repair on its side.
-- The Liberty models give the latest output delay up to 8.4, 8.8 and 9.0 ps early at SS,
-  TT and FF, on ``fl_tx_clk``, ``fl_rx_clk``, ``pipe_rate`` and ``fl_tx_ready``, because
-  the model writer takes the net from each output's driver to its pin as a capacitance
-  alone, and they carry no derates. Time the block's outputs flat, or add that margin.
-  The forwarded clocks' buffers stand beside the muxes at the south edge, about 128 um
-  from their pins.
+- The Liberty models and their early twins carry no derates, and their setup and hold are
+  single values for an ideal input edge (``scripts/views/README.rst``).
 - The SRAM macros are stand-ins with a typical view only, so every figure through them is
   an estimate (section 'Estimated models').

@@ -45,7 +45,8 @@ VIEWS_LEF := $(VIEWS_DIR)/twinberry_l0p.lef
 VIEWS_GDS := $(VIEWS_DIR)/twinberry_l0p.gds
 VIEWS_SPEF := $(VIEWS_DIR)/twinberry_l0p.spef
 VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sdc/$(mode).sdc)
-VIEWS_MODELS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/lib/twinberry_l0p_$(mode)_$(corner).lib))
+VIEWS_MODELS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+	$(VIEWS_DIR)/lib/twinberry_l0p_$(mode)_$(corner).lib $(VIEWS_DIR)/lib/twinberry_l0p_$(mode)_$(corner)_early.lib))
 VIEWS_FILES := $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_VERILOG) $(VIEWS_SPEF) $(VIEWS_SDCS) $(VIEWS_MODELS)
 
 $(VIEWS_WORK)/liberty/%.lib: $(VIEWS_PLATFORM)/lib/NLDM/%.lib
@@ -92,13 +93,21 @@ define views_model
 $(VIEWS_WORK)/lib/twinberry_l0p_$(1)_$(2).raw.lib: $(VIEWS_WORK)/sdc/$(1).model.sdc scripts/views/write_model.tcl $(call views_seq,$(2))
 	@mkdir -p $$(@D)
 	@VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) \
-		VIEWS_SDC=$$< VIEWS_OUTPUT=$$@ $(VIEWS_STEP) lib-$(1)-$(2) $(VIEWS_WORK)/lib-$(1)-$(2).log \
-		openroad -no_init -no_splash -exit scripts/views/write_model.tcl
+		VIEWS_SDC=$$< VIEWS_OUTPUT=$$@ VIEWS_FIGURES=$(VIEWS_WORK)/lib/twinberry_l0p_$(1)_$(2).outputs.tsv \
+		VIEWS_EARLY_FIGURES=$(VIEWS_WORK)/lib/twinberry_l0p_$(1)_$(2).early.tsv \
+		$(VIEWS_STEP) lib-$(1)-$(2) $(VIEWS_WORK)/lib-$(1)-$(2).log openroad -no_init -no_splash -exit scripts/views/write_model.tcl
 
-# The writer's output arcs lack the port wires' resistance against the outside load
-$(VIEWS_DIR)/lib/twinberry_l0p_$(1)_$(2).lib: $(VIEWS_WORK)/lib/twinberry_l0p_$(1)_$(2).raw.lib $(VIEWS_SPEF) scripts/views/port_wires.py
+# The outputs timed at each load of their tables, written into the writer's tables
+$(VIEWS_DIR)/lib/twinberry_l0p_$(1)_$(2).lib: $(VIEWS_WORK)/lib/twinberry_l0p_$(1)_$(2).raw.lib scripts/views/output_tables.py
 	@mkdir -p $$(@D)
-	@$(VIEWS_STEP) port-wires-$(1)-$(2) $(VIEWS_WORK)/port-wires-$(1)-$(2).log $(PYTHON_EXE) scripts/views/port_wires.py $$< $(VIEWS_SPEF) $$@
+	@$(VIEWS_STEP) output-tables-$(1)-$(2) $(VIEWS_WORK)/output-tables-$(1)-$(2).log $(PYTHON_EXE) scripts/views/output_tables.py \
+		$$< $(VIEWS_WORK)/lib/twinberry_l0p_$(1)_$(2).outputs.tsv $$@
+
+# Its early twin, with the earliest arrivals, for the hold checks of a top level
+$(VIEWS_DIR)/lib/twinberry_l0p_$(1)_$(2)_early.lib: $(VIEWS_WORK)/lib/twinberry_l0p_$(1)_$(2).raw.lib scripts/views/output_tables.py
+	@mkdir -p $$(@D)
+	@$(VIEWS_STEP) early-tables-$(1)-$(2) $(VIEWS_WORK)/early-tables-$(1)-$(2).log $(PYTHON_EXE) scripts/views/output_tables.py \
+		$$< $(VIEWS_WORK)/lib/twinberry_l0p_$(1)_$(2).early.tsv $$@ twinberry_l0p_$(1)_$(2)_early
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(mode),$(corner)))))
 
@@ -128,8 +137,9 @@ $(VIEWS_CHECK)/flat-$(1)-$(2).tsv: $(VIEWS_WORK)/sdc/$(1).model.sdc $(VIEWS_VERI
 		VIEWS_SDC=$$< VIEWS_OUTPUT=$$@ $(VIEWS_STEP) -k flat-$(1)-$(2) $(VIEWS_CHECK)/flat-$(1)-$(2).log \
 		sta -no_init -no_splash -exit scripts/views/flat_ports.tcl
 
-$(VIEWS_CHECK)/model-$(1)-$(2).status: $(VIEWS_DIR)/lib/twinberry_l0p_$(1)_$(2).lib $(VIEWS_CHECK)/flat-$(1)-$(2).tsv scripts/views/compare_model.py
+$(VIEWS_CHECK)/model-$(1)-$(2).status: $(VIEWS_DIR)/lib/twinberry_l0p_$(1)_$(2).lib $(VIEWS_DIR)/lib/twinberry_l0p_$(1)_$(2)_early.lib \
+		$(VIEWS_CHECK)/flat-$(1)-$(2).tsv scripts/views/compare_model.py
 	@$(VIEWS_STEP) -k model-$(1)-$(2) $(VIEWS_CHECK)/model-$(1)-$(2) $(PYTHON_EXE) scripts/views/compare_model.py \
-		$$< $(VIEWS_CHECK)/flat-$(1)-$(2).tsv $(1) $(2) $(VIEWS_LOAD)
+		$$< $(VIEWS_CHECK)/flat-$(1)-$(2).tsv $(1) $(2) $(VIEWS_LOAD) $(VIEWS_DIR)/lib/twinberry_l0p_$(1)_$(2)_early.lib
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_compare,$(mode),$(corner)))))

@@ -1,7 +1,7 @@
-# Add port wires to a two-output model whose figures are worked out by hand, then see the
-# script refuse a net that is missing from the parasitics and a model in other units
+# Write timed output figures into a small timing model whose result is worked out by hand,
+# then see the script refuse figures that miss a load, an output with no timed arc, and a
+# model in other units
 
-import math
 import os
 import re
 import subprocess
@@ -9,12 +9,14 @@ import sys
 import tempfile
 
 here = os.path.dirname(os.path.abspath(__file__))
-script = os.path.join(here, "..", "..", "scripts", "views", "port_wires.py")
+script = os.path.join(here, "..", "..", "scripts", "views", "output_tables.py")
+model = os.path.join(here, "model.lib")
+figures = os.path.join(here, "figures.tsv")
 failures = []
 
 
-def run(model, spef, out):
-    return subprocess.run([sys.executable, script, model, spef, out], capture_output=True, text=True)
+def run(model, figures, out):
+    return subprocess.run([sys.executable, script, model, figures, out], capture_output=True, text=True)
 
 
 def values(text, pin, table):
@@ -23,46 +25,61 @@ def values(text, pin, table):
     return [float(value) for value in found.group(1).split(",")]
 
 
+def refused(name, model, figures, words):
+    result = run(model, figures, os.path.join(work, "refused.lib"))
+    if result.returncode == 0 or words not in result.stdout + result.stderr:
+        failures.append(f"{name}: exit {result.returncode}, {result.stdout}{result.stderr}")
+
+
 with tempfile.TemporaryDirectory() as work:
     out = os.path.join(work, "out.lib")
-    result = run(os.path.join(here, "model.lib"), os.path.join(here, "wire.spef"), out)
+    result = run(model, figures, out)
     if result.returncode != 0:
         failures.append(f"known input: exit {result.returncode}: {result.stdout}{result.stderr}")
     else:
         text = open(out).read()
-        # long_out: 1000 ohm to a node, then 2000 ohm in parallel with 3000 ohm to the port, so
-        # 2200 ohm from the driver; own wire 1 fF at 1000, 2 fF at 1600 and 1 fF at 2200 ohm
-        # of transfer resistance, 6.4 ps; the pin's own 4 fF leaves 8 fF outside at 12 fF.
-        added = math.log(2) * 2200 * 8e-3
+        # long_out has 6 fF of its own, so its load of 4 fF lies on the line through the
+        # timed 12 and 20 fF (130 and 150 ps: 2.5 ps/fF); its fall was never timed and keeps
+        # the writer's values. clock_out (2 fF) is timed at both loads; its fall delay from
+        # the rising edge has no path and stays as written.
         expected = {
-            ("long_out", "cell_rise"): [100.0, 110.0 + added],
-            ("long_out", "cell_fall"): [90.0, 100.0 + added],
-            ("long_out", "rise_transition"): [math.hypot(10, math.log(9) * 6.4), math.hypot(20, math.log(9) * (6.4 + 17.6))],
-            ("long_out", "fall_transition"): [math.hypot(10, math.log(9) * 6.4), math.hypot(20, math.log(9) * (6.4 + 17.6))],
-            ("short_out", "cell_rise"): [50.0, 60.0],
-            ("short_out", "rise_transition"): [10.0, 20.0],
+            ("long_out", "cell_rise"): [110.0, 130.0, 150.0],
+            ("long_out", "rise_transition"): [10.0, 30.0, 50.0],
+            ("long_out", "fall_transition"): [12.0, 28.0, 44.0],
+            ("long_out", "cell_fall"): [90.0, 100.0, 110.0],
+            ("clock_out", "cell_rise"): [60.0, 70.0],
+            ("clock_out", "cell_fall"): [550.0, 555.0],
+            ("clock_out", "rise_transition"): [12.0, 24.0],
         }
         for (pin, table), want in expected.items():
             got = values(text, pin, table)
-            if any(abs(a - b) > 1e-4 for a, b in zip(got, want)) or len(got) != len(want):
+            if len(got) != len(want) or any(abs(a - b) > 1e-4 for a, b in zip(got, want)):
                 failures.append(f"{pin} {table}: {got}, expected {want}")
+        if "kept: long_out cell_fall from clk (rise)" not in result.stdout:
+            failures.append(f"the kept tables are not listed: {result.stdout}")
 
-    # A net missing from the parasitics
-    spef = os.path.join(work, "missing.spef")
-    text = open(os.path.join(here, "wire.spef")).read()
-    open(spef, "w").write(text[:text.index("*D_NET *2")])
-    result = run(os.path.join(here, "model.lib"), spef, out)
-    if result.returncode == 0 or "short_out has no net" not in result.stdout + result.stderr:
-        failures.append(f"missing net: exit {result.returncode}, {result.stdout}{result.stderr}")
+    # The early twin's library name
+    result = subprocess.run([sys.executable, script, model, figures, out, "tiny_early"], capture_output=True, text=True)
+    if result.returncode != 0 or "\nlibrary (tiny_early) {" not in open(out).read():
+        failures.append(f"library name: exit {result.returncode}, {result.stdout}{result.stderr}")
+
+    # Figures that miss the 20 fF load of long_out's rise
+    lines = open(figures).read().splitlines()
+    short = os.path.join(work, "short.tsv")
+    open(short, "w").write("\n".join(line for line in lines if not line.startswith("delay\tlong_out\tclk\trise\trise\t20")) + "\n")
+    refused("a missing load", model, short, "not timed at 1 of")
+
+    # No timed arc at clock_out
+    none = os.path.join(work, "none.tsv")
+    open(none, "w").write("\n".join(line for line in lines if "clock_out" not in line) + "\n")
+    refused("an output with no timed arc", model, none, "output clock_out: none of its arcs was timed")
 
     # A model in nanoseconds
-    model = os.path.join(work, "ns.lib")
-    open(model, "w").write(open(os.path.join(here, "model.lib")).read().replace('"1ps"', '"1ns"'))
-    result = run(model, os.path.join(here, "wire.spef"), out)
-    if result.returncode == 0 or "time_unit" not in result.stdout + result.stderr:
-        failures.append(f"model in ns: exit {result.returncode}, {result.stdout}{result.stderr}")
+    ns = os.path.join(work, "ns.lib")
+    open(ns, "w").write(open(model).read().replace('"1ps"', '"1ns"'))
+    refused("a model in ns", ns, figures, "time_unit")
 
 for failure in failures:
-    print(f"port_wires test: {failure}")
-print(f"port_wires test: {'FAIL' if failures else 'PASS'} (known figures, a missing net, a model in ns)")
+    print(f"output_tables test: {failure}")
+print(f"output_tables test: {'FAIL' if failures else 'PASS'} (known figures, a library name, a missing load, an output with no timed arc, a model in ns)")
 sys.exit(1 if failures else 0)

@@ -17,9 +17,11 @@ in one `make -k -j2 signoff` in full-9's checkout (no input of an earlier stage 
 **SIGNOFF PASS** (28 checks) and `checks: PASS`; on the same database `make release`
 passed 29 checks with the release bars. The ECO round added 7 hold buffers and
 routed their 14 nets in 38 minutes with no violation on them; hold at FF rose from +0.4 to
-+3.2 ps. The views were rebuilt from full-10; their LEF, GDS and SDC checks pass, and the
-nine Liberty models fail their comparison with flat timing (table below). The record is
-`runs/eco_incremental.rst`; `runs/signoff.csv` holds full-10's figures. The picture is
++3.2 ps. The record is `runs/eco_incremental.rst`; `runs/signoff.csv` holds full-10's
+figures. The hand-off views were then built again from full-10 with the models' output
+tables timed at each of their loads and an early twin of each model for hold: all 14 view
+checks pass (LEF, GDS, three SDCs, and nine models with their twins within 2 ps of flat
+timing); record `runs/views_full10.rst`. The picture is
 full-10's routed layout (`make routed-picture`).
 
 Release 1.2 (run full-9, one `make -k -j2 signoff` from an empty build folder at
@@ -61,7 +63,7 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
 | scan shift through 16 chains | every chain flushes | passes, 11,393 flops | own check |
 | gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passes on the final netlist: 20 switches (one inside an x8 to x1 to x8 change with replays pending), 100,451 pulses at each mux output, narrowest 0.500 ns, 17,628 design and 18,986 partner flits in order | own check |
 | link-reset runt test | no runt | passes | own check |
-| hand-off views | each view read back and compared | LEF, GDS and the three SDCs pass; the nine Liberty models, with the port wires added, give the latest output delay of `pipe_rate` and `fl_tx_ready` 2.1 to 3.4 ps late, so their check fails (9.0 ps early before) | `make views-check` |
+| hand-off views | each view read back and compared | all 14 checks pass: LEF, GDS, three SDCs, and nine Liberty models with their early twins within 0.4 ps of flat timing in setup, hold and the latest and earliest output (no derates) | `make views-check`, `runs/views_full10.rst` |
 | sign-off | SIGNOFF PASS in all modes | **SIGNOFF PASS**, 28 checks; with the release bars, 29 checks pass | sign-off; `make release` |
 
 ## What is closed
@@ -112,15 +114,11 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
 
 ## What is open
 
-- The Liberty models fail their comparison with flat timing, now by up to 3.4 ps the
-  other way: `scripts/views/port_wires.py` adds to each clock-to-output table the port
-  wire's resistance against the outside load (ln 2 times the driving-point resistance from
-  the SPEF), which `write_timing_model` leaves out; the forwarded clocks then agree within
-  2 ps, and `pipe_rate` and `fl_tx_ready`, driven by BUFx2 cells 63 and 36 um from their
-  pins, are 2.1 to 3.4 ps late (full-10's views, rebuilt at this commit; before, the
-  models were up to 9.0 ps early on four outputs). The models' transitions at the pins
-  get the wire's edge by the same first-order model, up to 10.6 ps faster than flat
-  timing (before, up to 73.4 ps); they are shown, not judged.
+- The Liberty models' output tables are timed by the same OpenSTA, netlist and SPEF as the
+  flat timing that their check compares them with, so the check tests how the tables are
+  written and read, not the delay calculation; the early twins' transitions are not
+  compared. The models carry no derates, and their setup and hold are single values for
+  an ideal input edge.
 - The ECO stage routes a repair round, but slowly: its router passes over the whole block
   twice (about 15 minutes each) for 14 nets, and on this database it reports 122 M1 and M2
   spacing violations between wires that the round did not route, in every trial. Each is
@@ -156,7 +154,7 @@ those.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: lock, design, bench, coverage and mutants beside the flow through placement, then early sign-off of the placed database and the floorplan check, the ECO violation-sorting test and the port-wire test of the timing models |
+| `make test` | what CI runs: lock, design, bench, coverage and mutants beside the flow through placement, then early sign-off of the placed database and the floorplan check, the ECO violation-sorting test and the output-table test of the timing models |
 | `make verify`, `make bench` | the RTL checks of `make test`, or the testbench alone |
 | `make synth` ... `make final` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`) into `build/flow/`; a stage is redone when its inputs' content changes, and `make` builds them all |
 | `make -k signoff` | the flow, the sign-off command on the final database (`SIGNOFF_FLAGS`, by default `-j 12 --record`), then `make checks` |
