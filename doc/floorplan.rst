@@ -76,8 +76,10 @@ The plan counted 3,400 hold buffers, about five on each of the 678 macro inputs,
 the macros need about 50 ps of hold at all corners and the write data of the replay macros
 comes straight from the input pins. The routed database of full-4 holds 18,821 hold
 buffers, besides 730 clock buffers, 2,250 port buffers and 2,109 buffers of timing and
-slew repair (run record *Third full pass*). Their breakdown by cause is given in the
-closure record in ``runs/``, which is being written.
+slew repair (run record *Third full pass*). Their breakdown by cause is in the run record
+*Closure pass*, section 'Hold buffers': the replay macros' write data, which comes straight
+from ``fl_tx_data``, and the PIPE RX inputs hold most of them. After the closure changes the
+routed database of full-10 holds 11,896 (16.0% of its 74,322 standard cells).
 
 Regions
 -------

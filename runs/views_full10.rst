@@ -43,7 +43,7 @@ therefore reads the SPEF after each of the seven loads.
 Commands
 --------
 
-At the commit that added the early twins, in the checkout of full-10 (its ``build/``
+At a0a3928, which added the early twins, in the checkout of full-10 (its ``build/``
 holds full-10's databases):
 
 .. code-block:: text
@@ -62,22 +62,25 @@ Models against flat timing
 
 Largest difference from flat timing without derates, in ps, over all arcs of the mode and
 corner (setup and hold from the model, latest output from the model, earliest output from
-the early twin), and the largest amount by which the model's transition at an output pin is
-faster than flat timing's (shown, not judged):
+the early twin), and the largest amount by which the model's and the twin's transitions at
+an output pin are faster than flat timing's latest and earliest (shown, not judged; the
+twin's were compared in a second ``make -k -j9 views-check``, 06:30 to 06:33, after
+``flat_ports.tcl`` recorded the earliest transitions too):
 
-=============  ======  =====  ===============  ================  ==========  =======
-mode, corner   setup   hold   latest output    earliest output   transition  verdict
-=============  ======  =====  ===============  ================  ==========  =======
-func_g6 SS     0.0     0.0    0.4              0.4               1.8         pass
-func_g6 TT     0.0     0.0    0.2              0.2               1.0         pass
-func_g6 FF     0.0     0.0    0.2              0.2               0.8         pass
-func_g5 SS     0.0     0.0    0.4              0.4               1.8         pass
-func_g5 TT     0.0     0.0    0.2              0.2               1.0         pass
-func_g5 FF     0.0     0.0    0.2              0.2               0.8         pass
-scan_shift SS  0.0     0.0    0.4              0.4               1.8         pass
-scan_shift TT  0.0     0.0    0.2              0.2               1.0         pass
-scan_shift FF  0.0     0.0    0.2              0.2               0.8         pass
-=============  ======  =====  ===============  ================  ==========  =======
+=============  ======  =====  ===============  ================  ==========  ==========  =======
+mode, corner   setup   hold   latest output    earliest output   transition  transition  verdict
+                                                                 (model)     (twin)
+=============  ======  =====  ===============  ================  ==========  ==========  =======
+func_g6 SS     0.0     0.0    0.4              0.4               1.8         1.8         pass
+func_g6 TT     0.0     0.0    0.2              0.2               1.0         1.0         pass
+func_g6 FF     0.0     0.0    0.2              0.2               0.8         0.8         pass
+func_g5 SS     0.0     0.0    0.4              0.4               1.8         1.8         pass
+func_g5 TT     0.0     0.0    0.2              0.2               1.0         1.0         pass
+func_g5 FF     0.0     0.0    0.2              0.2               0.8         0.8         pass
+scan_shift SS  0.0     0.0    0.4              0.4               1.8         1.8         pass
+scan_shift TT  0.0     0.0    0.2              0.2               1.0         1.0         pass
+scan_shift FF  0.0     0.0    0.2              0.2               0.8         0.8         pass
+=============  ======  =====  ===============  ================  ==========  ==========  =======
 
 The largest output difference is on ``fl_tx_clk`` in every model. Each model compares
 6,858 arcs; 12 reset and clock-output arcs are not compared, as before. Each model keeps
@@ -104,6 +107,6 @@ What is open
 - The output tables come from the same OpenSTA, netlist and SPEF as the flat timing of the
   check, so the check tests how the tables are written and read at the constraints' load,
   which is none of the tables' loads, and not the delay calculation.
-- The early twins' transitions are not compared with flat timing.
+- The transitions at the output pins are shown beside flat timing's, not judged.
 - The models carry no derates, and their setup and hold are single values for an ideal
   input edge.

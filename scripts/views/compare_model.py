@@ -72,8 +72,10 @@ def read_model(path):
 
 
 model, transitions, combinational = read_model(model_file)
-# The early twin's clock-to-output delays, which stand for the earliest outputs
-early = {key: value for key, value in read_model(early_file)[0].items() if key[0] == "output"}
+# The early twin's clock-to-output delays and transitions, which stand for the earliest
+early_model, early_transitions = read_model(early_file)[:2]
+early = {key: value for key, value in early_model.items() if key[0] == "output"}
+transitions.update({("transition_min",) + key[1:]: value for key, value in early_transitions.items()})
 if not early:
     sys.exit(f"model {mode} {corner}: FAIL, no clock-to-output arc in {early_file}")
 
@@ -84,7 +86,7 @@ estimates = set()
 bounded = set()
 for line in open(flat_file):
     kind, port, clock, clock_edge, edge, derates, value, estimate = line.split()
-    if kind == "transition":
+    if kind in ("transition", "transition_min"):
         flat_transitions[(kind, port, edge)] = float(value)
         continue
     if kind == "bounded":
@@ -169,25 +171,24 @@ for key in flat_only[:5]:
     print(f"  in flat timing only: {' '.join(key)}")
 for key in model_only[:5]:
     print(f"  in the model only: {' '.join(key)}")
-# Transitions at the output pins, model against flat timing at the same load: shown, not judged
-if not flat_transitions:
-    print(f"  no output transitions in {flat_file}")
-    failed = True
-else:
+# Transitions at the output pins, the model's and the twin's against flat timing's latest and
+# earliest at the same load: shown, not judged
+for kind, name in (("transition", "model"), ("transition_min", "early twin")):
     gaps = []
     for key, value in flat_transitions.items():
-        if key in transitions:
+        if key[0] == kind and key in transitions:
             gaps.append((value - transitions[key], f"{key[1]} ({key[2]})", value, transitions[key]))
-    unmatched = len(set(flat_transitions) ^ set(transitions))
-    if gaps:
-        low, high = min(gaps), max(gaps)
-        print(f"  transition at the output pins ({len(gaps)} compared, {unmatched} on one side only; shown, not judged):"
-              f" model up to {high[0]:.1f} ps faster than flat timing at {high[1]} ({high[3]:.1f} against {high[2]:.1f} ps)"
-              + (f", up to {-low[0]:.1f} ps slower at {low[1]} ({low[3]:.1f} against {low[2]:.1f} ps)" if low[0] < 0
-               else ", never slower"))
-    else:
-        print(f"  no output transition of the model matches flat timing's")
+    sides = {key for key in flat_transitions if key[0] == kind} ^ {key for key in transitions if key[0] == kind}
+    if not gaps:
+        print(f"  no {name} transition at an output pin matches flat timing's in {flat_file}")
         failed = True
+        continue
+    low, high = min(gaps), max(gaps)
+    print(f"  {name} transition at the output pins ({len(gaps)} compared, {len(sides)} on one side only;"
+          f" shown, not judged): up to {high[0]:.1f} ps faster than flat timing at {high[1]}"
+          f" ({high[3]:.1f} against {high[2]:.1f} ps)"
+          + (f", up to {-low[0]:.1f} ps slower at {low[1]} ({low[3]:.1f} against {low[2]:.1f} ps)" if low[0] < 0
+             else ", never slower"))
 if flat_only or model_only:
     print(f"  {len(flat_only)} arcs in flat timing only, {len(model_only)} in the model only")
     failed = True

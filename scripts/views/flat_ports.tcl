@@ -210,16 +210,19 @@ foreach derates {derated plain} {
   puts "views-check: $derates, $checks input checks"
 }
 
-# Record each output's transition at its load, without derates, to show beside the model's
+# Record each output's latest and earliest transition at its load, without derates, to show
+# beside the model's and its early twin's
 set slews 0
 foreach port [all_outputs] {
-  foreach edge {rise fall} {
-    set value [get_property $port slew_max_$edge]
-    if {$value eq "" || ![string is double $value]} {
-      error "no $edge transition at [get_name $port]"
+  foreach side {max min} kind {transition transition_min} {
+    foreach edge {rise fall} {
+      set value [get_property $port slew_${side}_$edge]
+      if {$value eq "" || ![string is double $value]} {
+        error "no $side $edge transition at [get_name $port]"
+      }
+      dict set worst [list $kind [get_name $port] - - $edge plain] [list [format %.3f $value] 0]
+      incr slews
     }
-    dict set worst [list transition [get_name $port] - - $edge plain] [list [format %.3f $value] 0]
-    incr slews
   }
 }
 puts "views-check: $slews output transitions"

@@ -68,6 +68,12 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
 
 ## What is closed
 
+- Hand-off timing models that agree with flat timing: each model's output tables are timed
+  at every load of the table with the block's parasitics, which `write_timing_model`
+  leaves out beyond the block's own load, and each model has an early twin with the
+  earliest outputs for hold at the top (`read_liberty -min`). On full-10 all nine pass
+  their check within 0.4 ps in setup, hold and the latest and earliest output
+  (`runs/views_full10.rst`).
 - The ECO stage routes only the nets that its repair changes: the unchanged nets' guides
   are cleared so that the router keeps their wires, the router's report is sorted so that
   a violation on a routed net fails the round, and the stage times the result in each of
@@ -116,9 +122,9 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
 
 - The Liberty models' output tables are timed by the same OpenSTA, netlist and SPEF as the
   flat timing that their check compares them with, so the check tests how the tables are
-  written and read, not the delay calculation; the early twins' transitions are not
-  compared. The models carry no derates, and their setup and hold are single values for
-  an ideal input edge.
+  written and read, not the delay calculation; the transitions at the output pins are
+  shown beside flat timing's (within 1.8 ps) but not judged. The models carry no derates,
+  and their setup and hold are single values for an ideal input edge.
 - The ECO stage routes a repair round, but slowly: its router passes over the whole block
   twice (about 15 minutes each) for 14 nets, and on this database it reports 122 M1 and M2
   spacing violations between wires that the round did not route, in every trial. Each is
@@ -142,7 +148,8 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
 - The drc check draws 73 of 364 windows a run; only the draws of the sign-off runs have
   been run.
 - Hold buffers are 16.0% of the standard cells (11,896 of 74,322), against about 3,400
-  planned in *Twinberry-L0P floorplan*.
+  planned in *Twinberry-L0P floorplan*; most sit on the replay macros' write data from
+  `fl_tx_data` and on the PIPE RX inputs (breakdown by cause in `runs/closure_pass.rst`).
 
 ## Using it
 
