@@ -114,7 +114,8 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call vi
 # Checks, each recorded so that the summary reports them all
 VIEWS_CHECKS := $(VIEWS_CHECK)/layout-lef.status $(VIEWS_CHECK)/layout-gds.status \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_CHECK)/sdc-$(mode).status) \
-	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/model-$(mode)-$(corner).status))
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/model-$(mode)-$(corner).status)) \
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/use-$(mode)-$(corner).status))
 
 $(VIEWS_CHECK)/layout-lef.status: $(VIEWS_LEF) $(VIEWS_VERILOG) scripts/views/check_lef.tcl
 	@VIEWS_LEF=$(VIEWS_LEF) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_VERILOG=$(VIEWS_VERILOG) VIEWS_DIE="$(VIEWS_DIE)" \
@@ -141,5 +142,13 @@ $(VIEWS_CHECK)/model-$(1)-$(2).status: $(VIEWS_DIR)/lib/twinberry_l0p_$(1)_$(2).
 		$(VIEWS_CHECK)/flat-$(1)-$(2).tsv scripts/views/compare_model.py
 	@$(VIEWS_STEP) -k model-$(1)-$(2) $(VIEWS_CHECK)/model-$(1)-$(2) $(PYTHON_EXE) scripts/views/compare_model.py \
 		$$< $(VIEWS_CHECK)/flat-$(1)-$(2).tsv $(1) $(2) $(VIEWS_LOAD) $(VIEWS_DIR)/lib/twinberry_l0p_$(1)_$(2)_early.lib
+
+# The model and its twin read by OpenSTA under a top of one instance, outputs against flat timing
+$(VIEWS_CHECK)/use-$(1)-$(2).status: $(VIEWS_DIR)/lib/twinberry_l0p_$(1)_$(2).lib $(VIEWS_DIR)/lib/twinberry_l0p_$(1)_$(2)_early.lib \
+		$(VIEWS_CHECK)/flat-$(1)-$(2).tsv $(VIEWS_WORK)/sdc/$(1).model.sdc $(VIEWS_VERILOG) scripts/views/use_model.tcl
+	@VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_VERILOG=$(VIEWS_VERILOG) VIEWS_MODEL=$$< \
+		VIEWS_EARLY=$(VIEWS_DIR)/lib/twinberry_l0p_$(1)_$(2)_early.lib VIEWS_SDC=$(VIEWS_WORK)/sdc/$(1).model.sdc \
+		VIEWS_FLAT=$(VIEWS_CHECK)/flat-$(1)-$(2).tsv VIEWS_OUTPUT=$(VIEWS_CHECK)/use-$(1)-$(2).tsv \
+		$(VIEWS_STEP) -k use-$(1)-$(2) $(VIEWS_CHECK)/use-$(1)-$(2) sta -no_init -no_splash -exit scripts/views/use_model.tcl
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_compare,$(mode),$(corner)))))

@@ -48,14 +48,18 @@ holds full-10's databases):
 
 .. code-block:: text
 
-   make -j9 views          # 06:14 to 06:27 UTC, 2026-12-23
-   make -k -j9 views-check # 06:27 to 06:28
+   make -j9 views          # 06:14 to 06:24 UTC, 2026-12-23
+   make -k -j9 views-check # 06:24, less than a minute
 
 Each model session took 546 to 619 s (nine side by side, 1.2 GB each), against about 100 s
 before; ``output_tables.py`` took about a second a model. The flat figures were those of
 the views-check run of commit 488b26e on the same database, whose ``flat_ports.tcl`` is
 unchanged since. ``make views`` passed every step and ``make views-check`` passed all 14
-checks.
+checks. The opposite-edge tables were then left out and the ``use`` checks added
+(``make -j9 views``, which wrote the models again from the timed figures, then
+``make -k -j9 views-check`` twice, 06:34 to 06:35; the first run stopped in
+``compare_model.py``, which expected both delay tables in every output arc and was changed
+to read the arcs as they are): all 23 checks pass, with the figures below.
 
 Models against flat timing
 --------------------------
@@ -83,9 +87,12 @@ scan_shift FF  0.0     0.0    0.2              0.2               0.8         0.8
 =============  ======  =====  ===============  ================  ==========  ==========  =======
 
 The largest output difference is on ``fl_tx_clk`` in every model. Each model compares
-6,858 arcs; 12 reset and clock-output arcs are not compared, as before. Each model keeps
-four of the writer's delay tables that have no path behind them (the forwarded clocks'
-opposite edges), and nine outputs tied to a constant have no arc.
+6,858 arcs; 8 reset arcs (recovery and removal, which the constraints bound by
+``set_max_delay``) are not compared. The writer's four delay tables for the forwarded
+clocks' opposite edges (a fall after the rising edge, a rise after the falling edge), for
+which the netlist has no path, are left out with their transition tables: at a top they
+made ``fl_tx_clk`` rise 2.5 ps after the falling edge at the earliest (probe below). Nine
+outputs tied to a constant have no arc.
 
 Against the derated flat figures the models are optimistic by up to 42.3 ps in setup at SS
 (``pipe_phy_status``), as before, since they carry no derates.
@@ -93,7 +100,17 @@ Against the derated flat figures the models are optimistic by up to 42.3 ps in s
 Reading a model and its twin
 ----------------------------
 
-A probe with OpenSTA read the ``func_g6`` slow model with ``read_liberty -max`` and its
+``use_model.tcl`` (check ``use-MODE-CORNER``) reads each model with ``read_liberty -max``
+and its twin with ``-min`` in OpenSTA under a top of one instance whose ports are the
+block's, with the model's constraints, propagated clocks and no derates, and compares each
+output's latest and earliest arrival with flat timing. In all nine it compared 4,508
+arrivals, none beyond 2 ps, the largest 0.4 ps (``fl_tx_clk`` at SS), with no flat figure
+missing at the top and no arrival at the top without a flat figure; each session took 11 to
+16 s. Given the writer's own model of ``func_g6`` at SS as both model and twin, it failed:
+2,258 arrivals beyond 2 ps, the latest ``fl_tx_clk`` 8.4 ps early and the earliest
+``fl_rx_valid`` 121.6 ps late, and 8 arrivals (the opposite edges) without a flat figure.
+
+Before the opposite-edge tables were left out, a probe with OpenSTA read the ``func_g6`` slow model with ``read_liberty -max`` and its
 twin with ``read_liberty -min`` under a top of one ``twinberry_l0p`` instance, with
 ``pclk_g6`` on its clock pin and 5 fF on ``fl_rx_valid``. With the clock propagated,
 ``fl_rx_valid`` arrived at 602.5 ps (max) and 480.0 ps (min); flat timing of the block gives

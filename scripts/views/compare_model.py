@@ -61,7 +61,10 @@ def read_model(path):
                     model[(check.group(1), pin, clock, clock_edge, data_edge)] = interpolate(index, values, 0.0)
             elif edge:
                 clock_edge = "rise" if edge.group(1) == "rising" else "fall"
+                # A forwarded clock's arc has no table for the edge that no path gives
                 for data_edge in ("rise", "fall"):
+                    if f"cell_{data_edge}" not in tables:
+                        continue
                     index, values = tables[f"cell_{data_edge}"]
                     model[("output", pin, clock, clock_edge, data_edge)] = interpolate(index, values, pin_load)
                     # The latest transition of the pin's arcs, shown beside flat timing's

@@ -14,8 +14,10 @@
 # With the latest figures it writes the model; with the earliest, and the early twin's
 # LIBRARY name, the early twin.
 # It fails on an unread line or table, on an arc timed at some of its loads but not all, and
-# on an output that has arcs but none of them timed. A delay table with no path behind it (a clock
-# output's opposite edges) keeps the writer's values, and those tables are listed.
+# on an output that has arcs but none of them timed. An arc or a delay table with no path
+# behind it (the forwarded clocks' opposite edges, for which the writer gives figures that the
+# netlist has no path for) is left out, a delay table with its transition table, and each is
+# listed.
 
 import os
 import re
@@ -77,7 +79,7 @@ for unit, expected in (("time_unit", '"1ps"'), ("capacitive_load_unit", "(1,fF)"
 
 out = []
 at = 0
-rewritten = kept = outputs = 0
+rewritten = outputs = 0
 used = set()
 untimed = []
 constant = []
@@ -114,8 +116,8 @@ for match in re.finditer(r'(    pin\("([^"]+)"\) \{)(.*?)(\n    \})', text, re.S
         clock_edge = "rise" if edge.group(1) == "rising" else "fall"
         keys = {data_edge: (pin, related.group(1), clock_edge, data_edge) for data_edge in ("rise", "fall")}
         if not any(key in delays for key in keys.values()):
-            kept += 1
-            pieces.append(arc.group(0))
+            # No path from this clock edge at all: the arc goes
+            untimed.append(f"{pin} arc from {related.group(1)} ({clock_edge})")
             continue
 
         def table(found):
@@ -125,22 +127,24 @@ for match in re.finditer(r'(    pin\("([^"]+)"\) \{)(.*?)(\n    \})', text, re.S
                 key = keys[name[5:]]
                 if key not in delays:
                     # No path gives this data edge from this clock edge (a clock output's
-                    # opposite edge): the writer's table stays
+                    # opposite edge), so the table goes, and its transition table with it
                     untimed.append(f"{pin} {name} from {related.group(1)} ({clock_edge})")
-                    return found.group(0)
+                    return ""
                 used.add(key)
                 values = fill(loads, own, delays[key], f"{pin} {name} from {related.group(1)} ({clock_edge})")
             else:
+                if keys[name.split("_")[0]] not in delays:
+                    return ""
                 key = (pin, name.split("_")[0])
                 if key not in transitions:
                     fail(f"{pin}: no {key[1]} transition timed")
                 values = fill(loads, own, transitions[key], f"{pin} {name}")
-            return (f'{name}({template}) {{\n          index_1("{index}");\n'
-                    f'          values("{",".join(f"{value:.5f}" for value in values)}");')
+            return (f'\n        {name}({template}) {{\n          index_1("{index}");\n'
+                    f'          values("{",".join(f"{value:.5f}" for value in values)}");\n        }}')
 
         expected = len(re.findall(r"(cell_rise|cell_fall|rise_transition|fall_transition)\(", arc_body))
-        arc_body, done = re.subn(r'(cell_rise|cell_fall|rise_transition|fall_transition)\((\w+)\) \{\s*'
-                                 r'index_1\("([^"]*)"\);\s*values\("([^"]*)"\);', table, arc_body)
+        arc_body, done = re.subn(r'\n\s*(cell_rise|cell_fall|rise_transition|fall_transition)\((\w+)\) \{\s*'
+                                 r'index_1\("([^"]*)"\);\s*values\("([^"]*)"\);\s*\}', table, arc_body)
         if done != expected or done != 4:
             fail(f"{pin}: {done} of {expected} tables of an arc from {related.group(1)} read, 4 expected")
         pieces.append(arc.group(1) + arc_body + arc.group(3))
@@ -166,7 +170,7 @@ result = result.replace("library (", f"/* Output tables from {os.path.basename(f
                               "scripts/views/write_model.tcl and written by scripts/views/output_tables.py */\nlibrary (", 1)
 open(out_file, "w").write(result)
 print(f"output_tables: {outputs} outputs, {rewritten} arcs written from the timed figures, "
-      f"{kept} arcs and {len(untimed)} delay tables with no timed path kept as the writer wrote them, "
+      f"{len(untimed)} arcs or delay tables with no path left out, "
       f"{len(constant)} outputs without arcs")
 for what in untimed:
-    print(f"  kept: {what}")
+    print(f"  left out: {what}")

@@ -22,7 +22,7 @@ def run(model, figures, out):
 def values(text, pin, table):
     body = re.search(r'pin\("' + re.escape(pin) + r'"\) \{(.*?)\n    \}', text, re.S).group(1)
     found = re.search(table + r'\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\("([^"]*)"\);', body)
-    return [float(value) for value in found.group(1).split(",")]
+    return [float(value) for value in found.group(1).split(",")] if found else None
 
 
 def refused(name, model, figures, words):
@@ -39,24 +39,31 @@ with tempfile.TemporaryDirectory() as work:
     else:
         text = open(out).read()
         # long_out has 6 fF of its own, so its load of 4 fF lies on the line through the
-        # timed 12 and 20 fF (130 and 150 ps: 2.5 ps/fF); its fall was never timed and keeps
-        # the writer's values. clock_out (2 fF) is timed at both loads; its fall delay from
-        # the rising edge has no path and stays as written.
+        # timed 12 and 20 fF (130 and 150 ps: 2.5 ps/fF); its fall was never timed, so its
+        # fall tables go. clock_out (2 fF) is timed at both loads; its fall delay from the
+        # rising edge has no path, and goes with its transition.
         expected = {
             ("long_out", "cell_rise"): [110.0, 130.0, 150.0],
             ("long_out", "rise_transition"): [10.0, 30.0, 50.0],
-            ("long_out", "fall_transition"): [12.0, 28.0, 44.0],
-            ("long_out", "cell_fall"): [90.0, 100.0, 110.0],
+            ("long_out", "cell_fall"): None,
+            ("long_out", "fall_transition"): None,
             ("clock_out", "cell_rise"): [60.0, 70.0],
-            ("clock_out", "cell_fall"): [550.0, 555.0],
             ("clock_out", "rise_transition"): [12.0, 24.0],
+            ("clock_out", "cell_fall"): None,
+            ("clock_out", "fall_transition"): None,
         }
         for (pin, table), want in expected.items():
             got = values(text, pin, table)
-            if len(got) != len(want) or any(abs(a - b) > 1e-4 for a, b in zip(got, want)):
+            if want is None:
+                if got is not None:
+                    failures.append(f"{pin} {table}: {got}, expected no table")
+            elif got is None or len(got) != len(want) or any(abs(a - b) > 1e-4 for a, b in zip(got, want)):
                 failures.append(f"{pin} {table}: {got}, expected {want}")
-        if "kept: long_out cell_fall from clk (rise)" not in result.stdout:
-            failures.append(f"the kept tables are not listed: {result.stdout}")
+        for what in ("left out: long_out cell_fall from clk (rise)", "left out: clock_out cell_fall from clk (rise)"):
+            if what not in result.stdout:
+                failures.append(f"not listed as {what}: {result.stdout}")
+        if text.count("{") != text.count("}"):
+            failures.append("the braces of the written model do not pair")
 
     # The early twin's library name
     result = subprocess.run([sys.executable, script, model, figures, out, "tiny_early"], capture_output=True, text=True)

@@ -19,9 +19,10 @@ passed 29 checks with the release bars. The ECO round added 7 hold buffers and
 routed their 14 nets in 38 minutes with no violation on them; hold at FF rose from +0.4 to
 +3.2 ps. The record is `runs/eco_incremental.rst`; `runs/signoff.csv` holds full-10's
 figures. The hand-off views were then built again from full-10 with the models' output
-tables timed at each of their loads and an early twin of each model for hold: all 14 view
+tables timed at each of their loads and an early twin of each model for hold: all 23 view
 checks pass (LEF, GDS, three SDCs, and nine models with their twins within 2 ps of flat
-timing); record `runs/views_full10.rst`. The picture is
+timing, as read by the project's script and by OpenSTA under a one-instance top); record
+`runs/views_full10.rst`. The picture is
 full-10's routed layout (`make routed-picture`).
 
 Release 1.2 (run full-9, one `make -k -j2 signoff` from an empty build folder at
@@ -63,7 +64,7 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
 | scan shift through 16 chains | every chain flushes | passes, 11,393 flops | own check |
 | gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passes on the final netlist: 20 switches (one inside an x8 to x1 to x8 change with replays pending), 100,451 pulses at each mux output, narrowest 0.500 ns, 17,628 design and 18,986 partner flits in order | own check |
 | link-reset runt test | no runt | passes | own check |
-| hand-off views | each view read back and compared | all 14 checks pass: LEF, GDS, three SDCs, and nine Liberty models with their early twins within 0.4 ps of flat timing in setup, hold and the latest and earliest output (no derates) | `make views-check`, `runs/views_full10.rst` |
+| hand-off views | each view read back and compared | all 23 checks pass: LEF, GDS, three SDCs, and nine Liberty models with their early twins within 0.4 ps of flat timing in setup, hold and the latest and earliest output (no derates), read by the project's script and by OpenSTA under a one-instance top | `make views-check`, `runs/views_full10.rst` |
 | sign-off | SIGNOFF PASS in all modes | **SIGNOFF PASS**, 28 checks; with the release bars, 29 checks pass | sign-off; `make release` |
 
 ## What is closed
