@@ -218,7 +218,9 @@ rising and 28.9 ps falling at SS for an 80 ps input edge and 5.8 fF (the edge at
 77.7 ps today; ``report_dcalc`` on full-10's ``output1208`` reads the same table), so the
 buffer would put the window's top 8 to 13 ps below the target (the top falls by the added
 arrival over 1.05, as in *Twinberry-L0P clocking*), unless the targets were
-derived again with it. It was not tried.
+derived again with it. It was not tried. The models were later written with their output
+tables timed at each load, which passes every model's check without a change to the
+layout (run record *Views of full-10 with timed output tables*).
 
 What is open
 ------------
@@ -231,4 +233,5 @@ What is open
   not the 14 nets.
 - One hold end stays under the stage's margin (``apb_paddr[5]`` in ``scan_shift`` at FF,
   +3.2 ps at sign-off), because the round repairs under the flow's merged constraints.
-- The Liberty models' output mismatch, above.
+- The Liberty models' output mismatch, above (closed since by the run record *Views of
+  full-10 with timed output tables*).

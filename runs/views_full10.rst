@@ -55,7 +55,7 @@ Each model session took 546 to 619 s (nine side by side, 1.2 GB each), against a
 before; ``output_tables.py`` took about a second a model. The flat figures were those of
 the views-check run of commit 488b26e on the same database, whose ``flat_ports.tcl`` is
 unchanged since. ``make views`` passed every step and ``make views-check`` passed all 14
-checks. The opposite-edge tables were then left out and the ``use`` checks added
+checks. At 7da1a9c the opposite-edge tables were left out and the ``use`` checks added
 (``make -j9 views``, which wrote the models again from the timed figures, then
 ``make -k -j9 views-check`` twice, 06:34 to 06:35; the first run stopped in
 ``compare_model.py``, which expected both delay tables in every output arc and was changed
