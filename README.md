@@ -131,8 +131,8 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
   spacing violations between wires that the round did not route, in every trial. Each is
   on a clock net with the tree's 36 nm non-default spacing; the 103 on M2 have gaps of 18
   or 27 nm, which the kit's 18 nm spacing allows, and the 19 on M1 were not measured;
-  80 of the M2 places and 11 of the M1 places lie in windows that a drc draw checked
-  without a marker, the rest in windows that no draw has checked
+  96 of the M2 places and 17 of the M1 places lie in windows that a drc draw checked
+  without a marker, the other 9 in windows that no draw has checked
   (`runs/drc_draws_full10.rst`). A third router iteration rips wires up around them and
   stops with DRT-1231, so the stage runs two (`runs/eco_incremental.rst`).
 - The ECO round repairs under the flow's merged constraints, so one hold end stays under
@@ -149,9 +149,9 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
   the destriper's `switch_pending`, argued there with a simulation probe rather than a proof.
 - With the firmware loaded 360 ns later than the bench does, `workload` asked for x4 early
   on both RTLs (B is 0 before the first flit); the bench's start-up was left as it is.
-- The drc check draws 73 of 364 windows a run. Three more draws on full-10 (`--seed` 3, 4
-  and 5) passed; with sign-off's they cover 177 windows, and 187 have been drawn by no run
-  of full-10 (`runs/drc_draws_full10.rst`).
+- The drc check draws 73 of 364 windows a run. Six more draws on full-10 (`--seed` 3 to
+  8) passed; with sign-off's they cover 217 windows, and 147 have been drawn by no run of
+  full-10 (`runs/drc_draws_full10.rst`).
 - Hold buffers are 16.0% of the standard cells (11,896 of 74,322), against about 3,400
   planned in *Twinberry-L0P floorplan*; most sit on the replay macros' write data from
   `fl_tx_data` and on the PIPE RX inputs (breakdown by cause in `runs/closure_pass.rst`).
