@@ -137,8 +137,23 @@ if {!$shift} {
   port_budget output $rx_lane_clock mean 0 40 [get_ports {fl_rx_data* fl_rx_valid}]
 
   # PIPE: RX data valid 30% to 45% after the edge, TX data due 40% before it
-  port_budget input $rx_lane_clock pin 30 45 [get_ports pipe_rx_*]
-  port_budget output $tx_lane_clock pin 0 40 [get_ports {pipe_tx_* pipe_rate pipe_power_down*}]
+  # The PHY's window is at the lane-clock edge at the block's pins, so both directions count
+  # from the PHY clock of the rate at its port, not from the generated clock at the mux
+  # output, which is the pin buffer and the mux (about 98 ps at SS) later.
+  set pipe_inputs [get_ports pipe_rx_*]
+  set pipe_outputs [get_ports {pipe_tx_* pipe_rate pipe_power_down*}]
+  port_budget input pclk_$rate pin 30 45 $pipe_inputs
+  port_budget output pclk_$rate pin 0 40 $pipe_outputs
+
+  # The lane registers also carry the generated clocks of the other rate, which the mode
+  # never selects. Relative to this rate's PHY clock their edges would be timed as a
+  # synchronous crossing (at Gen5, a 900 ps input delay against a 1 ns Gen6 capture), so
+  # the PIPE ports are cut from them.
+  if {$generated} {
+    set idle_lane_clocks [get_clocks "tx_lclk_$idle_inputs rx_lclk_$idle_inputs"]
+    set_false_path -from $pipe_inputs -to $idle_lane_clocks
+    set_false_path -from $idle_lane_clocks -to $pipe_outputs
+  }
 
   # pipe_phy_status is caught on pclk_g6 at either rate, by a register on the lane tree. In
   # shift that register is on scan_clk, which has no hold relation with pclk_g6.
