@@ -158,44 +158,63 @@ set stem 5_route_pre_eco
 set figures [measure $stem 5_3_measure routed]
 
 # Repair, route the changed nets and measure again, at most three rounds
-# A round repairs every corner that misses in one session, so that the changed nets are
-# routed once. It repairs under the flow's constraints, which time the functional and shift
-# paths together, so that one round serves every mode; they also fail a few scan-input hold
-# ends that the shift mode passes (run full-9: -4.5 ps at the fast corner against the
-# margin of 5 ps), which then get a buffer too. With both corners loaded, the lane clocks
-# that the constraints generate on the mux outputs get the slow corner's latency at the fast
-# corner too, and the repair mends some hold ends that sign-off does not fail (647 buffers
-# in the closure run); a round that repairs one corner alone does not have that fault. A
-# round that would repeat the corners of the last one stops the loop, since it would find
-# what the last one left.
+# A round repairs each mode at each corner that misses in a session of its own, in sign-off's
+# constraints: the flow's merged constraints time functional and shift paths together and
+# repair hold ends that no sign-off mode fails. The fast corner goes first, since it binds
+# hold, and setup at the slow corner after it. Each session reads the database that the one
+# before it wrote, and the changed nets are routed once at the end of the round. A round
+# that would repeat the repairs of the last one stops the loop, since it would find what the
+# last one left.
 set max_rounds 3
 set round 0
-set last_corners ""
+set last_repairs ""
 while {1} {
-  set corners {}
-  set repairs {}
-  foreach candidate {slow fast} {
-    set corner_repairs [repairs_of [dict get $figures $candidate]]
-    if {[llength $corner_repairs]} {
-      lappend corners $candidate
-      foreach repair $corner_repairs {
-        if {$repair ni $repairs} {
-          lappend repairs $repair
-        }
+  set sessions {}
+  foreach corner {fast slow} {
+    foreach mode $eco_modes {
+      set repairs [repairs_of [dict get $figures $corner modes $mode]]
+      if {[llength $repairs]} {
+        lappend sessions [list $corner $mode $repairs]
       }
     }
   }
-  if {![llength $corners] || $round == $max_rounds || $corners eq $last_corners} {
+  if {![llength $sessions] || $round == $max_rounds || $sessions eq $last_repairs} {
     break
   }
-  set last_corners $corners
+  set last_repairs $sessions
   incr round
-  puts "eco: round $round, repair [join $repairs {, }] with corners $corners loaded"
-  set ::env(ECO_REPAIRS) $repairs
-  set ::env(ECO_INPUT) $stem
-  set ::env(ECO_OUTPUT) 5_4_eco_$round
+  set snapshot 5_4_eco_${round}_before.txt
+  file delete -force $::env(RESULTS_DIR)/$snapshot
+  set ::env(ECO_SNAPSHOT) $snapshot
+  set ::env(ECO_SPEF) $stem
+  set ::env(ECO_SDC) $stem
   set ::env(ECO_ROUND) $round
-  if {[catch {run_session eco_repair.tcl $corners 5_4_eco_repair_$round.log} message]} {
+  set input $stem
+  set failed 0
+  set step 0
+  foreach session $sessions {
+    lassign $session corner mode repairs
+    incr step
+    puts "eco: round $round, repair [join $repairs {, }] in $mode at corner $corner"
+    set ::env(ECO_PHASE) repair
+    set ::env(ECO_MODE) $mode
+    set ::env(ECO_REPAIRS) $repairs
+    set ::env(ECO_INPUT) $input
+    set ::env(ECO_OUTPUT) 5_4_eco_${round}_$step
+    if {[catch {run_session eco_repair.tcl $corner 5_4_eco_repair_${round}_${step}_${corner}_$mode.log} message]} {
+      set failed 1
+      break
+    }
+    set input 5_4_eco_${round}_$step
+  }
+  if {!$failed} {
+    puts "eco: round $round, route the nets that $step session(s) changed"
+    set ::env(ECO_PHASE) route
+    set ::env(ECO_INPUT) $input
+    set ::env(ECO_OUTPUT) 5_4_eco_$round
+    set failed [catch {run_session eco_repair.tcl slow 5_4_eco_repair_$round.log} message]
+  }
+  if {$failed} {
     puts "eco: WARNING $message"
     puts "eco: WARNING round $round failed, so the database before it passes on"
     break

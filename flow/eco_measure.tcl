@@ -7,11 +7,13 @@
 # does not see (run record *Second full pass*, clock trees). The modes are sign-off's own
 # (sdc/func_g6.sdc, sdc/func_g5.sdc, sdc/scan_shift.sdc), read with the tree built; the
 # flow's merged constraints leave the test controls free and fail scan-input hold ends that
-# the shift mode passes (run full-9: -4.5 ps at the fast corner). A session of mode 'extract'
+# the shift mode passes (run full-9: -4.5 ps at the fast corner). The shift mode holds the
+# test controls' loads rather than the ports (flow/shift_controls.tcl). A session of mode 'extract'
 # extracts the routed wires and writes the SPEF first, and the timing sessions read it. No
 # session writes the database, since extraction drops the router's patch wires.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/shift_controls.tcl
 set stem $::env(ECO_MEASURE_STEM)
 set mode $::env(ECO_MEASURE_MODE)
 set spef $::env(RESULTS_DIR)/$stem.spef
@@ -49,6 +51,11 @@ if {![file exists $spef]} {
   error "eco_measure: no $stem.spef"
 }
 read_spef -corner $corner $spef
+
+# Check the shift session's clocks against sign-off's
+if {$mode eq "scan_shift"} {
+  puts "eco_measure: [flow_shift_check]"
+}
 
 # Report the worst ends
 puts "eco_measure: $stem.odb, corner $corner, mode $mode"

@@ -1,25 +1,30 @@
 # Routed-database repair and incremental route
 
+# A round runs this script in phase 'repair' once for each mode and corner that misses, each
+# session reading the database that the one before it wrote, and then once in phase 'route',
+# which routes every net that the round changed. The first repair session notes the round's
+# cells and nets in a file that the later sessions and the route read.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/shift_controls.tcl
+set phase $::env(ECO_PHASE)
+set input $::env(ECO_INPUT)
+set snapshot $::env(RESULTS_DIR)/$::env(ECO_SNAPSHOT)
+
+# Read a repair session's mode with the tree built, as sign-off reads it
+# The constraints run at the global level and set variables of their own, so the settings
+# are read again from the environment after them.
+if {$phase eq "repair"} {
+  set ::clock_tree_built 1
+  load_design $input.odb eco_$::env(ECO_MODE).sdc
+} else {
+  load_design $input.odb $::env(ECO_SDC).sdc
+}
+set phase $::env(ECO_PHASE)
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set round $::env(ECO_ROUND)
-
-# Read the database with the flow's constraints, which time every mode's paths
-load_design $input.odb $input.sdc
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
+set snapshot $::env(RESULTS_DIR)/$::env(ECO_SNAPSHOT)
 set block [ord::get_db_block]
-set repairs $::env(ECO_REPAIRS)
-
-# Read the extracted wires for each loaded corner
-# read_spef leaves the database's wires as they are, unlike extract_parasitics.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$input.spef
-}
-puts "eco_repair: round $round, $input.odb, corners $::env(CORNERS), repairs $repairs, before repair"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 # Each net's pins, with their cells' masters, places and orientations
 proc net_pins {block} {
@@ -39,6 +44,15 @@ proc net_pins {block} {
   return $pins
 }
 
+# Each cell's master and place
+proc cell_places {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
 # Destroy the wires of the named nets
 proc destroy_wires {block names} {
   set count 0
@@ -52,47 +66,79 @@ proc destroy_wires {block names} {
   return $count
 }
 
-# Note the cells and nets before the repair
-remove_fillers
-set pins_before [net_pins $block]
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-puts "eco_repair: [dict size $cells_before] cells, [dict size $pins_before] signal and clock nets"
-
-# Repair
-# The global router notes every net that the repair touches between its two incremental calls.
-global_route -start_incremental
-if {"design" in $repairs} {
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-}
-if {"setup" in $repairs} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-}
-if {"hold" in $repairs} {
-  repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-}
-
-# Legalize the new and resized cells alone
-# Unchanged cells are locked, so that their wires stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Repair one mode at one corner on the round's extracted wires
+# read_spef leaves the database's wires as they are, unlike extract_parasitics. Nets that an
+# earlier session of the round added have no extracted wires and are estimated by the resizer.
+if {$phase eq "repair"} {
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
+  set mode $::env(ECO_MODE)
+  set corner $::env(CORNERS)
+  set repairs $::env(ECO_REPAIRS)
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF).spef
+  if {$mode eq "scan_shift"} {
+    puts "eco_repair: [flow_shift_check]"
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  puts "eco_repair: round $round, $input.odb, $mode at corner $corner, repairs $repairs, before repair"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
 
-# Destroy the wires of every net whose pins changed or moved
+  # Note the round's cells and nets in its first session
+  remove_fillers
+  if {![file exists $snapshot]} {
+    set out [open $snapshot w]
+    puts $out [list [net_pins $block] [cell_places $block]]
+    close $out
+  }
+  set file [open $snapshot]
+  lassign [read $file] pins_before cells_before
+  close $file
+  set cells_start [llength [$block getInsts]]
+
+  # Repair
+  # The global router notes every net that the repair touches between its two incremental calls.
+  global_route -start_incremental
+  if {"design" in $repairs} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  }
+  if {"setup" in $repairs} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  }
+  if {"hold" in $repairs} {
+    repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
+
+  # Legalize the cells that the round added or changed
+  # Cells unchanged since the round began are locked, so that their wires stay valid.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental
+
+  puts "eco_repair: $mode at corner $corner, after repair"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  puts "eco_repair: [expr {[llength [$block getInsts]] - $cells_start}] cells added in $mode at corner $corner"
+  orfs_write_db $::env(RESULTS_DIR)/$output.odb
+  exit
+}
+
+# Destroy the wires of every net whose pins changed or moved in the round
 # This covers new, resized and moved cells, swapped pins and the nets of removed buffers.
+set file [open $snapshot]
+lassign [read $file] pins_before cells_before
+close $file
 set changed {}
 dict for {name terms} [net_pins $block] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
@@ -100,10 +146,8 @@ dict for {name terms} [net_pins $block] {
   }
 }
 set cells_after [llength [$block getInsts]]
-puts "eco_repair: [expr {$cells_after - [dict size $cells_before]}] cells added,\
+puts "eco_repair: round $round, [expr {$cells_after - [dict size $cells_before]}] cells added,\
   [llength $changed] nets changed, [destroy_wires $block $changed] of them had wires"
-
-global_route -end_incremental
 
 # Keep the guides of the nets to route, and clear the others
 # The routed database keeps every net's global-routing guides, and the detailed router

@@ -29,11 +29,14 @@ FLOW_INPUTS_floorplan := $(wildcard sdc/*.sdc sdc/*.tcl) flow/floorplan.mk flow/
 FLOW_SETTINGS_floorplan := $(FLOW_DONT_USE)
 FLOW_INPUTS_place := flow/place.mk flow/scan_stitch.tcl
 FLOW_SETTINGS_place := $(FLOW_DONT_USE)
-FLOW_INPUTS_cts := flow/cts.mk flow/cts_detach.tcl flow/cts_repair.tcl flow/repair_corners.tcl flow/repair_corner.tcl
+FLOW_INPUTS_cts := flow/cts.mk flow/cts_detach.tcl flow/cts_repair.tcl flow/repair_corners.tcl flow/repair_corner.tcl \
+	flow/shift_controls.tcl
 FLOW_SETTINGS_cts := $(FLOW_DONT_USE)
-FLOW_INPUTS_route := flow/route.mk flow/route_report.tcl flow/repair_corners.tcl flow/repair_corner.tcl
+FLOW_INPUTS_route := flow/route.mk flow/route_report.tcl flow/repair_corners.tcl flow/repair_corner.tcl \
+	flow/shift_controls.tcl
 FLOW_SETTINGS_route := $(FLOW_DONT_USE)
-FLOW_INPUTS_eco := flow/eco.mk flow/eco.tcl flow/eco_measure.tcl flow/eco_repair.tcl flow/eco_violations.tcl
+FLOW_INPUTS_eco := flow/eco.mk flow/eco.tcl flow/eco_measure.tcl flow/eco_repair.tcl flow/eco_violations.tcl \
+	flow/shift_controls.tcl
 FLOW_SETTINGS_eco := $(FLOW_DONT_USE)
 FLOW_INPUTS_final := flow/finish.mk flow/route_upper_layers.tcl
 FLOW_SETTINGS_final := $(FLOW_DONT_USE)
@@ -78,7 +81,7 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/place.su
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-place
 	touch $@
 
-# The tree is built and hooked up in one session, repaired one corner a session, and its
+# The tree is built and hooked up in one session, repaired one mode and corner a session, and its
 # clock slew, skew and insertion are printed at every corner before routing
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/place.done $(FLOW_STAMPS)/cts.sum
 	@echo "flow: clock trees"
@@ -89,7 +92,7 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/place.done $(FLOW_STAMPS)/cts.sum
 		--mode func_g6 --jobs 3 --report-only
 	touch $@
 
-# Global route, its repair one corner a session, detailed route and fill cells
+# Global route, its repair one mode and corner a session, detailed route and fill cells
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/route.sum
 	@echo "flow: routing"
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_1_grt

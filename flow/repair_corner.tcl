@@ -1,10 +1,16 @@
-# Timing repair at one corner
+# Timing repair at one corner in one mode
 
+# Read the mode's constraints with the tree built, as sign-off reads them
+# They run at the global level and set variables of their own, so the settings are read from
+# the environment after them.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/shift_controls.tcl
+set ::clock_tree_built 1
 load_design $::env(REPAIR_INPUT) $::env(REPAIR_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+set mode $::env(REPAIR_MODE)
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   error "repair_corner: CORNERS must name one corner, not '$corner'"
@@ -35,6 +41,12 @@ if {$global_routed && $repairs ne "report"} {
     $::env(REPORTS_DIR)/congestion_[file rootname $::env(REPAIR_OUTPUT)].rpt
 }
 estimate
+
+# Check the shift session's clocks against sign-off's before any repair
+set shift_figures ""
+if {$mode eq "scan_shift"} {
+  set shift_figures " [flow_shift_check]"
+}
 
 # Take the tree stage's own hold margin
 # The tree stage repairs on placement estimates, which read shift paths worse than the routes
@@ -77,7 +89,7 @@ if {$repairs ne "report"} {
   estimate
 }
 
-puts "repair_corner: $corner corner after $repairs"
+puts "repair_corner: $corner corner, $mode, after $repairs"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -87,10 +99,10 @@ report_checks -path_delay min -digits 1 -fields {slew cap input_pins}
 report_checks -path_delay max -digits 1 -fields {slew cap input_pins}
 
 set out [open $::env(REPAIR_RESULT) w]
-puts $out [format "corner %s setup %.1f hold %.1f tns %.1f cells %d added %d" $corner \
+puts $out [format "corner %s mode %s setup %.1f hold %.1f tns %.1f cells %d added %d%s" $corner $mode \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
   [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-  [llength [$block getInsts]] [expr {[llength [$block getInsts]] - $before}]]
+  [llength [$block getInsts]] [expr {[llength [$block getInsts]] - $before}] $shift_figures]
 close $out
 
 if {$::env(REPAIR_OUTPUT) ne ""} {

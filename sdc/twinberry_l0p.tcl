@@ -100,6 +100,9 @@ if {$mode eq "flow"} {
   set clock_names [lmap clock [all_clocks] {get_name $clock}]
   set_clock_groups -physically_exclusive -group [get_clocks [lsearch -all -inline $clock_names *scan*]] \
     -group [get_clocks [lsearch -all -inline -not $clock_names *scan*]]
+} elseif {$shift && [info commands flow_shift_controls] ne ""} {
+  # The flow's shift sessions hold the controls' loads instead (flow/shift_controls.tcl says why)
+  flow_shift_controls
 } else {
   set_case_analysis $shift [get_ports {test_mode scan_en}]
 }

@@ -135,12 +135,10 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
   without a marker, the other 9 in windows that no draw has checked
   (`runs/drc_draws_full10.rst`). A third router iteration rips wires up around them and
   stops with DRT-1231, so the stage runs two (`runs/eco_incremental.rst`).
-- The ECO round repairs under the flow's merged constraints, so one hold end stays under
-  its 5 ps margin: `apb_paddr[5]` in `scan_shift` at FF, +3.2 ps at sign-off.
-- The flow's merged view of the routed block, which times shift and function together,
-  read hold -4.5 ps at FF on three scan inputs into RX lane flops, which sign-off's
-  `scan_shift` mode passes; the ECO stage now judges by sign-off's modes, but its repair
-  still buffers those three ends.
+- In full-10 the ECO round repaired under the flow's merged constraints, so one hold end
+  stayed under its 5 ps margin: `apb_paddr[5]` in `scan_shift` at FF, +3.2 ps at sign-off.
+  The tree, global-route and ECO repairs now run in sign-off's modes, one mode and corner
+  a session; the ECO round in that form has not been run yet.
 - The PIPE budgets count from the lane clocks at the mux outputs, 98 ps after the pclk pin
   at SS; counted from the pin, both directions still pass (full-4's database).
 - Mutants: the default draw leaves the OS strobe and ALU mutants and, in control, the
