@@ -17,3 +17,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 export CTS_HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0
+
+# Hold cells
+# The kit's delay cells, freed for hold repair alone (flow/repair_corner.tcl). They give two
+# to three times the delay of BUFx2 for 1.4 times its area.
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L

@@ -105,7 +105,9 @@ if {$phase eq "repair"} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   }
   if {"hold" in $repairs} {
+    unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
     repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   }
 
   # Legalize the cells that the round added or changed

@@ -68,8 +68,14 @@ if {"setup" in $repairs} {
     repair_timing_helper -setup
   }
 }
+# Free the kit's hold cells for hold repair alone
+# HB1xp67 to HB4xp67 sit under the platform's *xp* dont-use pattern. On full-10's tree
+# database the fast corner's hold pass took 3,037 HB4xp67 in place of 8,802 BUFx2 (310
+# against 642 um2). Setup repair keeps them barred, because they are slow.
 if {"hold" in $repairs} {
+  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   repair_timing_helper -hold
+  set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 }
 
 # Legalize the new and resized cells, and route the nets that changed
