@@ -184,9 +184,32 @@ the data is valid from 600 ps and the bound is about 570 ps.
 
 The RX port registers sit beside the RX mux on the south edge, where the tree is shortest.
 If the routed tree still brings them later than 290 ps, delay cells (``HB1xp67`` to
-``HB4xp67``, about 20 ps to 50 ps each at SS) are inserted on the ``pipe_rx_`` inputs. The
-HB cells are freed from the platform's dont-use list for this. Setup on these inputs has
-about 700 ps to spare and can take the added delay.
+``HB4xp67``, about 20 ps to 50 ps each at SS) are to be inserted on the ``pipe_rx_``
+inputs. The flow's dont-use list (``*xp*``) still holds the HB cells, so they must be freed
+first. Setup on these inputs has about 700 ps to spare and can take the added delay.
+
+The 290 ps bound takes the short input path above. In full-10 the ``pipe_rx_`` inputs are
+longer, because the flow's hold repair of the shift budgets put ``BUFx2`` hold buffers on
+them (five beside the input buffer at the worst end). The table gives the worst RX hold in
+``func_g6`` from full-10's own sign-off and from sign-off's timing group
+(``signoff run --only timing``) on the same routed database with the pin-referenced
+budgets of fce7774.
+
+==========================================  ========  ========
+PIPE budgets counted from                   SS (ps)   FF (ps)
+==========================================  ========  ========
+the generated lane clock at the mux output  +237.0    +235.7
+the pclk pin                                +119.9    +172.8
+==========================================  ========  ========
+
+The worst end is ``pipe_rx_data[408]`` into lane 6's ``in_data[24]`` at SS and
+``pipe_rx_data[7]`` into lane 0's ``in_data[7]`` at FF. At Gen5 (``func_g5``, SS) the
+worst RX hold fell from +537.0 to +423.9 ps.
+
+At SS the data reaches D 124.8 ps after the 300 ps window opens, and the register's clock
+arrives at 288.8 ps. The old reference started the window 97.3 ps later, at the mux
+output, and gave 19.8 ps of reconvergence credit on the shared clock path, which the
+pin reference no longer has.
 
 Port budgets
 ------------
@@ -199,9 +222,9 @@ input delay is 0 for all ports except the PIPE inputs.
 =========================================================  =========  ============  ============
 ports                                                      clock      func_g6 (ps)  func_g5 (ps)
 =========================================================  =========  ============  ============
-``pipe_rx_`` inputs, valid window                          rx_lclk    300 to 450    600 to 900
+``pipe_rx_`` inputs, valid window                          pclk       300 to 450    600 to 900
 ``pipe_phy_status``, valid window                          pclk_g6    300 to 450    300 to 450
-``pipe_tx_``, ``pipe_rate``, ``pipe_power_down`` outputs   tx_lclk    400           800
+``pipe_tx_``, ``pipe_rate``, ``pipe_power_down`` outputs   pclk       400           800
 ``fl_tx_data``, ``fl_tx_valid``, ``fl_tx_backlog`` inputs  tx_lclk    400           800
 ``fl_tx_ready`` output                                     tx_lclk    400           800
 ``fl_rx_ready``, ``fl_ack_`` inputs                        rx_lclk    400           800
@@ -209,6 +232,14 @@ ports                                                      clock      func_g6 (p
 ``apb_`` inputs and outputs                                apb_clk    2,000         2,000
 ``scan_`` ports and ``test_mode``                          scan_clk   4,000         4,000
 =========================================================  =========  ============  ============
+
+Here pclk is ``pclk_g6`` in ``func_g6`` and ``pclk_g5`` in ``func_g5``, the clock on the
+port itself. The generated lane clocks start at the mux outputs, which the pin buffer and
+the mux put about 98 ps after the pin at SS, so a PIPE budget on them would hand that
+delay to the block. The lane registers also carry the generated clocks of the rate that the
+mode does not select. Against the selected rate's PHY clock they would be timed as a
+synchronous crossing (at Gen5, a 900 ps input delay against a 1 ns Gen6 capture), so false
+paths cut the PIPE ports from them. ``scan_shift`` keeps its PIPE budgets on ``scan_clk``.
 
 In ``scan_shift`` all ports have 4,000 ps each way against ``scan_clk``, except
 ``pipe_phy_status``, which has 400 ps against ``pclk_g6``, and the forwarded clocks, which

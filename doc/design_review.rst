@@ -5,7 +5,8 @@ The plan was reviewed before any design work by working concrete cases through i
 and pin counts against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the hazards of the lane protocol. Each row below is a case that
 failed, with the fix that the plan and the specification now carry. A second review of the
-corrected plan followed, and its cases are in the second table.
+corrected plan followed, and its cases are in the second table. The work of release 1.4
+was also reviewed before it started, and its cases are in the third table.
 
 Severity is high where flits are lost or corrupted, the link hangs or a latency limit is
 missed in operation, rate and width changes included. It is medium where the harm needs a
@@ -287,3 +288,94 @@ damaged partner flit on an x8 to x4 step was a design fault in the RX lane, foun
 model fault, and each negotiated step is now bounded in the bench. A later draw of the
 sign-off command found one more fault, in RX alignment after training, which no finding
 above covers and which is open (*Closure pass* run record).
+
+Release 1.4 review
+------------------
+
+The work of release 1.4, which counts the PIPE budgets from the pclk pins and recovers
+hold buffers, was reviewed before it started against the constraints, the clocking and
+floorplan documents, the *Closure pass* run record and the flow. Each row below was
+corrected in that work's plan, with the severity that the review gave it. The runs that
+cover the rows are those of release 1.4 (its routed database with its clock report,
+sign-off's three modes, and the flow's shift sessions), so every row stays open until they
+pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 30 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - J1
+     - A flow session that repairs hold under the constraints of ``scan_shift`` clocks
+       almost no register. With ``test_mode`` and ``scan_en`` at 1 the scan gate of each
+       lane mux and the test enables of the lane gates are held at 1, and OpenSTA passes no
+       edge through the kit's ICG held that way (*Twinberry-L0P clocking*, section
+       'Modes'). Sign-off mends the gates in its own timer view, but the flow does not.
+       The lane and macro registers then lose their clock, the mean ``scan_clk`` arrival
+       becomes the sequencer's (59 to 90 ps early), and shift hold, +0.4 to +3.2 ps at
+       sign-off, is no longer repaired. The ECO stage measures shift through the same view.
+     - high
+     - Every shift session of the flow keeps each register clocked, for example by
+       cutting the shift paths at the scan flops' scan-enable pins instead of at the
+       ports, or by reading an ICG view mended at run time in the build folder. Each shift
+       session first prints its count of clocked registers and its mean ``scan_clk``
+       arrival beside sign-off's.
+     - The flow's shift sessions in the release 1.4 run, each with its clocked register
+       count and ``scan_clk`` mean against sign-off's. Sign-off ``slack``, hold in
+       ``scan_shift`` at SS and FF, on the release 1.4 run.
+     - open
+   * - J2
+     - The replay macros' clock cannot move much earlier, because the clock report takes
+       the 80 ps lane skew over every lane-clock sink, macros included. Removing the
+       write-data hold buffers needs the macros about 70 to 80 ps earlier at FF, which
+       would take the skew from 47 to 51 ps to 95 to 125 ps. The planned 25 to 35 ps after
+       the mean was full-4's figure, and full-9 still has macro 0 at 196.3 ps against a TX
+       mean of 174.0 ps at FF.
+     - high
+     - The macros' clock window is derived from full-10's arrivals with the 80 ps skew
+       at SS and FF as its bound. Whatever that leaves is cut in the RTL (a register ahead
+       of the write data) or budgeted, and the latency targets are kept.
+     - Clock report, ``scripts/clock_report.sh``, on the release 1.4 run at SS and FF,
+       lane skew against 80 ps. Hold-buffer classes before and after, in the release 1.4
+       run record.
+     - open
+   * - J3
+     - The plan's figures were the closure run's, not full-10's. The 624 buffers of the
+       two-corner ECO were the closure run's (full-10's ECO added 7), and the 3,400
+       planned were five buffers on each macro input, which this work mostly removes, so
+       a goal of 4,000 did not follow from what remains.
+     - medium
+     - The hold buffers of full-10's final database are classed first, by the method of
+       the *Closure pass* run record, as the before table. The goal is set from the
+       classes that sign-off's modes need.
+     - The before table of full-10 in the release 1.4 run record.
+     - open
+   * - J4
+     - Counting the PIPE budgets from pclk in ``scan_shift`` too would give ports whose
+       registers run on ``scan_clk`` a ``pclk_g6`` budget, timed only by the crossing bound
+       with hold cut, and a minimum of 300 ps against the locked 0% of shift.
+     - medium
+     - The budgets count from the pins in ``func_g6`` and ``func_g5`` only. ``scan_shift``
+       and its hand-off SDC keep 0 to 40% of the scan period on ``scan_clk``.
+     - Sign-off ``sdc`` and ``constrained`` checks in every mode, on the release 1.4 run.
+     - open
+   * - J5
+     - The PIPE RX port registers share their gated lane clock with the RX lanes'
+       ``word`` registers. Delaying that subtree to close the class from ``word`` to the
+       destriper spends the 6.4 ps left under the RX hold bound of 290 ps, which becomes
+       sign-off hold once the budgets count from the pins. Moving the destriper earlier
+       moves the RX mean, and the RX flit-layer tree target lies about 9 ps from each edge
+       of its window at FF. The HB delay cells that *Twinberry-L0P clocking*, section
+       'PIPE RX hold', plans are still on the flow's dont-use list.
+     - medium
+     - Only the destriper side moves, and the lane subtree keeps its arrival. The RX
+       bound and the forwarded-clock windows are judged at SS and FF at the tree, before
+       global routing. The HB cells are freed as that section states.
+     - Clock report at the tree and on the routed database of the release 1.4 run, at SS
+       and FF: ``rx_port_arrival_max_ps`` against 290 ps and the flit-layer tree windows.
+     - open

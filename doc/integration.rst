@@ -180,12 +180,15 @@ mode            ``test_mode``,           what the constraints hold
                                          PHY clock (``tx_lclk_g6``, ``tx_lclk_g5``, ``rx_lclk_g6``,
                                          ``rx_lclk_g5``), each forwarded-clock port two more
                                          (``fl_tx_clk_g6`` and so on), and the two rates are physically
-                                         exclusive. The port budgets are taken on the Gen6 clocks, and
-                                         each chain's ``scan_in`` and ``scan_out`` are timed on the clock
-                                         of the chain's domain.
-``func_g5``     0                        As ``func_g6``, with the port budgets on the Gen5 clocks, so
-                                         each budget keeps its share of the 2 ns period.
-                                         ``pipe_phy_status`` stays on ``pclk_g6``.
+                                         exclusive. The flit-layer budgets are taken on the Gen6 lane
+                                         clocks and the PIPE budgets on ``pclk_g6`` at its pin. The PIPE
+                                         ports are cut from the Gen5 lane clocks, which the mode never
+                                         selects. Each chain's ``scan_in`` and ``scan_out`` are timed on
+                                         the clock of the chain's domain.
+``func_g5``     0                        As ``func_g6``, with the flit-layer budgets on the Gen5 lane
+                                         clocks and the PIPE budgets on ``pclk_g5``, so each budget keeps
+                                         its share of the 2 ns period, and the PIPE ports cut from the
+                                         Gen6 lane clocks. ``pipe_phy_status`` stays on ``pclk_g6``.
 ``scan_shift``  1                        The g6 and g5 gates of both muxes are held off, so ``scan_clk``
                                          reaches the lane registers through the muxes and the
                                          sequencer through the APB root's scan clock mux. ``pclk_g6``
@@ -201,8 +204,9 @@ In the functional modes the flit-layer and APB ports have 40% of the period each
 counted from the mean arrival of their clock. The ``pipe_rx_`` inputs and
 ``pipe_phy_status`` are valid from 30% to 45% of the period after the PHY clock edge at the
 block's pins, and the ``pipe_tx_``, ``pipe_rate`` and ``pipe_power_down`` outputs are due
-40% before it. The figures in picoseconds are in *Twinberry-L0P clocking*, section 'Port
-budgets'.
+40% before it. These budgets name the PHY clock itself, so the pin buffer and the lane-clock
+mux (about 98 ps at SS) count against the block. The figures in picoseconds are in
+*Twinberry-L0P clocking*, section 'Port budgets'.
 
 Every mode also holds the following:
 
@@ -248,7 +252,8 @@ Read the LEF with the kit's technology LEF, and the GDS in place of the block's 
 when you stream out the chip. Each Liberty model holds one mode at one corner
 (``lib/twinberry_l0p_MODE_CORNER.lib``), so load the model of the mode and corner that you
 time. Each SDC in ``sdc/`` stands alone and sources nothing, and its reference pins and
-mean arrivals are plain values of the slow corner. The SPEF holds the kit's one extraction
+mean arrivals are plain values of the slow corner. The PIPE budgets have no reference pin and count from
+the PHY clock's edge at the block's pin. The SPEF holds the kit's one extraction
 corner and serves every corner. The figures of the view checks are given in the release
 record in ``runs/``.
 

@@ -141,8 +141,13 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
   read hold -4.5 ps at FF on three scan inputs into RX lane flops, which sign-off's
   `scan_shift` mode passes; the ECO stage now judges by sign-off's modes, but its repair
   still buffers those three ends.
-- The PIPE budgets count from the lane clocks at the mux outputs, 98 ps after the pclk pin
-  at SS; counted from the pin, both directions still pass (full-4's database).
+- The PIPE budgets now count from the pclk pins in func_g6 and func_g5 (fce7774), with the
+  idle rate's lane clocks cut from the PIPE ports. Sign-off's timing group on full-10's
+  routed database with them gives PIPE RX hold +119.9 ps at SS and +172.8 ps at FF, and
+  PIPE TX output setup +72.7 ps at SS (func_g6), against +237.0, +235.7 and +188.5 ps with
+  the old reference; the rest of sign-off has not yet run with them. After the false
+  paths each mean-arrival measurement of the SDC takes about 50 s instead of 6, so writing
+  the func_g6 hand-off SDC of full-10 took 2,227 s against 372 s.
 - Mutants: the default draw leaves the OS strobe and ALU mutants and, in control, the
   partner-reset detector mutant (or the lost reset of `train_partner`, when the check draws
   it), all argued in `tb/README.rst`. The `--seed 2` draw leaves `framed_word` inverted in
