@@ -139,8 +139,11 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
   stayed under its 5 ps margin: `apb_paddr[5]` in `scan_shift` at FF, +3.2 ps at sign-off.
   The tree, global-route and ECO repairs now run in sign-off's modes, one mode and corner
   a session; the ECO round in that form has not been run yet.
-- The PIPE budgets count from the lane clocks at the mux outputs, 98 ps after the pclk pin
-  at SS; counted from the pin, both directions still pass (full-4's database).
+- The PIPE budgets now count from the pclk pins in func_g6 and func_g5. Sign-off's timing
+  group on full-10's routed database with them (cut from the idle rate's lane clocks by
+  port, fce7774) gives PIPE RX hold +119.9 ps at SS and +172.8 ps at FF, and PIPE TX output
+  setup +72.7 ps at SS (func_g6), against +237.0, +235.7 and +188.5 ps with the old
+  reference; the rest of sign-off has not yet run with them.
 - Mutants: the default draw leaves the OS strobe and ALU mutants and, in control, the
   partner-reset detector mutant (or the lost reset of `train_partner`, when the check draws
   it), all argued in `tb/README.rst`. The `--seed 2` draw leaves `framed_word` inverted in
