@@ -8,6 +8,9 @@ set eco_modes {func_g6 func_g5 scan_shift}
 foreach mode $eco_modes {
   file copy -force $::env(TWINBERRY_SDC_DIR)/$mode.sdc $::env(RESULTS_DIR)/eco_$mode.sdc
 }
+set file [open $::env(RESULTS_DIR)/eco_empty.sdc w]
+puts $file "# Loaded first: each timing session reads its mode's constraints after the SPEF"
+close $file
 puts "eco: stage started [clock format $stage_start -gmt 1 -format {%Y-%m-%d %H:%M:%S UTC}]"
 
 # Run one openroad session with the given corners loaded

@@ -40,16 +40,21 @@ if {$mode eq "extract"} {
 # minutes a session on this block.
 # The constraints run at the global level and set variables of their own, so the settings
 # are read again from the environment after them.
+# The SPEF comes first, because the constraints take their port budgets from the clock
+# arrivals: read after it, scan_shift's hold at FF on full-10 was -2.9 ps against sign-off's
+# +3.2 ps. It is read again after them, so that the ports' loads count.
+load_design $stem.odb eco_empty.sdc
+if {![file exists $spef]} {
+  error "eco_measure: no $stem.spef"
+}
+read_spef -corner $corner $spef
 set ::clock_tree_built 1
-load_design $stem.odb eco_$mode.sdc
+read_sdc $::env(RESULTS_DIR)/eco_$mode.sdc
 set stem $::env(ECO_MEASURE_STEM)
 set mode $::env(ECO_MEASURE_MODE)
 set spef $::env(RESULTS_DIR)/$stem.spef
 set corner $::env(CORNERS)
 set_propagated_clock [all_clocks]
-if {![file exists $spef]} {
-  error "eco_measure: no $stem.spef"
-}
 read_spef -corner $corner $spef
 
 # Check the shift session's clocks against sign-off's

@@ -10,12 +10,15 @@ set phase $::env(ECO_PHASE)
 set input $::env(ECO_INPUT)
 set snapshot $::env(RESULTS_DIR)/$::env(ECO_SNAPSHOT)
 
-# Read a repair session's mode with the tree built, as sign-off reads it
-# The constraints run at the global level and set variables of their own, so the settings
-# are read again from the environment after them.
+# Read a repair session's mode with the tree built, as sign-off reads it, after the round's SPEF
+# The constraints take their port budgets from the clock arrivals, so the SPEF comes first.
+# They run at the global level and set variables of their own, so the settings are read
+# again from the environment after them.
 if {$phase eq "repair"} {
+  load_design $input.odb eco_empty.sdc
+  read_spef -corner $::env(CORNERS) $::env(RESULTS_DIR)/$::env(ECO_SPEF).spef
   set ::clock_tree_built 1
-  load_design $input.odb eco_$::env(ECO_MODE).sdc
+  read_sdc $::env(RESULTS_DIR)/eco_$::env(ECO_MODE).sdc
 } else {
   load_design $input.odb $::env(ECO_SDC).sdc
 }

@@ -1,13 +1,11 @@
 # Timing repair at one corner in one mode
 
-# Read the mode's constraints with the tree built, as sign-off reads them
-# They run at the global level and set variables of their own, so the settings are read from
-# the environment after them.
+# Load the database without constraints
+# The mode's constraints take their port budgets from the clock arrivals, so they are read
+# only once the wires are estimated (below).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/shift_controls.tcl
-set ::clock_tree_built 1
-load_design $::env(REPAIR_INPUT) $::env(REPAIR_SDC)
-set_propagated_clock [all_clocks]
+load_design $::env(REPAIR_INPUT) repair_empty.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 set mode $::env(REPAIR_MODE)
@@ -40,6 +38,19 @@ if {$global_routed && $repairs ne "report"} {
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file \
     $::env(REPORTS_DIR)/congestion_[file rootname $::env(REPAIR_OUTPUT)].rpt
 }
+estimate
+
+# Read the mode's constraints with the tree built, as sign-off reads them
+# Read before any wire was estimated, scan_shift's hold at FF on full-10's routed database
+# read -2.9 ps against sign-off's +3.2 ps. The constraints run at the global level and set
+# variables of their own, so the settings are read from the environment after them. The
+# wires are estimated again, so that the ports' loads count.
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/$::env(REPAIR_SDC)
+set_propagated_clock [all_clocks]
+set mode $::env(REPAIR_MODE)
+set corner $::env(CORNERS)
+set repairs $::env(REPAIR_MOVES)
 estimate
 
 # Check the shift session's clocks against sign-off's before any repair

@@ -32,6 +32,9 @@ set modes {func_g6 func_g5 scan_shift}
 foreach mode $modes {
   file copy -force $::env(TWINBERRY_SDC_DIR)/$mode.sdc $::env(RESULTS_DIR)/repair_$mode.sdc
 }
+set file [open $::env(RESULTS_DIR)/repair_empty.sdc w]
+puts $file "# Loaded first: each repair session reads its mode's constraints once the wires are estimated"
+close $file
 
 # Setup first in the Gen6 mode at the slow corner, then hold in each mode at the fast corner,
 # which binds hold, then setup and hold in each mode at the slow corner, since the hold
