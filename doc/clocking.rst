@@ -383,6 +383,94 @@ Q, p and P. The block's Liberty model carries the routed delay from ``pclk_g6`` 
 ``pclk_g5`` to the forwarded-clock pins, and the flit layer builds its trees to the
 targets from it.
 
+Replay macro clock
+------------------
+
+The four replay macros (``fakeram_256x128``) take their write data (``wd_in``) straight
+from the ``fl_tx_data`` pins through the input buffers. Those inputs have a minimum input
+delay of 0 from the TX registers' mean clock arrival, and each macro input needs 50 ps of
+hold, so the macro clock must reach the macro well before the TX registers' mean for the
+write data to need no hold delay. Every picosecond that it is later costs hold buffers on
+512 data bits. The macro clock arrival C is bounded as follows. The figures are full-10's
+routed database in ``func_g6``: register arrivals from sign-off's timing at SS and FF, the
+macros' arrivals and paths from an OpenSTA session on ``6_final.odb`` with its SPEF at FF,
+and the clock report. Arrivals are the mean of the early and late arrival from the pclk
+pin, as the clock report takes them.
+
+==========================================  ==============  ==============
+bound or figure (full-10)                   SS (ps)         FF (ps)
+==========================================  ==============  ==============
+lane registers, earliest to latest          253.3 to 298.1  153.8 to 203.7
+TX port registers' mean                     270.1           174.0
+replay macros                               up to 300.5     182.1 to 204.8
+lane skew of 80 ps, window for C            218.1 to 333.3  123.7 to 233.8
+C for write data without hold delay                         about 103
+==========================================  ==============  ==============
+
+The lane skew counts the macros as sinks, so C can be no earlier than 80 ps before the
+latest lane register. The hold bound comes from ``fl_tx_data[5]`` into ``wd_in[5]`` of
+macro 0 at FF: the data reaches the pin 21.5 ps after the port's reference edge through
+its input buffer, and the check needs the late macro clock (199.3 ps) plus 50 ps of hold
+and 10 ps of uncertainty, less 10 ps of common path. Without its six hold buffers the
+path misses by 81.7 ps, so the macro clock must move about 82 ps earlier, to about 103 ps.
+That lies 21 ps below the FF skew window. The SS window binds harder, since the TX tree
+keeps a ratio of about 0.63 from SS to FF: a macro at 218.1 ps at SS sits at about 138
+ps at FF, about 35 ps after the hold bound, or two to three ``BUFx2`` on each bit at FF.
+
+The setup checks allow far more. The earliest write setup into a replay macro at SS
+(``fl_tx_data`` at 40% of the period, 50 ps macro setup) has 144.0 ps of slack, so C may
+move 144 ps earlier before write setup binds. The read (218 ps access, 10% derate, into
+the beat register) only gains from an earlier clock. Its slack was 634.1 ps at FF in the
+same session; it was not measured at SS. The window for C is therefore the skew window,
+and a register ahead of the write data would be needed to remove the rest. That register
+moves each write one cycle later. In the worst case of *Twinberry-L0P specification*,
+'TX pipeline' (a flit accepted at the NAK's edge) the first replay read then waits one
+cycle more, and the x8 bound becomes 8 cycles at both rates against the limit of 7. The RTL
+is therefore left as it is.
+
+The flow keeps each macro on a buffer of its own, driven from the net above its nearest
+register's leaf. A trial that tapped the macro buffers higher on the TX tree, aiming 80 ps
+less 15 ps of margin before the latest lane register, brought the macros from 330.8 to
+352.6 ps down to 285.0 to 291.7 ps at SS on full-10's placement, but spread the lane
+registers from 293.4 to 346.9 ps to 275.2 to 369.0 ps (placement estimate), over the 80 ps
+lane skew, so it was not taken. The remaining hold delay on the write data is budgeted as
+hold cells (``HB4xp67``, freed for hold repair), each worth two to three ``BUFx2``.
+
+Lane words into the destriper
+-----------------------------
+
+The destriper copies the 512 bits of lane words into its ``data`` register with no logic
+between them, so the hold of that copy rests on the register's clock-to-output delay of
+about 31 ps at FF. The words hang on the lane gates' subtrees and the data registers on
+the ungated RX tree. The two part at the mux output, so the check gets common-path credit
+only for the pin buffer and the mux. The ungated tree also starts with a delay buffer
+(``delaybuf_2_pclk_g6``) that the tree builder put in to balance it against the gated
+subtrees. Sign-off's worst such path in full-10 (``func_g6`` at FF) is:
+
+==========================================  ==========
+part of the check                           ps
+==========================================  ==========
+``g_lane[2]`` ``word[35]`` clock (launch)   146.5
+clock-to-output and one hold buffer         52.3
+``data[163]`` clock (capture)               187.2
+common-path credit                          -8.5
+uncertainty and hold time                   14.9
+slack                                       +5.2
+==========================================  ==========
+
+On average the data registers were clocked 9.6 ps after the words at FF and 2.9 ps at SS,
+but the late leaves of the ungated tree meet the early leaves of the lane subtrees about
+40 ps apart. The class took 1,080 hold buffers on 491 ends in the closure run. The clock
+tree stage sees little of it, because its placement estimate puts the data registers
+about 13 ps before the words at SS.
+
+The fix has to move the destriper side and leave the lane subtrees as they are, because
+they also clock the PIPE RX port registers under the bound of 'PIPE RX hold'. A trial gave
+each parent buffer of the data registers' leaves a twin up to two levels higher on the
+ungated tree, but a floor tied to the macros' window kept seven of the eight twins where
+they were, and the trial had no effect. The class is left to hold repair, which now takes
+the hold cells.
+
 Pulse width
 -----------
 
