@@ -185,8 +185,10 @@ the data is valid from 600 ps and the bound is about 570 ps.
 The RX port registers sit beside the RX mux on the south edge, where the tree is shortest.
 If the routed tree still brings them later than 290 ps, delay cells (``HB1xp67`` to
 ``HB4xp67``, about 20 ps to 50 ps each at SS) are to be inserted on the ``pipe_rx_``
-inputs. The flow's dont-use list (``*xp*``) still holds the HB cells, so they must be freed
-first. Setup on these inputs has about 700 ps to spare and can take the added delay.
+inputs. The flow frees the HB cells from the platform's dont-use list (``*xp*``) for hold
+repair alone (``HOLD_CELLS`` in ``flow/cts.mk``), so the hold repair places them there as on
+every other hold end. Setup on these inputs has about 700 ps to spare and can take the
+added delay.
 
 The 290 ps bound takes the short input path above. In full-10 the ``pipe_rx_`` inputs are
 longer, because the flow's hold repair of the shift budgets put ``BUFx2`` hold buffers on
@@ -239,7 +241,10 @@ the mux put about 98 ps after the pin at SS, so a PIPE budget on them would hand
 delay to the block. The lane registers also carry the generated clocks of the rate that the
 mode does not select. Against the selected rate's PHY clock they would be timed as a
 synchronous crossing (at Gen5, a 900 ps input delay against a 1 ns Gen6 capture), so false
-paths cut the PIPE ports from them. ``scan_shift`` keeps its PIPE budgets on ``scan_clk``.
+paths cut the selected rate's PHY clock from them, in both directions. Every path between
+them is timed in the other mode. The cut names the clocks and not the PIPE ports, because
+a false path that names the 1,100 ports made each later mean-arrival budget of the
+constraints several times slower to compute. ``scan_shift`` keeps its PIPE budgets on ``scan_clk``.
 
 In ``scan_shift`` all ports have 4,000 ps each way against ``scan_clk``, except
 ``pipe_phy_status``, which has 400 ps against ``pclk_g6``, and the forwarded clocks, which
