@@ -151,13 +151,12 @@ if {!$shift} {
   # The lane registers also carry the generated clocks of the other rate, which this mode's
   # mux select never lets run. Against this rate's PHY clock their edges would be timed as a
   # synchronous crossing (at Gen5, a 900 ps input delay against a 1 ns Gen6 capture), so the
-  # PHY clock is cut from them. Every path between them is timed in the other mode. The cut
-  # names clocks, not the 1,100 PIPE ports: with the ports named, each later mean-arrival
-  # budget took about seven times as long to read.
+  # two are logically exclusive in this mode. Every path between them is timed in the other
+  # mode. A false path that named the 1,100 PIPE ports made each later mean-arrival budget
+  # about seven times slower to compute.
   if {$generated} {
     set idle_lane_clocks [get_clocks "tx_lclk_$idle_inputs rx_lclk_$idle_inputs"]
-    set_false_path -from [get_clocks pclk_$rate] -to $idle_lane_clocks
-    set_false_path -from $idle_lane_clocks -to [get_clocks pclk_$rate]
+    set_clock_groups -logically_exclusive -group [get_clocks pclk_$rate] -group $idle_lane_clocks
   }
 
   # pipe_phy_status is caught on pclk_g6 at either rate, by a register on the lane tree. In
