@@ -1,0 +1,140 @@
+Hold buffer recovery
+====================
+
+Full-10, which was signed off as release 1.3, holds 11,896 hold buffers. They are all
+``BUFx2_ASAP7_75t_L`` (0.0729 um2) and are named ``hold*``. That is 16.0% of its 74,322
+standard cells and 867.2 um2 of its 9,969.7 um2 of cell area. Release 1.4 moves the flow's
+hold repair to sign-off's own modes, one mode and corner a session, and counts the PIPE
+budgets from the PHY clock at its pin. This record holds the before figures of full-10 and
+the method that will class the buffers of the next run the same way.
+
+Method
+------
+
+``scripts/report/hold_buffers.sh`` (``scripts/README.rst``, 'Hold buffer classes') classes
+the buffers of a final database by the method of *Closure pass*, 'Hold buffers'. A chain is
+a group of ``hold*`` buffers joined through their inputs. Its head is the buffer that no
+hold buffer drives, so every path through the chain passes the head. Full-10 has 4,267
+chains, and 253 of its buffers drive another hold buffer and some other load as well. Each
+chain is classed by the worst hold end through its head in the flow's merged view
+(``sdc/flow.sdc``, both corners in one session), and it counts as "two-corner view" when
+the same constraints, one corner a session, would pass at both corners without it.
+
+Two columns are new. The first counts the buffers that lie on a path whose hold some
+sign-off mode checks (``func_g6``, ``func_g5`` and ``scan_shift``, each at SS and at FF).
+The second estimates how many buffers could be removed with hold kept in every sign-off
+mode at both corners. For each chain the buffers with the smallest delays are taken out
+while their sum stays within the chain's slack in each session. Loads and wires are not
+recomputed, and a branched chain is judged by its worst branch, so this is an estimate.
+
+Every session reads the repository's ``sdc/MODE.sdc`` after ``set ::clock_tree_built 1``.
+The sign-off modes read the kit's sequential Liberty from copies in the work folder
+without the clock gates' ``when`` condition, as the hand-off views do. This works around
+the fault that the review of this job found (an ICG whose enable or test enable is held at
+1 passes no edge in OpenSTA). On full-10 at SS in ``scan_shift``, with the kit's own files
+``scan_clk``'s mean arrival came out at 213.9 ps. With the mended copies it was 302.0 ps,
+and a clock edge reached 11,455 of the 11,462 register clock pins. At FF the mended
+session picked ``u_tx_path.u_replay.escape_flags[19][0]`` as the register nearest the
+mean, which is the one that sign-off picked.
+
+The script reads the SPEF before the constraints, as sign-off does. The budgets count from
+a register's clock arrival as it is timed while the constraints are read. The ECO stage's
+measurement (``flow/eco_measure.tcl``) reads the constraints first and then the SPEF. Read
+that way on full-10, worst hold in ``scan_shift`` at FF was -2.9 ps, against sign-off's
++3.2 ps. Read SPEF first, it was +3.2 ps, the same as sign-off's.
+
+Before: full-10
+---------------
+
+Stage that added the buffers, by name in full-10's ``4_cts.odb``, ``5_1_grt.odb``,
+``5_route_pre_eco.odb`` and ``6_final.odb``:
+
+=================  =======
+stage              buffers
+=================  =======
+tree               8,806
+global route       3,083
+detailed route     0
+ECO                7
+total              11,896
+=================  =======
+
+The sessions were run with full-10's own constraints (``sdc/`` of b1fc9e7, with
+``--sdc``). The repository's current constraints could not be used in the time. A session
+that reads ``flow.sdc`` or ``func_g6.sdc`` of the current commit had not finished reading it
+after more than 50 minutes, against about 10 minutes for the same session with
+b1fc9e7's files. A stack sample of the slow sessions shows OpenSTA turning path tags into
+strings inside the mean-arrival helper that the budgets call (``$path tag``), and each
+string sorts the pin list of an exception's ``-to``. The only such exception set before
+those budgets is the new false path from the idle rate's lane clocks to the PIPE outputs,
+and its clock tags reach every lane register. Samples with b1fc9e7's files never showed it.
+Every session of the next run that reads the current ``flow.sdc``, ``func_g6.sdc`` or
+``func_g5.sdc`` with the tree built will be slowed in the same way, sign-off's included.
+
+With b1fc9e7's constraints the sign-off sessions agree with sign-off's worst hold: +28.9 ps
+at SS and +5.2 ps at FF in ``func_g6`` and ``func_g5``, and +28.9 ps and +3.2 ps in
+``scan_shift``. Over all 4,267 chains they give:
+
+==============================================================  =======
+buffers                                                         full-10
+==============================================================  =======
+on a path whose hold some sign-off mode checks (SS or FF)       11,894
+of them, checked in ``func_g6`` or ``func_g5``                  11,661
+of them, checked in ``scan_shift`` alone                        233
+on no path that a sign-off mode checks for hold                 2
+removable with hold kept in every mode and corner (estimate)    5,556
+==============================================================  =======
+
+With the current constraints, ``scan_shift`` at FF alone (the only current-constraint
+session that was completed with the SPEF read first) leaves 5,616 removable by the same
+estimate, and 2 buffers untimed.
+
+The table of classes (count, area, and the stage split and sign-off column per class) has
+not been made yet. The merged-view session traces the worst end of each chain with one
+path search a chain, and it had traced about 1,100 of the 4,267 chains in 22 minutes when
+this record was written. The script's run was left to finish in the build folder and will
+write its table there.
+
+Figures of full-10 from sign-off's output (``report.json`` of its sign-off folder, which
+``runs/signoff.csv`` repeats in part). The cell count and area were checked against the
+final database (74,322 cells, 4,669 taps, 58,052 decaps and 40,004 fillers):
+
+==============================================  ===============
+figure                                          full-10
+==============================================  ===============
+standard cells (no taps, decaps or fill)        74,322
+cell area                                       9,969.7 um2
+routed utilization (cells, taps and macros)     52.45%
+wire length                                     502,152 um
+power on the workload                           62.12 mW
+hold buffers                                    11,896
+hold buffers' area                              867.2 um2
+==============================================  ===============
+
+Worst slack in ps, from the same file:
+
+============  =========  =========  ========  ========
+mode          setup SS   setup FF   hold SS   hold FF
+============  =========  =========  ========  ========
+func_g6       +21.7      +254.9     +28.9     +5.2
+func_g5       +21.7      +417.9     +28.9     +5.2
+scan_shift    +146.4     +373.1     +28.9     +3.2
+============  =========  =========  ========  ========
+
+After
+-----
+
+The next run has not been made. Its columns (classes, stage split, sign-off column and the
+figures above) will come from ``scripts/report/hold_buffers.sh`` on its final database and
+from its sign-off output.
+
+Not done
+--------
+
+- The classes of full-10 (count, area, stage split and sign-off column per class). The
+  merged-view session's chain tracing, at about 50 chains a minute, is the slowest step.
+- The script's full run time. With b1fc9e7's constraints at two threads, the stage lists
+  took about 15 seconds, each one-corner flow session about 10 minutes, each functional
+  session about 8 minutes and each ``scan_shift`` session about 2 minutes. The merged-view
+  session took 23 minutes to its buffer timing, before the chain tracing.
+- A run of the script with the current constraints (see above).
