@@ -1,8 +1,9 @@
 # Hold buffer classes from the sessions of scripts/report/hold_buffers.sh
 #
-# usage: $PYTHON_EXE scripts/report/hold_buffers.py WORK STAGE.odb ... FINAL.odb
-# WORK holds the sessions' output. The databases are given in flow order, the final one
-# last, and a buffer counts to the first of them that holds its name.
+# usage: $PYTHON_EXE scripts/report/hold_buffers.py WORK PARTS STAGE.odb ... FINAL.odb
+# WORK holds the sessions' output, with the merged view's chains in PARTS sessions. The
+# databases are given in flow order, the final one last, and a buffer counts to the first
+# of them that holds its name.
 
 import math
 import os
@@ -51,7 +52,7 @@ def number(text):
 def read_session(path):
     if not os.path.exists(path):
         fail(f"no {path}")
-    session = {"buffers": {}, "chains": {}, "means": {}, "registers": None, "done": None}
+    session = {"buffers": {}, "chains": {}, "means": {}, "registers": None, "done": None, "part": None}
     with open(path) as lines:
         for line in lines:
             fields = line.split()
@@ -74,6 +75,9 @@ def read_session(path):
                 session["reference"] = fields[2]
             elif kind == "MEAN" and len(fields) == 4:
                 session["means"][fields[2]] = float(fields[3])
+            elif kind == "PART" and len(fields) == 7 and fields[3] == "HEADS" and fields[5] == "CHAINS":
+                session["part"] = {"number": int(fields[1]), "of": int(fields[2]),
+                                   "heads": int(fields[4]), "chains": int(fields[6])}
             elif kind == "DONE" and len(fields) == 2:
                 session["done"] = int(fields[1])
             else:
@@ -83,6 +87,34 @@ def read_session(path):
     if session["registers"] is None:
         fail(f"{path} gives no register count")
     return session
+
+
+def read_parts(work, parts):
+    merged = None
+    chains = {}
+    for part in range(1, parts + 1):
+        path = os.path.join(work, f"flow_both_{part}.txt")
+        session = read_session(path)
+        if session["part"] is None:
+            fail(f"{path} gives no PART line")
+        number, of, heads = session["part"]["number"], session["part"]["of"], session["part"]["heads"]
+        traced = len(session["chains"])
+        if (number, of) != (part, parts):
+            fail(f"{path} is part {number} of {of}, not {part} of {parts}")
+        expected = len(range(part, heads + 1, parts))
+        if traced != expected or session["part"]["chains"] != expected:
+            fail(f"{path} is short, {traced} of its {expected} chains traced")
+        if merged is None:
+            merged = session
+        elif heads != merged["part"]["heads"]:
+            fail(f"{path} counts {heads} chain heads, part 1 {merged['part']['heads']}")
+        shared = chains.keys() & session["chains"].keys()
+        if shared:
+            fail(f"{path} traces {len(shared)} chains of an earlier part, {sorted(shared)[0]} first")
+        chains.update(session["chains"])
+        print(f"hold_buffers: part {part} of {parts}: {traced} of {heads} chains traced")
+    merged["chains"] = chains
+    return merged
 
 
 def classify(chain, one_corner, both_slack, delays):
@@ -109,15 +141,16 @@ def classify(chain, one_corner, both_slack, delays):
 
 
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: hold_buffers.py WORK STAGE.odb ... FINAL.odb")
+    if len(sys.argv) < 4 or not sys.argv[2].isdigit() or int(sys.argv[2]) < 1:
+        sys.exit("usage: hold_buffers.py WORK PARTS STAGE.odb ... FINAL.odb")
     work = sys.argv[1]
-    stems = [os.path.basename(path)[:-len(".odb")] for path in sys.argv[2:]]
+    parts = int(sys.argv[2])
+    stems = [os.path.basename(path)[:-len(".odb")] for path in sys.argv[3:]]
     stage_names = [(stem, read_names(os.path.join(work, f"names_{stem}.txt"))) for stem in stems]
     final = stage_names[-1][1]
 
-    sessions = {name: read_session(os.path.join(work, f"{name}.txt"))
-                for name in ["flow_both"] + FLOW_ONE + SIGNOFF}
+    sessions = {"flow_both": read_parts(work, parts)}
+    sessions.update((name, read_session(os.path.join(work, f"{name}.txt"))) for name in FLOW_ONE + SIGNOFF)
     for name, session in sessions.items():
         if set(session["buffers"]) != final:
             fail(f"session {name} timed other buffers than the final database holds")

@@ -5,7 +5,7 @@ set -u
 
 usage() {
   echo "usage: hold_buffers.sh [--results DIR] [--odb FILE] [--spef FILE] [--stages 'ODB ...']"
-  echo "                       [--sdc DIR] [--jobs 1|2] [--work DIR]"
+  echo "                       [--sdc DIR] [--parts N] [--jobs N] [--threads N] [--reuse] [--work DIR]"
   exit 2
 }
 
@@ -15,7 +15,10 @@ odb=""
 spef=""
 stages=""
 sdc=$here/sdc
+parts=1
 jobs=2
+threads=2
+reuse=0
 work=$here/build/hold_buffers
 
 # Read the options
@@ -26,12 +29,17 @@ while [ $# -gt 0 ]; do
     --spef) spef=${2:?}; shift 2 ;;
     --stages) stages=${2:?}; shift 2 ;;
     --sdc) sdc=${2:?}; shift 2 ;;
+    --parts) parts=${2:?}; shift 2 ;;
     --jobs) jobs=${2:?}; shift 2 ;;
+    --threads) threads=${2:?}; shift 2 ;;
+    --reuse) reuse=1; shift ;;
     --work) work=${2:?}; shift 2 ;;
     *) usage ;;
   esac
 done
-case $jobs in 1|2) ;; *) usage ;; esac
+for count in "$parts" "$jobs" "$threads"; do
+  [[ $count =~ ^[1-9][0-9]?$ ]] || usage
+done
 odb=${odb:-$results/6_final.odb}
 spef=${spef:-$(dirname "$odb")/6_final.spef}
 stages=${stages:-$results/4_cts.odb $results/5_1_grt.odb $results/5_route_pre_eco.odb}
@@ -99,27 +107,39 @@ done
 # the closure record classed them. The same view one corner a session tells the ends that
 # only the merged view fails. Sign-off's modes run one corner a session.
 run() {
-  local name=$1 mode=$2 corners=$3 ends=$4 libs=$5
-  HOLD_BUFFERS_STEP=timing HOLD_BUFFERS_ODB=$odb HOLD_BUFFERS_SPEF=$spef HOLD_BUFFERS_SDC_DIR=$sdc HOLD_BUFFERS_MODE=$mode \
+  local name=$1 mode=$2 corners=$3 ends=$4 libs=$5 part=$6
+  HOLD_BUFFERS_PART=$part HOLD_BUFFERS_PARTS=$parts HOLD_BUFFERS_STEP=timing HOLD_BUFFERS_ODB=$odb HOLD_BUFFERS_SPEF=$spef HOLD_BUFFERS_SDC_DIR=$sdc HOLD_BUFFERS_MODE=$mode \
     HOLD_BUFFERS_CORNERS=$corners HOLD_BUFFERS_ENDS=$ends HOLD_BUFFERS_OUT=$work/$name.txt \
     HOLD_BUFFERS_LIBS_slow=$([ "$libs" = signoff ] && echo "${signoff_libs[slow]}" || echo "${flow_libs[slow]}") \
     HOLD_BUFFERS_LIBS_fast=$([ "$libs" = signoff ] && echo "${signoff_libs[fast]}" || echo "${flow_libs[fast]}") \
-    openroad -no_init -no_splash -threads 2 -exit "$here/scripts/report/hold_buffers.tcl" > "$work/$name.log" 2>&1
+    openroad -no_init -no_splash -threads "$threads" -exit "$here/scripts/report/hold_buffers.tcl" > "$work/$name.log" 2>&1
   echo $? > "$work/$name.status"
 }
 
-sessions="flow_both:flow:slow+fast:1:flow"
+# Split the merged view's chain tracing into parts that run side by side
+sessions=""
+for part in $(seq "$parts"); do
+  sessions="$sessions flow_both_$part:flow:slow+fast:1:flow:$part"
+done
 for mode in flow func_g6 func_g5 scan_shift; do
   for corner in slow fast; do
-    sessions="$sessions ${mode}_$corner:$mode:$corner:0:$([ $mode = flow ] && echo flow || echo signoff)"
+    sessions="$sessions ${mode}_$corner:$mode:$corner:0:$([ $mode = flow ] && echo flow || echo signoff):1"
   done
 done
+# Keep a finished session with --reuse
+# Only its exit status, its DONE line and the constraints named in its log are checked
+# here, so the work folder must come from the same database and Liberty.
 running=0
 for session in $sessions; do
-  IFS=: read -r name mode corners ends libs <<< "$session"
+  IFS=: read -r name mode corners ends libs part <<< "$session"
+  if [ $reuse -eq 1 ] && [ "$(cat "$work/$name.status" 2>/dev/null)" = 0 ] && grep -q "^DONE " "$work/$name.txt" \
+    && grep -qxF "hold_buffers: reading $sdc/$mode.sdc" "$work/$name.log"; then
+    echo "hold_buffers: $name kept from an earlier run, log $work/$name.log"
+    continue
+  fi
   rm -f "$work/$name.status" "$work/$name.txt"
   echo "hold_buffers: $name started, log $work/$name.log"
-  run "$name" "$mode" "${corners/+/ }" "$ends" "$libs" &
+  run "$name" "$mode" "${corners/+/ }" "$ends" "$libs" "$part" &
   running=$((running + 1))
   if [ $running -ge "$jobs" ]; then
     wait -n
@@ -142,7 +162,7 @@ done
 [ $failed -eq 0 ] || { echo "hold_buffers: FAIL"; exit 1; }
 
 # Class the chains and write the table
-"${PYTHON_EXE:-python3}" "$here/scripts/report/hold_buffers.py" "$work" $stages "$odb" | tee "$work/table.txt"
+"${PYTHON_EXE:-python3}" "$here/scripts/report/hold_buffers.py" "$work" "$parts" $stages "$odb" | tee "$work/table.txt"
 status=${PIPESTATUS[0]}
 echo "hold_buffers: $(( ($(date +%s) - started) / 60 )) minutes"
 [ "$status" -eq 0 ] || { echo "hold_buffers: FAIL"; exit 1; }

@@ -161,15 +161,27 @@ note "$count hold buffers timed in [expr {[clock seconds] - $started}] s"
 
 # Find each chain's worst hold end in the merged view
 # Only the session that classes reads the ends, since path searches take most of its time.
+# With several parts, each session traces every PARTS-th chain head, starting at its own.
 if {$::env(HOLD_BUFFERS_ENDS)} {
+  set part $::env(HOLD_BUFFERS_PART)
+  set parts $::env(HOLD_BUFFERS_PARTS)
   set started [clock seconds]
+  set heads 0
   set chains 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![hold_buffer $name] || [hold_buffer [driver_of $inst]]} {
       continue
     }
+    incr heads
+    if {($heads - 1) % $parts != $part - 1} {
+      continue
+    }
     incr chains
+    if {$chains % 250 == 0} {
+      note "part $part of $parts: chain $chains at [expr {[clock seconds] - $started}] s"
+      flush stdout
+    }
     set ends [find_timing_paths -path_delay min -through [get_pins $name/Y] -group_path_count 1]
     if {![llength $ends]} {
       puts $out "CHAIN $name untimed"
@@ -183,7 +195,8 @@ if {$::env(HOLD_BUFFERS_ENDS)} {
       [expr {$launch eq "" ? "none" : [get_name $launch]}] \
       [expr {$capture eq "" ? "none" : [get_name $capture]}] [get_property $end slack]]
   }
-  note "$chains chains traced in [expr {[clock seconds] - $started}] s"
+  puts $out "PART $part $parts HEADS $heads CHAINS $chains"
+  note "part $part of $parts: $chains of $heads chains traced in [expr {[clock seconds] - $started}] s"
 }
 puts $out "DONE $count"
 close $out
