@@ -89,11 +89,42 @@ With the current constraints, ``scan_shift`` at FF alone (the only current-const
 session that was completed with the SPEF read first) leaves 5,616 removable by the same
 estimate, and 2 buffers untimed.
 
-The table of classes (count, area, and the stage split and sign-off column per class) has
-not been made yet. The merged-view session traces the worst end of each chain with one
-path search a chain, and it had traced about 1,100 of the 4,267 chains in 22 minutes when
-this record was written. The script's run was left to finish in the build folder and will
-write its table there.
+Classes
+~~~~~~~
+
+The table of classes comes from a second run of the script on the same copies of full-10's
+``4_cts.odb``, ``5_1_grt.odb``, ``5_route_pre_eco.odb``, ``6_final.odb`` and ``6_final.spef``,
+with the merged view split into three parts of one thread each:
+
+.. code-block:: text
+
+   scripts/report/hold_buffers.sh --results FULL10 --sdc SDC_B1FC9E7 --parts 3 --jobs 3 \
+       --threads 1 --reuse --work WORK
+
+``FULL10`` is the folder of those copies and ``SDC_B1FC9E7`` is ``sdc/`` of b1fc9e7. The
+eight one-corner sessions were copied into ``WORK`` from the first run, which had read the
+same database, SPEF and constraints, and were kept with ``--reuse``. Only the three merged
+parts and the stage lists were run again. Each part took 15 minutes to read the design and
+constraints and time the buffers, and then traced about 20 chains a minute (1,422 or 1,423
+chains a part), against about 50 a minute for one session of two threads in the first run.
+
+The per-class table was not ready when this record was committed. At 18:56 UTC the three
+parts had traced about 2,600 of the 4,267 chains and were expected to finish at about 19:25.
+Every part traces its heads in the database's order, so a table made from the chains traced
+so far would not show the mix of the whole design (none of the ECO's 7 buffers was yet in it),
+and none is given here. The run writes ``table.txt`` and ``chains.tsv`` to ``WORK`` when the
+last part ends. The table is to be copied here with these columns, before (full-10) and
+after (next run, not yet run):
+
+- class, chains, buffers and area in um2
+- buffers added at the tree, at global route and by the ECO
+- buffers on a path that some sign-off mode checks for hold, of them in ``func_g6`` or
+  ``func_g5`` and in ``scan_shift`` alone, and buffers on no such path
+- buffers removable with hold kept in every sign-off mode and corner (estimate)
+
+The removal estimate is rough. It ignores the change of load and wire when a buffer goes,
+and a branched chain is judged by its worst branch. The class of a chain comes from the
+worst end through its head, so the other branches of a branched chain are classed with it.
 
 Figures of full-10 from sign-off's output (``report.json`` of its sign-off folder, which
 ``runs/signoff.csv`` repeats in part). The cell count and area were checked against the
@@ -132,7 +163,7 @@ Not done
 --------
 
 - The classes of full-10 (count, area, stage split and sign-off column per class). The
-  merged-view session's chain tracing, at about 50 chains a minute, is the slowest step.
+  run of three merged parts above had not ended when this record was committed.
 - The script's full run time. With b1fc9e7's constraints at two threads, the stage lists
   took about 15 seconds, each one-corner flow session about 10 minutes, each functional
   session about 8 minutes and each ``scan_shift`` session about 2 minutes. The merged-view
