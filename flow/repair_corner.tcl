@@ -29,6 +29,27 @@ proc estimate {} {
   }
 }
 
+# Read the mode's constraints with the tree built, as sign-off reads them
+# At the tree they are read on the placement estimate: read before any wire was estimated,
+# scan_shift's hold at FF on full-10's routed database read -2.9 ps against sign-off's
+# +3.2 ps, because the budgets take their reference from the clock arrivals. On the global
+# routes they are read first, because the router finds the clock nets, and routes them on
+# their own layers and rules, only once the clocks exist (in full-11's first global-route
+# passes, read after the routes, it found 0 clock nets against 795). The constraints run at
+# the global level and set variables of their own, so the settings are read from the
+# environment after them, and the wires are estimated again so that the ports' loads count.
+proc read_mode {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(RESULTS_DIR)/$::env(REPAIR_SDC)
+  set_propagated_clock [all_clocks]
+  set ::mode $::env(REPAIR_MODE)
+  set ::corner $::env(CORNERS)
+  set ::repairs $::env(REPAIR_MOVES)
+}
+if {$global_routed} {
+  read_mode
+}
+
 # Route the whole block again at the start of a global-route pass
 # The global router's incremental mode stopped with GRT-0183 (heap underflow) on a new hold
 # buffer's net in a session that had read its routes from the database. Routed afresh in
@@ -39,19 +60,10 @@ if {$global_routed && $repairs ne "report"} {
     $::env(REPORTS_DIR)/congestion_[file rootname $::env(REPAIR_OUTPUT)].rpt
 }
 estimate
-
-# Read the mode's constraints with the tree built, as sign-off reads them
-# Read before any wire was estimated, scan_shift's hold at FF on full-10's routed database
-# read -2.9 ps against sign-off's +3.2 ps. The constraints run at the global level and set
-# variables of their own, so the settings are read from the environment after them. The
-# wires are estimated again, so that the ports' loads count.
-set ::clock_tree_built 1
-read_sdc $::env(RESULTS_DIR)/$::env(REPAIR_SDC)
-set_propagated_clock [all_clocks]
-set mode $::env(REPAIR_MODE)
-set corner $::env(CORNERS)
-set repairs $::env(REPAIR_MOVES)
-estimate
+if {!$global_routed} {
+  read_mode
+  estimate
+}
 
 # Check the shift session's clocks against sign-off's before any repair
 set shift_figures ""

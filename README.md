@@ -10,28 +10,34 @@ modes func_g6, func_g5 and scan_shift.
 
 ![routed layout of full-10, release 1.3](runs/routed.png)
 
-**Status: release 1.3 (run full-10) is signed off.**
-full-10 took full-9's routed database through the ECO stage that now routes only the nets
-its repair changes (flow at b1fc9e7), then the final stage, sign-off and the own checks,
-in one `make -k -j2 signoff` in full-9's checkout (no input of an earlier stage differs):
-**SIGNOFF PASS** (28 checks) and `checks: PASS`; on the same database `make release`
-passed 29 checks with the release bars. The ECO round added 7 hold buffers and
-routed their 14 nets in 38 minutes with no violation on them; hold at FF rose from +0.4 to
-+3.2 ps. The record is `runs/eco_incremental.rst`; `runs/signoff.csv` holds full-10's
-figures. The hand-off views were then built again from full-10 with the models' output
-tables timed at each of their loads and an early twin of each model for hold: all 23 view
-checks pass (LEF, GDS, three SDCs, and nine models with their twins within 2 ps of flat
-timing, as read by the project's script and by OpenSTA under a one-instance top); record
-`runs/views_full10.rst`. The picture is
-full-10's routed layout (`make routed-picture`).
+**Status: release 1.3 (run full-10) is signed off; main is past it and is not.**
+Main carries the work toward release 1.4: the PIPE budgets count from the pclk pins in
+func_g6 and func_g5, the flow's hold repairs at the tree, on the global routes and in the
+ECO stage judge sign-off's own modes one mode and corner a session, and hold repair takes
+the kit's HB delay cells. Run full-11 took this flow through the tree and global route;
+no routed database, sign-off run or release of main exists yet. Release 1.3's figures
+below stay the signed-off ones. Where release 1.4 stands is in 'Release 1.4' below.
+
+Release 1.3 (run full-10) took full-9's routed database through the ECO stage that routes
+only the nets its repair changes (flow at b1fc9e7), then the final stage, sign-off and the
+own checks, in one `make -k -j2 signoff` in full-9's checkout: **SIGNOFF PASS** (28
+checks) and `checks: PASS`; on the same database `make release` passed 29 checks with the
+release bars. The record is `runs/eco_incremental.rst`; `runs/signoff.csv` holds full-10's
+figures. All 23 view checks of its hand-off views pass (`runs/views_full10.rst`). The
+picture is full-10's routed layout (`make routed-picture`).
 
 Release 1.2 (run full-9, one `make -k -j2 signoff` from an empty build folder at
 2a28b8c, sign-off at b6f37fc) passed sign-off, the release bars (29 checks) and a second
 draw of the sampled checks; its record is `runs/release_1_2.rst`. To rebuild it, check out
 b6f37fc with an empty `build/` and run `make -k -j2 signoff`, then `make release` and
-`make -j2 views views-check`. To rebuild release 1.3, do the same at any commit from b1fc9e7 on:
-from an empty build folder the make run repeats full-9's stages to routing and then the new
-ECO stage.
+`make -j2 views views-check`. To rebuild release 1.3, do the same at 3c838c9 (any commit
+from b1fc9e7 to 3c838c9 gives the same database): from an empty build folder the make run
+repeats full-9's stages to routing and then the ECO stage. Commits after 3c838c9 change the
+constraints and the flow, so they build another database.
+
+## Release 1.4
+
+RELEASE14
 
 ## Targets
 
