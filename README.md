@@ -37,7 +37,27 @@ constraints and the flow, so they build another database.
 
 ## Release 1.4
 
-RELEASE14
+Release 1.4 counts the PIPE budgets from the pclk pins and recovers hold buffers. The bench
+and its cases are locked as they stand at 3c838c9 (`signoff lock` passes), and open items
+go in `tb/pending`. Run full-11 is the flow of main taken through the clock tree and global
+route, on a placement made from an empty build folder at fce7774 (no placement input has
+changed since, in effect: the constraint edits after it touch only the clocks after the
+tree and the shift controls, and the stamps were written by hand); its record is
+`runs/hold_recovery.rst`. Detailed routing, the ECO stage, sign-off and the release run of
+main have not been made.
+
+| item | state | figures |
+|---|---|---|
+| PIPE budgets from the pclk pins | in sign-off's, the flow's and the hand-off constraints (`sdc/twinberry_l0p.tcl`); the idle rate's lane clocks and the rate's PHY clock are logically exclusive | full-10 with the pin budgets (port form of fce7774), sign-off's timing group: PIPE RX hold +119.9 ps SS, +172.8 ps FF; PIPE TX output setup +72.7 ps SS (func_g6), from +237.0, +235.7 and +188.5 ps; the clock-group form passes sign-off's early `sdc`, `constrained` and `exceptions` checks on the placed database |
+| before table of the hold buffers | stage split and sign-off-mode column done; per-class table not yet made (its run of the classifier was still tracing chains) | `runs/hold_recovery.rst`, full-10 |
+| hold repair in sign-off's modes | tree, global route and ECO stage, one mode and corner a session; shift sessions keep every register clocked (review J1) | full-11 at the tree: 11,455 of 11,455 registers clocked in every shift session, `scan_clk` mean 217.0 ps FF and 342.3 ps SS |
+| hold cells | HB1xp67 to HB4xp67 freed for hold repair alone | full-11 at the tree: 3,172 hold cells (323.7 um2) against full-10's 8,806 BUFx2 (642.0 um2) |
+| hold cells at global route | full-11's global-route passes had not ended at this commit | |
+| replay macros' write data | window derived from full-10 (*Twinberry-L0P clocking*, 'Replay macro clock'); a tree trial broke the 80 ps lane skew (93.8 ps) and a write-data register would take NAK to replay to 8 cycles, so the rest is budgeted as hold cells | no run of its own |
+| lane `word` to destriper `data` class | cause found (the gated and ungated RX subtrees part at the mux output); a tree trial moved nothing; left to hold repair | no run of its own |
+| goal of at most 6,000 hold buffers | met at the tree (3,172), not yet judged at global route or on a final database | full-11 |
+| the ECO router's reports on untouched clock wires | not done: it needs the new routed database | |
+| release 1.4 (`make signoff`, `make release`, views, a further draw) | not run | |
 
 ## Targets
 
@@ -141,15 +161,11 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
   without a marker, the other 9 in windows that no draw has checked
   (`runs/drc_draws_full10.rst`). A third router iteration rips wires up around them and
   stops with DRT-1231, so the stage runs two (`runs/eco_incremental.rst`).
-- In full-10 the ECO round repaired under the flow's merged constraints, so one hold end
-  stayed under its 5 ps margin: `apb_paddr[5]` in `scan_shift` at FF, +3.2 ps at sign-off.
-  The tree, global-route and ECO repairs now run in sign-off's modes, one mode and corner
-  a session; the ECO round in that form has not been run yet.
-- The PIPE budgets now count from the pclk pins in func_g6 and func_g5. Sign-off's timing
-  group on full-10's routed database with them (cut from the idle rate's lane clocks by
-  port, fce7774) gives PIPE RX hold +119.9 ps at SS and +172.8 ps at FF, and PIPE TX output
-  setup +72.7 ps at SS (func_g6), against +237.0, +235.7 and +188.5 ps with the old
-  reference; the rest of sign-off has not yet run with them.
+- The ECO stage in sign-off's modes has not been run. In full-10 the ECO round repaired
+  under the flow's merged constraints, so one hold end stayed under its 5 ps margin:
+  `apb_paddr[5]` in `scan_shift` at FF, +3.2 ps at sign-off.
+- Main is not signed off: no routed database, sign-off run or release of it exists (see
+  'Release 1.4').
 - Mutants: the default draw leaves the OS strobe and ALU mutants and, in control, the
   partner-reset detector mutant (or the lost reset of `train_partner`, when the check draws
   it), all argued in `tb/README.rst`. The `--seed 2` draw leaves `framed_word` inverted in
@@ -159,9 +175,14 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
 - The drc check draws 73 of 364 windows a run. Six more draws on full-10 (`--seed` 3 to
   8) passed; with sign-off's they cover 217 windows, and 147 have been drawn by no run of
   full-10 (`runs/drc_draws_full10.rst`).
-- Hold buffers are 16.0% of the standard cells (11,896 of 74,322), against about 3,400
-  planned in *Twinberry-L0P floorplan*; most sit on the replay macros' write data from
-  `fl_tx_data` and on the PIPE RX inputs (breakdown by cause in `runs/closure_pass.rst`).
+- Hold buffers are 16.0% of full-10's standard cells (11,896 of 74,322), against about
+  3,400 planned in *Twinberry-L0P floorplan*; most sit on the replay macros' write data
+  from `fl_tx_data` and on the PIPE RX inputs (`runs/closure_pass.rst`,
+  `runs/hold_recovery.rst`). Main's flow places 3,172 hold cells at the tree (full-11);
+  the routed count is not known yet.
+- The replay macros' write data still needs hold delay: the 80 ps lane skew keeps the
+  macro clock from moving early enough, and a register ahead of the write data would break
+  the 7-cycle NAK bound (*Twinberry-L0P clocking*, 'Replay macro clock').
 
 ## Using it
 
