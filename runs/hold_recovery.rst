@@ -60,16 +60,14 @@ total              11,896
 =================  =======
 
 The sessions were run with full-10's own constraints (``sdc/`` of b1fc9e7, with
-``--sdc``). The repository's current constraints could not be used in the time. A session
-that reads ``flow.sdc`` or ``func_g6.sdc`` of the current commit had not finished reading it
-after more than 50 minutes, against about 10 minutes for the same session with
-b1fc9e7's files. A stack sample of the slow sessions shows OpenSTA turning path tags into
-strings inside the mean-arrival helper that the budgets call (``$path tag``), and each
-string sorts the pin list of an exception's ``-to``. The only such exception set before
-those budgets is the new false path from the idle rate's lane clocks to the PIPE outputs,
-and its clock tags reach every lane register. Samples with b1fc9e7's files never showed it.
-Every session of the next run that reads the current ``flow.sdc``, ``func_g6.sdc`` or
-``func_g5.sdc`` with the tree built will be slowed in the same way, sign-off's included.
+``--sdc``). The constraints of fce7774 could not be used in the time: a session that read
+its ``flow.sdc`` or ``func_g6.sdc`` had not finished reading it after more than 50 minutes,
+against about 10 minutes with b1fc9e7's files. A stack sample showed OpenSTA turning path
+tags into strings inside the mean-arrival helper that the budgets call, each string sorting
+the pin list of an exception's ``-to``, and the only such exception was fce7774's false
+path from the idle rate's lane clocks to the PIPE outputs. Later commits replace it by a
+logically exclusive clock group, and the func_g6 constraints then read in 245 s on full-10's
+tree database, as without any cut.
 
 With b1fc9e7's constraints the sign-off sessions agree with sign-off's worst hold: +28.9 ps
 at SS and +5.2 ps at FF in ``func_g6`` and ``func_g5``, and +28.9 ps and +3.2 ps in
@@ -152,12 +150,57 @@ func_g5       +21.7      +417.9     +28.9     +5.2
 scan_shift    +146.4     +373.1     +28.9     +3.2
 ============  =========  =========  ========  ========
 
-After
------
+After: full-11 at the tree and on the global routes
+---------------------------------------------------
 
-The next run has not been made. Its columns (classes, stage split, sign-off column and the
-figures above) will come from ``scripts/report/hold_buffers.sh`` on its final database and
-from its sign-off output.
+Run full-11 took main's flow through the clock tree and global route. Synthesis,
+floorplan and placement were made from an empty build folder at fce7774. The constraint
+edits after it change only the clocks after the tree and the shift controls, so the
+floorplan and placement stamps were written by hand and the stages before the tree were
+not run again. The tree is full-10's: every figure of the clock report at the tree, at SS,
+TT and FF, equals full-10's.
+
+The tree stage (``flow/repair_corners.tcl``, REPAIR_STAGE=cts, margin 0 ps) ran seven
+passes and a fast report in each mode, one mode and corner a session (41.6 minutes):
+
+====  ======  ==========  ============  ==========  =========  =====  =============
+pass  corner  mode        repairs       setup (ps)  hold (ps)  added  session (s)
+====  ======  ==========  ============  ==========  =========  =====  =============
+1     SS      func_g6     design setup  +6.7        -86.1      4      368
+2     FF      func_g6     hold          +256.4      0.0        1,665  302
+3     FF      func_g5     hold          +440.0      0.0        0      360
+4     FF      scan_shift  hold          +471.7      0.0        1,506  245
+5     SS      func_g6     setup hold    +6.7        +16.9      0      389
+6     SS      func_g5     setup hold    +6.7        +16.9      0      307
+7     SS      scan_shift  setup hold    +267.9      +0.7       1      180
+====  ======  ==========  ============  ==========  =========  =====  =============
+
+The fast report after the passes read hold 0.0 ps in ``func_g6`` and ``func_g5`` and
+-8.8 ps in ``scan_shift``, which the global-route passes repair to their 10 ps margin. Every
+shift session printed ``registers 11455 clocked 11455 scan 11421``, with a ``scan_clk`` mean
+of 217.0 ps at FF and 342.3 ps at SS, and none stopped.
+
+=================================================  =================  ====================
+figure at the end of the tree stage                full-10            full-11
+=================================================  =================  ====================
+hold cells added by the tree stage                 8,806 BUFx2        3,171 HB4xp67, 1
+                                                                      BUFx4 (3,172)
+their area                                         642.0 um2          323.7 um2
+standard cells (no taps)                           not counted        65,579
+instances in the database                          75,889             70,255
+=================================================  =================  ====================
+
+Of full-10's 8,802 buffers of its fast-corner hold pass, the same pass with the HB cells
+freed placed 3,037 ``HB4xp67`` (310 um2 against 642 um2, 52 s against 90 s), on full-10's
+own ``cts_repair_1.odb`` and constraints. The rest of the drop comes from the sign-off
+modes: the merged view repaired 8,802 ends' worth of buffers at FF, the functional and
+shift modes together 3,171 cells.
+
+The first global-route passes read the mode's constraints after routing, and the router
+then found no clock nets (GRT-0019: 0, against 795) and routed the clock nets as signals.
+That run was stopped after three passes, and the sessions now read the constraints first
+on the global routes (``flow/repair_corner.tcl``). The global-route figures of the second
+run follow when its passes end.
 
 Not done
 --------
