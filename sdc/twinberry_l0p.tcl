@@ -150,13 +150,20 @@ if {!$shift} {
 
   # The lane registers also carry the generated clocks of the other rate, which this mode's
   # mux select never lets run. Against this rate's PHY clock their edges would be timed as a
-  # synchronous crossing (at Gen5, a 900 ps input delay against a 1 ns Gen6 capture), so the
-  # two are logically exclusive in this mode. Every path between them is timed in the other
-  # mode. A false path that named the 1,100 PIPE ports made each later mean-arrival budget
-  # about seven times slower to compute.
+  # synchronous crossing (at Gen5, a 900 ps input delay against a 1 ns Gen6 capture), so
+  # paths between the two are held to one Gen5 period, as a crossing, with no hold check.
+  # Every such path is timed as a synchronous one in the other mode. OpenSTA times these
+  # paths through a logically exclusive clock group (a Gen6 register to a pipe_tx_ output
+  # read -340 ps at SS in func_g5 on full-11's global routes), a false path leaves them
+  # without the bound that a crossing needs, and one that named the 1,100 PIPE ports made
+  # each later mean-arrival budget about seven times slower to compute.
   if {$generated} {
     set idle_lane_clocks [get_clocks "tx_lclk_$idle_inputs rx_lclk_$idle_inputs"]
-    set_clock_groups -logically_exclusive -group [get_clocks pclk_$rate] -group $idle_lane_clocks
+    set rate_clock [get_clocks pclk_$rate]
+    set_max_delay [dict get $periods pclk_g5] -ignore_clock_latency -from $rate_clock -to $idle_lane_clocks
+    set_max_delay [dict get $periods pclk_g5] -ignore_clock_latency -from $idle_lane_clocks -to $rate_clock
+    set_false_path -hold -from $rate_clock -to $idle_lane_clocks
+    set_false_path -hold -from $idle_lane_clocks -to $rate_clock
   }
 
   # pipe_phy_status is caught on pclk_g6 at either rate, by a register on the lane tree. In
