@@ -240,12 +240,14 @@ port itself. The generated lane clocks start at the mux outputs, which the pin b
 the mux put about 98 ps after the pin at SS, so a PIPE budget on them would hand that
 delay to the block. The lane registers also carry the generated clocks of the rate that the
 mode does not select. Against the selected rate's PHY clock they would be timed as a
-synchronous crossing (at Gen5, a 900 ps input delay against a 1 ns Gen6 capture), so the
-selected rate's PHY clock and the other rate's lane clocks are logically exclusive groups in
-each functional mode. Every path between them is timed in the other mode. A false path
-that named the 1,100 PIPE ports made each later mean-arrival budget of the constraints
-several times slower to compute, and a false path between the clocks left a crossing
-without a bound, which sign-off's constrained check fails. ``scan_shift`` keeps its PIPE budgets on ``scan_clk``.
+synchronous crossing (at Gen5, a 900 ps input delay against a 1 ns Gen6 capture), so in
+each functional mode the paths between the selected rate's PHY clock and the other rate's
+lane clocks are held to one Gen5 period (2 ns, ``-ignore_clock_latency``) with no hold
+check, as a crossing. Every such path is timed as a synchronous one in the other mode.
+Three other forms were tried. A false path that named the 1,100 PIPE ports made each later
+mean-arrival budget of the constraints several times slower to compute. A false path
+between the clocks left a crossing without a bound, which sign-off's constrained check
+fails. A logically exclusive clock group did not stop OpenSTA from timing the paths. ``scan_shift`` keeps its PIPE budgets on ``scan_clk``.
 
 In ``scan_shift`` all ports have 4,000 ps each way against ``scan_clk``, except
 ``pipe_phy_status``, which has 400 ps against ``pclk_g6``, and the forwarded clocks, which

@@ -182,13 +182,13 @@ mode            ``test_mode``,           what the constraints hold
                                          (``fl_tx_clk_g6`` and so on), and the two rates are physically
                                          exclusive. The flit-layer budgets are taken on the Gen6 lane
                                          clocks and the PIPE budgets on ``pclk_g6`` at its pin.
-                                         ``pclk_g6`` and the Gen5 lane clocks, which the mode never
-                                         selects, are logically exclusive. Each chain's ``scan_in`` and ``scan_out`` are timed on
+                                         Paths between ``pclk_g6`` and the Gen5 lane clocks, which the
+                                         mode never selects, are held to 2 ns with no hold check. Each chain's ``scan_in`` and ``scan_out`` are timed on
                                          the clock of the chain's domain.
 ``func_g5``     0                        As ``func_g6``, with the flit-layer budgets on the Gen5 lane
                                          clocks and the PIPE budgets on ``pclk_g5``, so each budget keeps
-                                         its share of the 2 ns period, and ``pclk_g5`` exclusive with the
-                                         Gen6 lane clocks. ``pipe_phy_status`` stays on ``pclk_g6``.
+                                         its share of the 2 ns period, and paths between ``pclk_g5`` and the
+                                         Gen6 lane clocks held to 2 ns. ``pipe_phy_status`` stays on ``pclk_g6``.
 ``scan_shift``  1                        The g6 and g5 gates of both muxes are held off, so ``scan_clk``
                                          reaches the lane registers through the muxes and the
                                          sequencer through the APB root's scan clock mux. ``pclk_g6``

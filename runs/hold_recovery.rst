@@ -66,8 +66,8 @@ against about 10 minutes with b1fc9e7's files. A stack sample showed OpenSTA tur
 tags into strings inside the mean-arrival helper that the budgets call, each string sorting
 the pin list of an exception's ``-to``, and the only such exception was fce7774's false
 path from the idle rate's lane clocks to the PIPE outputs. Later commits replace it by a
-logically exclusive clock group, and the func_g6 constraints then read in 245 s on full-10's
-tree database, as without any cut.
+clock-based bound (*Twinberry-L0P clocking*, 'Port budgets'), and the func_g6 constraints
+then read in 245 s on full-10's tree database, as without any cut.
 
 With b1fc9e7's constraints the sign-off sessions agree with sign-off's worst hold: +28.9 ps
 at SS and +5.2 ps at FF in ``func_g6`` and ``func_g5``, and +28.9 ps and +3.2 ps in
@@ -199,16 +199,76 @@ shift modes together 3,171 cells.
 The first global-route passes read the mode's constraints after routing, and the router
 then found no clock nets (GRT-0019: 0, against 795) and routed the clock nets as signals.
 That run was stopped after three passes, and the sessions now read the constraints first
-on the global routes (``flow/repair_corner.tcl``). The global-route figures of the second
-run follow when its passes end.
+on the global routes (``flow/repair_corner.tcl``). The second run's global-route stage
+(margin 10 ps) took 56.5 minutes:
+
+====  ======  ==========  ============  ==========  =========  =====  =============
+pass  corner  mode        repairs       setup (ps)  hold (ps)  added  session (s)
+====  ======  ==========  ============  ==========  =========  =====  =============
+1     SS      func_g6     design setup  +1.1        +13.7      11     373
+2     FF      func_g6     hold          +248.5      +9.1       1,076  776
+3     FF      func_g5     hold          -181.5      +10.0      41     324
+4     FF      scan_shift  hold          +434.3      +7.9       218    229
+5     SS      func_g6     setup hold    +0.1        +29.5      3      384
+6     SS      func_g5     setup hold    -340.0      +29.5      429    670
+7     SS      scan_shift  setup hold    +246.3      +18.6      0      254
+====  ======  ==========  ============  ==========  =========  =====  =============
+
+The fast report after the passes read hold +8.9 ps in ``func_g6`` and ``func_g5`` and
++3.3 ps in ``scan_shift``, below the 10 ps margin, because each mode's repair is judged in
+its own session and the last slow passes resize cells. The global routes had no overflow
+(599,881 um).
+
+The setup misses in ``func_g5`` are not the design's. The constraints of that run made the
+rate's PHY clock and the other rate's lane clocks a logically exclusive clock group, and
+OpenSTA still timed the paths between them: ``g_lane[0].pipe_data[7]`` on ``tx_lclk_g6``
+launched at 1 ns into ``pipe_tx_data[7]``, which is due 800 ps before the 2 ns edge of
+``pclk_g5``:
+
+.. code-block:: text
+
+   1000.0 1000.0   clock tx_lclk_g6 (rise edge)
+   ...
+                   1480.0   data arrival time
+   2000.0 2000.0   clock pclk_g5 (rise edge)
+   -800.0 1140.0   output external delay
+                   -340.0   slack (VIOLATED)
+
+Pass 6 added 429 cells on those paths, which the design does not need. The constraints now
+hold these paths to one Gen5 period with no hold check. With them, on the same
+``5_1_grt.odb`` at SS (an own session, global-route parasitics), ``pipe_tx_data[7]`` meets
+its bound with 1,061.6 ps in ``func_g5`` and its real budget with +90.0 ps in ``func_g6``,
+and the worst setup is -0.3 ps in both modes (``g_lane[7].stage_sync[1]``). The run's
+database therefore carries 429 cells too many, and detailed routing of it was stopped.
+
+========================================  =================  ====================
+figure after global route                 full-10            full-11
+========================================  =================  ====================
+hold cells                                11,889 BUFx2       4,504 HB4xp67,
+                                                             3 BUFx4 (4,507)
+their area                                866.7 um2          460.0 um2
+standard cells (no taps)                  not counted        67,357
+global-route overflow                     0                  0
+========================================  =================  ====================
+
+The goal of at most 6,000 hold cells is met at the tree and at global route. It is not yet
+judged on a routed and signed-off database.
 
 Not done
 --------
 
-- The classes of full-10 (count, area, stage split and sign-off column per class). The
-  run of three merged parts above had not ended when this record was committed.
+- The classes of full-10 (count, area, stage split and sign-off column per class). Two runs
+  of the merged parts were stopped before they ended; a third (four parts) was running when
+  this record was committed.
 - The script's full run time. With b1fc9e7's constraints at two threads, the stage lists
   took about 15 seconds, each one-corner flow session about 10 minutes, each functional
   session about 8 minutes and each ``scan_shift`` session about 2 minutes. The merged-view
   session took 23 minutes to its buffer timing, before the chain tracing.
-- A run of the script with the current constraints (see above).
+- A run of the script with the current constraints, and the after table by class, which
+  needs a final database.
+- Detailed routing, the ECO stage in sign-off's modes, sign-off and the standard cells, cell
+  area, routed utilization, wire length and power after the change. full-11's global-route
+  database carries the 429 cells of the false ``func_g5`` misses and was not routed.
+- The tree-stage passes in ``func_g5`` ran with the false-path form of the constraints
+  (8e20a2a), which excluded the paths; only the global-route passes ran with the clock
+  group.
