@@ -41,6 +41,7 @@ full-9      GDS, sign-off,          8ccfc5e    +21.7     0         +0.4       0 
 full-10     ECO round routed, GDS,  8ccfc5e    +21.7     0         +3.2       0         0      16,641       eco_incremental.rst
             sign-off, release
             bars, views
+full-11     global route            8ccfc5e    +0.1      0         +3.3       0         n/a    n/a          hold_recovery.rst
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -90,3 +91,12 @@ full-9's checkout: no input of an earlier stage differs. Its row is its sign-off
 area the final floorplan check's (9,970 um2 of cells with taps by sign-off's count, 6,671
 um2 of macros). Its DRC figure is sign-off's drc check; the ECO round's router reported 122
 spacing violations between wires that the round did not route, none on its own nets.
+
+full-11 read fce7774 for synthesis, floorplan and placement, from an empty build folder, and
+main's flow of 8e20a2a for the tree and of 58b7db5 (constraints of d2e126d) for global route, with
+the earlier stages' stamps written by hand where only the constraints after the tree had
+changed. It is the first run of the repairs in sign-off's modes with the hold cells. Its
+row is the global-route stage's own figures: setup at SS in ``func_g6`` and hold at FF in
+``scan_shift``, the worst of its last passes; the ``func_g5`` setup misses of that stage
+came from the constraints (``runs/hold_recovery.rst``). Detailed routing was not run.
+
