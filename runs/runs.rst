@@ -98,5 +98,6 @@ the earlier stages' stamps written by hand where only the constraints after the 
 changed. It is the first run of the repairs in sign-off's modes with the hold cells. Its
 row is the global-route stage's own figures: setup at SS in ``func_g6`` and hold at FF in
 ``scan_shift``, the worst of its last passes; the ``func_g5`` setup misses of that stage
-came from the constraints (``runs/hold_recovery.rst``). Detailed routing was not run.
+came from the constraints (``runs/hold_recovery.rst``). Detailed routing was started on
+its database and stopped.
 
