@@ -106,23 +106,39 @@ parts and the stage lists were run again. Each part took 15 minutes to read the 
 constraints and time the buffers, and then traced about 20 chains a minute (1,422 or 1,423
 chains a part), against about 50 a minute for one session of two threads in the first run.
 
-The per-class table was not ready when this record was committed. At 18:56 UTC the three
-parts had traced about 2,600 of the 4,267 chains and were expected to finish at about 19:25.
-Every part traces its heads in the database's order, so a table made from the chains traced
-so far would not show the mix of the whole design (none of the ECO's 7 buffers was yet in it),
-and none is given here. The run writes ``table.txt`` and ``chains.tsv`` to ``WORK`` when the
-last part ends. The table is to be copied here with these columns, before (full-10) and
-after (next run, not yet run):
+The merged parts were run a third time, in four parts (``--parts 4 --jobs 4 --threads 1
+--reuse``), after two runs of three parts had been stopped. It took 71 minutes, of which
+the chain tracing was about 55, and every part traced its share (1,066 or 1,067 chains).
+Every session clocked 11,455 of the 11,462 register clock pins, and the ``scan_shift``
+sessions found the means that sign-off found (302.0 ps at SS, 194.8 ps at FF).
 
-- class, chains, buffers and area in um2
-- buffers added at the tree, at global route and by the ECO
-- buffers on a path that some sign-off mode checks for hold, of them in ``func_g6`` or
-  ``func_g5`` and in ``scan_shift`` alone, and buffers on no such path
-- buffers removable with hold kept in every sign-off mode and corner (estimate)
+Buffers of full-10 by class (area in um2; "checked" means on a path whose hold some
+sign-off mode checks at SS or FF, "func" in ``func_g6`` or ``func_g5``, "shift" in
+``scan_shift`` alone, "none" on no such path; "removable" is the estimate above):
 
-The removal estimate is rough. It ignores the change of load and wire when a buffer goes,
-and a branched chain is judged by its worst branch. The class of a chain comes from the
-worst end through its head, so the other branches of a branched chain are classed with it.
+===========================  ======  =======  =====  =====  =====  ===  =======  ======  =====  ====  =========
+class                        chains  buffers  area   tree   GR     ECO  checked  func    shift  none  removable
+===========================  ======  =======  =====  =====  =====  ===  =======  ======  =====  ====  =========
+replay SRAM inputs           1,061   5,439    396.5  4,729  708    2    5,439    5,439   0      0     1,437
+PIPE RX inputs               656     2,410    175.7  1,915  495    0    2,410    2,410   0      0     1,043
+scan shift paths (SI)        919     1,077    78.5   121    956    0    1,077    1,074   3      0     899
+``scan_in`` ports            24      62       4.5    38     20     4    62       62      0      0     47
+two-corner view              746     1,241    90.5   1,108  133    0    1,240    1,201   39     1     1,121
+data ports in shift          1       1        0.1    1      0      0    0        0       0      1     1
+data ports, functional       167     290      21.1   207    83     0    290      290     0      0     185
+other                        693     1,376    100.3  687    688    1    1,376    1,185   191    0     823
+of other: lane word to data  553     984      71.7   415    569    0    984      984     0      0     565
+total                        4,267   11,896   867.2  8,806  3,083  7    11,894   11,661  233    2     5,556
+===========================  ======  =======  =====  =====  =====  ===  =======  ======  =====  ====  =========
+
+No buffer was added by detailed routing. Nearly every buffer lies on a path that some
+sign-off mode checks, so the mode sessions alone remove few. The estimate says that about
+half could go with hold kept in every mode, most of it in the two-corner view (1,121 of
+1,241), the shift paths (899 of 1,077) and the PIPE RX inputs (1,043 of 2,410), which the
+merged view over-repaired, while the replay macros' write data keeps about three quarters
+of its buffers (1,437 of 5,439 removable). The goal of at most 6,000 follows from this: the
+checked buffers less the estimate leave about 6,340 ``BUFx2`` of delay, and the hold cells
+give two to three times a ``BUFx2``'s delay each.
 
 Figures of full-10 from sign-off's output (``report.json`` of its sign-off folder, which
 ``runs/signoff.csv`` repeats in part). The cell count and area were checked against the
@@ -257,9 +273,6 @@ judged on a routed and signed-off database.
 Not done
 --------
 
-- The classes of full-10 (count, area, stage split and sign-off column per class). Two runs
-  of the merged parts were stopped before they ended; a third (four parts) was running when
-  this record was committed.
 - The script's full run time. With b1fc9e7's constraints at two threads, the stage lists
   took about 15 seconds, each one-corner flow session about 10 minutes, each functional
   session about 8 minutes and each ``scan_shift`` session about 2 minutes. The merged-view
