@@ -50,7 +50,7 @@ main have not been made.
 | item | state | figures |
 |---|---|---|
 | PIPE budgets from the pclk pins | in sign-off's, the flow's and the hand-off constraints (`sdc/twinberry_l0p.tcl`); paths between the rate's PHY clock and the idle rate's lane clocks are held to one Gen5 period, as a crossing (*Twinberry-L0P clocking*, 'Port budgets') | full-10 with the pin budgets (port form of fce7774), sign-off's timing group: PIPE RX hold +119.9 ps SS, +172.8 ps FF; PIPE TX output setup +72.7 ps SS (func_g6), from +237.0, +235.7 and +188.5 ps; on full-11's global routes with the bound, own sessions at SS: `pipe_tx_data[7]` +90.0 ps (func_g6), worst setup -0.3 ps in both functional modes |
-| before table of the hold buffers | stage split and sign-off-mode column done; the per-class table is not made yet (the classifier's chain tracing takes over an hour, and two of its runs were stopped) | `runs/hold_recovery.rst`, full-10 |
+| before table of the hold buffers | done by the closure record's method, with a sign-off-mode column and a removal estimate (`scripts/report/hold_buffers.sh`) | full-10: 11,896 buffers, of them 5,439 on the replay macros' write data and 2,410 on the PIPE RX inputs; 11,894 on paths that a sign-off mode checks, about 5,556 removable by estimate (`runs/hold_recovery.rst`) |
 | hold repair in sign-off's modes | tree, global route and ECO stage, one mode and corner a session; shift sessions keep every register clocked (review J1) | full-11 at the tree: 11,455 of 11,455 registers clocked in every shift session, `scan_clk` mean 217.0 ps FF and 342.3 ps SS |
 | hold cells | HB1xp67 to HB4xp67 freed for hold repair alone | full-11 at the tree: 3,172 hold cells (323.7 um2) against full-10's 8,806 BUFx2 (642.0 um2) |
 | hold cells at global route | done; its `func_g5` passes saw false setup misses through the clock group that the constraints then had, and added 429 cells for them | full-11: 4,507 hold cells (460.0 um2) against full-10's 11,889 BUFx2 (866.7 um2) at the same stage; no overflow; hold after the passes +8.9 ps FF (functional), +3.3 ps FF (`scan_shift`) against the 10 ps margin |
