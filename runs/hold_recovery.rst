@@ -257,13 +257,21 @@ its bound with 1,061.6 ps in ``func_g5`` and its real budget with +90.0 ps in ``
 and the worst setup is -0.3 ps in both modes (``g_lane[7].stage_sync[1]``). The run's
 database therefore carries 429 cells too many, and detailed routing of it was stopped.
 
+The global-route stage was then run again from the same tree (full-11b) with the
+constraints of 6789b5e, which hold these paths to the bound. Its passes gave the same
+figures as above except in ``func_g5``: pass 3 read setup +434.9 ps at FF (41 cells), and
+pass 6 +0.9 ps at SS with 2 cells added instead of 429. The fast report read hold +9.4 ps
+in ``func_g6`` and ``func_g5`` and +3.3 ps in ``scan_shift``. The stage took 53.6 minutes,
+the global routes had no overflow (599,519 um), and detailed routing was not started.
+
 ========================================  =================  ====================
 figure after global route                 full-10            full-11
 ========================================  =================  ====================
 hold cells                                11,889 BUFx2       4,504 HB4xp67,
                                                              3 BUFx4 (4,507)
 their area                                866.7 um2          460.0 um2
-standard cells (no taps)                  not counted        67,357
+standard cells (no taps), full-11         not counted        67,357
+standard cells (no taps), full-11b        not counted        66,930
 global-route overflow                     0                  0
 ========================================  =================  ====================
 
@@ -281,7 +289,8 @@ Not done
   needs a final database.
 - Detailed routing, the ECO stage in sign-off's modes, sign-off and the standard cells, cell
   area, routed utilization, wire length and power after the change. full-11's global-route
-  database carries the 429 cells of the false ``func_g5`` misses and was not routed.
+  database carries the 429 cells of the false ``func_g5`` misses and was not routed;
+  full-11b's has no such cells and was not routed either.
 - The tree-stage passes in ``func_g5`` ran with the false-path form of the constraints
   (8e20a2a), which excluded the paths; only the global-route passes ran with the clock
   group.

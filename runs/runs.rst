@@ -42,6 +42,7 @@ full-10     ECO round routed, GDS,  8ccfc5e    +21.7     0         +3.2       0 
             sign-off, release
             bars, views
 full-11     global route            8ccfc5e    +0.1      0         +3.3       0         n/a    n/a          hold_recovery.rst
+full-11b    global route            8ccfc5e    +0.1      0         +3.3       0         n/a    n/a          hold_recovery.rst
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -100,4 +101,9 @@ row is the global-route stage's own figures: setup at SS in ``func_g6`` and hold
 ``scan_shift``, the worst of its last passes; the ``func_g5`` setup misses of that stage
 came from the constraints (``runs/hold_recovery.rst``). Detailed routing was started on
 its database and stopped.
+
+full-11b is full-11's tree taken through the global-route stage again with the constraints
+of 6789b5e, which bound the paths between the rate's PHY clock and the idle rate's lane
+clocks. Its ``func_g5`` setup passes at both corners (+0.9 ps at SS), and it adds 2 cells
+there instead of 429. Detailed routing was not started.
 

@@ -14,8 +14,7 @@ modes func_g6, func_g5 and scan_shift.
 Main carries the work toward release 1.4: the PIPE budgets count from the pclk pins in
 func_g6 and func_g5, the flow's hold repairs at the tree, on the global routes and in the
 ECO stage judge sign-off's own modes one mode and corner a session, and hold repair takes
-the kit's HB delay cells. Run full-11 took this flow through the tree and global route (its detailed route was
-stopped, because its database carries 429 cells repaired for false misses);
+the kit's HB delay cells. Runs full-11 and full-11b took this flow through the tree and global route;
 no routed database, sign-off run or release of main exists yet. Release 1.3's figures
 below stay the signed-off ones. Where release 1.4 stands is in 'Release 1.4' below.
 
@@ -49,11 +48,11 @@ main have not been made.
 
 | item | state | figures |
 |---|---|---|
-| PIPE budgets from the pclk pins | in sign-off's, the flow's and the hand-off constraints (`sdc/twinberry_l0p.tcl`); paths between the rate's PHY clock and the idle rate's lane clocks are held to one Gen5 period, as a crossing (*Twinberry-L0P clocking*, 'Port budgets') | full-10 with the pin budgets (port form of fce7774), sign-off's timing group: PIPE RX hold +119.9 ps SS, +172.8 ps FF; PIPE TX output setup +72.7 ps SS (func_g6), from +237.0, +235.7 and +188.5 ps; on full-11's global routes with the bound, own sessions at SS: `pipe_tx_data[7]` +90.0 ps (func_g6), worst setup -0.3 ps in both functional modes |
+| PIPE budgets from the pclk pins | in sign-off's, the flow's and the hand-off constraints (`sdc/twinberry_l0p.tcl`); paths between the rate's PHY clock and the idle rate's lane clocks are held to one Gen5 period, as a crossing (*Twinberry-L0P clocking*, 'Port budgets') | full-10 with the pin budgets (port form of fce7774), sign-off's timing group: PIPE RX hold +119.9 ps SS, +172.8 ps FF; PIPE TX output setup +72.7 ps SS (func_g6), from +237.0, +235.7 and +188.5 ps; full-11b's global-route stage with the bound: setup +0.1 ps SS (func_g6), +0.9 ps SS (func_g5) |
 | before table of the hold buffers | done by the closure record's method, with a sign-off-mode column and a removal estimate (`scripts/report/hold_buffers.sh`) | full-10: 11,896 buffers, of them 5,439 on the replay macros' write data and 2,410 on the PIPE RX inputs; 11,894 on paths that a sign-off mode checks, about 5,556 removable by estimate (`runs/hold_recovery.rst`) |
 | hold repair in sign-off's modes | tree, global route and ECO stage, one mode and corner a session; shift sessions keep every register clocked (review J1) | full-11 at the tree: 11,455 of 11,455 registers clocked in every shift session, `scan_clk` mean 217.0 ps FF and 342.3 ps SS |
 | hold cells | HB1xp67 to HB4xp67 freed for hold repair alone | full-11 at the tree: 3,172 hold cells (323.7 um2) against full-10's 8,806 BUFx2 (642.0 um2) |
-| hold cells at global route | done; its `func_g5` passes saw false setup misses through the clock group that the constraints then had, and added 429 cells for them | full-11: 4,507 hold cells (460.0 um2) against full-10's 11,889 BUFx2 (866.7 um2) at the same stage; no overflow; hold after the passes +8.9 ps FF (functional), +3.3 ps FF (`scan_shift`) against the 10 ps margin |
+| hold cells at global route | done; full-11's `func_g5` passes saw false setup misses through the clock group that the constraints then had, and full-11b ran the stage again with the bound | full-11b: 4,507 hold cells (460.0 um2) against full-10's 11,889 BUFx2 (866.7 um2) at the same stage; 66,930 standard cells; no overflow; setup +0.1 ps SS (func_g6), +0.9 ps SS (func_g5); hold after the passes +9.4 ps FF (functional), +3.3 ps FF (`scan_shift`) against the 10 ps margin |
 | replay macros' write data | window derived from full-10 (*Twinberry-L0P clocking*, 'Replay macro clock'); a tree trial broke the 80 ps lane skew (93.8 ps) and a write-data register would take NAK to replay to 8 cycles, so the rest is budgeted as hold cells | no run of its own |
 | lane `word` to destriper `data` class | cause found (the gated and ungated RX subtrees part at the mux output); a tree trial moved nothing; left to hold repair | no run of its own |
 | goal of at most 6,000 hold buffers | met at the tree (3,172) and at global route (4,507), not yet judged on a final database | full-11 |
@@ -165,7 +164,7 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
 - The ECO stage in sign-off's modes has not been run. In full-10 the ECO round repaired
   under the flow's merged constraints, so one hold end stayed under its 5 ps margin:
   `apb_paddr[5]` in `scan_shift` at FF, +3.2 ps at sign-off.
-- After full-11's global-route passes, hold read +8.9 ps at FF in the functional modes and
+- After full-11b's global-route passes, hold read +9.4 ps at FF in the functional modes and
   +3.3 ps in `scan_shift`, under the stage's 10 ps margin, because each mode is repaired
   in a session of its own and the last slow passes resize cells; the ECO stage is to
   repair the rest to its 5 ps margin, which no run has shown yet.
@@ -184,7 +183,7 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
   3,400 planned in *Twinberry-L0P floorplan*; most sit on the replay macros' write data
   from `fl_tx_data` and on the PIPE RX inputs (`runs/closure_pass.rst`,
   `runs/hold_recovery.rst`). Main's flow places 3,172 hold cells at the tree and 4,507
-  after global route (full-11); the routed count is not known yet.
+  after global route (full-11b); the routed count is not known yet.
 - The replay macros' write data still needs hold delay: the 80 ps lane skew keeps the
   macro clock from moving early enough, and a register ahead of the write data would break
   the 7-cycle NAK bound (*Twinberry-L0P clocking*, 'Replay macro clock').
