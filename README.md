@@ -55,7 +55,7 @@ main have not been made.
 | hold cells at global route | done; full-11's `func_g5` passes saw false setup misses through the clock group that the constraints then had, and full-11b ran the stage again with the bound | full-11b: 4,507 hold cells (460.0 um2) against full-10's 11,889 BUFx2 (866.7 um2) at the same stage; 66,930 standard cells; no overflow; setup +0.1 ps SS (func_g6), +0.9 ps SS (func_g5); hold after the passes +9.4 ps FF (functional), +3.3 ps FF (`scan_shift`) against the 10 ps margin |
 | replay macros' write data | window derived from full-10 (*Twinberry-L0P clocking*, 'Replay macro clock'); a tree trial broke the 80 ps lane skew (93.8 ps) and a write-data register would take NAK to replay to 8 cycles, so the rest is budgeted as hold cells | no run of its own |
 | lane `word` to destriper `data` class | cause found (the gated and ungated RX subtrees part at the mux output); a tree trial moved nothing; left to hold repair | no run of its own |
-| goal of at most 6,000 hold buffers | met at the tree (3,172) and at global route (4,507), not yet judged on a final database | full-11 |
+| goal of at most 6,000 hold buffers | met at the tree (3,172) and at global route (4,507), not yet judged on a final database | full-11, full-11b |
 | the ECO router's reports on untouched clock wires | not done: it needs the new routed database | |
 | release 1.4 (`make signoff`, `make release`, views, a further draw) | not run | |
 
