@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/twinberry_l0p.toml
 PLACED_ODB := build/flow/results/asap7/twinberry_l0p/base/3_place.odb
 
-.PHONY: all test verify layout-checks eco-test views-test bench early check-floorplan checks sign-off release clock-report model fw gate-rate mux-runt signoff clean
+.PHONY: all test verify layout-checks eco-test views-test router-reports-test bench early check-floorplan checks sign-off release clock-report model fw gate-rate mux-runt signoff clean
 
 all: final
 
@@ -12,11 +12,15 @@ include flow/views.mk
 
 # Run what CI runs: the RTL checks beside the flow to placement and its checks
 test:
-	$(MAKE) -j2 verify layout-checks eco-test views-test
+	$(MAKE) -j2 verify layout-checks eco-test views-test router-reports-test
 
 # Sort reports of known content as the ECO stage sorts the router's violations
 eco-test:
 	tests/eco/run.sh
+
+# Measure router reports on a small routed design, and refuse bad reports
+router-reports-test:
+	tests/router_reports/run.sh
 
 # Write timed output figures into a small timing model of known result, and refuse bad inputs
 views-test:

@@ -198,7 +198,7 @@ those.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: lock, design, bench, coverage and mutants beside the flow through placement, then early sign-off of the placed database and the floorplan check, the ECO violation-sorting test and the output-table test of the timing models |
+| `make test` | what CI runs: lock, design, bench, coverage and mutants beside the flow through placement, then early sign-off of the placed database and the floorplan check, the ECO violation-sorting test, the router-report measurement test and the output-table test of the timing models |
 | `make verify`, `make bench` | the RTL checks of `make test`, or the testbench alone |
 | `make synth` ... `make final` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`) into `build/flow/`; a stage is redone when its inputs' content changes, and `make` builds them all |
 | `make -k signoff` | the flow, the sign-off command on the final database (`SIGNOFF_FLAGS`, by default `-j 12 --record`), then `make checks` |
