@@ -52,7 +52,7 @@ foreach line $lines {
   }
   if {[regexp {^srcs:\s*(.*)$} $text -> sources] && ![dict exists $entry sources]} {
     set parsed {}
-    foreach source $sources {
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {![regexp {^(net|inst|iterm|bterm|obs):(.+)$} $source -> kind name]} {
         stop "line $line_number names a source that does not parse: $source"
       }
@@ -94,6 +94,23 @@ note "database $odb_file, $dbu units per micron"
 proc nm {value} {
   global dbu
   return [format %.1f [expr {$value * 1000.0 / $dbu}]]
+}
+
+# Find a named object, as the report writes its name or with the router's escapes removed
+proc find_named {kind name} {
+  global block
+  foreach candidate [list $name [string map {\\ ""} $name]] {
+    switch $kind {
+      net { set found [$block findNet $candidate] }
+      inst { set found [$block findInst $candidate] }
+      iterm { set found [$block findITerm $candidate] }
+      bterm { set found [$block findBTerm $candidate] }
+    }
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return NULL
 }
 
 # Place a master's box in an instance
@@ -251,7 +268,7 @@ proc source_shapes {kind name layer window} {
   set shapes {}
   switch $kind {
     net {
-      set net [$block findNet $name]
+      set net [find_named net $name]
       if {$net eq "NULL"} {
         stop "no net $name in the database"
       }
@@ -272,14 +289,14 @@ proc source_shapes {kind name layer window} {
       }
     }
     iterm {
-      set iterm [$block findITerm $name]
+      set iterm [find_named iterm $name]
       if {$iterm eq "NULL"} {
         stop "no instance pin $name in the database"
       }
       set shapes [iterm_shapes $iterm $layer $window]
     }
     bterm {
-      set bterm [$block findBTerm $name]
+      set bterm [find_named bterm $name]
       if {$bterm eq "NULL"} {
         stop "no block pin $name in the database"
       }
@@ -287,7 +304,7 @@ proc source_shapes {kind name layer window} {
     }
     inst {
       # The router names a cell for its obstructions and for pins that no net connects.
-      set inst [$block findInst $name]
+      set inst [find_named inst $name]
       if {$inst eq "NULL"} {
         stop "no instance $name in the database"
       }
@@ -456,6 +473,7 @@ proc kit_rule {layer_name a b gap dx dy overlap_x overlap_y prl} {
 set table {}
 set summary [dict create]
 set unjudged 0
+set joined 0
 set started [clock milliseconds]
 set count 0
 foreach violation $violations {
@@ -516,6 +534,19 @@ foreach violation $violations {
       set best [list $measured $s $shape_a $t $shape_b]
     }
   }
+  # List a report on one net whose shapes there all touch as not measured
+  # The router reports such places (a notch, or spacing inside one net's joined shapes) with
+  # the net as its only source, and the script measures gaps between separate shapes alone.
+  if {![llength $best] && [llength $found] == 1} {
+    set boxes [lmap shape [lindex $found 0] {
+      format "(%s)" [join [lmap value [lindex $shape 1] {format %.3f [expr {double($value) / $dbu}]}] { }]
+    }]
+    lappend table [list $count $type $layer [join $names ,] "[llength [lindex $found 0]] joined shapes" - - - - \
+      "not measured" - - [join $boxes { }]]
+    dict incr summary "$layer|$type|kit not measured (one net's joined shapes)|NDR -"
+    incr joined
+    continue
+  }
   if {![llength $best]} {
     stop "violation at line [dict get $violation line] ($type on $layer at $x0 $y0 $x1 $y1): no pair of shapes to measure"
   }
@@ -541,7 +572,7 @@ foreach violation $violations {
     if {$kind ne "net"} {
       continue
     }
-    set rule [[$block findNet $name] getNonDefaultRule]
+    set rule [[find_named net $name] getNonDefaultRule]
     if {$rule eq "NULL"} {
       continue
     }
@@ -580,11 +611,11 @@ foreach key [lsort [dict keys $summary]] {
   lassign [split $key |] layer type kit ndr
   note "  $layer, $type: [dict get $summary $key] with $kit, $ndr"
 }
-note "[llength $table] of [llength $violations] violations measured in [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
+note "[expr {[llength $table] - $joined}] of [llength $violations] violations measured, $joined not measured (one net's joined shapes), in [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
 if {$unjudged} {
   stop "$unjudged violations could not be judged against the kit's rules"
 }
 if {[llength $table] != [llength $violations]} {
-  stop "[llength $table] of [llength $violations] violations measured"
+  stop "[llength $table] of [llength $violations] violations listed"
 }
 note "DONE"

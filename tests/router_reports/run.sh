@@ -47,7 +47,7 @@ if "$root/scripts/report/router_reports.sh" --work "$work/clean" "$odb" "$here/c
   table=$work/clean/clean.txt
   for line in "router_reports:   M2, Metal Spacing: 2 with kit meets, NDR violates" \
               "router_reports:   M2, Corner Spacing: 1 with kit meets, NDR -" \
-              "router_reports: 3 of 3 violations measured"; do
+              "router_reports: 3 of 3 violations measured, 0 not measured"; do
     grep -qF "$line" "$table" || { echo "router_reports test: FAIL, clean report lacks '$line'"; failed=1; }
   done
   gaps=$(awk -F '\t' '$2 == "Metal Spacing" && $6 == "27.0" && $9 == "18.0" && $11 == "CTS_NDR_0 36.0"' "$table" | wc -l)
