@@ -265,13 +265,19 @@ result "m7 reservation" [expr {$missing == 0 && $extra == 0 && $clash == 0}] \
   "[dict size $blocked] of [llength $tracks] tracks blocked, $missing reserved tracks open, $extra others blocked, $clash supply shapes on or beside them"
 
 # Scan chains: 16 chains from scan_in to scan_out, each in one clock domain, flops only once.
-# Repair may have put buffers on any scan net, so nets are followed through buffers.
+# Repair may have put buffers or the kit's hold cells (HB*, pins A and Y) on any scan net, so
+# nets are followed through both.
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
+
 proc buffered_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    if {[is_buffer $inst]} {
       lappend loads {*}[buffered_loads [[$inst findITerm Y] getNet]]
     } else {
       lappend loads $iterm
@@ -284,7 +290,7 @@ proc buffered_ports {net} {
   set ports [lmap bterm [$net getBTerms] {$bterm getName}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [is_buffer $inst]} {
       lappend ports {*}[buffered_ports [[$inst findITerm Y] getNet]]
     }
   }
@@ -299,7 +305,7 @@ proc source_port {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![is_buffer $driver]} {
       return ""
     }
     set net [[$driver findITerm A] getNet]
