@@ -211,16 +211,31 @@ foreach name $to_route {
 }
 puts "eco_repair: guides kept on $guided of [llength $to_route] nets to route, cleared on $cleared others"
 
+# Take the tree's non-default rule off the nets that the round does not route
+# The route stage writes a clock net's pin-access vias without the rule, and the router,
+# reading the database back, holds them to the rule's 36 nm spacing instead of the kit's
+# 18 nm: it reported 122 such places between untouched wires in full-10's round and 124 in
+# full-12's, and from its third iteration rips up wires around them. The rules go back on
+# before the database is written.
+set ruled {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![dict exists $route_set [$net getName]]} {
+    lappend ruled [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco_repair: non-default rule taken off [llength $ruled] nets that the round does not route"
+
 # Route the changed nets
-# The router passes over the whole block in each iteration. On full-9's routed database it
-# reported about 122 M1 and M2 spacing violations between wires that it was not asked to
-# route, in every trial, however many cells changed; from the third iteration on it rips
-# those wires up, and then stops with DRT-1231 (a pin without an access point) on pins of
-# nets without guides. It therefore runs two iterations, which routed the changed nets and
-# mended their own violations in the trials (ECO_DROUTE_END_ITER = 1: the iterations count
-# from 0, and the one named runs too; with 2, the third ran and stopped on DRT-1231). A
-# DRT-1231 stop still gives the named nets their guides back, destroys their wires and
-# routes again, three attempts at most.
+# The router passes over the whole block in each iteration. On full-9's routed database, from
+# the third iteration on it ripped up wires around the reports above and then stopped with
+# DRT-1231 (a pin without an access point) on pins of nets without guides. It therefore runs
+# two iterations (ECO_DROUTE_END_ITER = 1: the iterations count from 0, and the one named
+# runs too). A DRT-1231 stop gives the named nets their guides back, destroys their wires and
+# routes again. A violation on a routed net does the same for the other nets that it names,
+# since a net without guides keeps its wires: in full-12's first round a new buffer's net
+# shorted on M2 with two such wires. Three attempts at most.
 proc pin_net {block pin} {
   foreach name [list $pin [string map {\\ ""} $pin]] {
     set iterm [$block findITerm $name]
@@ -230,6 +245,19 @@ proc pin_net {block pin} {
   }
   return ""
 }
+
+# Give nets their guides back, destroy their wires and add them to the nets to route
+proc reroute {block names} {
+  global to_route route_set
+  destroy_wires $block $names
+  foreach name $names {
+    restore_guides $block $name
+    lappend to_route $name
+    dict set route_set $name 1
+  }
+}
+
+source $::env(FLOW_DIR)/eco_violations.tcl
 set attempts 3
 for {set attempt 1} {1} {incr attempt} {
   set drc_report $::env(REPORTS_DIR)/5_4_eco_drc_${round}_$attempt.rpt
@@ -239,52 +267,73 @@ for {set attempt 1} {1} {incr attempt} {
   set failed [catch {tee -file $log [list detailed_route -output_drc $drc_report -verbose 1 \
     -droute_end_iter $::env(ECO_DROUTE_END_ITER)]} message]
   set minutes [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
-  if {!$failed} {
-    puts "eco_repair: detailed route attempt $attempt took $minutes min"
+
+  # Find the nets of a DRT-1231 stop
+  if {$failed} {
+    set file [open $log]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    set stopped {}
+    foreach {match pin} $pins {
+      set name [pin_net $block $pin]
+      if {$name eq ""} {
+        error "eco_repair: DRT-1231 names $pin, which is no connected pin of this block"
+      }
+      if {$name ni $stopped} {
+        lappend stopped $name
+      }
+    }
+    puts "eco_repair: detailed route attempt $attempt failed after $minutes min: $message"
+    if {![llength $stopped] || $attempt == $attempts} {
+      error "eco_repair: detailed routing failed in attempt $attempt"
+    }
+    puts "eco_repair: DRT-1231 on the nets [join $stopped {, }]; their wires are destroyed and routed again"
+    reroute $block $stopped
+    continue
+  }
+  puts "eco_repair: detailed route attempt $attempt took $minutes min"
+  if {![design_is_routed]} {
+    error "eco_repair: the design has unrouted nets"
+  }
+
+  # Sort the router's violations into those on the routed nets and those between other wires
+  # flow/eco_violations.tcl says how. Sign-off's drc check judges the layout in the end.
+  lassign [eco_sort_violations $drc_report $to_route] count own other_kinds
+  puts "eco_repair: $count routing violations, [llength $own] on the [llength $to_route] routed nets,\
+    [expr {$count - [llength $own]}] between other wires"
+  foreach line $own {
+    puts "eco_repair:   on a routed net: $line"
+  }
+  dict for {kind number} $other_kinds {
+    puts "eco_repair:   between other wires: $number $kind"
+  }
+  if {![llength $own]} {
     break
   }
-  set file [open $log]
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-  close $file
-  set stopped {}
-  foreach {match pin} $pins {
-    set name [pin_net $block $pin]
-    if {$name eq ""} {
-      error "eco_repair: DRT-1231 names $pin, which is no connected pin of this block"
+  if {$attempt == $attempts} {
+    error "eco_repair: detailed routing left [llength $own] violations on the routed nets"
+  }
+
+  # Route the other nets of the routed nets' violations again
+  set neighbours {}
+  foreach line $own {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {![dict exists $route_set $name] && $name ni $neighbours} {
+        lappend neighbours $name
+      }
     }
-    if {$name ni $stopped} {
-      lappend stopped $name
-    }
   }
-  puts "eco_repair: detailed route attempt $attempt failed after $minutes min: $message"
-  if {![llength $stopped] || $attempt == $attempts} {
-    error "eco_repair: detailed routing failed in attempt $attempt"
+  if {![llength $neighbours]} {
+    error "eco_repair: detailed routing left [llength $own] violations among the routed nets alone"
   }
-  puts "eco_repair: DRT-1231 on the nets [join $stopped {, }]; their wires are destroyed and routed again"
-  destroy_wires $block $stopped
-  foreach name $stopped {
-    restore_guides $block $name
-    lappend to_route $name
-  }
-}
-if {![design_is_routed]} {
-  error "eco_repair: the design has unrouted nets"
+  puts "eco_repair: the routed nets' violations name the nets [join $neighbours {, }]; their wires are destroyed and routed again"
+  reroute $block $neighbours
 }
 
-# Sort the router's violations into those on the routed nets and those between other wires
-# flow/eco_violations.tcl says how. Sign-off's drc check judges the layout in the end.
-source $::env(FLOW_DIR)/eco_violations.tcl
-lassign [eco_sort_violations $drc_report $to_route] count own other_kinds
-puts "eco_repair: $count routing violations, [llength $own] on the [llength $to_route] routed nets,\
-  [expr {$count - [llength $own]}] between other wires"
-foreach line $own {
-  puts "eco_repair:   on a routed net: $line"
-}
-dict for {kind number} $other_kinds {
-  puts "eco_repair:   between other wires: $number $kind"
-}
-if {[llength $own] > 0} {
-  error "eco_repair: detailed routing left [llength $own] violations on the routed nets"
+# Put the non-default rules back
+foreach entry $ruled {
+  lassign $entry net rule
+  $net setNonDefaultRule $rule
 }
 
 # Fill and connect the new cells
