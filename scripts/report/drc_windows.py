@@ -5,7 +5,8 @@
 # each, whole shapes that reach into it, so a window's extent is taken as that of its cuts (V1
 # to V8), which are small; over a macro it can fall short of the window, which only makes the
 # count below smaller. Windows are told apart by the centre of that extent to the micron.
-# With a router report, it counts the reported places that lie in a drawn window, by layer.
+# With a router report, it counts the reported places that lie in a drawn window, by layer,
+# and lists the places that lie in none.
 # This is a count for the records; sign-off's drc verdict is the check.
 
 import glob
@@ -60,9 +61,15 @@ if report:
     if not places:
         sys.exit(f"drc_windows: FAIL, no violation read from {report}")
     inside, total = Counter(), Counter()
+    outside = []
     for x0, y0, x1, y1, layer in places:
         point = pya.DPoint((float(x0) + float(x1)) / 2, (float(y0) + float(y1)) / 2)
         total[layer] += 1
-        inside[layer] += any(box.contains(point) for box in boxes)
+        drawn = any(box.contains(point) for box in boxes)
+        inside[layer] += drawn
+        if not drawn:
+            outside.append(f"{layer} ({x0}, {y0}) - ({x1}, {y1})")
+    for place in outside:
+        print(f"drc_windows: not drawn: {place}")
     for layer in sorted(total):
         print(f"drc_windows: {layer}: {inside[layer]} of {total[layer]} reported places lie in a drawn window")
