@@ -230,12 +230,14 @@ puts "eco_repair: non-default rule taken off [llength $ruled] nets that the roun
 # Route the changed nets
 # The router passes over the whole block in each iteration. On full-9's routed database, from
 # the third iteration on it ripped up wires around the reports above and then stopped with
-# DRT-1231 (a pin without an access point) on pins of nets without guides. It therefore runs
-# two iterations (ECO_DROUTE_END_ITER = 1: the iterations count from 0, and the one named
-# runs too). A DRT-1231 stop gives the named nets their guides back, destroys their wires and
-# routes again. A violation on a routed net does the same for the other nets that it names,
-# since a net without guides keeps its wires: in full-12's first round a new buffer's net
-# shorted on M2 with two such wires. Three attempts at most.
+# DRT-1231 (a pin without an access point) on pins of nets without guides; with the rules
+# off those reports are gone, and full-12's round left two M2 shorts after two iterations, so
+# it runs three (ECO_DROUTE_END_ITER = 2: the iterations count from 0). A DRT-1231 stop gives
+# the named nets their guides back, destroys their wires and routes again. A violation on a
+# routed net does the same for the other nets that it names and for every net on a cell under
+# it, since a net without guides keeps its wires: in full-12's first round a changed net
+# shorted on M2 at a cell's pins with the cell's other two nets, and rerouting those two alone
+# left both shorts. Three attempts at most.
 proc pin_net {block pin} {
   foreach name [list $pin [string map {\\ ""} $pin]] {
     set iterm [$block findITerm $name]
@@ -314,10 +316,27 @@ for {set attempt 1} {1} {incr attempt} {
     error "eco_repair: detailed routing left [llength $own] violations on the routed nets"
   }
 
-  # Route the other nets of the routed nets' violations again
+  # Route the other nets of the routed nets' violations again, and the nets of the cells under them
   set neighbours {}
   foreach line $own {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set names [lmap {match name} [regexp -all -inline {net:(\S+)} $line] {set name}]
+    if {[regexp {at \((-?[0-9.]+), (-?[0-9.]+)\) - \((-?[0-9.]+), (-?[0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      set units [[ord::get_db_tech] getDbUnitsPerMicron]
+      set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
+      foreach inst [$block getInsts] {
+        set bbox [$inst getBBox]
+        if {[$bbox xMin] <= [lindex $box 2] && [$bbox xMax] >= [lindex $box 0]
+            && [$bbox yMin] <= [lindex $box 3] && [$bbox yMax] >= [lindex $box 1]} {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+              lappend names [$net getName]
+            }
+          }
+        }
+      }
+    }
+    foreach name $names {
       if {![dict exists $route_set $name] && $name ni $neighbours} {
         lappend neighbours $name
       }
