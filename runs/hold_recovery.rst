@@ -278,6 +278,91 @@ global-route overflow                     0                  0
 The goal of at most 6,000 hold cells is met at the tree and at global route. It is not yet
 judged on a routed and signed-off database.
 
+After: full-12, routed and signed off
+--------------------------------------
+
+Run full-12 is main's flow from an empty build folder: synthesis to detailed routing at
+4befaf3 in one make run, which repeated every figure of full-11b through global route (the
+passes' table above, 4,507 hold cells). Its ECO stage then ran three times, as
+``runs/eco_router_reports.rst`` tells: at 4befaf3 the round's router left two M2 shorts on a
+changed net, so the round was dropped and the routed database went to sign-off unchanged
+(full-12a); the stage of 36b71bc routed the same round with no violation (full-12b, the
+release run).
+
+The routed database measured in sign-off's modes before the round (the ECO stage's own
+sessions, one mode and corner each, SPEF of the routed wires):
+
+.. code-block:: text
+
+   eco: routed corner slow mode func_g6 setup_wns 25.0 setup_tns 0.0 hold_wns 28.4 ...
+   eco: routed corner slow mode scan_shift setup_wns 254.1 setup_tns 0.0 hold_wns 8.9 ...
+   eco: routed corner fast mode func_g6 setup_wns 254.9 setup_tns 0.0 hold_wns 4.1 ... hold_below_margin 3
+   eco: routed corner fast mode func_g5 setup_wns 440.7 setup_tns 0.0 hold_wns 4.1 ... hold_below_margin 3
+   eco: routed corner fast mode scan_shift setup_wns 433.7 setup_tns 0.0 hold_wns -0.8 ... hold_below_margin 10
+
+Sign-off of full-12a agreed to the tenth of a ps and failed only ``slack``: hold in
+``scan_shift`` at FF, -0.8 ps from ``fl_tx_valid`` to replay macro 0's ``we_in``. The round
+repairs hold at FF below the 5 ps margin in each mode, one session each: 3 cells in
+``func_g6``, none in ``func_g5`` and 2 in ``scan_shift``.
+
+Classes
+~~~~~~~
+
+The script classed full-12a's final database (the routed database before the round, the
+same cells as full-12b's but for the round's 5) with the constraints of main, in four parts
+of one thread each, in 35 minutes:
+
+.. code-block:: text
+
+   scripts/report/hold_buffers.sh --results FULL12A --parts 4 --jobs 4 --threads 1 --work WORK
+
+Every session clocked 11,455 of the 11,462 register clock pins, and the ``scan_shift``
+sessions found ``scan_clk`` means of 302.9 ps at SS and 195.4 ps at FF. Hold cells by class
+(area in um2, columns as in the before table):
+
+===========================  ======  =======  =====  =====  =====  ===  =======  ======  =====  ====  =========
+class                        chains  buffers  area   tree   GR     ECO  checked  func    shift  none  removable
+===========================  ======  =======  =====  =====  =====  ===  =======  ======  =====  ====  =========
+replay SRAM inputs           1,030   1,558    159.1  1,425  133    0    1,558    1,558   0      0     354
+PIPE RX inputs               509     514      52.5   509    5      0    514      514     0      0     5
+scan shift paths (SI)        975     977      99.8   68     909    0    977      977     0      0     902
+``scan_in`` ports            12      15       1.5    9      6      0    15       15      0      0     4
+two-corner view              718     718      73.3   639    79     0    718      710     8      0     254
+data ports in shift          0       0        0.0    0      0      0    0        0       0      0     0
+data ports, functional       72      84       8.6    69     15     0    84       84      0      0     15
+other                        587     641      65.4   453    188    0    641      561     80     0     140
+of other: lane word to data  470     471      48.1   352    119    0    471      471     0      0     69
+total                        3,903   4,507    460.2  3,172  1,335  0    4,507    4,419   88     0     1,674
+===========================  ======  =======  =====  =====  =====  ===  =======  ======  =====  ====  =========
+
+Before and after by class, count and area:
+
+===========================  ================  ================  ==========
+class                        full-10           full-12a          change
+===========================  ================  ================  ==========
+replay SRAM inputs           5,439, 396.5 um2  1,558, 159.1 um2  -3,881
+PIPE RX inputs               2,410, 175.7 um2  514, 52.5 um2     -1,896
+scan shift paths (SI)        1,077, 78.5 um2   977, 99.8 um2     -100
+``scan_in`` ports            62, 4.5 um2       15, 1.5 um2       -47
+two-corner view              1,241, 90.5 um2   718, 73.3 um2     -523
+data ports in shift          1, 0.1 um2        0                 -1
+data ports, functional       290, 21.1 um2     84, 8.6 um2       -206
+other                        1,376, 100.3 um2  641, 65.4 um2     -735
+of other: lane word to data  984, 71.7 um2     471, 48.1 um2     -513
+total                        11,896, 867.2     4,507, 460.2 um2  -7,389
+===========================  ================  ================  ==========
+
+Each class fell by its cause's fix. The replay macros' write data and the PIPE RX inputs now
+get one ``HB4xp67`` where the merged view put several ``BUFx2``, and on the PIPE RX inputs
+the shift budgets no longer ask for functional D-path delay, so one cell an input is left
+(509 chains of 514 cells). The two-corner view and the lane ``word`` to destriper class
+shrank with the cell change alone, since their causes (the merged view's clock latencies,
+and the gated and ungated RX subtrees) were left as they are. The scan shift paths kept their
+count: each SI end needs its own cell, and the HB cell is larger than ``BUFx2``. Every cell
+lies on a path that a sign-off mode checks. By the estimate about 1,670 more could go, most
+of them on the shift paths (902 of 977), where the global-route passes repair to a 10 ps
+margin that the estimate spends.
+
 Not done
 --------
 

@@ -43,6 +43,8 @@ full-10     ECO round routed, GDS,  8ccfc5e    +21.7     0         +3.2       0 
             bars, views
 full-11     global route            8ccfc5e    +0.1      0         +3.3       0         n/a    n/a          hold_recovery.rst
 full-11b    global route            8ccfc5e    +0.1      0         +3.3       0         n/a    n/a          hold_recovery.rst
+full-12a    routed, ECO round       8ccfc5e    +25.0     0         -0.8       0         0      16,233       eco_router_reports.rst
+            dropped, GDS, sign-off
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -107,3 +109,10 @@ of 6789b5e, which bound the paths between the rate's PHY clock and the idle rate
 clocks. Its ``func_g5`` setup passes at both corners (+0.9 ps at SS), and it adds 2 cells
 there instead of 429. Detailed routing was not started.
 
+full-12 read 4befaf3 from an empty build folder in one make run, and repeated full-11b's
+figures through global route. full-12a is its routed database taken through the ECO stage of
+4befaf3, whose round left two M2 shorts on a changed net and was dropped, and through the
+final stage and sign-off: every check passed but ``slack`` (hold in ``scan_shift`` at FF,
+-0.8 ps). Its row is its sign-off's, and its area sign-off's (9,562 um2 of cells with taps,
+6,671 um2 of macros). The ECO round's router reported 124 spacing violations between untouched
+clock wires (``runs/eco_router_reports.rst``).
