@@ -14,8 +14,11 @@ modes func_g6, func_g5 and scan_shift.
 Main carries the work toward release 1.4: the PIPE budgets count from the pclk pins in
 func_g6 and func_g5, the flow's hold repairs at the tree, on the global routes and in the
 ECO stage judge sign-off's own modes one mode and corner a session, and hold repair takes
-the kit's HB delay cells. Runs full-11 and full-11b took this flow through the tree and global route;
-no routed database, sign-off run or release of main exists yet. Release 1.3's figures
+the kit's HB delay cells. Run full-12 built main from an empty build folder to a routed
+database with 4,507 hold cells (460.2 um2, against full-10's 11,896 and 867.2 um2). With the
+ECO stage of 4befaf3 its round was dropped, and sign-off of that database (full-12a) passed
+every check but `slack`: hold in scan_shift at FF, -0.8 ps. The ECO stage of 36b71bc routes
+the round (full-12b); its sign-off is the open step of release 1.4. Release 1.3's figures
 below stay the signed-off ones. Where release 1.4 stands is in 'Release 1.4' below.
 
 Release 1.3 (run full-10) took full-9's routed database through the ECO stage that routes
@@ -39,25 +42,24 @@ constraints and the flow, so they build another database.
 
 Release 1.4 counts the PIPE budgets from the pclk pins and recovers hold buffers. The bench
 and its cases are locked as they stand at 3c838c9 (`signoff lock` passes), and open items
-go in `tb/pending`. Run full-11 is the flow of main taken through the clock tree and global
-route, on a placement made from an empty build folder at fce7774 (no placement input has
-changed since, in effect: the constraint edits after it touch only the clocks after the
-tree and the shift controls, and the stamps were written by hand); its record is
-`runs/hold_recovery.rst`. Detailed routing, the ECO stage, sign-off and the release run of
-main have not been made.
+go in `tb/pending`. Run full-12 is main built by one `make -k -j2 signoff` from an empty
+build folder at 4befaf3; its stages to routing repeated full-11b's figures. Its ECO stage
+then ran at 36b71bc (full-12b), after the stage of 4befaf3 had dropped its round (full-12a).
+The records are `runs/hold_recovery.rst` and `runs/eco_router_reports.rst`.
 
 | item | state | figures |
 |---|---|---|
-| PIPE budgets from the pclk pins | in sign-off's, the flow's and the hand-off constraints (`sdc/twinberry_l0p.tcl`); paths between the rate's PHY clock and the idle rate's lane clocks are held to one Gen5 period, as a crossing (*Twinberry-L0P clocking*, 'Port budgets') | full-10 with the pin budgets (port form of fce7774), sign-off's timing group: PIPE RX hold +119.9 ps SS, +172.8 ps FF; PIPE TX output setup +72.7 ps SS (func_g6), from +237.0, +235.7 and +188.5 ps; full-11b's global-route stage with the bound: setup +0.1 ps SS (func_g6), +0.9 ps SS (func_g5) |
-| before table of the hold buffers | done by the closure record's method, with a sign-off-mode column and a removal estimate (`scripts/report/hold_buffers.sh`) | full-10: 11,896 buffers, of them 5,439 on the replay macros' write data and 2,410 on the PIPE RX inputs; 11,894 on paths that a sign-off mode checks, about 5,556 removable by estimate (`runs/hold_recovery.rst`) |
-| hold repair in sign-off's modes | tree, global route and ECO stage, one mode and corner a session; shift sessions keep every register clocked (review J1) | full-11 at the tree: 11,455 of 11,455 registers clocked in every shift session, `scan_clk` mean 217.0 ps FF and 342.3 ps SS |
-| hold cells | HB1xp67 to HB4xp67 freed for hold repair alone | full-11 at the tree: 3,172 hold cells (323.7 um2) against full-10's 8,806 BUFx2 (642.0 um2) |
-| hold cells at global route | done; full-11's `func_g5` passes saw false setup misses through the clock group that the constraints then had, and full-11b ran the stage again with the bound | full-11b: 4,507 hold cells (460.0 um2) against full-10's 11,889 BUFx2 (866.7 um2) at the same stage; 66,930 standard cells; no overflow; setup +0.1 ps SS (func_g6), +0.9 ps SS (func_g5); hold after the passes +9.4 ps FF (functional), +3.3 ps FF (`scan_shift`) against the 10 ps margin |
-| replay macros' write data | window derived from full-10 (*Twinberry-L0P clocking*, 'Replay macro clock'); a tree trial broke the 80 ps lane skew (93.8 ps) and a write-data register would take NAK to replay to 8 cycles, so the rest is budgeted as hold cells | no run of its own |
-| lane `word` to destriper `data` class | cause found (the gated and ungated RX subtrees part at the mux output); a tree trial moved nothing; left to hold repair | no run of its own |
-| goal of at most 6,000 hold buffers | met at the tree (3,172) and at global route (4,507), not yet judged on a final database | full-11, full-11b |
-| the ECO router's reports on untouched clock wires | not done: it needs the new routed database | |
-| release 1.4 (`make signoff`, `make release`, views, a further draw) | not run | |
+| PIPE budgets from the pclk pins | in sign-off's, the flow's and the hand-off constraints (`sdc/twinberry_l0p.tcl`); paths between the rate's PHY clock and the idle rate's lane clocks are held to one Gen5 period, as a crossing (*Twinberry-L0P clocking*, 'Port budgets') | sign-off of full-12a: PIPE RX hold +127.5 ps SS, +180.3 ps FF; PIPE TX output setup +84.2 ps SS, +291.9 ps FF (func_g6); full-10 with the pin budgets gave +119.9, +172.8 and +72.7 ps SS, and with the old reference +237.0, +235.7 and +188.5 ps |
+| before table of the hold buffers | done by the closure record's method, with a sign-off-mode column and a removal estimate (`scripts/report/hold_buffers.sh`) | full-10: 11,896 buffers, of them 5,439 on the replay macros' write data and 2,410 on the PIPE RX inputs; 11,894 on paths that a sign-off mode checks, about 5,556 removable by estimate |
+| after table of the hold buffers | done on full-12a's final database, the routed database before the ECO round | 4,507 cells (460.2 um2): 1,558 on the replay macros' write data, 514 on the PIPE RX inputs, 977 on the shift paths, 718 in the two-corner view, 471 on lane `word` to destriper `data`; every one on a path that a sign-off mode checks, about 1,674 removable by estimate |
+| hold repair in sign-off's modes | tree, global route and ECO stage, one mode and corner a session; shift sessions keep every register clocked (review J1) | full-12: 11,455 of 11,455 registers clocked in every shift session of the tree, global-route and ECO stages; `scan_clk` mean 195.4 ps FF and 302.9 ps SS on the routed database, as sign-off's |
+| hold cells | HB1xp67 to HB4xp67 freed for hold repair alone | full-12: 3,172 at the tree, 4,507 after global route, none added by detailed routing |
+| replay macros' write data | window derived from full-10 (*Twinberry-L0P clocking*, 'Replay macro clock'); a tree trial broke the 80 ps lane skew (93.8 ps) and a write-data register would take NAK to replay to 8 cycles, so the rest is budgeted as hold cells | 1,558 cells against full-10's 5,439 BUFx2 |
+| lane `word` to destriper `data` class | cause found (the gated and ungated RX subtrees part at the mux output); a tree trial moved nothing; left to hold repair | 471 cells against 984 |
+| goal of at most 6,000 hold buffers | met at the tree (3,172), at global route (4,507) and on the routed database (4,507) with every check of sign-off but `slack` passing (full-12a) | full-12a |
+| the ECO router's reports on untouched clock wires | counted, measured and their cause found; the ECO round takes the tree's non-default rule off the nets that it does not route (`runs/eco_router_reports.rst`) | full-12a's round: 124 (111 M2, 13 M1), every clock-net shape in them written without the rule and closer than its 36 nm; 118 meet the kit's spacing, 4 diagonal M2 pairs are not decided by the measurement, 2 on one net's joined shapes not measured; with the rule off: 0 |
+| ECO round in sign-off's modes | full-12a's round left two M2 shorts on a changed net and was dropped, so hold in `scan_shift` at FF stayed at -0.8 ps; the stage of 36b71bc reroutes the nets of the cells under such a short and runs three router iterations | full-12b: round 1 routed with no violation; after it setup read -0.7 ps SS (func_g6) and hold +4.9 ps FF, so the stage ran a second round |
+| release 1.4 (`make signoff`, `make release`, views, a further draw) | not made | |
 
 ## Targets
 
@@ -152,24 +154,17 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
   written and read, not the delay calculation; the transitions at the output pins are
   shown beside flat timing's (within 1.8 ps) but not judged. The models carry no derates,
   and their setup and hold are single values for an ideal input edge.
-- The ECO stage routes a repair round, but slowly: its router passes over the whole block
-  twice (about 15 minutes each) for 14 nets, and on this database it reports 122 M1 and M2
-  spacing violations between wires that the round did not route, in every trial. Each is
-  on a clock net with the tree's 36 nm non-default spacing; the 103 on M2 have gaps of 18
-  or 27 nm, which the kit's 18 nm spacing allows, and the 19 on M1 were not measured;
-  96 of the M2 places and 17 of the M1 places lie in windows that a drc draw checked
-  without a marker, the other 9 in windows that no draw has checked
-  (`runs/drc_draws_full10.rst`). A third router iteration rips wires up around them and
-  stops with DRT-1231, so the stage runs two (`runs/eco_incremental.rst`).
-- The ECO stage in sign-off's modes has not been run. In full-10 the ECO round repaired
-  under the flow's merged constraints, so one hold end stayed under its 5 ps margin:
-  `apb_paddr[5]` in `scan_shift` at FF, +3.2 ps at sign-off.
-- After full-11b's global-route passes, hold read +9.4 ps at FF in the functional modes and
-  +3.3 ps in `scan_shift`, under the stage's 10 ps margin, because each mode is repaired
-  in a session of its own and the last slow passes resize cells; the ECO stage is to
-  repair the rest to its 5 ps margin, which no run has shown yet.
-- Main is not signed off: no routed database, sign-off run or release of it exists (see
-  'Release 1.4').
+- The ECO stage's router passes over the whole block in each iteration, about 8 minutes on
+  this machine, however few nets the round changed (full-12).
+- The ECO router's reports on untouched clock wires are gone with the rule taken off during
+  the round, but of full-12a's 124 reports 4 diagonal M2 pairs are not decided by the
+  measurement (it leaves out the end-of-line rule's parallel-edge condition) and 2 on one
+  net's joined shapes were not measured. Sign-off's default draw and a `--seed 3` draw on
+  full-12a's layout cover 65 of the 124 places, and of those six only two windows
+  (`runs/eco_router_reports.rst`).
+- Main is not signed off: full-12a failed `slack` (hold in `scan_shift` at FF, -0.8 ps,
+  `fl_tx_valid` into replay macro 0's `we_in`), and the sign-off of full-12b, whose ECO
+  stage repairs it, has not finished (see 'Release 1.4').
 - Mutants: the default draw leaves the OS strobe and ALU mutants and, in control, the
   partner-reset detector mutant (or the lost reset of `train_partner`, when the check draws
   it), all argued in `tb/README.rst`. The `--seed 2` draw leaves `framed_word` inverted in
@@ -179,11 +174,11 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
 - The drc check draws 73 of 364 windows a run. Six more draws on full-10 (`--seed` 3 to
   8) passed; with sign-off's they cover 217 windows, and 147 have been drawn by no run of
   full-10 (`runs/drc_draws_full10.rst`).
-- Hold buffers are 16.0% of full-10's standard cells (11,896 of 74,322), against about
-  3,400 planned in *Twinberry-L0P floorplan*; most sit on the replay macros' write data
-  from `fl_tx_data` and on the PIPE RX inputs (`runs/closure_pass.rst`,
-  `runs/hold_recovery.rst`). Main's flow places 3,172 hold cells at the tree and 4,507
-  after global route (full-11b); the routed count is not known yet.
+- Hold cells are 6.7% of full-12a's 66,930 standard cells (4,507, 460.2 um2), against
+  about 3,400 planned in *Twinberry-L0P floorplan*; the replay macros' write data holds
+  1,558 of them and the shift paths 977 (`runs/hold_recovery.rst`). By the removal estimate
+  about 1,674 more could go, most on the shift paths, which the global-route passes repair
+  to a 10 ps margin.
 - The replay macros' write data still needs hold delay: the 80 ps lane skew keeps the
   macro clock from moving early enough, and a register ahead of the write data would break
   the 7-cycle NAK bound (*Twinberry-L0P clocking*, 'Replay macro clock').
@@ -207,7 +202,8 @@ those.
 | `make checks` | the project's own checks on the final database |
 | `make routed-picture` | the picture of the routed layout, `build/flow/routed.png` (copied to `runs/routed.png`) |
 | `make clock-report`, `make gate-rate`, `make mux-runt` | the clock report, the gate-level rate-change test and the link-reset runt test alone |
-| `scripts/report/hold_buffers.sh` | classes a final database's hold buffers (`scripts/README.rst`, 'Hold buffer classes'); outside CI, over an hour |
+| `scripts/report/hold_buffers.sh` | classes a final database's hold buffers (`scripts/README.rst`, 'Hold buffer classes'); outside CI, 35 minutes on full-12a with four parts |
+| `scripts/report/router_reports.sh` | measures a detailed-router report on its database against the kit's rules (`scripts/README.rst`, 'Router reports against the kit's rules') |
 | `make model` | the Murphi models of the replay protocol (outside CI) |
 | `make fw` | assembles `fw/l0p_fw.S` into `fw/l0p_fw.hex` |
 
