@@ -328,7 +328,11 @@ pass.
      - The flow's shift sessions in the release 1.4 run, each with its clocked register
        count and ``scan_clk`` mean against sign-off's. Sign-off ``slack``, hold in
        ``scan_shift`` at SS and FF, on the release 1.4 run.
-     - open
+     - open: every shift session of full-12's tree, global-route and ECO stages printed
+       11,455 of 11,455 registers clocked, and on the routed database the ``scan_clk``
+       means that sign-off found (302.9 ps SS, 195.4 ps FF); sign-off of full-12a passed
+       hold in ``scan_shift`` at SS (+8.9 ps) and failed it at FF (-0.8 ps), which the ECO
+       round of full-12b repairs
    * - J2
      - The replay macros' clock cannot move much earlier, because the clock report takes
        the 80 ps lane skew over every lane-clock sink, macros included. Removing the
@@ -343,7 +347,9 @@ pass.
      - Clock report, ``scripts/clock_report.sh``, on the release 1.4 run at SS and FF,
        lane skew against 80 ps. Hold-buffer classes before and after, in the release 1.4
        run record.
-     - open
+     - open: full-12a's clock report on the routed database gives lane skew 52.3 ps SS and
+       56.6 ps FF; its write-data hold cells fell from 5,439 to 1,558 (``runs/hold_recovery.rst``);
+       closes with the release 1.4 sign-off
    * - J3
      - The plan's figures were the closure run's, not full-10's. The 624 buffers of the
        two-corner ECO were the closure run's (full-10's ECO added 7), and the 3,400
@@ -354,7 +360,7 @@ pass.
        the *Closure pass* run record, as the before table. The goal is set from the
        classes that sign-off's modes need.
      - The before table of full-10 in the release 1.4 run record.
-     - open
+     - closed: before table of full-10 (``runs/hold_recovery.rst``), goal set at 6,000
    * - J4
      - Counting the PIPE budgets from pclk in ``scan_shift`` too would give ports whose
        registers run on ``scan_clk`` a ``pclk_g6`` budget, timed only by the crossing bound
@@ -363,7 +369,8 @@ pass.
      - The budgets count from the pins in ``func_g6`` and ``func_g5`` only. ``scan_shift``
        and its hand-off SDC keep 0 to 40% of the scan period on ``scan_clk``.
      - Sign-off ``sdc`` and ``constrained`` checks in every mode, on the release 1.4 run.
-     - open
+     - closed: sign-off ``sdc`` (32 of 32) and ``constrained`` (26 of 26) pass on
+       full-12a
    * - J5
      - The PIPE RX port registers share their gated lane clock with the RX lanes'
        ``word`` registers. Delaying that subtree to close the class from ``word`` to the
@@ -378,4 +385,7 @@ pass.
        global routing. The HB cells are freed as that section states.
      - Clock report at the tree and on the routed database of the release 1.4 run, at SS
        and FF: ``rx_port_arrival_max_ps`` against 290 ps and the flit-layer tree windows.
-     - open
+     - closed on the routed database of full-12a, judged at the tree first: at the tree
+       ``rx_port_arrival_max_ps`` read 308.9 ps SS (estimated wires) and the forwarded-clock
+       maxima missed as in full-10; on the routed database 286.3 ps SS and 184.8 ps FF
+       against 290 ps, and every forwarded-clock window met
