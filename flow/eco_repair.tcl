@@ -30,6 +30,10 @@ set snapshot $::env(RESULTS_DIR)/$::env(ECO_SNAPSHOT)
 set block [ord::get_db_block]
 
 # Each net's pins, with their cells' masters, places and orientations
+# A master is noted without its threshold flavour (L, SL or R), since the kit's flavours of a
+# cell share its footprint and pins, so a swap between them leaves the wires valid. In
+# full-12b's second round a setup repair swapped one cell to SLVT, and its three nets, which
+# had no guides, were then left unrouted.
 proc net_pins {block} {
   set pins {}
   foreach net [$block getNets] {
@@ -39,7 +43,8 @@ proc net_pins {block} {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {_ASAP7_75t} master
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] $master \
         [$inst getLocation] [$inst getOrient]]
     }
     dict set pins [$net getName] [lsort $terms]
@@ -349,11 +354,17 @@ for {set attempt 1} {1} {incr attempt} {
   reroute $block $neighbours
 }
 
-# Put the non-default rules back
+# Put the non-default rules and the cleared guides back
+# A later round finds the guides of the nets that it changes only if they are kept here.
 foreach entry $ruled {
   lassign $entry net rule
   $net setNonDefaultRule $rule
 }
+set restored 0
+foreach name [dict keys $saved_guides] {
+  incr restored [restore_guides $block $name]
+}
+puts "eco_repair: guides restored on $restored nets"
 
 # Fill and connect the new cells
 filler_placement $::env(FILL_CELLS)
