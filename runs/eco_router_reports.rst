@@ -86,7 +86,9 @@ both on routed nets, and none between other wires (126 and 124 before).
 The two left are M2 shorts at the pins of an ``AND3x1`` whose input net gained a hold cell,
 and whose whole wire the round therefore routes again. Rerouting the two other nets named by
 the shorts, in a second attempt, left both. The round now also reroutes the nets of every cell
-under such a short, and runs three router iterations. Run full-12b is that stage.
+under such a short, and runs three router iterations (36b71bc). In run full-12b, that stage's
+first round routed with 17, 2 and then 0 violations, none between other wires, in 17.4
+minutes.
 
 Drc draws
 ---------
@@ -94,13 +96,31 @@ Drc draws
 Sign-off's drc check draws 73 of the die's 364 windows of 10 um a run. The 124 places against
 the draws, by ``scripts/report/drc_windows.py --report``:
 
-=================================  ============  ============  ==========================
-draws                              M1 places in  M2 places in  the six places judged
-                                   a drawn       a drawn       'violates' or not
-                                   window        window        measured
-=================================  ============  ============  ==========================
-full-12's sign-off (default draw)  4 of 13       36 of 111     none
-=================================  ============  ============  ==========================
+=====================================  ============  ============  ==========================
+draws (cumulative)                     M1 places in  M2 places in  the six places judged
+                                       a drawn       a drawn       'violates' or not
+                                       window        window        measured
+=====================================  ============  ============  ==========================
+full-12a's sign-off (default draw)     4 of 13       36 of 111     none
+and ``--seed 3``                       7 of 13       58 of 111     (215.4, 8.3) and
+                                                                   (179.9, 6.2)
+and ``--seed 4``                       7 of 13       67 of 111     the same two
+=====================================  ============  ============  ==========================
+
+Each draw passed its three items. The seed draws ran on full-12a's layout in a second work
+tree at 36b71bc, with full-12a's GDS, database and netlist:
+
+.. code-block:: text
+
+   signoff run signoff/twinberry_l0p.toml --only drc --seed 3 -j 2 --out build/signoff/drc_seed3   # 1,250 s
+   signoff run signoff/twinberry_l0p.toml --only drc --seed 4 -j 2 --out build/signoff/drc_seed4   # 1,228 s
+   $PYTHON_EXE scripts/report/drc_windows.py --report UNTOUCHED.rpt FULL12A_SIGNOFF \
+       build/signoff/drc_seed3 build/signoff/drc_seed4
+
+``UNTOUCHED.rpt`` is the round's report without its two shorts. So one of the four diagonal
+M2 pairs, at (215.4, 8.3) um, and one of the two places on one net's joined shapes, at
+(179.9, 6.2) um, have been drawn by sign-off's deck without a marker; the other three M2 pairs
+and the joined-shape place at (232.4, 8.1) um have not.
 
 The six places lie in five windows: (215.4, 8.3), (232.4, 8.1), (124.1, 37.3) and
 (123.6, 36.9), (179.9, 6.2), and (189.0, 6.1) um.
@@ -108,6 +128,10 @@ The six places lie in five windows: (215.4, 8.3), (232.4, 8.1), (124.1, 37.3) an
 What is open
 ------------
 
-- The script's end-of-line judgement leaves out the parallel-edge condition, so the four
-  diagonal M2 pairs are not decided by it.
-- The two M1 reports on one net's joined shapes are not measured.
+- Three of the four diagonal M2 pairs, at (124.1, 37.3), (123.6, 36.9) and (189.0, 6.1) um,
+  lie in windows that no draw has checked, and the script's end-of-line judgement leaves out
+  the parallel-edge condition, so they are not decided.
+- The two M1 reports on one net's joined shapes are not measured; the seed 3 draw checked
+  the one at (179.9, 6.2) um without a marker, and no draw the one at (232.4, 8.1) um.
+- The draws ran on full-12a's layout. Full-12b differs from it only in the round's cells and
+  nets, not at these places.

@@ -278,8 +278,8 @@ global-route overflow                     0                  0
 The goal of at most 6,000 hold cells is met at the tree and at global route. It is not yet
 judged on a routed and signed-off database.
 
-After: full-12, routed and signed off
---------------------------------------
+After: full-12, routed
+----------------------
 
 Run full-12 is main's flow from an empty build folder: synthesis to detailed routing at
 4befaf3 in one make run, which repeated every figure of full-11b through global route (the
@@ -304,6 +304,18 @@ Sign-off of full-12a agreed to the tenth of a ps and failed only ``slack``: hold
 ``scan_shift`` at FF, -0.8 ps from ``fl_tx_valid`` to replay macro 0's ``we_in``. The round
 repairs hold at FF below the 5 ps margin in each mode, one session each: 3 cells in
 ``func_g6``, none in ``func_g5`` and 2 in ``scan_shift``.
+
+In full-12b the first round routed with no violation and added 5 hold cells (4,512 in all,
+460.5 um2). Measured after it, setup at SS in ``func_g6`` read -0.7 ps
+(``fl_tx_valid`` into ``u_tx_path.u_scheduler.train_block[3]``) and hold at FF +4.9 ps, so
+the stage ran a second round: one hold cell at FF in ``func_g6`` and one cell swapped to
+SLVT, which gave +2.0 ps of setup. The router routed that round with no violation, but the
+swapped cell's three nets had no guides, because the first round had cleared every other
+net's guides and written the database without them, so they were left unrouted and the round
+was dropped. Full-12b's final database is therefore the first round's, and its sign-off
+failed only ``slack``: setup in ``func_g6`` at SS, -0.73 ps on that path. Hold passed in every
+mode and corner. The ECO round now puts the cleared guides back and takes a swap between a
+cell's threshold flavours as no change of its pins; that stage has not been run.
 
 Classes
 ~~~~~~~

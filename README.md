@@ -8,26 +8,28 @@ and rate with the link partner from a small RV32I sequencer on the APB clock. It
 flat block, `twinberry_l0p`, on ASAP7 at a 1.0 GHz lane clock (SS, 0.63 V, 100 C), in the
 modes func_g6, func_g5 and scan_shift.
 
-![routed layout of full-10, release 1.3](runs/routed.png)
+![routed layout of full-12b, not signed off](runs/routed.png)
 
 **Status: release 1.3 (run full-10) is signed off; main is past it and is not.**
 Main carries the work toward release 1.4: the PIPE budgets count from the pclk pins in
 func_g6 and func_g5, the flow's hold repairs at the tree, on the global routes and in the
 ECO stage judge sign-off's own modes one mode and corner a session, and hold repair takes
 the kit's HB delay cells. Run full-12 built main from an empty build folder to a routed
-database with 4,507 hold cells (460.2 um2, against full-10's 11,896 and 867.2 um2). With the
-ECO stage of 4befaf3 its round was dropped, and sign-off of that database (full-12a) passed
-every check but `slack`: hold in scan_shift at FF, -0.8 ps. The ECO stage of 36b71bc routes
-the round (full-12b); its sign-off is the open step of release 1.4. Release 1.3's figures
-below stay the signed-off ones. Where release 1.4 stands is in 'Release 1.4' below.
+database with 4,507 hold cells (460.2 um2, against full-10's 11,896 and 867.2 um2). Its
+last sign-off, of full-12b (ECO stage of 36b71bc, 4,512 hold cells), passed every check but
+`slack`: setup in func_g6 at SS misses by 0.73 ps on one path, which the ECO stage's second
+round had repaired and then dropped for three unrouted nets. The ECO stage at the head of
+main mends that and has not been run. Release 1.3's figures below stay the signed-off ones.
+Where release 1.4 stands is in 'Release 1.4' below.
 
 Release 1.3 (run full-10) took full-9's routed database through the ECO stage that routes
 only the nets its repair changes (flow at b1fc9e7), then the final stage, sign-off and the
 own checks, in one `make -k -j2 signoff` in full-9's checkout: **SIGNOFF PASS** (28
 checks) and `checks: PASS`; on the same database `make release` passed 29 checks with the
-release bars. The record is `runs/eco_incremental.rst`; `runs/signoff.csv` holds full-10's
-figures. All 23 view checks of its hand-off views pass (`runs/views_full10.rst`). The
-picture is full-10's routed layout (`make routed-picture`).
+release bars. The record is `runs/eco_incremental.rst`, and its figures are in the targets
+table below. All 23 view checks of its hand-off views pass (`runs/views_full10.rst`). The
+picture is full-12b's routed layout (the commands of `make routed-picture`), and
+`runs/signoff.csv` holds full-12b's sign-off figures.
 
 Release 1.2 (run full-9, one `make -k -j2 signoff` from an empty build folder at
 2a28b8c, sign-off at b6f37fc) passed sign-off, the release bars (29 checks) and a second
@@ -56,10 +58,11 @@ The records are `runs/hold_recovery.rst` and `runs/eco_router_reports.rst`.
 | hold cells | HB1xp67 to HB4xp67 freed for hold repair alone | full-12: 3,172 at the tree, 4,507 after global route, none added by detailed routing |
 | replay macros' write data | window derived from full-10 (*Twinberry-L0P clocking*, 'Replay macro clock'); a tree trial broke the 80 ps lane skew (93.8 ps) and a write-data register would take NAK to replay to 8 cycles, so the rest is budgeted as hold cells | 1,558 cells against full-10's 5,439 BUFx2 |
 | lane `word` to destriper `data` class | cause found (the gated and ungated RX subtrees part at the mux output); a tree trial moved nothing; left to hold repair | 471 cells against 984 |
-| goal of at most 6,000 hold buffers | met at the tree (3,172), at global route (4,507) and on the routed database (4,507) with every check of sign-off but `slack` passing (full-12a) | full-12a |
+| goal of at most 6,000 hold buffers | met at the tree (3,172), at global route (4,507) and in the final database (4,512), with every check of sign-off but `slack` passing | full-12a, full-12b |
 | the ECO router's reports on untouched clock wires | counted, measured and their cause found; the ECO round takes the tree's non-default rule off the nets that it does not route (`runs/eco_router_reports.rst`) | full-12a's round: 124 (111 M2, 13 M1), every clock-net shape in them written without the rule and closer than its 36 nm; 118 meet the kit's spacing, 4 diagonal M2 pairs are not decided by the measurement, 2 on one net's joined shapes not measured; with the rule off: 0 |
-| ECO round in sign-off's modes | full-12a's round left two M2 shorts on a changed net and was dropped, so hold in `scan_shift` at FF stayed at -0.8 ps; the stage of 36b71bc reroutes the nets of the cells under such a short and runs three router iterations | full-12b: round 1 routed with no violation; after it setup read -0.7 ps SS (func_g6) and hold +4.9 ps FF, so the stage ran a second round |
-| release 1.4 (`make signoff`, `make release`, views, a further draw) | not made | |
+| ECO round in sign-off's modes | full-12a's round left two M2 shorts on a changed net and was dropped, so hold in `scan_shift` at FF stayed at -0.8 ps; the stage of 36b71bc reroutes the nets of the cells under such a short and runs three router iterations; its second round was dropped for three unrouted nets, which the stage at the head of main mends (not run) | full-12b: round 1 routed with no violation (5 hold cells); after it setup -0.7 ps SS (func_g6), hold +4.9 ps FF; round 2 (one hold cell, one cell to SLVT, +2.0 ps setup) routed clean but left the swapped cell's nets unrouted |
+| sign-off of full-12b (`make -k -j2 signoff`, ECO and final stages of 36b71bc on full-12's routed database) | SIGNOFF FAIL on `slack` alone; `checks: PASS` | setup in func_g6 at SS -0.73 ps (`fl_tx_valid` to `u_tx_path.u_scheduler.train_block[3]`); every other check passes, hold in every mode and corner among them |
+| release 1.4 (`make signoff`, `make release`, views, a further draw) | not made: sign-off fails by 0.73 ps | two drc draws (`--seed 3`, `--seed 4`) on full-12a's layout passed |
 
 ## Targets
 
@@ -162,9 +165,13 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
   net's joined shapes were not measured. Sign-off's default draw and a `--seed 3` draw on
   full-12a's layout cover 65 of the 124 places, and of those six only two windows
   (`runs/eco_router_reports.rst`).
-- Main is not signed off: full-12a failed `slack` (hold in `scan_shift` at FF, -0.8 ps,
-  `fl_tx_valid` into replay macro 0's `we_in`), and the sign-off of full-12b, whose ECO
-  stage repairs it, has not finished (see 'Release 1.4').
+- Main is not signed off: full-12b failed `slack` (setup in func_g6 at SS, -0.73 ps,
+  `fl_tx_valid` to `u_tx_path.u_scheduler.train_block[3]`). The ECO stage's second round
+  had repaired it and was dropped, because the first round wrote its database without the
+  guides of the nets that it did not route, and a cell swapped to SLVT then had three nets
+  without guides, which the router left unrouted. The stage at the head of main puts the
+  guides back and leaves a threshold swap's nets routed as they are; it has not been run,
+  and the next run of `make -k -j2 signoff` redoes the ECO and final stages with it.
 - Mutants: the default draw leaves the OS strobe and ALU mutants and, in control, the
   partner-reset detector mutant (or the lost reset of `train_partner`, when the check draws
   it), all argued in `tb/README.rst`. The `--seed 2` draw leaves `framed_word` inverted in
