@@ -330,9 +330,9 @@ pass.
        ``scan_shift`` at SS and FF, on the release 1.4 run.
      - open: every shift session of full-12's tree, global-route and ECO stages printed
        11,455 of 11,455 registers clocked, and on the routed database the ``scan_clk``
-       means that sign-off found (302.9 ps SS, 195.4 ps FF); sign-off of full-12a passed
-       hold in ``scan_shift`` at SS (+8.9 ps) and failed it at FF (-0.8 ps), which the ECO
-       round of full-12b repairs
+       means that sign-off found (302.9 ps SS, 195.4 ps FF); sign-off of full-12b passed
+       hold in ``scan_shift`` at SS (+28.5 ps) and FF (+4.9 ps), and failed setup in
+       ``func_g6`` at SS by 0.73 ps, so no release run covers the row yet
    * - J2
      - The replay macros' clock cannot move much earlier, because the clock report takes
        the 80 ps lane skew over every lane-clock sink, macros included. Removing the

@@ -375,19 +375,60 @@ lies on a path that a sign-off mode checks. By the estimate about 1,670 more cou
 of them on the shift paths (902 of 977), where the global-route passes repair to a 10 ps
 margin that the estimate spends.
 
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From sign-off's output (``report.json``) of full-10 and of full-12b (``runs/signoff.csv``
+holds full-12b's):
+
+==============================================  ===============  ===============
+figure                                          full-10          full-12b
+==============================================  ===============  ===============
+standard cells (no taps, decaps or fill)        74,322           66,935
+cell area                                       9,969.7 um2      9,562.1 um2
+routed utilization (cells, taps and macros)     52.45%           51.17%
+wire length                                     502,152 um       478,996 um
+power on the workload                           62.12 mW         60.99 mW
+hold buffers                                    11,896           4,512
+hold buffers' area                              867.2 um2        460.5 um2
+==============================================  ===============  ===============
+
+Worst slack in ps, full-10 against full-12b:
+
+============  ===============  ===============  ==============  ==============
+mode          setup SS         setup FF         hold SS         hold FF
+============  ===============  ===============  ==============  ==============
+func_g6       +21.7 / -0.7     +254.9 / +254.9  +28.9 / +28.5   +5.2 / +4.9
+func_g5       +21.7 / +25.0    +417.9 / +440.7  +28.9 / +28.5   +5.2 / +4.9
+scan_shift    +146.4 / +254.1  +373.1 / +433.7  +28.9 / +28.5   +3.2 / +4.9
+============  ===============  ===============  ==============  ==============
+
+The PIPE ports from the same reports (worst over the ports, ps), with the budgets counted
+from the pclk pins in full-12b and from the lane clocks at the mux outputs in full-10:
+
+==============================  =========  =========  =========  =========
+figure                          full-10    full-10,   full-12b   full-12b
+                                           pin        SS         FF
+                                           budgets
+==============================  =========  =========  =========  =========
+PIPE RX hold, func_g6           +237.0 SS  +119.9 SS  +127.4     +180.3
+PIPE TX output setup, func_g6   +188.5 SS  +72.7 SS   +84.1      +291.9
+PIPE RX hold, func_g5           +537.0 SS  +423.9 SS  +432.9     +483.5
+PIPE TX output setup, func_g5   n/a        n/a        +659.5     +865.2
+==============================  =========  =========  =========  =========
+
+The full-10 columns are those of *Twinberry-L0P clocking*, 'PIPE RX hold' (sign-off of
+full-10, and sign-off's timing group on it with the pin budgets). The full-12b figures are
+read from the ``slack`` rows of sign-off's ``timing/MODE/CORNER/sta.tsv``: the least hold
+slack of an end whose start is a ``pipe_rx_`` port, and the least setup slack of a
+``pipe_tx_``, ``pipe_rate`` or ``pipe_power_down`` output.
+
 Not done
 --------
 
-- The script's full run time. With b1fc9e7's constraints at two threads, the stage lists
-  took about 15 seconds, each one-corner flow session about 10 minutes, each functional
-  session about 8 minutes and each ``scan_shift`` session about 2 minutes. The merged-view
-  session took 23 minutes to its buffer timing, before the chain tracing.
-- A run of the script with the current constraints, and the after table by class, which
-  needs a final database.
-- Detailed routing, the ECO stage in sign-off's modes, sign-off and the standard cells, cell
-  area, routed utilization, wire length and power after the change. full-11's global-route
-  database carries the 429 cells of the false ``func_g5`` misses and was not routed;
-  full-11b's has no such cells and was not routed either.
-- The tree-stage passes in ``func_g5`` ran with the false-path form of the constraints
-  (8e20a2a), which excluded the paths; only the global-route passes ran with the clock
-  group.
+- Sign-off of main: full-12b misses setup in ``func_g6`` at SS by 0.73 ps, which the ECO
+  stage's dropped second round had repaired (above). The stage at the head of main has not
+  been run.
+- The after table by class is of full-12a's database; full-12b adds the first round's 5
+  cells (4,512), which were not classed.
+- The removal estimate's 1,674 cells, most of them on the shift paths, were not taken out.

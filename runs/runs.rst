@@ -45,6 +45,8 @@ full-11     global route            8ccfc5e    +0.1      0         +3.3       0 
 full-11b    global route            8ccfc5e    +0.1      0         +3.3       0         n/a    n/a          hold_recovery.rst
 full-12a    routed, ECO round       8ccfc5e    +25.0     0         -0.8       0         0      16,233       eco_router_reports.rst
             dropped, GDS, sign-off
+full-12b    ECO round routed, GDS,  8ccfc5e    -0.7      -1        +4.9       0         0      16,233       hold_recovery.rst
+            sign-off
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -116,3 +118,11 @@ final stage and sign-off: every check passed but ``slack`` (hold in ``scan_shift
 -0.8 ps). Its row is its sign-off's, and its area sign-off's (9,562 um2 of cells with taps,
 6,671 um2 of macros). The ECO round's router reported 124 spacing violations between untouched
 clock wires (``runs/eco_router_reports.rst``).
+
+full-12b is full-12's routed database taken through the ECO stage of 36b71bc, the final stage
+and sign-off, in one make run in the same checkout (only the ECO stage's inputs had changed).
+Its first round routed 5 hold cells with no violation; its second round, which had repaired
+the first round's -0.7 ps of setup, left three nets unrouted and was dropped. Sign-off
+failed ``slack`` alone, setup in ``func_g6`` at SS by 0.73 ps; every own check passed. Its row
+is its sign-off's (TNS rounded from -0.73 ps), and its area sign-off's (9,562 um2 of cells
+with taps, 6,671 um2 of macros).

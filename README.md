@@ -51,7 +51,7 @@ The records are `runs/hold_recovery.rst` and `runs/eco_router_reports.rst`.
 
 | item | state | figures |
 |---|---|---|
-| PIPE budgets from the pclk pins | in sign-off's, the flow's and the hand-off constraints (`sdc/twinberry_l0p.tcl`); paths between the rate's PHY clock and the idle rate's lane clocks are held to one Gen5 period, as a crossing (*Twinberry-L0P clocking*, 'Port budgets') | sign-off of full-12a: PIPE RX hold +127.5 ps SS, +180.3 ps FF; PIPE TX output setup +84.2 ps SS, +291.9 ps FF (func_g6); full-10 with the pin budgets gave +119.9, +172.8 and +72.7 ps SS, and with the old reference +237.0, +235.7 and +188.5 ps |
+| PIPE budgets from the pclk pins | in sign-off's, the flow's and the hand-off constraints (`sdc/twinberry_l0p.tcl`); paths between the rate's PHY clock and the idle rate's lane clocks are held to one Gen5 period, as a crossing (*Twinberry-L0P clocking*, 'Port budgets') | sign-off of full-12b: PIPE RX hold +127.4 ps SS, +180.3 ps FF; PIPE TX output setup +84.1 ps SS, +291.9 ps FF (func_g6); full-10 with the pin budgets gave +119.9, +172.8 and +72.7 ps SS, and with the old reference +237.0, +235.7 and +188.5 ps |
 | before table of the hold buffers | done by the closure record's method, with a sign-off-mode column and a removal estimate (`scripts/report/hold_buffers.sh`) | full-10: 11,896 buffers, of them 5,439 on the replay macros' write data and 2,410 on the PIPE RX inputs; 11,894 on paths that a sign-off mode checks, about 5,556 removable by estimate |
 | after table of the hold buffers | done on full-12a's final database, the routed database before the ECO round | 4,507 cells (460.2 um2): 1,558 on the replay macros' write data, 514 on the PIPE RX inputs, 977 on the shift paths, 718 in the two-corner view, 471 on lane `word` to destriper `data`; every one on a path that a sign-off mode checks, about 1,674 removable by estimate |
 | hold repair in sign-off's modes | tree, global route and ECO stage, one mode and corner a session; shift sessions keep every register clocked (review J1) | full-12: 11,455 of 11,455 registers clocked in every shift session of the tree, global-route and ECO stages; `scan_clk` mean 195.4 ps FF and 302.9 ps SS on the routed database, as sign-off's |
