@@ -48,6 +48,9 @@ go in `tb/pending`. Run full-12 is main built by one `make -k -j2 signoff` from 
 build folder at 4befaf3; its stages to routing repeated full-11b's figures. Its ECO stage
 then ran at 36b71bc (full-12b), after the stage of 4befaf3 had dropped its round (full-12a).
 The records are `runs/hold_recovery.rst` and `runs/eco_router_reports.rst`.
+To rebuild full-12b, check out 36b71bc with an empty `build/` and run `make -k -j2
+signoff`: no input of the stages to routing changed between 4befaf3 and 36b71bc. From a0a098d
+on, the ECO stage differs, so `make` redoes the ECO and final stages.
 
 | item | state | figures |
 |---|---|---|
