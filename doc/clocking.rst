@@ -253,9 +253,9 @@ In ``scan_shift`` all ports have 4,000 ps each way against ``scan_clk``, except
 ``pipe_phy_status``, which has 400 ps against ``pclk_g6``, and the forwarded clocks, which
 are clocks generated from ``scan_clk`` on their ports. The flow's own constraints carry
 the scan ports' functional budgets beside those on ``scan_clk``, the functional window of
-``pipe_phy_status`` (in shift its catch register is on ``scan_clk``, which has no hold
-relation with pclk_g6), and after the tree a copy of ``scan_clk`` through each mux, so that
-its hold repair covers the shift paths between registers. After the tree ``scan_clk``
+``pipe_phy_status`` (its catch register is on pclk_g6 in every mode and on no chain), and
+after the tree a copy of ``scan_clk`` through each mux, so that its hold repair covers the
+shift paths between registers. After the tree ``scan_clk``
 itself clocks only the sequencer's registers in the flow, so the data ports' shift budgets
 are taken there from the mean arrival of the registers that capture each group, moved by
 the distance to the mean over all registers that sign-off takes in shift, with margin.

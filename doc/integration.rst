@@ -308,8 +308,11 @@ after ``link_rst_n`` rises    The lane reset ends 18 or 19 lane cycles after ``l
                               ``apb_pslverr`` set. ``apb_irq`` is low. The core halts.
                               Traffic, width, rate and the clock select are unchanged.
 after ``apb_rst_n`` rises     The APB side leaves reset within three ``apb_clk`` cycles.
-                              Registers are at their reset values except ``LINK_CTRL``. The
-                              core stays halted, and both memories keep their contents.
+                              Registers are at their reset values except ``LINK_CTRL``,
+                              the ``WIDTH_CMD`` and ``OS_TX`` data, and the lane-side values
+                              in ``REPLAY_STATUS``, ``RX_DROPS``, ``UTIL_TX`` and
+                              ``UTIL_RX``, which only ``link_rst_n`` resets. The core stays
+                              halted, and both memories keep their contents.
 ============================  ===============================================================
 
 The partner's reset shows as electrical idle on all active RX lanes, after which the block

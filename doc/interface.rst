@@ -29,7 +29,8 @@ port                       dir    width  clock       function
 ``fl_ack_nak``             in     1      rx_lclk     1: NAK
 ``fl_ack_seq``             in     10     rx_lclk     cumulative sequence number
 ``pipe_tx_data``           out    512    tx_lclk     lane l in bits 64l+63:64l
-``pipe_tx_data_valid``     out    8      tx_lclk     per lane; low in the Gen5 frame stall
+``pipe_tx_data_valid``     out    8      tx_lclk     per lane; low in the Gen5 frame stall, and at Gen6
+                                                     for one cycle after a switch from Gen5
 ``pipe_tx_start_block``    out    8      tx_lclk     per lane, Gen5 first cycle of a block
 ``pipe_tx_sync_header``    out    16     tx_lclk     lane l in bits 2l+1:2l, Gen5
 ``pipe_tx_elec_idle``      out    8      tx_lclk     per lane electrical idle
@@ -83,6 +84,9 @@ leave in order, and ``fl_rx_valid`` can be low between the beats of a flit. A fl
 delivered with all four beats or not at all, so every fourth beat since the lane reset
 ends a flit. A beat reaches ``fl_rx_data`` 5 lane cycles after the edge that captures its
 last lane word at the ``pipe_rx_`` pins at x8, and 6 at x4, x2 and x1, at either rate.
+After an alignment in which a lane missed the window, or a width decrease that shed the
+latest lane of the alignment, it can be up to DESKEW_DEPTH - 1 cycles longer until the next
+alignment (*Twinberry-L0P specification*, section 'RX pipeline').
 
 The egress buffer holds one flit, in a ring of three beats and the ``fl_rx_data``
 register. A flit is kept when, at the edge that completes its first beat, the ring is
@@ -122,7 +126,8 @@ ACKs and NAKs meet:
   order.
 - While ``LINK_CTRL.ack_freeze`` is set, ACKs and NAKs are merged into the latest sequence
   number and a sticky NAK, delivered as one when the freeze ends.
-- A sequence number outside the held window is ignored and counted.
+- A sequence number outside the held window is ignored and counted. A NAK of this kind
+  captured while a decided replay waits to start delays that replay by one lane cycle.
 
 Registers
 ---------
@@ -150,11 +155,12 @@ offset       name                access  fields
 ===========  ==================  ======  ===========================================================
 0x2000       ID                  RO      0x4C305031
 0x2004       SEQ_CTRL            RW      bit 0 run: 1 starts the core at address 0, 0 halts it;
-                                         APB only (core writes ignored); bit 8 fault (RO,
-                                         sticky, cleared when run goes from 0 to 1)
+                                         writing 1 while the core runs changes nothing; APB
+                                         only (core writes ignored); bit 8 fault (RO, sticky,
+                                         cleared when run goes from 0 to 1)
 0x2008       IRQ_STATUS          W1C     bit 0 link_reset, 1 os_rx, 2 policy_up, 3 policy_down,
                                          4 partner_reset, 5 align_fail, 6 rx_drop, 7 fw_event,
-                                         8 width_done, 9 link_up_change
+                                         8 width_done, 9 link_up_change; resets to 0
 0x200C       IRQ_ENABLE          RW      same bits; ``apb_irq`` is the OR of the enabled bits
 0x2010       LINK_CTRL           RW      bit 0 tx_stop, 1 ack_freeze, 2 rate, 3 clk_sel,
                                          4 policy_enable; reset to 0 by ``link_rst_n`` only;
@@ -165,14 +171,16 @@ offset       name                access  fields
                                          6 tx_training, 7 tx_idle, 8 link_up, 9 tx_mux_g5,
                                          10 rx_mux_g5, 11 phy_status_seen, 12 ack_frozen,
                                          13 tx_mux_g6, 14 rx_mux_g6, 23:16 lane_fail,
-                                         31:24 lane_awake
-0x201C       WIDTH_CMD           RW      bits 1:0 new width; a write starts a TX switch; dropped
-                                         while IRQ_STATUS.link_reset is set
+                                         31:24 lane_awake (the TX lanes in P0)
+0x201C       WIDTH_CMD           RW      bits 1:0 new width, reset 3 (x8); a write starts a TX
+                                         switch; dropped while IRQ_STATUS.link_reset is set
 0x2020       OS_TX               RW      bits 7:0 type, 15:8 arg; a write sends one set at the
-                                         next flit boundary; bit 31 RO pending; dropped while
-                                         IRQ_STATUS.link_reset is set
+                                         next flit boundary, and a write while a set is
+                                         pending replaces that set; bit 31 RO pending; dropped
+                                         while IRQ_STATUS.link_reset is set
 0x2024       OS_RX               RO      bits 7:0 type, 15:8 arg, bit 31 valid; a read pops the
-                                         four-entry mailbox
+                                         four-entry mailbox; a set that arrives while four are
+                                         held is dropped, and a lane reset empties the mailbox
 0x2028       POLICY_CFG          RW      bits 3:0 gamma1 shift, 7:4 gamma2 numerator (eighths),
                                          15:8 Q_LT, 23:16 Q_HT; reset 0x00080462
 0x202C       POLICY_RUNWAY       RW      bits 15:0 lane cycles, 0 off; reset 256
@@ -190,11 +198,23 @@ offset       name                access  fields
 
 The lane-side values of RO registers are sampled through synchronizers, so a read shows a
 value that was true within a few apb_clk cycles. IRQ_ENABLE and SEQ_CTRL reset to 0.
-``LINK_CTRL``, the ``WIDTH_CMD`` and ``OS_TX`` data are reset only by ``link_rst_n``; the
-other registers by ``apb_rst_n``. ``IRQ_STATUS.link_reset`` is held at 1 while the lane
+``LINK_CTRL``, the ``WIDTH_CMD`` and ``OS_TX`` data and the lane-side values shown in
+``REPLAY_STATUS``, ``RX_DROPS``, ``UTIL_TX`` and ``UTIL_RX`` are reset only by
+``link_rst_n``, and ``apb_rst_n`` leaves them as they are. The other registers are reset by
+``apb_rst_n``. ``IRQ_STATUS.link_reset`` is held at 1 while the lane
 reset lasts. An event in the same cycle as a W1C clear keeps its bit set. ``OS_RX`` reads
 as empty in the cycle after a pop; when the core and the APB read it in the same cycle,
 the core gets the entry.
+
+``IRQ_STATUS.policy_up`` and ``policy_down`` are set when the request rises,
+``width_done`` when the TX has sent a MARK pair and when the RX switches on the partner's
+markers, and ``link_up_change`` on every change of ``LINK_STATUS.link_up``. The replay count
+in ``REPLAY_STATUS`` counts each replay decided: an in-window NAK with held flits after its
+number, or the replay timer firing. A NAK of the newest held flit frees it, replays nothing
+and is not counted. A write of ``WIDTH_CMD`` with the width in force does nothing, and a
+write of any other width switches to it in one step, so the firmware moves one step at a
+time. Write it only while no switch is under way, because a write during a switch is
+ignored.
 
 ``LINK_STATUS.tx_mux_g5``, ``rx_mux_g5``, ``tx_mux_g6`` and ``rx_mux_g6`` are the enables
 of the two lane-clock muxes. During a switch both enables of a mux are clear for a few
@@ -202,12 +222,13 @@ cycles. ``LINK_STATUS.lane_fail`` keeps the mark of a failed lane while the lane
 until a retrain, a partner reset or the lane reset (*Twinberry-L0P specification*, section
 'Training and alignment').
 
-An APB access takes one wait state for a register and two for a memory, plus one for each
-cycle in which the core holds the data memory. ``apb_paddr[1:0]`` is ignored. The core
+An APB access takes one wait state for a register or a memory write and two for a memory
+read, plus one for each cycle in which the core holds the data memory. ``apb_paddr[1:0]`` is ignored. The core
 faults (``SEQ_CTRL.fault`` set and ``run`` cleared) on an illegal instruction, ECALL,
 EBREAK, a CSR instruction, a misaligned jump or access, an unmapped access, a byte or
-halfword store to a register, or a fetch at 0x800 or above; FENCE does nothing. The core
-cannot read the instruction memory. Both memories keep their contents through either reset.
+halfword store to a register, or a fetch at 0x800 or above; FENCE does nothing. A load
+from the instruction memory faults as an unmapped access, and byte and halfword loads from
+a register return those bytes of the word. Both memories keep their contents through either reset.
 
 Firmware commands
 -----------------

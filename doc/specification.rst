@@ -125,7 +125,8 @@ needs the buffer drained.
 
 The replay timer counts while flits are held, no replay runs, the TX neither trains nor
 idles electrically, the ACK transfer is not frozen and ``REPLAY_TIMEOUT`` is not 0. Every
-captured ACK or NAK, in the window or not, restarts it.
+captured ACK or NAK, in the window or not, restarts it. While it may not count, it stays
+at 0.
 
 ``LINK_CTRL.tx_stop`` holds back fresh flits only. Replays and ordered sets go on, and
 ``tx_idle`` waits for them.
@@ -169,7 +170,9 @@ Gen5   max(6, 1 + 32/W) + s            7      10     18     34
 =====  ==============================  =====  =====  =====  =====
 
 Here ``a`` is 1 when the flit on the lanes began with a DF set, ``b`` is 1 when the
-replayed flit needs one, and ``s`` is 1 when the Gen5 stall falls in the window. A MARK
+replayed flit needs one, and ``s`` is 1 when the Gen5 stall falls in the window. The bounds
+hold when no NAK outside the held window is captured while a decided replay waits to
+start. Each such NAK delays the replay by one lane cycle (7 at Gen6 x8 with no DF set). A MARK
 pair whose copy 0 has not gone out waits while a decided replay has not started its first
 flit. That flit goes out at the old width, the switch happens at the boundary after it,
 and the rest of the replay follows at the new width. Copy 1 always follows copy 0 at once,
@@ -198,7 +201,12 @@ x4, x2, x1         6       egress ring, then ``fl_rx_data``
 =================  ======  ==================================================
 
 The figures are the same at Gen5, where a frame stall that falls inside a beat delays the
-rest of it by one cycle. The egress rules, and what the flit layer receives of a flit that
+rest of it by one cycle. When a lane misses the alignment window, the window runs to its
+end before the RX aligns, so until the next alignment the latency grows by the cycles from
+the latest lane's ALIGN to the end of the window, at most DESKEW_DEPTH - 1 (7 at x8 with
+DESKEW_DEPTH 3 and every lane on time). After a width decrease the RX keeps its alignment,
+so the latency can keep the extra skew of a shed lane that was the latest of that
+alignment, up to DESKEW_DEPTH - 1 cycles, until the next alignment. The egress rules, and what the flit layer receives of a flit that
 a realignment cuts short, are given in *Twinberry-L0P interface*, section 'Flit layer RX'.
 
 Lane protocol
@@ -298,7 +306,9 @@ could leave the other waiting for an ALIGN that never comes.
 The TX trains after the electrical-idle period that follows the lane reset, after a rate
 change, after the markers of a width increase, on a realign or retrain command, after a
 partner reset is detected, and when it receives an ALIGN with bit 0 clear while it is not
-training (the partner asks for realignment).
+training (the partner asks for realignment). An event that starts a training while the TX
+trains starts it again from an ALIGN. MARK blocks sent during training are not counted
+among its 16 blocks.
 
 The RX aligns on ALIGN sets. Each lane looks for ALIGN in its raw stream, ahead of its
 deskew FIFO. An alignment window opens in the lane cycle in which the first lane that may
@@ -395,7 +405,9 @@ After RREQ and RACK, the firmware at each end:
 7. clears ``ack_freeze`` and ``tx_stop``.
 
 While the transfer is frozen, ACKs are merged on rx_lclk into the latest sequence number
-and a sticky NAK, and the merged result is passed to the TX when the freeze ends.
+and a sticky NAK, and the merged result is passed to the TX when the freeze ends. A NAK
+captured between steps 2 and 3 can start a replay that step 4 cuts, and the flits it cuts
+are sent again after step 7.
 
 The PHY must answer the change of ``pipe_rate`` with a ``pipe_phy_status`` pulse at least
 one pclk_g6 cycle wide, in the window that *Twinberry-L0P clocking*, section 'Port
@@ -455,7 +467,8 @@ reset, which clears it.
 The exact arithmetic, which the reference model follows bit for bit, is:
 
 - ``tx_busy`` is registered once; ``B`` and ``G`` are 16 bits in sixteenths of a lane
-  cycle, ``n`` is the current run length, all saturating at 65535.
+  cycle, ``n`` is the current run length, all saturating at 65535. A run of k flits
+  accepted back to back is a busy period of 32k/W + 1 lane cycles.
 - When the sampled level changes, a busy period updates ``B = min(65535, B - (B >> 4) + n)``
   and runs the down test; a gap of ``n > 0`` updates ``G`` the same way. The level then
   changes and ``n = 1``.
