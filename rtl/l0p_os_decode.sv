@@ -5,6 +5,7 @@ module l0p_os_decode (
   input  logic         rst_n,
   input  logic [7:0]   header,
   input  logic [127:0] pattern,
+  input  logic [7:0]   failed,
 
   // one bit for each width code
   output logic [3:0]   is_os,
@@ -14,8 +15,10 @@ module l0p_os_decode (
 );
 
   logic [15:0] lane_pattern [8];
-  logic [3:0]  first;
-  logic [7:0]  agree [4];
+  logic [7:0]  voting;
+  logic [7:0]  present;
+  logic [7:0]  first;
+  logic [7:0]  agree;
   logic [3:0]  is_os_next;
   logic [3:0]  known_next;
   logic [15:0] content;
@@ -37,49 +40,35 @@ module l0p_os_decode (
     end
   end
 
-  // A majority needs 1 of x1, 2 of x2, 3 of x4 and 5 of x8.
-  assign is_os_next[0] = header[0];
-  assign is_os_next[1] = header[0] && header[1];
-  assign is_os_next[2] = count_lanes(header, 4) >= 4'd3;
-  assign is_os_next[3] = count_lanes(header, 8) >= 4'd5;
+  // A failed lane is outside the lockstep read and holds a stale word, so it
+  // neither votes nor counts towards the lanes that a majority is taken of.
+  assign voting = ~failed;
+  assign present = header & voting;
 
-  // Only lanes 0 to 3 can be the lowest header lane of a majority.
-  assign first[0] = header[0];
-  assign first[1] = !header[0] && header[1];
-  assign first[2] = !header[0] && !header[1] && header[2];
-  assign first[3] = !header[0] && !header[1] && !header[2] && header[3];
+  // take the content of the lowest header lane
+  assign first = present & (~present + 8'd1);
 
-  // compare each candidate with the lanes above it
   always_comb begin
-    for (int candidate = 0; candidate < 4; candidate++) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        if (lane == candidate) begin
-          agree[candidate][lane] = 1'b1;
-        end else if (lane > candidate) begin
-          agree[candidate][lane] = header[lane] && lane_pattern[lane] == lane_pattern[candidate];
-        end else begin
-          agree[candidate][lane] = 1'b0;
-        end
-      end
+    content = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      content = content | (first[lane] ? lane_pattern[lane] : 16'h0000);
     end
   end
 
-  // count agreeing lanes for each width
-  assign known_next[0] = first[0];
-  assign known_next[1] = first[0] && agree[0][1];
-  assign known_next[2] = (first[0] && count_lanes(agree[0], 4) >= 4'd3)
-                      || (first[1] && count_lanes(agree[1], 4) >= 4'd3);
-  assign known_next[3] = (first[0] && count_lanes(agree[0], 8) >= 4'd5)
-                      || (first[1] && count_lanes(agree[1], 8) >= 4'd5)
-                      || (first[2] && count_lanes(agree[2], 8) >= 4'd5)
-                      || (first[3] && count_lanes(agree[3], 8) >= 4'd5);
-
-  // take the content of the lowest header lane
+  // compare every header lane with it
   always_comb begin
-    content = '0;
-    for (int candidate = 0; candidate < 4; candidate++) begin
-      content = content | (first[candidate] ? lane_pattern[candidate] : 16'h0000);
+    for (int lane = 0; lane < 8; lane++) begin
+      agree[lane] = present[lane] && lane_pattern[lane] == content;
     end
+  end
+
+  // take the majority of the voting lanes of each width
+  for (genvar code = 0; code < 4; code++) begin : g_width
+    logic [4:0] voters;
+
+    assign voters = {1'b0, count_lanes(voting, 1 << code)};
+    assign is_os_next[code] = {count_lanes(present, 1 << code), 1'b0} > voters;
+    assign known_next[code] = {count_lanes(agree, 1 << code), 1'b0} > voters;
   end
 
   always_ff @(posedge clk) begin

@@ -155,6 +155,7 @@ module l0p_rx_path #(
     .rst_n      (rst_n),
     .header     (header),
     .pattern    (pattern),
+    .failed     (rx_lane_fail),
     .is_os      (is_os),
     .known      (known),
     .os_type    (os_type),
