@@ -15,6 +15,7 @@ module l0p_rx_align #(
   input  logic [7:0] not_empty,
   input  logic [7:0] at_align,
   input  logic [7:0] retired,
+  input  logic [7:0] shed,
   output logic [7:0] arm,
   output logic       disarm,
   output logic [7:0] read,
@@ -132,9 +133,11 @@ module l0p_rx_align #(
 
   // Read the running lanes together, and stop when one of them has its
   // ALIGN word at the head, so the word waits there for the window to close.
-  // A lane that has passed its MARK to a narrower width no longer holds the others.
+  // A lane that the markers shed no longer holds the others, and an empty lane
+  // that has just read its own MARK copy 1 does not hold them until the
+  // framing has decided that block.
   assign lockstep = running & active;
-  assign lockstep_ready = (~lockstep | retired | (not_empty & ~at_align)) == 8'hFF;
+  assign lockstep_ready = (~lockstep | shed | (retired & ~not_empty) | (not_empty & ~at_align)) == 8'hFF;
   assign advance = aligned && !closing && lockstep_ready;
   assign read = advance ? lockstep & not_empty : 8'h00;
 

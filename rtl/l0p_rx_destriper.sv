@@ -26,6 +26,7 @@ module l0p_rx_destriper (
   output logic         width_up,
   output logic         width_done,
   output logic         training_seen,
+  output logic [7:0]   shed,
 
   // beat assembly, in the cycle of the word
   output logic [511:0] assembled,
@@ -94,6 +95,8 @@ module l0p_rx_destriper (
   logic         sub_last;
   logic [2:0]   sub_next;
   logic         negotiation;
+  logic         leave;
+  logic [1:0]   leave_width;
 
   // delay the lane words to meet their decode
   always_ff @(posedge clk) begin
@@ -144,6 +147,14 @@ module l0p_rx_destriper (
   assign promote = framed_word && block_start && !restart && switch_pending;
   assign switch_now = block_end && !restart && (switch_at_end || promote || mark_copy1);
   assign new_width = mark_copy1 ? os_arg[1:0] : switch_width;
+
+  // Release the lanes that a MARK sheds from the lockstep read once the last
+  // word of copy 1 has been read, two cycles ahead of the framing. At Gen6
+  // that is when the framing decides copy 0, at Gen5 when it reaches the
+  // first cycle of copy 1, because the read may stall between the blocks.
+  assign leave = mark_copy1 || promote || switch_at_end || (mark && !rate);
+  assign leave_width = mark ? os_arg[1:0] : switch_width;
+  assign shed = leave ? ~(8'hFF >> (4'd8 - (4'd1 << leave_width))) : 8'h00;
 
   always_comb begin
     width_next = width;

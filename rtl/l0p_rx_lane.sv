@@ -127,10 +127,8 @@ module l0p_rx_lane #(
                  | (in_data[39:32] & in_data[55:48]);
 
   // Flag MARK copy 1 to a width that leaves this lane out. The partner stops
-  // sending on the lane after it, and the lane must not hold up the others
-  // while the switch is still on its way to the framing. A lane retired on
-  // copy 0 stopped holding the lockstep, so a Gen5 stall that a lane skew put
-  // between the copies let it fall a word behind and misframe copy 1.
+  // sending on the lane after it, and at Gen6 the framing decides copy 1 one
+  // cycle after the lane runs empty.
   assign in_width = (in_data[25:24] & in_data[41:40])
                   | (in_data[25:24] & in_data[57:56])
                   | (in_data[41:40] & in_data[57:56]);
@@ -231,14 +229,12 @@ module l0p_rx_lane #(
 
   assign at_align = armed && head_slot == align_slot && not_empty;
 
-  // retire the lane once its MARK word is read
+  // note whether the last word read was the lane's own MARK copy 1
   always_ff @(posedge gclk) begin
     if (!rst_n || disarm) begin
       retired <= 1'b0;
-    end else if ((read || realign) && read_data[65]) begin
-      retired <= 1'b1;
-    end else if (realign) begin
-      retired <= 1'b0;
+    end else if (read || realign) begin
+      retired <= read_data[65];
     end
   end
 

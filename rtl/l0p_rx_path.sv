@@ -47,6 +47,7 @@ module l0p_rx_path #(
   logic [3:0]   lane_count;
   logic         width_up;
   logic         training_seen;
+  logic [7:0]   shed;
 
   logic [7:0]   align_hit;
   logic [7:0]   not_empty;
@@ -138,6 +139,7 @@ module l0p_rx_path #(
     .not_empty     (not_empty),
     .at_align      (at_align),
     .retired       (retired),
+    .shed          (shed),
     .arm           (arm),
     .disarm        (disarm),
     .read          (read),
@@ -183,6 +185,7 @@ module l0p_rx_path #(
     .width_up       (width_up),
     .width_done     (rx_width_done),
     .training_seen  (training_seen),
+    .shed           (shed),
     .assembled      (assembled),
     .group_enable   (group_enable),
     .flit_word      (flit_word),
