@@ -166,8 +166,8 @@ if {!$shift} {
     set_false_path -hold -from $idle_lane_clocks -to $rate_clock
   }
 
-  # pipe_phy_status is caught on pclk_g6 at either rate, by a register on the lane tree. In
-  # shift that register is on scan_clk, which has no hold relation with pclk_g6.
+  # pipe_phy_status is caught on pclk_g6 at either rate, by a register on the lane tree. The
+  # register stays on pclk_g6 in shift as well and is on no scan chain.
   port_budget input pclk_g6 pin 30 45 [get_ports pipe_phy_status]
 
   # APB
