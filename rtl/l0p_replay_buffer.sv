@@ -213,7 +213,8 @@ module l0p_replay_buffer (
     end
   end
 
-  assign timer_due = counting && !ack_valid && !timer_fire && timer == replay_timeout - 16'd1;
+  // A timeout lowered below the count already reached fires at once.
+  assign timer_due = counting && !ack_valid && !timer_fire && timer >= replay_timeout - 16'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
