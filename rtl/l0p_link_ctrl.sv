@@ -530,10 +530,11 @@ module l0p_link_ctrl (
     end
   end
 
-  // received negotiation sets, queued while the bus is busy
+  // Queue received negotiation sets while the bus is busy. The bus holds a
+  // set for several apb_clk cycles, so the queue is as deep as the mailbox.
   l0p_ctl_fifo #(
     .WIDTH (16),
-    .DEPTH (2)
+    .DEPTH (4)
   ) u_os_queue (
     .clk       (rx_clk),
     .rst_n     (rx_rst_n),
