@@ -4,6 +4,7 @@ module l0p_apb_regs (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        link_rst_n,
+  input  logic        lane_rst_n,
 
   // APB
   input  logic [15:0] apb_paddr,
@@ -264,7 +265,7 @@ module l0p_apb_regs (
   assign core_status_write = core_hit[REG_FW_STATUS];
   assign irq_clear         = write_hit[REG_IRQ_STATUS] ? write_value[REG_IRQ_STATUS][9:0] : 10'd0;
   assign irq_set           = {ev_link_up_change, ev_width_done, core_status_write, ev_rx_drop, ev_align_fail,
-                              ev_partner_reset, ev_policy_down, ev_policy_up, ev_os_rx, !link_rst_n};
+                              ev_partner_reset, ev_policy_down, ev_policy_up, ev_os_rx, !lane_rst_n};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -4,6 +4,7 @@ module l0p_sequencer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        link_rst_n,
+  input  logic        lane_rst_n,
 
   // APB
   input  logic [15:0] apb_paddr,
@@ -123,6 +124,7 @@ module l0p_sequencer (
     .clk                (clk),
     .rst_n              (rst_n),
     .link_rst_n         (link_rst_n),
+    .lane_rst_n         (lane_rst_n),
     .apb_paddr          (apb_paddr),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),

@@ -76,6 +76,7 @@ module twinberry_l0p #(
   logic rx_rst_n;
   logic seq_rst_n;
   logic link_rst_apb_n;
+  logic lane_rst_apb_n;
   logic g6_rst_n;
 
   logic reg_tx_stop;
@@ -226,6 +227,16 @@ module twinberry_l0p #(
     .rst_n       (link_rst_apb_n)
   );
 
+  // Hold IRQ_STATUS.link_reset until the lane reset has ended, 18 or 19 lane
+  // cycles after link_rst_n rises and well after its apb_clk synchronizer.
+  // The TX reset alone is read, since both lane resets count on pclk_g6.
+  l0p_sync_bit u_lane_reset_sync (
+    .clk   (apb_root_clk),
+    .rst_n (link_rst_apb_n),
+    .d     (tx_rst_n),
+    .q     (lane_rst_apb_n)
+  );
+
   l0p_reset_sync #(.STRETCH(0)) u_g6_reset_sync (
     .clk         (pclk_g6),
     .rst_n_async (link_rst_n),
@@ -238,6 +249,7 @@ module twinberry_l0p #(
     .clk                (apb_root_clk),
     .rst_n              (seq_rst_n),
     .link_rst_n         (link_rst_apb_n),
+    .lane_rst_n         (lane_rst_apb_n),
     .apb_paddr          (apb_paddr),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),

@@ -65,9 +65,9 @@ from = ["u_link_ctrl.u_os_bus.src_request", "u_link_ctrl.u_os_bus.dst_acknowledg
         "u_sequencer.u_apb_regs.link_ctrl", "u_link_ctrl.os_served", "u_link_ctrl.u_phy_status_catch.seen",
         "u_tx_clock_mux.request_g5", "u_tx_clock_mux.grant_g5", "u_tx_clock_mux.on_g5",
         "u_rx_clock_mux.request_g5", "u_rx_clock_mux.grant_g5", "u_rx_clock_mux.on_g5",
-        "u_tx_clock_mux.on_g6", "u_rx_clock_mux.on_g6"]
+        "u_tx_clock_mux.on_g6", "u_rx_clock_mux.on_g6", "u_tx_reset_sync.g_stretch.released"]
 gated_by = ["u_tx_reset_sync.g_stretch.released", "u_rx_reset_sync.g_stretch.released"]
-reason = "single bits, each through a two-flop synchronizer (l0p_sync_bit) in the receiving domain: the request and acknowledge of the handshake buses, the firmware's command and configuration toggles, the LINK_CTRL bits, the ordered-set served and PHY-status flags, the clock muxes' enable handshakes and their pclk_g6 enables read back in LINK_STATUS (Twinberry-L0P specification, Unit interfaces and Clocks); the lane side's synchronizers are cleared by their domain's synchronized link reset, which leaves reset through the stretch register of l0p_reset_sync"
+reason = "single bits, each through a two-flop synchronizer (l0p_sync_bit) in the receiving domain: the request and acknowledge of the handshake buses, the firmware's command and configuration toggles, the LINK_CTRL bits, the ordered-set served and PHY-status flags, the clock muxes' enable handshakes and their pclk_g6 enables read back in LINK_STATUS, the end of the TX lane reset that holds IRQ_STATUS.link_reset (Twinberry-L0P specification, Unit interfaces and Clocks); the lane side's synchronizers are cleared by their domain's synchronized link reset, which leaves reset through the stretch register of l0p_reset_sync"
 
 [[crossing]]
 scheme = "qualified"
