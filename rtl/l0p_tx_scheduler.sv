@@ -222,12 +222,15 @@ module l0p_tx_scheduler (
   // A replay starts only while fl_tx_ready is low, so it never meets a fresh
   // start, and is decided without fl_tx_valid to keep the pin off the macros.
   assign block_done = !slot_escape && !pause && (slot_remain == 6'd0 || rate_change);
-  assign replay_start = block_done && replay_active && !ready_local && !nak_now && !stall_new && !ei_active
+  assign replay_start = block_done && replay_active && !ready_local && !nak_now && !stall_new && !ei
                      && !mark_first && !training && !os_first;
 
   // A negotiation OS waits while a replay is being decided or has not yet
   // started its first flit, and then goes ahead of the next replayed flit.
-  assign os_first = os_pending && !replay_waiting && !nak_now && !timer_fire;
+  // Like a replayed flit, it also waits through the block that ends the
+  // electrical idle, because the partner's RX aligns only in the training
+  // that follows.
+  assign os_first = os_pending && !ei && !replay_waiting && !nak_now && !timer_fire;
 
   // MARK copy 0 waits in the same way, so that a due pair cannot delay the
   // first replayed flit beyond the NAK bound. The switch then happens at the
