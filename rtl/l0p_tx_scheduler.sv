@@ -209,10 +209,11 @@ module l0p_tx_scheduler (
   assign escape_now = slot_check && !slot_gen5 && escape[slot_width];
   assign df_now = slot_escape || escape_now;
 
-  // Gen5 frame position, restarted when the rate changes between flits
+  // Gen5 frame position, from 0 at the first Gen5 slot. A Gen6 flit still on
+  // the lanes when the rate changes holds it at 0 until the flit ends.
   assign rate_change = ctl_rate != slot_gen5 && slot_kind != KIND_FLIT;
   assign position_step = slot_position == FRAME_STALL ? 7'd0 : slot_position + 7'd1;
-  assign position_next = (!ctl_rate || rate_change) ? 7'd0 : position_step;
+  assign position_next = (!ctl_rate || !slot_gen5) ? 7'd0 : position_step;
   assign stall_new = ctl_rate && slot_gen5 && slot_before_stall;
 
   // Fresh flits never meet the stall, but a replayed flit may, and waits
