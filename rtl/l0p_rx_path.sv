@@ -35,7 +35,8 @@ module l0p_rx_path #(
   output logic         rx_drop,
   output logic         rx_busy,
   output logic [7:0]   rx_elec_idle,
-  output logic         rx_width_done
+  output logic         rx_width_done,
+  output logic         rx_width_up
 );
 
   logic         rate;
@@ -90,6 +91,7 @@ module l0p_rx_path #(
   end
 
   assign unalign = request_unalign || width_up;
+  assign rx_width_up = width_up;
 
   // lane fronts
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane

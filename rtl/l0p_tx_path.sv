@@ -51,7 +51,9 @@ module l0p_tx_path (
   // receive side, rx_lclk
   input  logic         rx_aligned,
   input  logic         rx_align_ok_seen,
-  input  logic         rx_align_req_seen
+  input  logic         rx_align_req_seen,
+  input  logic         rx_width_up,
+  input  logic [1:0]   rx_width
 );
 
   logic         ack_valid;
@@ -208,7 +210,9 @@ module l0p_tx_path (
     .tx_width_done     (tx_width_done),
     .rx_aligned        (rx_aligned),
     .rx_align_ok_seen  (rx_align_ok_seen),
-    .rx_align_req_seen (rx_align_req_seen)
+    .rx_align_req_seen (rx_align_req_seen),
+    .rx_width_up       (rx_width_up),
+    .rx_width          (rx_width)
   );
 
   // beat register and lanes

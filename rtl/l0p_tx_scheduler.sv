@@ -73,7 +73,9 @@ module l0p_tx_scheduler (
   // receive side, rx_lclk
   input  logic        rx_aligned,
   input  logic        rx_align_ok_seen,
-  input  logic        rx_align_req_seen
+  input  logic        rx_align_req_seen,
+  input  logic        rx_width_up,
+  input  logic [1:0]  rx_width
 );
 
   localparam logic [1:0] KIND_EI    = 2'd0;
@@ -555,9 +557,14 @@ module l0p_tx_scheduler (
     end
   end
 
-  // training
+  // The partner's markers of a width increase start a training once the TX
+  // is at that width, so that an end whose training ended on the ALIGN sets
+  // of an earlier training cannot leave the other waiting. Before that, the
+  // TX's own markers follow and start it, and a training begun here first
+  // would end on the partner's and leave it waiting for ours.
   assign start_training = ei_end || ctl_train_req || ctl_force_x8
                        || (pick_mark && switch_state == SWITCH_MARK1 && wake != 8'd0)
+                       || (rx_width_up && rx_width <= width)
                        || (rx_align_req_seen && !training && !ei);
 
   always_ff @(posedge clk) begin

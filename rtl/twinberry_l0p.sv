@@ -161,6 +161,7 @@ module twinberry_l0p #(
   logic rx_busy;
   logic [7:0] rx_elec_idle;
   logic rx_width_done;
+  logic rx_width_up;
 
   // lane clock muxes
   l0p_clock_mux u_tx_clock_mux (
@@ -429,7 +430,9 @@ module twinberry_l0p #(
     .tx_ack_frozen       (tx_ack_frozen),
     .rx_aligned          (rx_aligned),
     .rx_align_ok_seen    (rx_align_ok_seen),
-    .rx_align_req_seen   (rx_align_req_seen)
+    .rx_align_req_seen   (rx_align_req_seen),
+    .rx_width_up         (rx_width_up),
+    .rx_width            (rx_width)
   );
 
   // receive path
@@ -460,7 +463,8 @@ module twinberry_l0p #(
     .rx_drop             (rx_drop),
     .rx_busy             (rx_busy),
     .rx_elec_idle        (rx_elec_idle),
-    .rx_width_done       (rx_width_done)
+    .rx_width_done       (rx_width_done),
+    .rx_width_up         (rx_width_up)
   );
 
   // scan chains are stitched after placement
