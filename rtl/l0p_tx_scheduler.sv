@@ -73,7 +73,9 @@ module l0p_tx_scheduler (
   // receive side, rx_lclk
   input  logic        rx_aligned,
   input  logic        rx_align_ok_seen,
-  input  logic        rx_align_req_seen
+  input  logic        rx_align_req_seen,
+  input  logic        rx_width_up,
+  input  logic [1:0]  rx_width
 );
 
   localparam logic [1:0] KIND_EI    = 2'd0;
@@ -209,10 +211,11 @@ module l0p_tx_scheduler (
   assign escape_now = slot_check && !slot_gen5 && escape[slot_width];
   assign df_now = slot_escape || escape_now;
 
-  // Gen5 frame position, restarted when the rate changes between flits
+  // Gen5 frame position, from 0 at the first Gen5 slot. A Gen6 flit still on
+  // the lanes when the rate changes holds it at 0 until the flit ends.
   assign rate_change = ctl_rate != slot_gen5 && slot_kind != KIND_FLIT;
   assign position_step = slot_position == FRAME_STALL ? 7'd0 : slot_position + 7'd1;
-  assign position_next = (!ctl_rate || rate_change) ? 7'd0 : position_step;
+  assign position_next = (!ctl_rate || !slot_gen5) ? 7'd0 : position_step;
   assign stall_new = ctl_rate && slot_gen5 && slot_before_stall;
 
   // Fresh flits never meet the stall, but a replayed flit may, and waits
@@ -222,12 +225,15 @@ module l0p_tx_scheduler (
   // A replay starts only while fl_tx_ready is low, so it never meets a fresh
   // start, and is decided without fl_tx_valid to keep the pin off the macros.
   assign block_done = !slot_escape && !pause && (slot_remain == 6'd0 || rate_change);
-  assign replay_start = block_done && replay_active && !ready_local && !nak_now && !stall_new && !ei_active
+  assign replay_start = block_done && replay_active && !ready_local && !nak_now && !stall_new && !ei
                      && !mark_first && !training && !os_first;
 
   // A negotiation OS waits while a replay is being decided or has not yet
   // started its first flit, and then goes ahead of the next replayed flit.
-  assign os_first = os_pending && !replay_waiting && !nak_now && !timer_fire;
+  // Like a replayed flit, it also waits through the block that ends the
+  // electrical idle, because the partner's RX aligns only in the training
+  // that follows.
+  assign os_first = os_pending && !ei && !replay_waiting && !nak_now && !timer_fire;
 
   // MARK copy 0 waits in the same way, so that a due pair cannot delay the
   // first replayed flit beyond the NAK bound. The switch then happens at the
@@ -551,9 +557,14 @@ module l0p_tx_scheduler (
     end
   end
 
-  // training
+  // The partner's markers of a width increase start a training once the TX
+  // is at that width, so that an end whose training ended on the ALIGN sets
+  // of an earlier training cannot leave the other waiting. Before that, the
+  // TX's own markers follow and start it, and a training begun here first
+  // would end on the partner's and leave it waiting for ours.
   assign start_training = ei_end || ctl_train_req || ctl_force_x8
                        || (pick_mark && switch_state == SWITCH_MARK1 && wake != 8'd0)
+                       || (rx_width_up && rx_width <= width)
                        || (rx_align_req_seen && !training && !ei);
 
   always_ff @(posedge clk) begin
