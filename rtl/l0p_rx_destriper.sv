@@ -369,11 +369,13 @@ module l0p_rx_destriper (
     end
   end
 
-  // Note training while ALIGN sets arrive, until the next flit.
+  // Note training while ALIGN sets arrive, until the next flit or width switch.
+  // The lanes left after a switch can still be aligned against a shed lane, and
+  // a window opened then would move their heads past the partner's next markers.
   always_ff @(posedge clk) begin
     if (!rst_n || unalign || !aligned) begin
       training_seen <= 1'b0;
-    end else if (flit_start) begin
+    end else if (flit_start || switch_now) begin
       training_seen <= 1'b0;
     end else if (content && os_type == TYPE_ALIGN) begin
       training_seen <= 1'b1;
