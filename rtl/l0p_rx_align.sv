@@ -36,12 +36,15 @@ module l0p_rx_align #(
   logic                  closing;
   logic                  close_ok;
   logic [TIMER_BITS-1:0] timer;
+  logic [TIMER_BITS-1:0] settle;
+  logic                  strict;
   logic [7:0]            member;
   logic [7:0]            running;
   logic [7:0]            failed;
 
   logic       idle;
   logic       open_allowed;
+  logic       blind;
   logic [7:0] joined;
   logic       opening;
   logic [7:0] member_next;
@@ -93,8 +96,29 @@ module l0p_rx_align #(
   // A window stands with more than half of the active lanes, or with exactly
   // half when lane 0 is among them, so one early or stray lane cannot fail the rest.
   assign member_count = count_lanes(member_next & active);
-  assign window_stands = {member_count, 1'b0} > {1'b0, lane_count}
-                      || ({member_count, 1'b0} == {1'b0, lane_count} && member_next[0]);
+  assign window_stands = (all_in || !strict)
+                      && ({member_count, 1'b0} > {1'b0, lane_count}
+                       || ({member_count, 1'b0} == {1'b0, lane_count} && member_next[0]));
+
+  // A lane that finds ALIGN while no window can take it is not seen, so a window
+  // that opens in the DESKEW_DEPTH - 1 cycles after such a time stands only with
+  // every active lane, and otherwise waits for the next ALIGN. This covers a drop
+  // of the alignment, the close of a window and the framing's wait for its ALIGN.
+  assign blind = unalign || !open_allowed || (closing && close_ok);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || blind) begin
+      settle <= TIMER_BITS'(DESKEW_DEPTH - 1);
+    end else if (settle != '0) begin
+      settle <= settle - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (opening) begin
+      strict <= settle != '0;
+    end
+  end
 
   // run the window
   always_ff @(posedge clk) begin
