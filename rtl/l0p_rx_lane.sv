@@ -12,7 +12,7 @@ module l0p_rx_lane #(
   input  logic        rate,
   input  logic [1:0]  width,
   input  logic        active,
-  input  logic        aligned,
+  input  logic        follow,
 
   // PIPE lane
   input  logic [63:0] pipe_data,
@@ -154,12 +154,14 @@ module l0p_rx_lane #(
   // after a DF is a flit whatever it holds. Any other flit starts with a word
   // three or more bits from the OS header, because a closer one is sent behind
   // a DF, so an IDLE with two header bits in error starts no flit and hides no
-  // ALIGN behind it. The count is held clear while the RX is not aligned, since
-  // flits of the old width can still arrive after a retrain command.
+  // ALIGN behind it. The count is held clear from the lane reset, a rate change
+  // or a forced return to x8 until the RX aligns again, since flits of the old
+  // width can still arrive after a retrain command. A realign keeps it running,
+  // because the partner sends its flits as before until it trains.
   assign flit_words = 6'd32 >> width;
 
   always_ff @(posedge gclk) begin
-    if (!rst_n || rate_local || !aligned) begin
+    if (!rst_n || rate_local || !follow) begin
       flit_left <= '0;
     end else if (in_valid) begin
       if (flit_left != '0) begin

@@ -42,6 +42,7 @@ module l0p_rx_path #(
   logic         request_unalign;
   logic         request_x8;
   logic         unalign;
+  logic         follow;
 
   logic [7:0]   active;
   logic [3:0]   lane_count;
@@ -91,6 +92,15 @@ module l0p_rx_path #(
 
   assign unalign = request_unalign || width_up;
 
+  // follow flits from an alignment until a rate change or a forced x8
+  always_ff @(posedge clk) begin
+    if (!rst_n || ctl_force_x8 || rate != ctl_rate) begin
+      follow <= 1'b0;
+    end else if (rx_aligned && !request_unalign) begin
+      follow <= 1'b1;
+    end
+  end
+
   // lane fronts
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     l0p_rx_lane #(
@@ -103,7 +113,7 @@ module l0p_rx_path #(
       .rate             (rate),
       .width            (rx_width),
       .active           (active[lane]),
-      .aligned          (rx_aligned),
+      .follow           (follow),
       .pipe_data        (pipe_rx_data[64*lane +: 64]),
       .pipe_data_valid  (pipe_rx_data_valid[lane]),
       .pipe_start_block (pipe_rx_start_block[lane]),
