@@ -34,13 +34,14 @@ none. The outline at freeze is a core of 253.152 x 126.36 um inside a die of 257
 130.68 um. A later RTL change needs a reason from a report, a review or a failing test,
 and names it.
 
-Four changes have followed the freeze. The RX lane front retired a shed lane on MARK copy 0,
+Five changes have followed the freeze. The RX lane front retired a shed lane on MARK copy 0,
 after which the lane no longer held the others in lockstep. At Gen5 with that lane skewed
 by two lane cycles, its stall fell between the two copies, the lane fell a word behind,
 and the destriper framed copy 1 against a stale word as a flit, which reached ``fl_rx``
 corrupted. The bench run ``shed`` fails on the frozen RTL at its first x8 to x4 step, and
-so does one seed of the long Gen5 ``sweep``. The lane now retires on MARK copy 1. The
-firmware image and the outline are unchanged.
+so does one seed of the long Gen5 ``sweep``. A shed lane now leaves the lockstep on the
+block's decision of the markers, after copy 1 (section 'Width change'). The firmware image
+and the outline are unchanged.
 
 A second change followed a sampled gate-level run of the bench run ``df`` at x4, which
 reached ``fl_rx`` with a damaged flit, as did the same run on the RTL with the simulator's
@@ -66,8 +67,17 @@ three or more bits from the header, since the TX puts a DF ahead of any closer o
 form alone failed the bench run ``skew`` (seed 1): a retrain command set the RX to x8 while
 x4 flits still arrived, lanes 1 to 3 counted them in x8 flits, lost their phase on a flit
 word two bits off the header, and hid the first training ALIGN, so the window that stood
-marked them failed. A lane therefore follows flits only while the RX is aligned, which is
-when a flit word could open a window.
+marked them failed. A lane therefore follows flits only from an alignment on (section
+'Training and alignment').
+
+The fifth change mends thirteen faults that bench runs showed at the ports with legal
+input: the alignment window after a width decrease, after an alignment drop and on flit
+payload; the ordered-set majority with failed lanes; shed lanes leaving the lockstep on
+their own decode; training on the partner's markers of a width increase; the depth of the
+received-set queue; the link-reset flag during the lane reset; the block that ends the
+electrical idle; a lowered replay time-out; and the first Gen5 block after a rate switch.
+Each has a bench run that fails on the RTL before it (*Twinberry-L0P testbench*, 'Runs'),
+and *Twinberry-L0P RTL repairs* records the runs. The firmware image is unchanged.
 
 Units
 -----
@@ -135,8 +145,9 @@ At a block boundary the TX sends, in this order of priority: a fresh flit that
 ``fl_tx_ready`` admitted, the Gen5 stall, electrical idle, the MARK pair (copy 0 held back
 only while a decided replay has not started its first flit), the training
 blocks (ALIGN every 16th block, a pending negotiation OS in one of the others, otherwise
-IDLE), a pending negotiation OS (held back only while a decided replay has not started its
-first flit), a replayed flit, and IDLE.
+IDLE), a pending negotiation OS (held back while a decided replay has not started its
+first flit, and in the block that ends the electrical idle), a replayed flit (never in that
+block), and IDLE.
 
 TX pipeline
 -----------
@@ -183,7 +194,7 @@ RX pipeline
 -----------
 
 Each lane registers its ``pipe_rx_`` inputs, classifies the word (OS header, ALIGN, a MARK
-that sheds the lane) in a second register, writes it to its deskew FIFO and registers the
+copy 1 that sheds the lane) in a second register, writes it to its deskew FIFO and registers the
 FIFO head. The destriper registers the words of all lanes together with their OS decode,
 frames the block and assembles the beat, which goes to ``fl_rx_data`` at x8 and into the
 egress ring at the narrower widths. On the lane that found ALIGN last a word stays one
@@ -235,11 +246,11 @@ block carries the same word twice, with sync header ``2'b01``; data blocks carry
 
 A lane recognizes an OS header when bits 15:0 are within one bit of ``16'hC35A`` (Gen6),
 or when the block's sync header is ``2'b01`` (Gen5). Its type and argument are the bitwise
-majority of the three copies of ``P``. At a block boundary, the block is an OS when a
-majority of the active lanes recognize a header (x1: the lane; x2: both; x4: three; x8:
-five). Its content is that of the lowest-numbered lane that recognized a header, provided
-a majority of the active lanes decode the same type and argument; otherwise it is an OS of
-unknown content, which only keeps the framing.
+majority of the three copies of ``P``. At a block boundary, the block is an OS when more
+than half of the active lanes that are not failed recognize a header (with no failed lane,
+x1: the lane; x2: both; x4: three; x8: five). Its content is that of the lowest-numbered of
+those lanes that recognized a header, provided more than half of them decode the same type
+and argument; otherwise it is an OS of unknown content, which only keeps the framing.
 
 Data follows (Gen6)
 ~~~~~~~~~~~~~~~~~~~
@@ -304,8 +315,9 @@ ALIGN that it received. Counted from the start of training, the end that finishe
 could leave the other waiting for an ALIGN that never comes.
 
 The TX trains after the electrical-idle period that follows the lane reset, after a rate
-change, after the markers of a width increase, on a realign or retrain command, after a
-partner reset is detected, and when it receives an ALIGN with bit 0 clear while it is not
+change, after the markers of a width increase that it sends, after the partner's markers of
+a width increase once its own width is at least the new width, on a realign or retrain
+command, after a partner reset is detected, and when it receives an ALIGN with bit 0 clear while it is not
 training (the partner asks for realignment). An event that starts a training while the TX
 trains starts it again from an ALIGN. MARK blocks sent during training are not counted
 among its 16 blocks.
@@ -325,11 +337,12 @@ Which lanes may open a window depends on the state of the RX:
   reset, on a realign or retrain command, on a partner reset, when the rate changes and
   when the RX width increases.
 - While it is aligned, only an active lane that is not failed, and only after the RX has
-  decoded an ALIGN in its framed stream since the last flit. An aligned RX therefore aligns
+  decoded an ALIGN in its framed stream since the last flit and the last width switch. An aligned RX therefore aligns
   again from the second ALIGN of the partner's training onward.
 
-At Gen6 each lane also follows the flits in its raw stream while the RX is aligned, and
-finds no ALIGN inside one.
+At Gen6 each lane also follows the flits in its raw stream, and finds no ALIGN inside one,
+from the time the RX aligns until the lane reset, a rate change or a return to x8 by a
+retrain or partner reset, so a realign or a width increase does not stop it.
 A flit takes 32/W lane words on each lane at width W, and starts either with the word after
 a DF set or with a word whose header field is three or more bits from the OS header, since
 the TX sends a DF ahead of any flit whose first lane word comes closer. A word one or two
@@ -342,7 +355,10 @@ cannot open a window.
 Once a window is open, every active lane can join it, a failed one included.
 
 A window counts when more than half of the active lanes found ALIGN in it, or exactly half
-with lane 0 among them. A window that does not count changes nothing, and the next ALIGN
+with lane 0 among them, except that a window that opens within DESKEW_DEPTH - 1 lane
+cycles after a cycle in which no window could take an ALIGN (the RX had dropped its
+alignment, a window that counts was closing, or the aligned RX could not open one) counts
+only when every active lane found ALIGN in it. A window that does not count changes nothing, and the next ALIGN
 opens a new one. When a window counts, every active lane that did not find ALIGN in it is
 marked failed in ``LINK_STATUS.lane_fail`` and left out, and ``IRQ_STATUS.align_fail`` is
 set. The RX reports aligned when every active lane that is not failed is aligned. The
@@ -371,7 +387,9 @@ end's firmware then writes ``WIDTH_CMD`` with the new width, and its TX switches
 
 The RX switches on the partner's markers. It recognizes MARK by the OS rule on the old
 lanes; after copy 0 the switch happens after the next block, after copy 1 it happens at
-once, so one lost marker changes nothing. After a width increase the RX aligns again.
+once, so one lost marker changes nothing. The shed lanes leave the lockstep read of the
+deskew FIFOs on that decision of the block, once the last word of copy 1 has been read,
+and never on their own decode of a word. After a width increase the RX aligns again.
 
 While the firmware is busy with an operation of its own (``FW_STATUS`` state other than 0:
 a host command, a policy step, an answer to the partner or a recovery), it refuses every
@@ -524,12 +542,14 @@ reset synchronously.
 - Lane reset: the lane-domain reset is held until the lane clock has run 16 cycles on
   pclk_g6 after ``link_rst_n`` rises. TX and RX then go to x8 at Gen6, the TX holds the
   lanes in electrical idle and trains. ``LINK_CTRL`` and the select bit return to their
-  reset values, and ``IRQ_STATUS.link_reset`` is set. While it is set, writes to
+  reset values, and ``IRQ_STATUS.link_reset`` is set and held until the lane reset has
+  ended. While it is set, writes to
   ``LINK_CTRL.rate``, ``LINK_CTRL.clk_sel``, ``WIDTH_CMD`` and ``OS_TX`` are ignored, so a
   firmware operation that was under way cannot act on the new link state; the firmware
   abandons the operation and then clears the flag.
-- APB reset: the sequencer halts and its registers reset, except ``LINK_CTRL``, which only
-  ``link_rst_n`` resets. Traffic, width, rate and the mux select are unchanged. The
+- APB reset: the sequencer halts and its registers reset, except ``LINK_CTRL``, the
+  ``WIDTH_CMD`` and ``OS_TX`` data and the lane-side values in ``REPLAY_STATUS``,
+  ``RX_DROPS``, ``UTIL_TX`` and ``UTIL_RX``, which only ``link_rst_n`` resets. Traffic, width, rate and the mux select are unchanged. The
   firmware's start-up reads ``LINK_STATUS`` and completes or abandons a change that was
   under way.
 
@@ -546,7 +566,8 @@ reset           synchronized on       logic reset
 ``link_rst_n``  tx_lclk, rx_lclk      TX and RX lane domains, released 16 cycles later
 ``link_rst_n``  pclk_g6, pclk_g5      both sides of each clock mux, the PHY status flag
 ``link_rst_n``  apb_clk               ``LINK_CTRL``, the select bit, ``IRQ_STATUS.link_reset``,
-                                      the APB side of the lane crossings
+                                      the APB side of the lane crossings; the end of the TX
+                                      lane reset, synchronized, holds ``link_reset``
 ``apb_rst_n``   apb_clk               sequencer and registers
 ==============  ====================  ======================================================
 
@@ -632,6 +653,7 @@ rx_drop                    pulse: a flit was dropped at the egress
 rx_busy                    a flit is being received (RX utilization)
 rx_elec_idle[7:0]          pipe_rx_elec_idle, registered
 rx_width_done              pulse: the RX switched width on the partner's markers
+rx_width_up                pulse: the RX widened on the partner's markers
 =========================  =============================================================
 
 Link controller inputs to the RX path: ``ctl_rate`` (the RX copy), ``ctl_align_req`` (pulse:

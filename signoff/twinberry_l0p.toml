@@ -3,11 +3,17 @@ include = "signoff/twinberry_l0p.limits.toml"
 design = "design.json"
 patience = 4
 
-# Bench runs beyond the twelve of design.json: Gen5 width steps against lane skew
+# Bench runs beyond the twelve of design.json: Gen5 width steps against lane skew, then
+# alignment, lane failure, width-switch, mailbox, reset, idle, replay-timer and rate-switch cases
 [[extra_bench]]
 top = "l0p_tb"
 files = ["tb/*.sv"]
-plusargs = ["+test=shed", "+test=sweep +seed=23 +steps=60 +skew +kinds=30 +gaps=5 +switch_delay=200"]
+plusargs = ["+test=shed", "+test=sweep +seed=23 +steps=60 +skew +kinds=30 +gaps=5 +switch_delay=200",
+            "+test=widen_idle", "+test=widen_idle +narrow=0", "+test=align_skew", "+test=align_data",
+            "+test=lane_fail", "+test=lane_fail +garbage=02", "+test=idle_noise",
+            "+test=shed_mark", "+test=shed_mark +rate=1",
+            "+test=mailbox", "+test=reset_flag", "+test=idle_os_tx", "+test=timer_cut",
+            "+test=rate_nak", "+test=widen_race"]
 
 [files]
 synth = "build/flow/results/asap7/twinberry_l0p/base/1_2_yosys.v"
