@@ -11,16 +11,19 @@ modes func_g6, func_g5 and scan_shift.
 ![routed layout of full-12b, not signed off](runs/routed.png)
 
 **Status: release 1.3 (run full-10) is signed off; main is past it and is not.**
-Main carries the work toward release 1.4: the PIPE budgets count from the pclk pins in
-func_g6 and func_g5, the flow's hold repairs at the tree, on the global routes and in the
-ECO stage judge sign-off's own modes one mode and corner a session, and hold repair takes
-the kit's HB delay cells. Run full-12 built main from an empty build folder to a routed
-database with 4,507 hold cells (460.2 um2, against full-10's 11,896 and 867.2 um2). Its
-last sign-off, of full-12b (ECO stage of 36b71bc, 4,512 hold cells), passed every check but
-`slack`: setup in func_g6 at SS misses by 0.73 ps on one path, which the ECO stage's second
-round had repaired and then dropped for three unrouted nets. The ECO stage at the head of
-main mends that and has not been run. Release 1.3's figures below stay the signed-off ones.
-Where release 1.4 stands is in 'Release 1.4' below.
+Main carries thirteen repairs of the RTL, each with a bench run that fails on the RTL
+before it (`runs/rtl_repairs.rst`): the RX alignment windows, the ordered-set majority with
+failed lanes, the shed lanes' lockstep, training on the partner's markers of a width
+increase, the received-set queue, the link-reset flag, the idle period's first block, the
+replay timer, the first Gen5 block after a rate switch, and a comment of the constraints.
+On the repaired RTL (9c7d916) `make verify` passes: the bench of `design.json`, coverage
+(99.9% of lines, 99.4% of branches) and mutants (29 of 30, 19 of 20), with the 15 new runs
+in the second bench. The layout of the repaired RTL (run full-13, one `make -k -j2
+signoff` from an empty build folder at f90e2a4, whose RTL and flow 9c7d916 keeps) had
+reached detailed routing when this was written; its placed database passes the early
+sign-off and the floorplan check. Its sign-off is not yet known, so the figures below stay
+those of the runs they name. Main also carries the work toward release 1.4 ('Release 1.4'
+below), whose runs full-12 to full-12b used the RTL before the repairs.
 
 Release 1.3 (run full-10) took full-9's routed database through the ECO stage that routes
 only the nets its repair changes (flow at b1fc9e7), then the final stage, sign-off and the
@@ -145,7 +148,8 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
 - The view check reads each output table at the constraints' load plus the pin's own
   capacitance, as STA does; release 1.0's 21.5 ps was mostly that.
 - The testbench: twelve runs in sign-off, `df` among them running `first_flit` with
-  `scan_clk` toggling, and two more (`shed`, `sweep`) in coverage and mutants; the flow
+  `scan_clk` toggling, and seventeen more (`shed`, `sweep` and the runs of the RTL repairs)
+  in coverage and mutants; the flow
   repairs timing one corner a session after the tree and after global routing; the clock
   report runs at the tree at SS, TT and FF; the hand-off views build from the Makefile.
 - Own checks, each seen to fail once on a bad input: floorplan and scan structure, SLVT
@@ -154,6 +158,15 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
   violations (`tests/eco`, in `make test`).
 
 ## What is open
+
+- Run full-13, the layout of the repaired RTL, has not reached sign-off when this was
+  written, so the repaired RTL is not signed off.
+- The RTL repairs leave some cases without a committed run that fails before them: fault
+  1 at Gen5, fault 4 at x4, fault 2 through the seven-step rate change, fault 5 with data
+  blocks, fault 6 with copy 0 lost; and three weaknesses found by reasoning are not mended
+  (two lost markers at Gen6, a look-alike ALIGN before the first alignment after a retrain,
+  `pipe_tx_start_block` on a Gen5 flit cut by a return to Gen6). `runs/rtl_repairs.rst`
+  lists them.
 
 - The Liberty models' output tables are timed by the same OpenSTA, netlist and SPEF as the
   flat timing that their check compares them with, so the check tests how the tables are
