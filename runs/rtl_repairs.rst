@@ -79,3 +79,36 @@ follow the partner's flits until the RX aligns, so a look-alike ALIGN there can 
 window; and a Gen5 flit still on the lanes when the rate returns to Gen6 goes out with
 ``pipe_tx_start_block`` high in each of its remaining cycles, while the PHY is itself
 switching.
+
+Layout of the repaired RTL (full-13)
+------------------------------------
+
+Run full-13 is one ``make -k -j2 signoff`` from an empty build folder at f90e2a4 (the RTL,
+constraints and flow of 9c7d916). Synthesis gave 61,189 cells (14,472 um2, against
+61,845 before the repairs). The tree and global-route passes judged each sign-off mode at
+each corner in its own session; every shift session clocked 11,496 of 11,496 registers.
+
+======================  ==========================  ==========================
+stage                   setup, SS (ps)              hold, FF (ps)
+======================  ==========================  ==========================
+tree                    +10.2 (func_g6, func_g5)    -0.3 (scan_shift)
+global route            +0.0 (func_g6, func_g5)     +8.8
+detailed route          +14.1 (func_g6, func_g5)    +2.0 (func), -0.7 (scan_shift)
+======================  ==========================  ==========================
+
+Detailed routing ended with 0 violations and 472,113 um of wire. The ECO stage's round
+added 11 hold cells and routed their 22 changed nets, and the router left one M2 short on
+them after three iterations::
+
+    eco_repair: 1 routing violations, 1 on the 22 routed nets, 0 between other wires
+    eco_repair:   on a routed net: Short on M2 at (119.8300, 106.9560) - (119.8670, 106.9740), sources net:_003393_ net:_052460_
+
+The short lies inside the cell ``_098955_`` (NOR2x1), between its input A (``_003393_``,
+whose driver the round had given a hold cell, ``hold13357``) and its output Y
+(``_052460_``). The stage routed ``_052460_`` and ``net6788`` (input B) again, and the
+short stayed in the same place, so the round was dropped and the routed database went
+to the final stage as it was. Sign-off then fails ``slack`` alone, on one hold path in
+``scan_shift`` at FF (-0.66 ps, ``scan_in[11]`` to the SI pin of lane 6's
+``in_data[60]``); the own checks pass. The stage has no remedy yet for a short between two
+pins of one cell that a new net reaches; moving or resizing the hold cell, or the
+threshold swap that the stage leaves routed, are the candidates.

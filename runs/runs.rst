@@ -47,6 +47,8 @@ full-12a    routed, ECO round       8ccfc5e    +25.0     0         -0.8       0 
             dropped, GDS, sign-off
 full-12b    ECO round routed, GDS,  8ccfc5e    -0.7      -1        +4.9       0         0      16,233       hold_recovery.rst
             sign-off
+full-13     routed, ECO round       f90e2a4    +14.1     0         -0.7       0         0      16,153       rtl_repairs.rst
+            dropped, GDS, sign-off
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -126,3 +128,9 @@ the first round's -0.7 ps of setup, left three nets unrouted and was dropped. Si
 failed ``slack`` alone, setup in ``func_g6`` at SS by 0.73 ps; every own check passed. Its row
 is its sign-off's (TNS rounded from -0.73 ps), and its area sign-off's (9,562 um2 of cells
 with taps, 6,671 um2 of macros).
+
+full-13 laid out the repaired RTL of f90e2a4 in one make run from an empty build folder.
+Detailed routing ended clean; the ECO round's router left one M2 short between two pins of
+a NOR2 cell on its changed nets, so the round was dropped. Sign-off failed ``slack`` alone,
+hold in ``scan_shift`` at FF by 0.66 ps, and every own check passed. Its row is its
+sign-off's, and its area sign-off's (9,482 um2 of cells with taps, 6,671 um2 of macros).

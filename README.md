@@ -8,7 +8,7 @@ and rate with the link partner from a small RV32I sequencer on the APB clock. It
 flat block, `twinberry_l0p`, on ASAP7 at a 1.0 GHz lane clock (SS, 0.63 V, 100 C), in the
 modes func_g6, func_g5 and scan_shift.
 
-![routed layout of full-12b, not signed off](runs/routed.png)
+![routed layout of full-13, not signed off](runs/routed.png)
 
 **Status: release 1.3 (run full-10) is signed off; main is past it and is not.**
 Main carries thirteen repairs of the RTL, each with a bench run that fails on the RTL
@@ -18,21 +18,27 @@ increase, the received-set queue, the link-reset flag, the idle period's first b
 replay timer, the first Gen5 block after a rate switch, and a comment of the constraints.
 On the repaired RTL (9c7d916) `make verify` passes: the bench of `design.json`, coverage
 (99.9% of lines, 99.4% of branches) and mutants (29 of 30, 19 of 20), with the 15 new runs
-in the second bench. The layout of the repaired RTL (run full-13, one `make -k -j2
-signoff` from an empty build folder at f90e2a4, whose RTL and flow 9c7d916 keeps) had
-reached detailed routing when this was written; its placed database passes the early
-sign-off and the floorplan check. Its sign-off is not yet known, so the figures below stay
-those of the runs they name. Main also carries the work toward release 1.4 ('Release 1.4'
-below), whose runs full-12 to full-12b used the RTL before the repairs.
+in the second bench.
+
+Run full-13 laid out the repaired RTL in one `make -k -j2 signoff` from an empty build
+folder at f90e2a4 (9c7d916 keeps its RTL, constraints and flow). Every own check passes
+(`checks: PASS`, the gate-level rate-change test on the final netlist among them), and
+sign-off passes every check but `slack`: one hold path in `scan_shift` at FF misses by
+0.66 ps (`scan_in[11]` into lane 6's `in_data[60]`). The ECO stage's round had repaired it
+and was dropped, because the router left a short between two pins of one NOR2 cell that a
+changed net reaches (`runs/rtl_repairs.rst`, 'Layout of the repaired RTL'). The miss is on
+the open-item list (`tb/pending`). The targets table below gives full-13's figures. Main
+also carries the work toward release 1.4 ('Release 1.4' below), whose runs full-12 to
+full-12b used the RTL before the repairs.
 
 Release 1.3 (run full-10) took full-9's routed database through the ECO stage that routes
 only the nets its repair changes (flow at b1fc9e7), then the final stage, sign-off and the
 own checks, in one `make -k -j2 signoff` in full-9's checkout: **SIGNOFF PASS** (28
 checks) and `checks: PASS`; on the same database `make release` passed 29 checks with the
-release bars. The record is `runs/eco_incremental.rst`, and its figures are in the targets
-table below. All 23 view checks of its hand-off views pass (`runs/views_full10.rst`). The
-picture is full-12b's routed layout (the commands of `make routed-picture`), and
-`runs/signoff.csv` holds full-12b's sign-off figures.
+release bars. The record is `runs/eco_incremental.rst`. All 23 view checks of its
+hand-off views pass (`runs/views_full10.rst`). The picture is full-13's routed layout (the
+commands of `make routed-picture`), and `runs/signoff.csv` holds full-13's sign-off
+figures.
 
 Release 1.2 (run full-9, one `make -k -j2 signoff` from an empty build folder at
 2a28b8c, sign-off at b6f37fc) passed sign-off, the release bars (29 checks) and a second
@@ -72,8 +78,8 @@ on, the ECO stage differs, so `make` redoes the ECO and final stages.
 
 ## Targets
 
-Figures are run full-10's (ECO stage of b1fc9e7 on full-9's routed database; stages before
-it are full-9's, flow at 2a28b8c) unless a row names another run.
+Figures are run full-13's (one `make -k -j2 signoff` from an empty build folder at f90e2a4,
+whose RTL, constraints and flow 9c7d916 keeps) unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -82,27 +88,27 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
 | flit input to PIPE output at x8 | 4 cycles | 2 (sign-off's figure; 3 at worst over the bench runs) | sign-off |
 | NAK to first replayed beat | 7 cycles | 6 (sign-off's figure; 7 at worst over the bench runs); 7 proved at x8 at both rates by the pipeline model, with the MARK pair of a width switch | sign-off; `make model` at 5005373 |
 | coverage | 90% of lines and branches | 99.9% lines, 99.4% branches, by the bench of `design.json` alone | sign-off |
-| mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95.0%) by the bench of `design.json` alone, every survivor argued in `tb/README.rst`; the `--seed 2` draw on full-9: 30 of 30 and 19 of 20 by that bench alone, gatesim 24 of 24 | sign-off; `--seed 2` draw (full-9) |
-| cells | about 50,000 planned | 61,845 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3; 74,322 standard cells routed, 11,896 of them hold buffers | sign-off; SLVT check |
-| lane clock, setup at SS | 1.0 GHz | setup passes in every mode and corner, worst +21.7 ps (func_g6 and func_g5, SS) | sign-off |
-| hold at every corner, every mode | no violation | passes; worst +3.2 ps at FF in scan_shift (`apb_paddr[5]` into an APB register), +5.2 ps at FF in func_g6 and func_g5 | sign-off |
-| utilization | 50% | 48.9% placed, 52.4% routed (cells, taps and macros); the 48% to 52% band is judged at placement | floorplan check |
+| mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 19 of 20 (95.0%) by the bench of `design.json` alone; the survivors (the OS strobe's `live_tx`, the partner-reset detector's reset) are argued in `tb/README.rst` | sign-off |
+| cells | about 50,000 planned | 61,182 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3; 66,177 standard cells routed, 4,486 of them hold cells (457.8 um2) | sign-off; SLVT check |
+| lane clock, setup at SS | 1.0 GHz | setup passes in every mode and corner, worst +14.1 ps (func_g6 and func_g5, SS) | sign-off |
+| hold at every corner, every mode | no violation | **misses** by 0.66 ps at FF in scan_shift (`scan_in[11]` into lane 6's `in_data[60]`, 1 of 23,598 endpoints); +2.0 ps at FF in func_g6 and func_g5 | sign-off |
+| utilization | 50% | 50.9% routed (cells, taps and macros) | sign-off |
 | outline | 2:1, long edges north and south; die area at most 33,647 um2 | core 253.15 x 126.36 um; die 257.47 x 130.68 um, 33,646 um2 | sign-off |
 | M7 reservation | one track in three | 1,341 of 4,023 M7 tracks blocked, none open, no supply on them | floorplan check |
-| SLVT share | at most 32% of cells | 1.43% (1,061 of 74,322) | SLVT check |
-| clock slew | 60 ps at TT | passes (sign-off's clocks check); the clock report gives 33.6 ps SS and 24.4 ps FF worst | sign-off; clock report |
-| lane-clock skew over both trees | 80 ps | 47.2 ps SS, 51.0 ps FF | clock report |
-| insertion delay | 350 ps | up to 300.5 ps at SS | clock report |
-| PIPE RX registers against R7's hold bound | 290 ps at Gen6 | 283.6 ps at SS | clock report |
-| forwarded clocks | pin and flit-layer tree windows derived in *Twinberry-L0P clocking*, 'Forwarded clocks' | every window met; `fl_tx_clk` 155.4 to 182.6 ps SS against 121 to 196; TX tree target 46 ps inside its FF window of 34.6 to 54.9 ps | clock report |
-| detailed routing | no violation | route stage (full-9): 0 violations, 502,139 um, 796,183 vias; ECO round: 0 violations on its 14 nets, and 122 M1/M2 spacing reports between untouched wires, each against a clock net's 36 nm non-default spacing (the 103 on M2 meet the kit's 18 nm); 502,152 um | flow |
-| static IR drop | 3% per rail | 1.63% VDD, 1.75% VSS at 62.12 mW on the workload (the macros' share is their stated power, so both are estimates) | sign-off |
+| SLVT share | at most 32% of cells | 1.58% (1,044 of 66,177) | SLVT check |
+| clock slew | 60 ps at TT | passes (sign-off's clocks check); the clock report gives 35.4 ps SS and 28.6 ps FF worst | sign-off; clock report |
+| lane-clock skew over both trees | 80 ps | 42.4 ps SS, 41.1 ps FF | clock report |
+| insertion delay | 350 ps | up to 291.9 ps at SS | clock report |
+| PIPE RX registers against R7's hold bound | 290 ps at Gen6 | 276.9 ps at SS | clock report |
+| forwarded clocks | pin and flit-layer tree windows derived in *Twinberry-L0P clocking*, 'Forwarded clocks' | every window met on the final database; `fl_tx_clk` 148.1 to 174.5 ps SS against 121 to 196 | clock report |
+| detailed routing | no violation | route stage: 0 violations, 472,113 um, 731,768 vias; the ECO round's one M2 short dropped the round | flow |
+| static IR drop | 3% per rail | 1.77% at 61.01 mW on the workload (the macros' share is their stated power, so both are estimates) | sign-off |
 | four-state reset simulation | no unknown output after reset | passes on the RTL and on the synthesized netlist | own check |
-| scan shift through 16 chains | every chain flushes | passes, 11,393 flops | own check |
-| gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passes on the final netlist: 20 switches (one inside an x8 to x1 to x8 change with replays pending), 100,451 pulses at each mux output, narrowest 0.500 ns, 17,628 design and 18,986 partner flits in order | own check |
+| scan shift through 16 chains | every chain flushes | passes, 11,433 flops | own check |
+| gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passes on the final netlist | own check |
 | link-reset runt test | no runt | passes | own check |
-| hand-off views | each view read back and compared | all 23 checks pass: LEF, GDS, three SDCs, and nine Liberty models with their early twins within 0.4 ps of flat timing in setup, hold and the latest and earliest output (no derates), read by the project's script and by OpenSTA under a one-instance top | `make views-check`, `runs/views_full10.rst` |
-| sign-off | SIGNOFF PASS in all modes | **SIGNOFF PASS**, 28 checks; with the release bars, 29 checks pass | sign-off; `make release` |
+| hand-off views | each view read back and compared | not built for full-13; release 1.3's views (full-10) pass all 23 checks | `make views-check`, `runs/views_full10.rst` |
+| sign-off | SIGNOFF PASS in all modes | **SIGNOFF FAIL**: 27 checks pass, `slack` fails on the hold miss above (open item in `tb/pending`); release 1.3 (full-10) passed 28 | sign-off |
 
 ## What is closed
 
@@ -159,8 +165,10 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
 
 ## What is open
 
-- Run full-13, the layout of the repaired RTL, has not reached sign-off when this was
-  written, so the repaired RTL is not signed off.
+- The repaired RTL is not signed off: full-13 misses hold in `scan_shift` at FF by 0.66 ps,
+  because the ECO stage's round was dropped for an M2 short between the A and Y pins of
+  the NOR2 cell `_098955_` that its router could not clear by routing both nets again. The
+  stage has no remedy for a short at a cell's pins yet.
 - The RTL repairs leave some cases without a committed run that fails before them: fault
   1 at Gen5, fault 4 at x4, fault 2 through the seven-step rate change, fault 5 with data
   blocks, fault 6 with copy 0 lost; and three weaknesses found by reasoning are not mended
@@ -181,13 +189,11 @@ it are full-9's, flow at 2a28b8c) unless a row names another run.
   net's joined shapes were not measured. Sign-off's default draw and a `--seed 3` draw on
   full-12a's layout cover 65 of the 124 places, and of those six only two windows
   (`runs/eco_router_reports.rst`).
-- Main is not signed off: full-12b failed `slack` (setup in func_g6 at SS, -0.73 ps,
-  `fl_tx_valid` to `u_tx_path.u_scheduler.train_block[3]`). The ECO stage's second round
-  had repaired it and was dropped, because the first round wrote its database without the
-  guides of the nets that it did not route, and a cell swapped to SLVT then had three nets
-  without guides, which the router left unrouted. The stage at the head of main puts the
-  guides back and leaves a threshold swap's nets routed as they are; it has not been run,
-  and the next run of `make -k -j2 signoff` redoes the ECO and final stages with it.
+- Release 1.4's sign-off is not made. full-12b (RTL before the repairs) failed `slack` by
+  0.73 ps after its ECO stage's second round was dropped for unrouted nets; the stage now
+  puts the cleared guides back and leaves a threshold swap's nets routed (a0a098d), but in
+  full-13 its first round was dropped for the pin short above, so the second round has not
+  been reached on a routed database yet.
 - Mutants: the default draw leaves the OS strobe and ALU mutants and, in control, the
   partner-reset detector mutant (or the lost reset of `train_partner`, when the check draws
   it), all argued in `tb/README.rst`. The `--seed 2` draw leaves `framed_word` inverted in
