@@ -5,4 +5,4 @@ export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 5
 
 # Iterations of the detailed router on the changed nets (flow/eco_repair.tcl says why)
-export ECO_DROUTE_END_ITER = 2
+export ECO_DROUTE_END_ITER = 20

@@ -233,14 +233,16 @@ foreach net [$block getNets] {
 puts "eco_repair: non-default rule taken off [llength $ruled] nets that the round does not route"
 
 # Route the changed nets
-# The router passes over the whole block in each iteration. On full-9's routed database, from
-# the third iteration on it ripped up wires around the reports above and then stopped with
-# DRT-1231 (a pin without an access point) on pins of nets without guides; with the rules
-# off those reports are gone, and full-12's round left two M2 shorts after two iterations, so
-# it runs three (ECO_DROUTE_END_ITER = 2: the iterations count from 0). A DRT-1231 stop gives
-# the named nets their guides back, destroys their wires and routes again. A violation on a
-# routed net does the same for the other nets that it names and for every net on a cell under
-# it, since a net without guides keeps its wires: in full-12's first round a changed net
+# The router's first two iterations pass over the whole block, about 8 minutes each; the later
+# ones work only around their violations and take seconds, and it stops at the first that
+# leaves none. On full-9's routed database, from the third iteration on it ripped up wires
+# around the reports above and then stopped with DRT-1231 (a pin without an access point) on
+# pins of nets without guides; with the rules off those reports are gone. Full-13's round left
+# one M2 short at a NOR2's pins after three iterations, and the fourth cleared it, so the
+# router may run 21 (ECO_DROUTE_END_ITER = 20: the iterations count from 0). A DRT-1231 stop
+# gives the named nets their guides back, destroys their wires and routes again. A violation
+# on a routed net does the same for the other nets that it names and for every net on a cell
+# under it, since a net without guides keeps its wires: in full-12's first round a changed net
 # shorted on M2 at a cell's pins with the cell's other two nets, and rerouting those two alone
 # left both shorts. Three attempts at most.
 proc pin_net {block pin} {
