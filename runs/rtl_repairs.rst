@@ -72,16 +72,57 @@ and 6 in ``widen_idle +rate=1``), fault 4 at x4 (``align_data +width=2`` passes 
 RTL with seed 1), fault 2 through the seven-step rate change, fault 5 with data blocks
 whose sync header reads ``01``, and fault 6 with copy 0 lost (a local probe passes).
 
-Found and not mended, since no fault asked for it: a Gen6 width decrease with copy 0 lost
-and copy 1 unreadable on a shed lane (two lost markers) still stalls the lockstep read for
-one cycle; after a retrain from a narrower width or the lane reset, the lane fronts do not
-follow the partner's flits until the RX aligns, so a look-alike ALIGN there can still open a
-window; and a Gen5 flit still on the lanes when the rate returns to Gen6 goes out with
-``pipe_tx_start_block`` high in each of its remaining cycles, while the PHY is itself
-switching.
+Later findings
+--------------
 
-Layout of the repaired RTL (full-13)
-------------------------------------
+Three more cases were found by reading the repaired RTL and then driven at the ports. Two
+are faults and are not mended in the current RTL.
+
+Fault 4's cause acts after the lane reset and a retrain command too. From either, the lane
+fronts follow no flits until the RX aligns, and the partner sends flits until it has seen
+32 cycles of this end's electrical idle, so an ALIGN look-alike in that payload opens a
+window that counts. The run ``align_idle`` fails on the current RTL::
+
+    BENCH FAIL: align_idle: retrain from x4: round 0, lanes 11110000 failed after the partner's payload (LINK_STATUS fff060af) (at 10221.370 ns)
+    BENCH FAIL: align_idle: lane reset from x4: round 0, lanes 11110000 failed after the partner's payload (LINK_STATUS fff060af) (at 10226.370 ns)
+
+With ``+width=3`` (retrain from x8) it fails the same way, and with ``+width=1`` (retrain
+from x2) no link comes up at x8 within 20 us (``ff0060ef``). The lane-reset variant needs a
+partner that takes 64 cycles of idle as a reset (``+idle_detect=64``); with the partner's 32
+it passed 8 and 40 rounds. **This is a miss, not mended in the current RTL.** A mend of
+one register was made and laid out: an unaligned RX opens no window while its own TX holds
+the lanes in electrical idle (``ei_period`` in ``l0p_rx_path``, RTL of ae2c872). On that
+RTL every ``align_idle`` variant, the bench of ``design.json`` and the second bench pass,
+also with DESKEW_DEPTH 6 (local change, not committed). Its layout, run full-14, missed
+sign-off (below), so the mend is not in the current RTL, and the ``align_idle`` runs stay
+out of the second bench.
+
+Fault 6's mechanism is left with MARK copy 0 lost as well. ``shed_lost`` sends the Gen6 x8
+to x4 switch of ``shed_mark`` with copy 0 one lane short of a majority and copy 1 unreadable
+on lanes 4 and 5, so the block decides copy 1 alone, and only one marker is lost. The shed
+lanes learn of the switch two cycles after copy 1 is read, and until then an empty shed
+lane whose own copy 1 was unreadable holds the lockstep read for a cycle, so the kept
+lanes at full skew drop a word::
+
+    partner: MARK copy 1 unreadable on lanes 00110000 at 9459.500 ns
+    BENCH FAIL: corrupted flit at fl_rx (expected partner flit 379, no identity in beat 0, first bytes d28c2c77f9df3ee61add0f08162e3078) (at 9478.000 ns)
+
+Every later partner flit arrives damaged (41 error lines). At Gen5 (``+rate=1``) the run
+passes. **This is a miss, not mended.** A grace period for empty lanes breaks the Gen5
+stall, one more FIFO word on each lane costs about 528 registers, and the shed lanes'
+electrical idle comes too late from the PHY. The run stays in the testbench, outside the
+second bench, whose every run must pass for the coverage and mutants checks.
+
+A Gen5 flit still on the lanes when step 4 of the rate change returns the rate to Gen6
+goes out with ``pipe_tx_start_block`` high in each of its remaining cycles. Its logic is
+the frame position that fault 12's mend changed (``position_next`` in
+``l0p_tx_scheduler`` follows the lane rate, not the slot's). *Twinberry-L0P interface*
+defines ``pipe_tx_start_block`` for Gen5 alone, the PHY is switching rate in those cycles,
+and the flits cut by step 4 are sent again after step 7, so no stated rule is broken and
+the RTL is left as it is.
+
+Layout of the repaired RTL (full-13, full-13b)
+----------------------------------------------
 
 Run full-13 is one ``make -k -j2 signoff`` from an empty build folder at f90e2a4 (the RTL,
 constraints and flow of 9c7d916). Synthesis gave 61,189 cells (14,472 um2, against
@@ -109,6 +150,32 @@ whose driver the round had given a hold cell, ``hold13357``) and its output Y
 short stayed in the same place, so the round was dropped and the routed database went
 to the final stage as it was. Sign-off then fails ``slack`` alone, on one hold path in
 ``scan_shift`` at FF (-0.66 ps, ``scan_in[11]`` to the SI pin of lane 6's
-``in_data[60]``); the own checks pass. The stage has no remedy yet for a short between two
-pins of one cell that a new net reaches; moving or resizing the hold cell, or the
-threshold swap that the stage leaves routed, are the candidates.
+``in_data[60]``); the own checks pass.
+
+The router had stopped at its third iteration because the stage allowed no more. Its first
+two iterations pass over the whole block (about 8 minutes each); the later ones work only
+around the violations left. The route phase of the round, run alone on the round's
+repaired database with up to 31 iterations, cleared the short in the fourth (2 s), so the
+stage of 20c4321 lets the router run up to 21 and stop at the first iteration that leaves
+no violation.
+
+Run full-13b took full-13's routed database through that stage, the final stage and
+sign-off, in one ``make -k -j2 signoff`` in full-13's build folder (only the ECO stage's
+inputs had changed). The round again added 11 hold cells, and its router left 33, 2, 1 and
+then 0 violations in four iterations (19.5 minutes); the stage took 38.5 minutes. After
+the round, setup was +14.1 ps at SS and hold +5.1 ps at FF in ``scan_shift`` and +6.5 ps
+in the functional modes. Sign-off then failed only on the open-item row of the hold miss,
+which no longer failed. With the row removed (1edea4b), the same database gave **SIGNOFF
+PASS**, 28 checks:
+
+=======================  ==============  ==============
+figure                   full-13         full-13b
+=======================  ==============  ==============
+setup, SS (ps)           +14.1           +14.1
+hold, FF (ps)            -0.66           +5.12
+standard cells routed    66,177          66,188
+cell area (um2)          9,482.2         9,483.3
+wire length (um)         472,114         472,149
+power (mW)               61.01           61.01
+sign-off                 FAIL (slack)    PASS
+=======================  ==============  ==============

@@ -49,6 +49,8 @@ full-12b    ECO round routed, GDS,  8ccfc5e    -0.7      -1        +4.9       0 
             sign-off
 full-13     routed, ECO round       f90e2a4    +14.1     0         -0.7       0         0      16,153       rtl_repairs.rst
             dropped, GDS, sign-off
+full-13b    ECO round routed, GDS,  f90e2a4    +14.1     0         +5.1       0         0      16,155       rtl_repairs.rst
+            sign-off PASS
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -134,3 +136,9 @@ Detailed routing ended clean; the ECO round's router left one M2 short between t
 a NOR2 cell on its changed nets, so the round was dropped. Sign-off failed ``slack`` alone,
 hold in ``scan_shift`` at FF by 0.66 ps, and every own check passed. Its row is its
 sign-off's, and its area sign-off's (9,482 um2 of cells with taps, 6,671 um2 of macros).
+
+full-13b took full-13's routed database through the ECO stage of 20c4321, whose router may
+run up to 21 iterations, then the final stage and sign-off, in one make run in full-13's
+build folder. The round's 11 hold cells routed with no violation after four iterations,
+and sign-off passed at 1edea4b, once the open-item row of full-13's miss was gone. Its row
+and area are its sign-off's (9,483 um2 of cells with taps, 6,671 um2 of macros).
