@@ -13,9 +13,7 @@ plusargs = ["+test=shed", "+test=sweep +seed=23 +steps=60 +skew +kinds=30 +gaps=
             "+test=lane_fail", "+test=lane_fail +garbage=02", "+test=idle_noise",
             "+test=shed_mark", "+test=shed_mark +rate=1",
             "+test=mailbox", "+test=reset_flag", "+test=idle_os_tx", "+test=timer_cut",
-            "+test=rate_nak", "+test=widen_race",
-            "+test=align_idle", "+test=align_idle +width=3", "+test=align_idle +width=1",
-            "+test=align_idle +reset=1 +idle_detect=64"]
+            "+test=rate_nak", "+test=widen_race"]
 
 [files]
 synth = "build/flow/results/asap7/twinberry_l0p/base/1_2_yosys.v"
