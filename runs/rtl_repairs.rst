@@ -179,3 +179,34 @@ wire length (um)         472,114         472,149
 power (mW)               61.01           61.01
 sign-off                 FAIL (slack)    PASS
 =======================  ==============  ==============
+
+Layout of the electrical-idle window rule (full-14)
+---------------------------------------------------
+
+Run full-14 is one ``make -k -j2 signoff`` from an empty build folder at ae2c872: the RTL
+of the thirteen repairs with the rule that an unaligned RX opens no window during its own
+TX's electrical idle (one register), and the ECO stage of 20c4321.
+
+======================  ==========================  ==========================
+stage                   setup, SS (ps)              hold (ps)
+======================  ==========================  ==========================
+tree                    +0.7 (func_g6, func_g5)     0.0 FF
+global route            +4.0 (func_g6, func_g5)     +6.3 FF
+detailed route          +14.4 (func_g6, func_g5)    -14.6 SS and -2.6 FF (scan_shift)
+======================  ==========================  ==========================
+
+Detailed routing ended with 0 violations and 473,244 um of wire. Both hold misses are on
+shift paths from a ``scan_in`` port into lane 6's ``in_data`` SI pins (``in_data[58]`` at
+SS). The ECO round added 11 hold cells, and its first router attempt stopped after 10.8
+minutes::
+
+    [ERROR DRT-1231] Pin u_sequencer.u_apb_regs.cfg_runway\[7\]$_SDFFE_PN0P_/SE does not have access point
+
+The stage destroyed the wires of that pin's net (``net8646``, a scan enable) and routed
+again. That attempt left 19 violations on the routed nets at nine places on M2 to M4 (11
+shorts, the rest cut, metal and end-of-line spacing), the same 19 from its second iteration
+to its twenty-first. The third attempt also routed the 34 nets that they named again and ended
+with the same 19, so the round was dropped and the routed database went on as it was.
+The stage took 57.2 minutes. The places lie at the round's hold cells, such as
+``fl_tx_data[45]`` against ``fl_tx_data[61]`` on M4 at (159.54, 125.09); why two routed
+nets stay shorted through 19 iterations was not found.

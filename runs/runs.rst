@@ -51,6 +51,8 @@ full-13     routed, ECO round       f90e2a4    +14.1     0         -0.7       0 
             dropped, GDS, sign-off
 full-13b    ECO round routed, GDS,  f90e2a4    +14.1     0         +5.1       0         0      16,155       rtl_repairs.rst
             sign-off PASS
+full-14     routed, ECO round       ae2c872    +14.4     0         -14.6      0         0      n/a          rtl_repairs.rst
+            dropped, GDS, sign-off
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -142,3 +144,9 @@ run up to 21 iterations, then the final stage and sign-off, in one make run in f
 build folder. The round's 11 hold cells routed with no violation after four iterations,
 and sign-off passed at 1edea4b, once the open-item row of full-13's miss was gone. Its row
 and area are its sign-off's (9,483 um2 of cells with taps, 6,671 um2 of macros).
+
+full-14 laid out the RTL of ae2c872 (the thirteen repairs and the electrical-idle window
+rule) in one make run from an empty build folder. Detailed routing ended clean; the ECO
+round's router stopped once on DRT-1231 and then left 19 violations on its nets in two
+more attempts, so the round was dropped. Its row is the ECO stage's measurement of the
+routed database (hold at SS in ``scan_shift``).
