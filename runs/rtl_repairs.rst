@@ -210,3 +210,12 @@ with the same 19, so the round was dropped and the routed database went on as it
 The stage took 57.2 minutes. The places lie at the round's hold cells, such as
 ``fl_tx_data[45]`` against ``fl_tx_data[61]`` on M4 at (159.54, 125.09); why two routed
 nets stay shorted through 19 iterations was not found.
+
+Sign-off of the routed database then failed ``slack`` alone, on one shift path::
+
+    fail hold/scan_shift/SS: -0.01456 ns (at least 0), scan_in[11] to u_rx_path.g_lane[6].u_lane.in_data[58]$_DFF_P_/SI; 1 of 23600 endpoints miss, by 0.01456 ns in all
+
+The same path missed by 5.5 ps at TT and 2.6 ps at FF. The other 27 checks passed, among
+them coverage (99.9% of lines, 99.4% of branches) and mutants (29 of 30, 19 of 20) with the
+four ``align_idle`` runs in the second bench, and ``checks: PASS``. Synthesis gave 61,198
+cells, 16 more than full-13; cell area was 9,503 um2 and power 61.00 mW.

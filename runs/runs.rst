@@ -51,7 +51,7 @@ full-13     routed, ECO round       f90e2a4    +14.1     0         -0.7       0 
             dropped, GDS, sign-off
 full-13b    ECO round routed, GDS,  f90e2a4    +14.1     0         +5.1       0         0      16,155       rtl_repairs.rst
             sign-off PASS
-full-14     routed, ECO round       ae2c872    +14.4     0         -14.6      0         0      n/a          rtl_repairs.rst
+full-14     routed, ECO round       ae2c872    +14.4     0         -14.6      0         0      16,174       rtl_repairs.rst
             dropped, GDS, sign-off
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
@@ -149,4 +149,5 @@ full-14 laid out the RTL of ae2c872 (the thirteen repairs and the electrical-idl
 rule) in one make run from an empty build folder. Detailed routing ended clean; the ECO
 round's router stopped once on DRT-1231 and then left 19 violations on its nets in two
 more attempts, so the round was dropped. Its row is the ECO stage's measurement of the
-routed database (hold at SS in ``scan_shift``).
+routed database; sign-off failed ``slack`` alone, with the same -14.6 ps of hold at SS in
+``scan_shift``. Its area is sign-off's (9,503 um2 of cells with taps, 6,671 um2 of macros).
