@@ -192,7 +192,9 @@ folder at f90e2a4) unless a row names another run.
   `runs/rtl_repairs.rst` lists them.
 - The ECO stage's retry after a DRT-1231 stop routes again in the same session. In full-14
   both later attempts left the same 19 violations on the routed nets through 19 iterations,
-  and the round was dropped; the cause is not found.
+  and the round was dropped. A scratch rerun of the route phase on full-14's repaired
+  database showed that the round's nets kept no wires from the stopped attempt, so the
+  retries start from the guides alone; the cause of the 19 is not found.
 - The Liberty models' output tables are timed by the same OpenSTA, netlist and SPEF as the
   flat timing that their check compares them with, so the check tests how the tables are
   written and read, not the delay calculation; the transitions at the output pins are
