@@ -333,7 +333,9 @@ the default depth a window spans two blocks.
 
 Which lanes may open a window depends on the state of the RX:
 
-- While it is not aligned, any active lane. The RX drops its alignment after the lane
+- While it is not aligned, any active lane, except in the electrical-idle period of its own
+  TX. Until the partner has seen that idle it can still send flits, and after the lane
+  reset or a retrain the lane fronts do not follow them. The RX drops its alignment after the lane
   reset, on a realign or retrain command, on a partner reset, when the rate changes and
   when the RX width increases.
 - While it is aligned, only an active lane that is not failed, and only after the RX has
@@ -357,7 +359,7 @@ Once a window is open, every active lane can join it, a failed one included.
 A window counts when more than half of the active lanes found ALIGN in it, or exactly half
 with lane 0 among them, except that a window that opens within DESKEW_DEPTH - 1 lane
 cycles after a cycle in which no window could take an ALIGN (the RX had dropped its
-alignment, a window that counts was closing, or the aligned RX could not open one) counts
+alignment, a window that counts was closing, or the RX could not open one) counts
 only when every active lane found ALIGN in it. A window that does not count changes nothing, and the next ALIGN
 opens a new one. When a window counts, every active lane that did not find ALIGN in it is
 marked failed in ``LINK_STATUS.lane_fail`` and left out, and ``IRQ_STATUS.align_fail`` is

@@ -9,6 +9,7 @@ module l0p_rx_align #(
   input  logic [3:0] lane_count,
   input  logic       unalign,
   input  logic       training_seen,
+  input  logic       ei_period,
 
   // lanes
   input  logic [7:0] align_hit,
@@ -73,8 +74,10 @@ module l0p_rx_align #(
   assign idle = !window && (!closing || !close_ok);
 
   // While aligned, a window opens only in training, so data that looks like
-  // ALIGN inside a flit cannot start one.
-  assign open_allowed = !aligned || training_seen;
+  // ALIGN inside a flit cannot start one. While not aligned, none opens in the
+  // electrical idle of the own TX, because until the partner has seen that
+  // idle it can still send flits that the lane fronts do not follow.
+  assign open_allowed = aligned ? training_seen : !ei_period;
 
   // A failed lane may join a window but opens one only while the RX is not
   // aligned, so a lane that is still late cannot undo the alignment.

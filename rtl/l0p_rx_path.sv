@@ -36,12 +36,16 @@ module l0p_rx_path #(
   output logic         rx_busy,
   output logic [7:0]   rx_elec_idle,
   output logic         rx_width_done,
-  output logic         rx_width_up
+  output logic         rx_width_up,
+
+  // TX path
+  input  logic         tx_ei
 );
 
   logic         rate;
   logic         request_unalign;
   logic         request_x8;
+  logic         ei_period;
   logic         unalign;
   logic         follow;
 
@@ -85,10 +89,12 @@ module l0p_rx_path #(
       rate <= 1'b0;
       request_unalign <= 1'b0;
       request_x8 <= 1'b0;
+      ei_period <= 1'b1;
     end else begin
       rate <= ctl_rate;
       request_unalign <= ctl_align_req || ctl_force_x8 || rate != ctl_rate;
       request_x8 <= ctl_force_x8;
+      ei_period <= tx_ei;
     end
   end
 
@@ -147,6 +153,7 @@ module l0p_rx_path #(
     .lane_count    (lane_count),
     .unalign       (unalign),
     .training_seen (training_seen),
+    .ei_period     (ei_period),
     .align_hit     (align_hit),
     .not_empty     (not_empty),
     .at_align      (at_align),

@@ -451,6 +451,7 @@ module twinberry_l0p #(
     .ctl_rate            (ctl_rx_rate),
     .ctl_align_req       (ctl_align_req),
     .ctl_force_x8        (ctl_rx_force_x8),
+    .tx_ei               (tx_ei),
     .rx_width            (rx_width),
     .rx_aligned          (rx_aligned),
     .rx_lane_fail        (rx_lane_fail),
