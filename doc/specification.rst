@@ -357,10 +357,10 @@ cannot open a window.
 Once a window is open, every active lane can join it, a failed one included.
 
 A window counts when more than half of the active lanes found ALIGN in it, or exactly half
-with lane 0 among them, except that a window that opens within DESKEW_DEPTH - 1 lane
-cycles after a cycle in which no window could take an ALIGN (the RX had dropped its
-alignment, a window that counts was closing, or the RX could not open one) counts
-only when every active lane found ALIGN in it. A window that does not count changes nothing, and the next ALIGN
+with lane 0 among them, except that a window that opens within DESKEW_DEPTH lane cycles
+after the last cycle of another window, whether that one counted or not, or within
+DESKEW_DEPTH - 1 lane cycles after a cycle in which the RX had dropped its alignment or
+could not open a window, counts only when every active lane found ALIGN in it. A window that does not count changes nothing, and the next ALIGN
 opens a new one. When a window counts, every active lane that did not find ALIGN in it is
 marked failed in ``LINK_STATUS.lane_fail`` and left out, and ``IRQ_STATUS.align_fail`` is
 set. The RX reports aligned when every active lane that is not failed is aligned. The

@@ -104,11 +104,13 @@ module l0p_rx_align #(
                       && ({member_count, 1'b0} > {1'b0, lane_count}
                        || ({member_count, 1'b0} == {1'b0, lane_count} && member_next[0]));
 
-  // A lane that finds ALIGN while no window can take it is not seen, so a window
-  // that opens in the DESKEW_DEPTH - 1 cycles after such a time stands only with
-  // every active lane, and otherwise waits for the next ALIGN. This covers a drop
-  // of the alignment, the close of a window and the framing's wait for its ALIGN.
-  assign blind = unalign || !open_allowed || (closing && close_ok);
+  // A lane that finds ALIGN while no window can take it is not seen, and a window
+  // that closes has used the ALIGN of its lanes whether it stands or not. So a
+  // window that opens as another closes or in the DESKEW_DEPTH - 1 cycles after
+  // either time stands only with every active lane, and otherwise waits for the
+  // next ALIGN. This covers a drop of the alignment, the close of any window and
+  // the cycles in which no window may open.
+  assign blind = unalign || !open_allowed || closing;
 
   always_ff @(posedge clk) begin
     if (!rst_n || blind) begin
@@ -120,7 +122,7 @@ module l0p_rx_align #(
 
   always_ff @(posedge clk) begin
     if (opening) begin
-      strict <= settle != '0;
+      strict <= settle != '0 || closing;
     end
   end
 
