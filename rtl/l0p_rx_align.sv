@@ -53,11 +53,13 @@ module l0p_rx_align #(
   logic       all_in;
   logic       time_up;
   logic       close_now;
-  logic [3:0] member_count;
   logic       window_stands;
   logic       go;
   logic       abort;
   logic [7:0] lockstep;
+  logic [7:0] passed;
+  logic       countable;
+  logic [7:0] align_wait;
   logic       lockstep_ready;
   logic       advance;
 
@@ -68,6 +70,17 @@ module l0p_rx_align #(
       total = total + 4'(lanes[lane]);
     end
     return total;
+  endfunction
+
+  // A window stands with more than half of the active lanes, or with exactly
+  // half when lane 0 is among them, so one early or stray lane cannot fail the
+  // rest. A strict window stands only with every active lane.
+  function automatic logic stands(input logic [7:0] found, input logic [7:0] lanes,
+                                  input logic [3:0] total, input logic every);
+    logic [3:0] count;
+    count = count_lanes(found & lanes);
+    return ((found & lanes) == lanes || !every)
+        && ({count, 1'b0} > {1'b0, total} || ({count, 1'b0} == {1'b0, total} && found[0]));
   endfunction
 
   // A window that fails to stand frees its cycle for the lanes that find ALIGN then.
@@ -97,12 +110,7 @@ module l0p_rx_align #(
   assign time_up = window && timer == TIMER_BITS'(DESKEW_DEPTH - 1);
   assign close_now = (opening || window) && (all_in || time_up);
 
-  // A window stands with more than half of the active lanes, or with exactly
-  // half when lane 0 is among them, so one early or stray lane cannot fail the rest.
-  assign member_count = count_lanes(member_next & active);
-  assign window_stands = (all_in || !strict)
-                      && ({member_count, 1'b0} > {1'b0, lane_count}
-                       || ({member_count, 1'b0} == {1'b0, lane_count} && member_next[0]));
+  assign window_stands = stands(member_next, active, lane_count, strict);
 
   // A lane that finds ALIGN while no window can take it is not seen, and a window
   // that closes has used the ALIGN of its lanes whether it stands or not. So a
@@ -166,9 +174,19 @@ module l0p_rx_align #(
   // that has just read its own MARK copy 1 does not hold them until the
   // framing has decided that block.
   assign lockstep = running & active;
-  assign lockstep_ready = (~lockstep | shed | (retired & ~not_empty) | (not_empty & ~at_align)) == 8'hFF;
-  assign advance = aligned && !closing && lockstep_ready;
+  assign lockstep_ready = (~lockstep | shed | (retired & ~not_empty) | (not_empty & ~align_wait)) == 8'hFF;
+  assign advance = aligned && !go && lockstep_ready;
   assign read = advance ? lockstep & not_empty : 8'h00;
+
+  // Hold the read for a window only while it is open and can still stand, and
+  // read on in the cycle in which one closes without standing. The lanes read
+  // together have their heads at the same word, so once one of them has its
+  // ALIGN at the head, another that holds a different word there has passed
+  // this ALIGN. A window that does not stand changes nothing, and a hold for it
+  // would overflow the FIFOs of the earlier lanes.
+  assign passed = lockstep & ~shed & not_empty & ~at_align & ~member;
+  assign countable = window && stands(active & ~passed, active, lane_count, strict);
+  assign align_wait = countable ? at_align : 8'h00;
 
   // mark the deskewed word
   always_ff @(posedge clk) begin
