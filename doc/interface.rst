@@ -127,7 +127,7 @@ ACKs and NAKs meet:
 - While ``LINK_CTRL.ack_freeze`` is set, ACKs and NAKs are merged into the latest sequence
   number and a sticky NAK, delivered as one when the freeze ends.
 - A sequence number outside the held window is ignored and counted. A NAK of this kind
-  captured while a decided replay waits to start delays that replay by one lane cycle.
+  delays no replay, including one that waits to start.
 
 Registers
 ---------

@@ -182,8 +182,8 @@ Gen5   max(6, 1 + 32/W) + s            7      10     18     34
 
 Here ``a`` is 1 when the flit on the lanes began with a DF set, ``b`` is 1 when the
 replayed flit needs one, and ``s`` is 1 when the Gen5 stall falls in the window. The bounds
-hold when no NAK outside the held window is captured while a decided replay waits to
-start. Each such NAK delays the replay by one lane cycle (7 at Gen6 x8 with no DF set). A MARK
+hold whatever NAKs outside the held window are captured, since a NAK that is ignored
+delays no replay, not even one that has been decided and waits to start. A MARK
 pair whose copy 0 has not gone out waits while a decided replay has not started its first
 flit. That flit goes out at the old width, the switch happens at the boundary after it,
 and the rest of the replay follows at the new width. Copy 1 always follows copy 0 at once,

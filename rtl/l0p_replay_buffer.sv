@@ -28,6 +28,7 @@ module l0p_replay_buffer (
   input  logic [15:0]  replay_timeout,
 
   // state for the scheduler
+  output logic         ack_in_window,
   output logic         replay_active,
   output logic         replay_begin,
   output logic [3:0]   replay_escape,
@@ -123,6 +124,7 @@ module l0p_replay_buffer (
   assign replay_offset = replay_seq - acked_seq;
   assign ack_next = ack_seq + 10'd1;
   assign in_window = offset <= held;
+  assign ack_in_window = in_window;
   assign ack_taken = ack_valid && in_window;
   assign beyond = offset != held;
   assign skip = offset >= replay_offset;

@@ -75,6 +75,7 @@ module l0p_tx_path (
   logic         timer_hold;
   logic         replay_active;
   logic         replay_begin;
+  logic         ack_in_window;
   logic [3:0]   replay_escape;
   logic         held_full;
   logic         timer_due;
@@ -140,6 +141,7 @@ module l0p_tx_path (
     .ack_frozen     (tx_ack_frozen),
     .timer_hold     (timer_hold),
     .replay_timeout (ctl_replay_timeout),
+    .ack_in_window  (ack_in_window),
     .replay_active  (replay_active),
     .replay_begin   (replay_begin),
     .replay_escape  (replay_escape),
@@ -160,6 +162,7 @@ module l0p_tx_path (
     .fl_ack_nak        (fl_ack_nak),
     .ack_valid         (ack_valid),
     .ack_nak           (ack_nak),
+    .ack_in_window     (ack_in_window),
     .replay_active     (replay_active),
     .replay_begin      (replay_begin),
     .replay_escape     (replay_escape),

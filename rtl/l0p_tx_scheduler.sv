@@ -13,6 +13,7 @@ module l0p_tx_scheduler (
   // replay buffer
   input  logic        ack_valid,
   input  logic        ack_nak,
+  input  logic        ack_in_window,
   input  logic        replay_active,
   input  logic        replay_begin,
   input  logic [3:0]  replay_escape,
@@ -197,7 +198,7 @@ module l0p_tx_scheduler (
 
   assign accept = ready_local && fl_tx_valid;
   assign fresh_start = accept && beat_in == 2'd0;
-  assign nak_now = ack_valid && ack_nak;
+  assign nak_now = ack_valid && ack_nak && ack_in_window;
   assign sub_last = 3'd7 >> slot_width;
   assign ei_active = ei && !ei_count[7];
 
