@@ -343,9 +343,12 @@ Which lanes may open a window depends on the state of the RX:
 At Gen6 each lane also follows the flits in its raw stream, and finds no ALIGN inside one,
 from the time the RX aligns until the lane reset, a rate change or a return to x8 by a
 retrain or partner reset, so a realign or a width increase does not stop it.
-A flit takes 32/W lane words on each lane at width W, and starts either with the word after
-a DF set or with a word whose header field is three or more bits from the OS header, since
-the TX sends a DF ahead of any flit whose first lane word comes closer. A word one or two
+A flit takes 32/W lane words on each lane. W is the RX width, except that a MARK that the
+lane finds between flits in its own raw stream sets W to its width until the RX switches
+or until DESKEW_DEPTH + 8 lane cycles after the last MARK found on any active lane. A
+flit starts either with the word after a DF set or with a word whose header field is
+three or more bits from the OS header, since the TX sends a DF ahead of any flit whose
+first lane word comes closer. A word one or two
 bits off, such as an IDLE damaged on the line, starts no flit. The framed stream notes the end of
 training only once the first flit reaches it, several lane cycles after the lane front, so
 without this a word of that flit that looks like ALIGN would open a window, stall the

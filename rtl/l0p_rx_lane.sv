@@ -11,6 +11,8 @@ module l0p_rx_lane #(
   input  logic        scan_en,
   input  logic        rate,
   input  logic [1:0]  width,
+  input  logic        switched,
+  input  logic        resync,
   input  logic        active,
   input  logic        follow,
 
@@ -24,6 +26,7 @@ module l0p_rx_lane #(
 
   // alignment
   output logic        align_hit,
+  output logic        mark_hit,
   input  logic        arm,
   input  logic        disarm,
   input  logic        read,
@@ -64,6 +67,8 @@ module l0p_rx_lane #(
   logic        in_os;
   logic        in_leaving;
   logic        in_copy1;
+  logic        mark_take;
+  logic [1:0]  flit_width;
   logic [5:0]  flit_words;
   logic [5:0]  flit_left;
 
@@ -156,7 +161,24 @@ module l0p_rx_lane #(
   // or a forced return to x8 until the RX aligns again, since flits of the old
   // width can still arrive after a retrain command. A realign keeps it running,
   // because the partner sends its flits as before until it trains.
-  assign flit_words = 6'd32 >> width;
+
+  // Take the flit length from the lane's own MARK, since the framing switches
+  // the RX width several cycles after the first flit at the new width reaches
+  // the lane. The RX width is loaded again when it switches, for the lanes
+  // that the markers add, once the framing has had time to decide the last
+  // MARK, so that a look-alike on one lane acts only briefly, and while no
+  // flits are followed.
+  assign mark_take = in_valid && in_os && in_type == TYPE_MARK && flit_left == '0;
+
+  always_ff @(posedge gclk) begin
+    if (!follow || switched || resync) begin
+      flit_width <= width;
+    end else if (mark_take) begin
+      flit_width <= in_width;
+    end
+  end
+
+  assign flit_words = 6'd32 >> flit_width;
 
   always_ff @(posedge gclk) begin
     if (!rst_n || rate_local || !follow) begin
@@ -176,8 +198,10 @@ module l0p_rx_lane #(
     if (!rst_n) begin
       class_valid <= 1'b0;
       align_hit <= 1'b0;
+      mark_hit <= 1'b0;
     end else begin
       class_valid <= in_valid;
+      mark_hit <= mark_take && follow;
       align_hit <= in_valid && in_os && in_type == TYPE_ALIGN && flit_left == '0;
     end
   end

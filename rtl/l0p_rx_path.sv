@@ -44,6 +44,9 @@ module l0p_rx_path #(
   logic         request_x8;
   logic         unalign;
   logic         follow;
+  logic [7:0]   mark_hit;
+  logic [3:0]   mark_wait;
+  logic         resync;
 
   logic [7:0]   active;
   logic [3:0]   lane_count;
@@ -104,6 +107,21 @@ module l0p_rx_path #(
     end
   end
 
+  // Return the lanes to the RX width once the framing has had time to decide
+  // the last MARK that a lane found, so a MARK look-alike on one lane sets its
+  // flit length only for a few cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_wait <= '0;
+    end else if ((mark_hit & active) != 8'h00) begin
+      mark_wait <= 4'(DESKEW_DEPTH + 8);
+    end else if (mark_wait != '0) begin
+      mark_wait <= mark_wait - 4'd1;
+    end
+  end
+
+  assign resync = mark_wait == 4'd1;
+
   // lane fronts
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     l0p_rx_lane #(
@@ -115,6 +133,8 @@ module l0p_rx_path #(
       .scan_en          (scan_en),
       .rate             (rate),
       .width            (rx_width),
+      .switched         (rx_width_done),
+      .resync           (resync),
       .active           (active[lane]),
       .follow           (follow),
       .pipe_data        (pipe_rx_data[64*lane +: 64]),
@@ -124,6 +144,7 @@ module l0p_rx_path #(
       .pipe_elec_idle   (pipe_rx_elec_idle[lane]),
       .elec_idle        (rx_elec_idle[lane]),
       .align_hit        (align_hit[lane]),
+      .mark_hit         (mark_hit[lane]),
       .arm              (arm[lane]),
       .disarm           (disarm),
       .read             (read[lane]),
