@@ -57,6 +57,8 @@ module l0p_rx_align #(
   logic       go;
   logic       abort;
   logic [7:0] lockstep;
+  logic [7:0] leaving_read;
+  logic [7:0] leaving;
   logic       lockstep_ready;
   logic       advance;
 
@@ -158,10 +160,17 @@ module l0p_rx_align #(
   // Read the running lanes together, and stop when one of them has its
   // ALIGN word at the head, so the word waits there for the window to close.
   // A lane that the markers shed no longer holds the others, and an empty lane
-  // that has just read its own MARK copy 1 does not hold them until the
-  // framing has decided that block.
+  // that is leaving does not hold them until the framing has decided that
+  // block. Lanes leave in power-of-two groups, so a lane that has just read
+  // its own MARK copy 1 takes with it every lane from the largest power of two
+  // not above its number, also one whose own copy 1 was unreadable.
   assign lockstep = running & active;
-  assign lockstep_ready = (~lockstep | shed | (retired & ~not_empty) | (not_empty & ~at_align)) == 8'hFF;
+  assign leaving_read = retired & lockstep;
+  assign leaving = leaving_read[1] ? 8'hFE
+                 : leaving_read[3:2] != 2'b00 ? 8'hFC
+                 : leaving_read[7:4] != 4'h0 ? 8'hF0
+                 : 8'h00;
+  assign lockstep_ready = (~lockstep | shed | (leaving & ~not_empty) | (not_empty & ~at_align)) == 8'hFF;
   assign advance = aligned && !closing && lockstep_ready;
   assign read = advance ? lockstep & not_empty : 8'h00;
 
