@@ -182,8 +182,8 @@ Gen5   max(6, 1 + 32/W) + s            7      10     18     34
 
 Here ``a`` is 1 when the flit on the lanes began with a DF set, ``b`` is 1 when the
 replayed flit needs one, and ``s`` is 1 when the Gen5 stall falls in the window. The bounds
-hold when no NAK outside the held window is captured while a decided replay waits to
-start. Each such NAK delays the replay by one lane cycle (7 at Gen6 x8 with no DF set). A MARK
+hold whatever NAKs outside the held window are captured, since a NAK that is ignored
+delays no replay, not even one that has been decided and waits to start. A MARK
 pair whose copy 0 has not gone out waits while a decided replay has not started its first
 flit. That flit goes out at the old width, the switch happens at the boundary after it,
 and the rest of the replay follows at the new width. Copy 1 always follows copy 0 at once,
@@ -345,9 +345,12 @@ Which lanes may open a window depends on the state of the RX:
 At Gen6 each lane also follows the flits in its raw stream, and finds no ALIGN inside one,
 from the time the RX aligns until the lane reset, a rate change or a return to x8 by a
 retrain or partner reset, so a realign or a width increase does not stop it.
-A flit takes 32/W lane words on each lane at width W, and starts either with the word after
-a DF set or with a word whose header field is three or more bits from the OS header, since
-the TX sends a DF ahead of any flit whose first lane word comes closer. A word one or two
+A flit takes 32/W lane words on each lane. W is the RX width, except that a MARK that the
+lane finds between flits in its own raw stream sets W to its width until the RX switches
+or until DESKEW_DEPTH + 8 lane cycles after the last MARK found on any active lane. A
+flit starts either with the word after a DF set or with a word whose header field is
+three or more bits from the OS header, since the TX sends a DF ahead of any flit whose
+first lane word comes closer. A word one or two
 bits off, such as an IDLE damaged on the line, starts no flit. The framed stream notes the end of
 training only once the first flit reaches it, several lane cycles after the lane front, so
 without this a word of that flit that looks like ALIGN would open a window, stall the
