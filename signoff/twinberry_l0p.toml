@@ -13,7 +13,12 @@ plusargs = ["+test=shed", "+test=sweep +seed=23 +steps=60 +skew +kinds=30 +gaps=
             "+test=lane_fail", "+test=lane_fail +garbage=02", "+test=idle_noise",
             "+test=shed_mark", "+test=shed_mark +rate=1",
             "+test=mailbox", "+test=reset_flag", "+test=idle_os_tx", "+test=timer_cut",
-            "+test=rate_nak", "+test=widen_race"]
+            "+test=rate_nak", "+test=widen_race",
+            "+test=align_idle", "+test=align_idle +width=3", "+test=align_idle +width=1",
+            "+test=align_idle +reset=1 +idle_detect=64", "+test=align_idle +exact=1",
+            "+test=shed_lost", "+test=shed_lost +mark_off=10", "+test=nak_ignore",
+            "+test=align_pair", "+test=align_pair +widen=1", "+test=follower +input=A",
+            "+test=restart", "+test=restart +lookalike=1"]
 
 [files]
 synth = "build/flow/results/asap7/twinberry_l0p/base/1_2_yosys.v"
