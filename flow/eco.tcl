@@ -210,12 +210,34 @@ while {1} {
     }
     set input 5_4_eco_${round}_$step
   }
+
+  # Route the changed nets, each attempt in a session of its own, three at most
+  # The detailed router keeps its copy of the design between calls in a session and does not
+  # read the database again, so a retry there starts from the wires and violations of the
+  # attempt before it. An attempt that stops on DRT-1231, or leaves violations on the routed
+  # nets, names more nets to route, and the next attempt routes them and the changed nets
+  # from the repaired database.
   if {!$failed} {
-    puts "eco: round $round, route the nets that $step session(s) changed"
     set ::env(ECO_PHASE) route
     set ::env(ECO_INPUT) $input
     set ::env(ECO_OUTPUT) 5_4_eco_$round
-    set failed [catch {run_session eco_repair.tcl slow 5_4_eco_repair_$round.log} message]
+    set ::env(ECO_REROUTE) {}
+    set named $::env(RESULTS_DIR)/5_4_eco_${round}_reroute.txt
+    for {set attempt 1} {1} {incr attempt} {
+      puts "eco: round $round, route the nets that $step session(s) changed, attempt $attempt"
+      set ::env(ECO_ATTEMPT) $attempt
+      file delete -force $named
+      set failed [catch {run_session eco_repair.tcl slow 5_4_eco_repair_${round}_route_$attempt.log} message]
+      if {!$failed || $attempt == 3 || ![file exists $named]} {
+        break
+      }
+      set file [open $named]
+      set names [read $file]
+      close $file
+      puts $message
+      puts "eco: round $round, attempt $attempt named [llength $names] more nets to route: [join $names {, }]"
+      lappend ::env(ECO_REROUTE) {*}$names
+    }
   }
   if {$failed} {
     puts "eco: WARNING $message"

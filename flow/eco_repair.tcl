@@ -1,9 +1,9 @@
 # Routed-database repair and incremental route
 
 # A round runs this script in phase 'repair' once for each mode and corner that misses, each
-# session reading the database that the one before it wrote, and then once in phase 'route',
-# which routes every net that the round changed. The first repair session notes the round's
-# cells and nets in a file that the later sessions and the route read.
+# session reading the database that the one before it wrote, and then in phase 'route', which
+# routes every net that the round changed, once an attempt. The first repair session notes
+# the round's cells and nets in a file that the later sessions and the route read.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/shift_controls.tcl
 set phase $::env(ECO_PHASE)
@@ -159,6 +159,20 @@ set cells_after [llength [$block getInsts]]
 puts "eco_repair: round $round, [expr {$cells_after - [dict size $cells_before]}] cells added,\
   [llength $changed] nets changed, [destroy_wires $block $changed] of them had wires"
 
+# Destroy the wires of the nets that earlier attempts of the round named, and route them too
+set attempt $::env(ECO_ATTEMPT)
+set named {}
+foreach name $::env(ECO_REROUTE) {
+  if {$name ni $changed && $name ni $named} {
+    lappend named $name
+  }
+}
+if {[llength $named]} {
+  puts "eco_repair: attempt $attempt also routes [llength $named] nets that earlier attempts named,\
+    [destroy_wires $block $named] of them had wires"
+  lappend changed {*}$named
+}
+
 # Keep the guides of the nets to route, and clear the others
 # The routed database keeps every net's global-routing guides, and the detailed router
 # routes each net that has guides again: with all of them kept, a round on full-9's database
@@ -171,7 +185,7 @@ set route_set [dict create]
 foreach name $to_route {
   dict set route_set $name 1
 }
-# The cleared guides are kept here, so that a net that the router stops on can have them back.
+# The cleared guides are kept here and go back on before the database is written.
 set cleared 0
 set saved_guides [dict create]
 foreach net [$block getNets] {
@@ -189,24 +203,6 @@ foreach net [$block getNets] {
   }
 }
 
-# Give a net its cleared guides back
-proc restore_guides {block name} {
-  global saved_guides
-  if {![dict exists $saved_guides $name]} {
-    return 0
-  }
-  set net [$block findNet $name]
-  foreach saved [dict get $saved_guides $name] {
-    lassign $saved layer via_layer ll ur congested jumper connected
-    set box [odb::Rect]
-    $box init {*}$ll {*}$ur
-    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $connected
-  }
-  dict unset saved_guides $name
-  return 1
-}
 set guided 0
 foreach name $to_route {
   set net [$block findNet $name]
@@ -239,12 +235,13 @@ puts "eco_repair: non-default rule taken off [llength $ruled] nets that the roun
 # around the reports above and then stopped with DRT-1231 (a pin without an access point) on
 # pins of nets without guides; with the rules off those reports are gone. Full-13's round left
 # one M2 short at a NOR2's pins after three iterations, and the fourth cleared it, so the
-# router may run 21 (ECO_DROUTE_END_ITER = 20: the iterations count from 0). A DRT-1231 stop
-# gives the named nets their guides back, destroys their wires and routes again. A violation
-# on a routed net does the same for the other nets that it names and for every net on a cell
-# under it, since a net without guides keeps its wires: in full-12's first round a changed net
-# shorted on M2 at a cell's pins with the cell's other two nets, and rerouting those two alone
-# left both shorts. Three attempts at most.
+# router may run 21 (ECO_DROUTE_END_ITER = 20: the iterations count from 0).
+# A session routes once and, if that fails, names more nets for the next attempt, which
+# flow/eco.tcl starts in a new session from the repaired database. A DRT-1231 stop names the
+# nets of the pins, which then route from their guides. A violation on a routed net names its
+# other nets and every net on a cell under it, since a net without guides keeps its wires: in
+# full-12's first round a changed net shorted on M2 at a cell's pins with the cell's other two
+# nets, and rerouting those two alone left both shorts.
 proc pin_net {block pin} {
   foreach name [list $pin [string map {\\ ""} $pin]] {
     set iterm [$block findITerm $name]
@@ -255,75 +252,60 @@ proc pin_net {block pin} {
   return ""
 }
 
-# Give nets their guides back, destroy their wires and add them to the nets to route
-proc reroute {block names} {
-  global to_route route_set
-  destroy_wires $block $names
-  foreach name $names {
-    restore_guides $block $name
-    lappend to_route $name
-    dict set route_set $name 1
-  }
+# Note the nets that the next attempt routes too, and stop the session
+proc name_for_next_attempt {names reason} {
+  set file [open $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_reroute.txt w]
+  puts $file $names
+  close $file
+  error "eco_repair: $reason; the next attempt routes the nets [join $names {, }] too"
 }
 
 source $::env(FLOW_DIR)/eco_violations.tcl
-set attempts 3
-for {set attempt 1} {1} {incr attempt} {
-  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc_${round}_$attempt.rpt
-  set log $::env(LOG_DIR)/5_4_eco_route_${round}_$attempt.log
-  file delete -force $drc_report
-  set start [clock seconds]
-  set failed [catch {tee -file $log [list detailed_route -output_drc $drc_report -verbose 1 \
-    -droute_end_iter $::env(ECO_DROUTE_END_ITER)]} message]
-  set minutes [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc_${round}_$attempt.rpt
+set log $::env(LOG_DIR)/5_4_eco_route_${round}_$attempt.log
+file delete -force $drc_report
+set start [clock seconds]
+set failed [catch {tee -file $log [list detailed_route -output_drc $drc_report -verbose 1 \
+  -droute_end_iter $::env(ECO_DROUTE_END_ITER)]} message]
+set minutes [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
 
-  # Find the nets of a DRT-1231 stop
-  if {$failed} {
-    set file [open $log]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-    close $file
-    set stopped {}
-    foreach {match pin} $pins {
-      set name [pin_net $block $pin]
-      if {$name eq ""} {
-        error "eco_repair: DRT-1231 names $pin, which is no connected pin of this block"
-      }
-      if {$name ni $stopped} {
-        lappend stopped $name
-      }
+# Find the nets of a DRT-1231 stop
+if {$failed} {
+  puts "eco_repair: detailed route attempt $attempt failed after $minutes min: $message"
+  set stopped {}
+  foreach pin [eco_stopped_pins $log] {
+    set name [pin_net $block $pin]
+    if {$name eq ""} {
+      error "eco_repair: DRT-1231 names $pin, which is no connected pin of this block"
     }
-    puts "eco_repair: detailed route attempt $attempt failed after $minutes min: $message"
-    if {![llength $stopped] || $attempt == $attempts} {
-      error "eco_repair: detailed routing failed in attempt $attempt"
+    if {$name ni $stopped} {
+      lappend stopped $name
     }
-    puts "eco_repair: DRT-1231 on the nets [join $stopped {, }]; their wires are destroyed and routed again"
-    reroute $block $stopped
-    continue
   }
-  puts "eco_repair: detailed route attempt $attempt took $minutes min"
-  if {![design_is_routed]} {
-    error "eco_repair: the design has unrouted nets"
+  if {![llength $stopped]} {
+    error "eco_repair: detailed routing failed in attempt $attempt"
   }
+  name_for_next_attempt $stopped "DRT-1231 on the nets [join $stopped {, }]"
+}
+puts "eco_repair: detailed route attempt $attempt took $minutes min"
+if {![design_is_routed]} {
+  error "eco_repair: the design has unrouted nets"
+}
 
-  # Sort the router's violations into those on the routed nets and those between other wires
-  # flow/eco_violations.tcl says how. Sign-off's drc check judges the layout in the end.
-  lassign [eco_sort_violations $drc_report $to_route] count own other_kinds
-  puts "eco_repair: $count routing violations, [llength $own] on the [llength $to_route] routed nets,\
-    [expr {$count - [llength $own]}] between other wires"
-  foreach line $own {
-    puts "eco_repair:   on a routed net: $line"
-  }
-  dict for {kind number} $other_kinds {
-    puts "eco_repair:   between other wires: $number $kind"
-  }
-  if {![llength $own]} {
-    break
-  }
-  if {$attempt == $attempts} {
-    error "eco_repair: detailed routing left [llength $own] violations on the routed nets"
-  }
+# Sort the router's violations into those on the routed nets and those between other wires
+# flow/eco_violations.tcl says how. Sign-off's drc check judges the layout in the end.
+lassign [eco_sort_violations $drc_report $to_route] count own other_kinds
+puts "eco_repair: $count routing violations, [llength $own] on the [llength $to_route] routed nets,\
+  [expr {$count - [llength $own]}] between other wires"
+foreach line $own {
+  puts "eco_repair:   on a routed net: $line"
+}
+dict for {kind number} $other_kinds {
+  puts "eco_repair:   between other wires: $number $kind"
+}
 
-  # Route the other nets of the routed nets' violations again, and the nets of the cells under them
+# Name the other nets of the routed nets' violations, and the nets of the cells under them
+if {[llength $own]} {
   set neighbours {}
   foreach line $own {
     set names [lmap {match name} [regexp -all -inline {net:(\S+)} $line] {set name}]
@@ -352,8 +334,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {![llength $neighbours]} {
     error "eco_repair: detailed routing left [llength $own] violations among the routed nets alone"
   }
-  puts "eco_repair: the routed nets' violations name the nets [join $neighbours {, }]; their wires are destroyed and routed again"
-  reroute $block $neighbours
+  name_for_next_attempt $neighbours "detailed routing left [llength $own] violations on the routed nets"
 }
 
 # Put the non-default rules and the cleared guides back
@@ -363,8 +344,17 @@ foreach entry $ruled {
   $net setNonDefaultRule $rule
 }
 set restored 0
-foreach name [dict keys $saved_guides] {
-  incr restored [restore_guides $block $name]
+dict for {name saved_net} $saved_guides {
+  set net [$block findNet $name]
+  foreach saved $saved_net {
+    lassign $saved layer via_layer ll ur congested jumper connected
+    set box [odb::Rect]
+    $box init {*}$ll {*}$ur
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $connected
+  }
+  incr restored
 }
 puts "eco_repair: guides restored on $restored nets"
 

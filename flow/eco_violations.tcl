@@ -1,4 +1,4 @@
-# Sorting of the detailed router's violations after an ECO round
+# Sorting of the detailed router's violations and stops after an ECO round
 
 # Read the router's report (detailed_route -output_drc) and sort its violations
 # A violation counts against the round when one of its sources is a net that the round
@@ -48,4 +48,22 @@ proc eco_sort_violations {report routed} {
     }
   }
   return [list $count $own $others]
+}
+
+# Read the pins that a router log names in DRT-1231 stops (a pin without an access point)
+# Returns them as the router writes them, with escaped brackets. A missing log is an error.
+proc eco_stopped_pins {log} {
+  if {![file exists $log]} {
+    error "eco_violations: no log $log"
+  }
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set pins {}
+  foreach {match pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    if {$pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }

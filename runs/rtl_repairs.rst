@@ -219,3 +219,63 @@ The same path missed by 5.5 ps at TT and 2.6 ps at FF. The other 27 checks passe
 them coverage (99.9% of lines, 99.4% of branches) and mutants (29 of 30, 19 of 20) with the
 four ``align_idle`` runs in the second bench, and ``checks: PASS``. Synthesis gave 61,198
 cells, 16 more than full-13; cell area was 9,503 um2 and power 61.00 mW.
+
+ECO retries on full-14's database (full-14b)
+--------------------------------------------
+
+The 19 violations of full-14's round came from its retries, not from the placement or the
+pin access of its hold cells. The detailed router keeps its own copy of the design between
+calls in one OpenROAD session, and the stage retried in the session of the stopped attempt.
+The second attempt read no design (its log has no ``Reading design`` line), began its pin
+access at 21,376 MB against the first attempt's 2,865 MB, and counted 19 violations at 10%
+of its first iteration, the count that the first attempt had reached when it stopped. Both
+retries ended with the same report, and from their third iteration on each iteration took
+no time. Each of the 19 lies between a changed net and an untouched wire or via on the same
+track, such as ``fl_tx_data[45]`` over ``fl_tx_data[61]`` on M4 at (159.59, 125.10).
+
+The route phase alone, in a new session on the round's repaired database and with the
+stopped net routed from its guides from the start, left 60 violations after the first
+iteration and none after the second (18.7 minutes). Only the 23 routed nets' wires
+changed. The same placement of the 11 hold cells therefore routes clean.
+
+The stopped pin belongs to ``net8646``, a scan enable of 47 SE pins whose wires lie 30 um
+or more from the round's nearest hold cell. The route stage had joined it to this pin by
+two VIA23 on the pin's own M2 shape, linked by an M4 jumper. The router cannot take up
+that wiring: a second session with the net's guides and wires kept stopped on the same pin,
+while with its wires destroyed the net routed from its guides in the first session above.
+The stop does not come from the round's cells, and it repeats: the first attempt of
+full-14b stopped on the same pin at the same point. Why the first iteration, which passes
+over the whole block, takes up this net while its guides are cleared was not found.
+
+The ECO stage now runs each route attempt in a session of its own, from the round's
+repaired database. An attempt that stops on DRT-1231, or leaves violations on the routed
+nets, names the nets that the next attempt routes too, as before. Run full-14b took
+full-14's routed database through that stage in a copy of full-14's build folder, with 8
+threads a session::
+
+    eco: round 1, attempt 1 named 1 more nets to route: net8646
+    eco_repair: detailed route attempt 2 took 23.6 min
+    eco_repair: 0 routing violations, 0 on the 23 routed nets, 0 between other wires
+
+The repaired database was the same file as full-14's. The figures are the stage's own
+measurement after the round, the worst over the modes at each corner:
+
+==========================  ==================  ==================
+figure                      full-14             full-14b
+==========================  ==================  ==================
+route attempts              3, round dropped    2, round routed
+violations on routed nets   19                  0
+setup, SS (ps)              +14.4               +14.4
+hold, SS (ps)               -14.6 (scan_shift)  +24.6
+hold, FF (ps)               -2.6 (scan_shift)   +5.1
+scan_shift ends under 5 ps  12 at FF            0
+wire length (um)            473,244             473,250
+vias                        732,556             732,593
+ECO stage (min)             57.2                57.7
+==========================  ==================  ==================
+
+The first attempt still spends its 14 minutes before the stop. The final stage, sign-off
+and the own checks were not run on full-14b. An attempt that leaves violations on the
+routed nets has run only with the router replaced by a stub that writes full-14's report
+of the 19: the session named the 34 nets that full-14's third attempt had routed again,
+and the next session routed them with the others (57 nets).

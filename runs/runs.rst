@@ -53,6 +53,7 @@ full-13b    ECO round routed, GDS,  f90e2a4    +14.1     0         +5.1       0 
             sign-off PASS
 full-14     routed, ECO round       ae2c872    +14.4     0         -14.6      0         0      16,174       rtl_repairs.rst
             dropped, GDS, sign-off
+full-14b    ECO round routed        ae2c872    +14.4     0         +5.1       0         0      n/a          rtl_repairs.rst
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -151,3 +152,9 @@ round's router stopped once on DRT-1231 and then left 19 violations on its nets 
 more attempts, so the round was dropped. Its row is the ECO stage's measurement of the
 routed database; sign-off failed ``slack`` alone, with the same -14.6 ps of hold at SS in
 ``scan_shift``. Its area is sign-off's (9,503 um2 of cells with taps, 6,671 um2 of macros).
+
+full-14b took full-14's routed database through the ECO stage that runs each route
+attempt in a session of its own, in a copy of full-14's build folder. The first attempt
+stopped on DRT-1231 as in full-14, and the second routed the round's 11 hold cells with no
+violation. Its row is the stage's measurement after the round; the final stage and
+sign-off were not run.

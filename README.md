@@ -123,6 +123,13 @@ folder at f90e2a4) unless a row names another run.
 
 ## What is closed
 
+- The ECO stage's retries: each route attempt runs in an OpenROAD session of its own, from
+  the round's repaired database, since the detailed router keeps its copy of the design
+  between calls in a session and a retry there started from the stopped attempt's wires and
+  violations (full-14's 19, the same through two retries). On full-14's routed database
+  the stage's second attempt then routed the round's 11 hold cells with no violation, and
+  hold passed in every mode, +5.1 ps at FF and +24.6 ps at SS (full-14b,
+  `runs/rtl_repairs.rst`); the final stage and sign-off were not run on it.
 - Hand-off timing models that agree with flat timing: each model's output tables are timed
   at every load of the table with the block's parasitics, which `write_timing_model`
   leaves out beyond the block's own load, and each model has an early twin with the
@@ -171,8 +178,8 @@ folder at f90e2a4) unless a row names another run.
   report runs at the tree at SS, TT and FF; the hand-off views build from the Makefile.
 - Own checks, each seen to fail once on a bad input: floorplan and scan structure, SLVT
   share, scan shift, four-state reset simulation, clock report, gate-level rate-change
-  test, link-reset runt test, the view checks, and the ECO stage's sorting of the router's
-  violations (`tests/eco`, in `make test`).
+  test, link-reset runt test, the view checks, and the ECO stage's reading of the router's
+  violations and stops (`tests/eco`, in `make test`).
 
 ## What is open
 
@@ -181,7 +188,8 @@ folder at f90e2a4) unless a row names another run.
   x2 keep the link from coming up. The mend of ae2c872 (no window while unaligned during
   the own TX's electrical idle) passes every bench run, but its layout, full-14, missed
   sign-off when its ECO round was dropped (`runs/rtl_repairs.rst`), so main leaves it out.
-  Its lane-reset case shows only with a partner that takes 64 cycles of idle as a reset.
+  The current ECO stage routes that round (full-14b), but the layout has not been signed
+  off. Its lane-reset case shows only with a partner that takes 64 cycles of idle as a reset.
 - Bench run `shed_lost` fails: a Gen6 x8 to x4 switch with MARK copy 0 lost and copy 1
   unreadable on shed lanes 4 and 5 (the block still decides copy 1) stalls the lockstep
   read for a cycle, and every later partner flit arrives damaged. No lean mend was found.
@@ -190,11 +198,11 @@ folder at f90e2a4) unless a row names another run.
   blocks, fault 6 with copy 0 lost alone. `pipe_tx_start_block` stays high in each
   remaining cycle of a Gen5 flit cut by the return to Gen6, which no stated rule forbids.
   `runs/rtl_repairs.rst` lists them.
-- The ECO stage's retry after a DRT-1231 stop routes again in the same session. In full-14
-  both later attempts left the same 19 violations on the routed nets through 19 iterations,
-  and the round was dropped. A scratch rerun of the route phase on full-14's repaired
-  database showed that the round's nets kept no wires from the stopped attempt, so the
-  retries start from the guides alone; the cause of the 19 is not found.
+- The ECO router's DRT-1231 stop on a net that the round did not change: in full-14 and
+  full-14b the whole-block first iteration took up `net8646`, a scan enable 30 um from the
+  round's cells, and could not reuse its wiring at one SE pin. The next attempt routes the
+  net again from its guides, but the stopped attempt costs about 14 minutes, and why the
+  router takes up that net is not found.
 - The Liberty models' output tables are timed by the same OpenSTA, netlist and SPEF as the
   flat timing that their check compares them with, so the check tests how the tables are
   written and read, not the delay calculation; the transitions at the output pins are
