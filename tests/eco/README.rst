@@ -23,14 +23,15 @@ pins from the router's log (``eco_stopped_pins``), and the next attempt, in a ne
 routes their nets from their guides. The script checks that reading on two files and a
 missing log:
 
-===============  =========================================================================
-log              expected result
-===============  =========================================================================
-``stopped.log``  the router's last lines in full-14's first attempt, which name
-                 ``u_sequencer.u_apb_regs.cfg_runway\[7\]$_SDFFE_PN0P_/SE`` as written
-``clean.rpt``    no pin
-missing file     an error: no log
-===============  =========================================================================
+=======================  =================================================================
+log                      expected result
+=======================  =================================================================
+``stopped_excerpt.txt``  the router's last lines in full-14's first attempt, which name
+                         ``u_sequencer.u_apb_regs.cfg_runway\[7\]$_SDFFE_PN0P_/SE`` as
+                         written
+``clean.rpt``            no pin
+missing file             an error: no log
+=======================  =================================================================
 
 The script prints each result and ends with ``eco_violations: PASS`` or ``FAIL``. It runs
 in ``make test``.

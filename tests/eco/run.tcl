@@ -30,7 +30,7 @@ proc expect_pins {name want} {
     puts "eco_violations: $name: $got"
   }
 }
-expect_pins stopped.log {{u_sequencer.u_apb_regs.cfg_runway\[7\]$_SDFFE_PN0P_/SE}}
+expect_pins stopped_excerpt.txt {{u_sequencer.u_apb_regs.cfg_runway\[7\]$_SDFFE_PN0P_/SE}}
 expect_pins clean.rpt {}
 expect_pins missing.log {error: eco_violations: no log *}
 if {$failed} {
