@@ -76,12 +76,12 @@ Later findings
 --------------
 
 Three more cases were found by reading the repaired RTL and then driven at the ports. Two
-are faults and are not mended in the current RTL.
+are faults, mended in the second round of repairs.
 
 Fault 4's cause acts after the lane reset and a retrain command too. From either, the lane
 fronts follow no flits until the RX aligns, and the partner sends flits until it has seen
 32 cycles of this end's electrical idle, so an ALIGN look-alike in that payload opens a
-window that counts. The run ``align_idle`` fails on the current RTL::
+window that counts. The run ``align_idle`` fails on the RTL of the thirteen repairs::
 
     BENCH FAIL: align_idle: retrain from x4: round 0, lanes 11110000 failed after the partner's payload (LINK_STATUS fff060af) (at 10221.370 ns)
     BENCH FAIL: align_idle: lane reset from x4: round 0, lanes 11110000 failed after the partner's payload (LINK_STATUS fff060af) (at 10226.370 ns)
@@ -89,13 +89,10 @@ window that counts. The run ``align_idle`` fails on the current RTL::
 With ``+width=3`` (retrain from x8) it fails the same way, and with ``+width=1`` (retrain
 from x2) no link comes up at x8 within 20 us (``ff0060ef``). The lane-reset variant needs a
 partner that takes 64 cycles of idle as a reset (``+idle_detect=64``); with the partner's 32
-it passed 8 and 40 rounds. **This is a miss, not mended in the current RTL.** A mend of
-one register was made and laid out: an unaligned RX opens no window while its own TX holds
-the lanes in electrical idle (``ei_period`` in ``l0p_rx_path``, RTL of ae2c872). On that
-RTL every ``align_idle`` variant, the bench of ``design.json`` and the second bench pass,
-also with DESKEW_DEPTH 6 (local change, not committed). Its layout, run full-14, missed
-sign-off (below), so the mend is not in the current RTL, and the ``align_idle`` runs stay
-out of the second bench.
+it passed 8 and 40 rounds. The mend is one register: an unaligned RX opens no window while
+its own TX holds the lanes in electrical idle (``ei_period`` in ``l0p_rx_path``). Its first
+layout, run full-14 at ae2c872, missed sign-off (below), and the current RTL carries it
+again from the second round of repairs (below).
 
 Fault 6's mechanism is left with MARK copy 0 lost as well. ``shed_lost`` sends the Gen6 x8
 to x4 switch of ``shed_mark`` with copy 0 one lane short of a majority and copy 1 unreadable
@@ -108,10 +105,10 @@ lanes at full skew drop a word::
     BENCH FAIL: corrupted flit at fl_rx (expected partner flit 379, no identity in beat 0, first bytes d28c2c77f9df3ee61add0f08162e3078) (at 9478.000 ns)
 
 Every later partner flit arrives damaged (41 error lines). At Gen5 (``+rate=1``) the run
-passes. **This is a miss, not mended.** A grace period for empty lanes breaks the Gen5
-stall, one more FIFO word on each lane costs about 528 registers, and the shed lanes'
-electrical idle comes too late from the PHY. The run stays in the testbench, outside the
-second bench, whose every run must pass for the coverage and mutants checks.
+passes. A grace period for empty lanes breaks the Gen5 stall, one more FIFO word on each
+lane costs about 528 registers, and the shed lanes' electrical idle comes too late from the
+PHY, so none of these is the mend. The second round of repairs (below) mends it without a
+register.
 
 A Gen5 flit still on the lanes when step 4 of the rate change returns the rate to Gen6
 goes out with ``pipe_tx_start_block`` high in each of its remaining cycles. Its logic is
@@ -279,3 +276,92 @@ and the own checks were not run on full-14b. An attempt that leaves violations o
 routed nets has run only with the router replaced by a stub that writes full-14's report
 of the 19: the session named the 34 nets that full-14's third attempt had routed again,
 and the next session routed them with the others (57 nets).
+
+Second round of repairs
+-----------------------
+
+Four more faults of the RTL at 7c30fc7 were shown at the ports with legal input, and the two
+faults of 'Later findings' were still open. Each is mended at its cause, and each has a run
+in the second bench that fails on the RTL of 7c30fc7 and passes on the repaired RTL.
+
+==  ===========================  ===================================================  ======================================
+#   bench run                    mend (unit: signal)                                  on the RTL of 7c30fc7
+==  ===========================  ===================================================  ======================================
+1   ``follower +input=A``        ``l0p_rx_lane``: the flit follower's length          ``IRQ_STATUS.align_fail`` after the
+                                 (``flit_width``) is set by a MARK that the lane      realign (000003a2); DESKEW_DEPTH 6:
+                                 finds between flits, and returns to the RX width     lane 2 failed (0f04612a)
+                                 on the switch or DESKEW_DEPTH + 8 cycles after the
+                                 last MARK on any lane (``mark_wait``,
+                                 ``l0p_rx_path``)
+2   ``align_pair``,              ``l0p_rx_align``: the lockstep read holds for a      corrupted flit 650 at ``fl_rx``, then
+    ``align_pair +widen=1``      window only while it can still count with the        every later flit (``+widen=1``: 833)
+                                 lanes that have not passed its ALIGN
+                                 (``countable``), and reads on as a window closes
+                                 without counting
+3   ``restart``,                 ``l0p_rx_align``: every window close is blind, and   round 5, lanes 2 and 5 failed
+    ``restart +lookalike=1``     a window that opens in the closing cycle is          (ff2460af); ``+lookalike=1``: lane 7
+                                 strict                                               failed (ff8060af)
+4   ``nak_ignore``               ``l0p_tx_scheduler``: ``nak_now`` only for a NAK     first replayed beat 8 lane cycles
+                                 in the held window (``ack_in_window`` from           after the NAK, bound 7
+                                 ``l0p_replay_buffer``)
+5a  ``align_idle`` (four         ``l0p_rx_path``: ``ei_period``, so an unaligned RX   lanes f0 failed after the retrain
+    variants, ``+exact=1``)      opens no window during its own TX's electrical       from x4 (fff060af; ``+exact=1``:
+                                 idle                                                 fff0612f)
+5b  ``shed_lost``,               ``l0p_rx_align``: an empty lane no longer holds the  corrupted flit 379 at ``fl_rx``, then
+    ``shed_lost +mark_off=10``   read when a lane of its power-of-two group or        every later flit
+                                 below has just read its own MARK copy 1
+                                 (``leaving``)
+==  ===========================  ===================================================  ======================================
+
+The failing lines are from a Verilator build of the bench of this round on the RTL of
+7c30fc7, and every run passes on the repaired RTL. With a local change of the design's
+default to DESKEW_DEPTH 6 and ``+deskew_depth=6``, not committed, each run of the table,
+``follower +input=B`` and ``+input=C``, and the runs ``workload``, ``skew``, ``first_flit``,
+``shed``, ``shed_mark``, ``align_skew``, ``align_data``, ``widen_idle``, ``idle_noise``,
+``lane_fail`` and ``widen_race`` pass on the repaired RTL. The sign-off command's bench check
+passes (18 of 18), with the NAK-to-replay figure at 6 cycles and TX latency at 2.
+
+The rules that changed are stated in *Twinberry-L0P specification*, 'Training and
+alignment' (which lanes may open a window, the flit length of the follower, and which window
+counts only with every lane), 'TX pipeline' (a NAK outside the held window delays no
+replay) and *Twinberry-L0P interface*, 'ACK and NAK'. Fault 1 adds 28 registers (three a
+lane, four shared), fault 5a one, and the others none.
+
+Limits of the runs:
+
+- ``restart`` does not isolate the mend of fault 3. With the electrical-idle rule of 5a
+  alone, in a scratch copy at DESKEW_DEPTH 6, both of its variants pass, because no window
+  opens while the restarted training arrives. The mend of fault 3 was checked by a
+  unit-level probe of ``l0p_rx_align`` outside the repository, driven with the fault's ALIGN
+  timing: ``lane_fail`` 30 before the mend and 00 after, and in 4,000 random trials a healthy
+  lane was failed 191 times before and never after.
+- ``follower +input=B`` and ``+input=C`` pass on the RTL of 7c30fc7 as well. In input C both
+  lanes that lose count miss the same ALIGN, so no window counts without one of them; input B
+  probably needs a partner that starts its training again on this end's markers of a width
+  increase, which the partner model does not do.
+- ``align_pair +widen=1`` starts the partner's training again in the block after its next
+  ALIGN with bit 0 set, not exactly on this end's markers; Gen6 at DESKEW_DEPTH 3 was not run.
+- ``shed_lost`` stops 300 ns after its first error, so it does not count the damaged flits.
+
+Found in this round and not mended:
+
+- A window can count with lanes from two ALIGN sets when the partner starts its training
+  again less than DESKEW_DEPTH cycles after an ALIGN and some lanes' first ALIGN fell in a
+  blind cycle (the unit probe: 668 of 4,000 trials, the same before and after the round).
+- While the RX is aligned, a failed lane that finds ALIGN in the cycle in which a window
+  opens is not taken by it (``arm`` leaves failed lanes out until the window is open), against
+  the rule that every active lane can join a window, a failed one included. A scratch bench
+  probe (Gen6, DESKEW_DEPTH 3, skews 0,1,2,0,2,1,1,1, a realign under partner flits)
+  left lane 3 failed on two of four seeds, on the RTL before this round too. No committed run
+  shows it.
+- ``l0p_rx_lane`` clears ``retired`` on ``disarm``, so a read in the closing cycle of a
+  window that does not count can lose a shed lane's note of its own MARK copy 1 (by reading
+  the RTL; no run).
+- Fault 1's return after DESKEW_DEPTH + 8 cycles is estimated to clear the framing's switch
+  by about three cycles at the worst skew with the latest kept lane's own copy 1 unreadable;
+  no run covers that case. A kept lane that loses both of its own MARK copies still counts the
+  first flit at the new width at the old length.
+- At DESKEW_DEPTH 6 with a partner that takes 124 or 126 cycles of electrical idle as a reset
+  (``restart +lookalike=1 +idle_detect=124``), no link came up at x8 within 20 us, and with 130
+  lanes 4 to 7 failed. The specification's partner takes 32 cycles, with which every run
+  passes; this was not investigated further.
