@@ -10,36 +10,37 @@ modes func_g6, func_g5 and scan_shift.
 
 ![routed layout of full-13b](runs/routed.png)
 
-**Status: main is signed off.** Run full-13b took full-13's routed database through the
-ECO stage of 20c4321, the final stage and sign-off: **SIGNOFF PASS** (28 checks, at
-1edea4b) and `checks: PASS`, the gate-level rate-change test on the final netlist among
-them. Its RTL, constraints and flow are main's: later commits add bench runs and records,
-and the RTL that they add and take out again leaves main's RTL as it was. The targets table
-below gives full-13b's figures.
+**Status: main's RTL is not signed off yet.** Main carries a second round of RTL repairs
+(`runs/rtl_repairs.rst`, 'Second round of repairs'), and its layout, run full-15 (one `make
+route` from an empty build folder at 60754da, then `make -k -j2 signoff`), is in progress.
+The last signed-off layout is full-13b, of the RTL before that round (7c30fc7): **SIGNOFF
+PASS** (28 checks, at 1edea4b) and `checks: PASS`. The targets table below gives
+full-13b's figures, which are of that RTL.
 
 Main carries thirteen repairs of the RTL since release 1.3, each with a bench run that fails
-on the RTL before it (`runs/rtl_repairs.rst`): the RX alignment windows after a width
-decrease, after an alignment drop and on flit payload; the ordered-set majority with failed
-lanes; the shed lanes' lockstep; training on the partner's markers of a width increase; the
-received-set queue; the link-reset flag; the idle period's first block; the replay timer;
-the first Gen5 block after a rate switch; and a comment of the constraints. Sign-off's
-coverage and mutants checks run the 15 new runs in the second bench.
+on the RTL before it: the RX alignment windows after a width decrease, after an alignment
+drop and on flit payload; the ordered-set majority with failed lanes; the shed lanes'
+lockstep; training on the partner's markers of a width increase; the received-set queue;
+the link-reset flag; the idle period's first block; the replay timer; the first Gen5 block
+after a rate switch; and a comment of the constraints.
 
-Two faults found afterwards are **not mended** in main's RTL, and each has a bench run that
-fails on it, kept out of the sign-off benches: ALIGN look-alikes in the partner's flits
-after the lane reset or a retrain fail healthy lanes (`align_idle`, the cause of fault 4),
-and a Gen6 x8 to x4 switch with MARK copy 0 lost and copy 1 unreadable on two shed lanes
-damages every later flit (`shed_lost`, the mechanism of fault 6). The first has a mend of
-one register (7a05c1d) that passes every bench run; its layout, run full-14 at ae2c872,
-missed sign-off because its ECO round was dropped, so main leaves the mend out (e5aef1b).
+The second round mends six more, each with a bench run that fails on the RTL of 7c30fc7: a
+lane's flit follower out of step after a width decrease (`follower`); a window that does not
+count stalling the lockstep read until the deskew FIFOs overflow (`align_pair`); a window
+opened as one that does not count closes (`restart`); a NAK outside the held window delaying
+a waiting replay past 7 cycles (`nak_ignore`); ALIGN look-alikes in the partner's flits
+after the lane reset or a retrain (`align_idle`, the rule of 7a05c1d again); and a Gen6 x8
+to x4 switch with MARK copy 0 lost and copy 1 unreadable on a shed lane (`shed_lost`).
+Sign-off's coverage and mutants checks run these runs in the second bench with the 17
+before them.
 
 The ECO stage had dropped full-13's round because its router stopped at the third
 iteration with one short left. Its first two iterations pass over the whole block and the
 later ones only around the violations, and the fourth cleared the short, so the stage of
 20c4321 lets it run up to 21 (`runs/rtl_repairs.rst`, 'Layout of the repaired RTL').
-To rebuild full-13b, run `make -k -j2 signoff` at main with an empty `build/`: the inputs
-of the stages to routing are those of f90e2a4, so the make run repeats full-13's stages
-and then runs the ECO stage of 20c4321.
+To rebuild full-13b, check out 7c30fc7 with an empty `build/` and run `make -k -j2
+signoff`: the inputs of the stages to routing are those of f90e2a4, so the make run repeats
+full-13's stages and then runs the ECO stage of 20c4321.
 
 Release 1.3 (run full-10) took full-9's routed database through the ECO stage that routes
 only the nets its repair changes (flow at b1fc9e7), then the final stage, sign-off and the
@@ -172,7 +173,7 @@ folder at f90e2a4) unless a row names another run.
 - The view check reads each output table at the constraints' load plus the pin's own
   capacitance, as STA does; release 1.0's 21.5 ps was mostly that.
 - The testbench: twelve runs in sign-off, `df` among them running `first_flit` with
-  `scan_clk` toggling, and seventeen more (`shed`, `sweep` and the runs of the RTL repairs)
+  `scan_clk` toggling, and thirty more (`shed`, `sweep` and the runs of both rounds of RTL repairs)
   in coverage and mutants; the flow
   repairs timing one corner a session after the tree and after global routing; the clock
   report runs at the tree at SS, TT and FF; the hand-off views build from the Makefile.
@@ -183,16 +184,19 @@ folder at f90e2a4) unless a row names another run.
 
 ## What is open
 
-- Bench run `align_idle` fails on main's RTL: ALIGN look-alikes in the partner's flits
-  after the lane reset or a retrain open a window that counts and fail lanes 4 to 7, or at
-  x2 keep the link from coming up. The mend of ae2c872 (no window while unaligned during
-  the own TX's electrical idle) passes every bench run, but its layout, full-14, missed
-  sign-off when its ECO round was dropped (`runs/rtl_repairs.rst`), so main leaves it out.
-  The current ECO stage routes that round (full-14b), but the layout has not been signed
-  off. Its lane-reset case shows only with a partner that takes 64 cycles of idle as a reset.
-- Bench run `shed_lost` fails: a Gen6 x8 to x4 switch with MARK copy 0 lost and copy 1
-  unreadable on shed lanes 4 and 5 (the block still decides copy 1) stalls the lockstep
-  read for a cycle, and every later partner flit arrives damaged. No lean mend was found.
+- The layout of the second round of RTL repairs (run full-15) and its sign-off, the own
+  checks and the hand-off views.
+- Found in the second round and not mended, each listed in `runs/rtl_repairs.rst`, 'Second
+  round of repairs': a window can count with lanes from two ALIGN sets when the partner
+  starts its training again within DESKEW_DEPTH cycles of an ALIGN; while the RX is aligned
+  a failed lane that finds ALIGN in the cycle in which a window opens is not taken by it
+  (a scratch probe left lane 3 failed on two of four seeds, on the RTL before the round as
+  well); `disarm` can clear a shed lane's note of its own MARK copy 1; fault 1's return
+  delay has an estimated margin of three cycles that no run covers; and at DESKEW_DEPTH 6 a
+  partner that takes 124 or 126 cycles of idle as a reset (the specification's takes 32)
+  kept the link down after a retrain. `restart` fails before the round but does not isolate
+  the mend of its fault from the electrical-idle rule; a unit-level probe of
+  `l0p_rx_align` outside the repository checked that mend.
 - The RTL repairs leave some cases without a committed run that fails before them: fault
   1 at Gen5, fault 4 at x4, fault 2 through the seven-step rate change, fault 5 with data
   blocks, fault 6 with copy 0 lost alone. `pipe_tx_start_block` stays high in each
