@@ -159,6 +159,23 @@ set cells_after [llength [$block getInsts]]
 puts "eco_repair: round $round, [expr {$cells_after - [dict size $cells_before]}] cells added,\
   [llength $changed] nets changed, [destroy_wires $block $changed] of them had wires"
 
+# Route every signal net left without wires as well
+# A buffer that one session inserts and a later one removes leaves its net with the pins it
+# had, but without the wires that the insertion destroyed (full-15: the replay address[7]).
+set bare {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getName] ni $changed} {
+    lappend bare [$net getName]
+  }
+}
+if {[llength $bare]} {
+  puts "eco_repair: [llength $bare] more nets without wires: [join $bare {, }]"
+  lappend changed {*}$bare
+}
+
 # Destroy the wires of the nets that earlier attempts of the round named, and route them too
 set attempt $::env(ECO_ATTEMPT)
 set named {}
