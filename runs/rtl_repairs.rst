@@ -365,3 +365,47 @@ Found in this round and not mended:
   (``restart +lookalike=1 +idle_detect=124``), no link came up at x8 within 20 us, and with 130
   lanes 4 to 7 failed. The specification's partner takes 32 cycles, with which every run
   passes; this was not investigated further.
+
+Layout of the second round (full-15, full-15b)
+----------------------------------------------
+
+Run full-15 is one ``make route`` from an empty build folder at 60754da (the RTL of the
+second round, with the constraints and flow of 7c30fc7), then ``make -k -j2 signoff`` at
+9a4a8ad, whose ECO stage runs each route attempt in a session of its own. Synthesis gave
+60,798 cells (14,400 um2), against 61,198 for full-14.
+
+======================  ==========================  ==========================
+stage                   setup, SS (ps)              hold (ps)
+======================  ==========================  ==========================
+tree                    +1.6 (func_g6, func_g5)     -0.5 FF (func_g6)
+global route            +0.2 (func_g6, func_g5)     +9.6 FF (scan_shift)
+detailed route          +11.2 (func_g6, func_g5)    -21.2 SS and -16.6 FF (scan_shift),
+                                                    -3.2 FF (func_g6, func_g5)
+======================  ==========================  ==========================
+
+Detailed routing took 50.6 minutes and ended with 0 violations, 468,598 um of wire and
+723,692 vias. The ECO round added 23 hold cells, and its router routed the 46 changed nets
+with 0 violations in two iterations (18.1 minutes), but the session then stopped::
+
+    Error: eco_repair.tcl, 293 eco_repair: the design has unrouted nets
+
+so the round was dropped. The repaired database had 47 signal nets without wires: the 46
+and ``u_tx_path.u_replay.address[7]``. One repair session had put a hold buffer on that net,
+which destroyed its wires, and a later session had taken the buffer out again, so its pins
+were those of the snapshot and the comparison did not name it. Its guides were cleared
+with the unchanged nets', and the router left it open. The route phase now also routes
+every signal net with two or more terminals and no wire (45a3d49).
+
+Run full-15b is ``make -k -j2 signoff`` at 45a3d49 in full-15's build folder, which redoes
+the ECO stage from the routed database and then the final stage and sign-off::
+
+    eco_repair: round 1, 23 cells added, 46 nets changed, 0 of them had wires
+    eco_repair: 1 more nets without wires: u_tx_path.u_replay.address\[7\]
+    eco_repair: detailed route attempt 1 took 17.0 min
+    eco_repair: 0 routing violations, 0 on the 47 routed nets, 0 between other wires
+
+After the round hold passed in every mode (+5.2 ps at FF, +23.2 ps at SS), but four ends in
+func_g6 and func_g5 missed setup at SS by up to 61.2 ps, the worst at the chip enable of
+replay macro 1 (``g_macro[1].u_sram.u_macro/ce_in``): the hold repair works one corner a
+session and does not see the slow corner's setup. Round 2 repaired setup at SS by one
+threshold swap (to 11.2 ps).

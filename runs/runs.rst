@@ -54,6 +54,8 @@ full-13b    ECO round routed, GDS,  f90e2a4    +14.1     0         +5.1       0 
 full-14     routed, ECO round       ae2c872    +14.4     0         -14.6      0         0      16,174       rtl_repairs.rst
             dropped, GDS, sign-off
 full-14b    ECO round routed        ae2c872    +14.4     0         +5.1       0         0      n/a          rtl_repairs.rst
+full-15     routed, ECO round       60754da    +11.2     0         -21.2      0         0      n/a          rtl_repairs.rst
+            dropped
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -158,3 +160,11 @@ attempt in a session of its own, in a copy of full-14's build folder. The first 
 stopped on DRT-1231 as in full-14, and the second routed the round's 11 hold cells with no
 violation. Its row is the stage's measurement after the round; the final stage and
 sign-off were not run.
+
+full-15 laid out the RTL of the second round of repairs: ``make route`` from an empty build
+folder at 60754da, then the ECO stage of 9a4a8ad. Detailed routing ended clean; the ECO
+round routed its 46 changed nets with no violation but left a replay address net without
+wires, so it was dropped. Its row is the ECO stage's measurement of the routed database
+(hold at SS in ``scan_shift``); the final stage and sign-off were stopped. full-15b is the
+ECO stage of 45a3d49 on the same routed database, with the final stage and sign-off after
+it (``runs/rtl_repairs.rst``).

@@ -11,11 +11,15 @@ modes func_g6, func_g5 and scan_shift.
 ![routed layout of full-13b](runs/routed.png)
 
 **Status: main's RTL is not signed off yet.** Main carries a second round of RTL repairs
-(`runs/rtl_repairs.rst`, 'Second round of repairs'), and its layout, run full-15 (one `make
-route` from an empty build folder at 60754da, then `make -k -j2 signoff`), is in progress.
-The last signed-off layout is full-13b, of the RTL before that round (7c30fc7): **SIGNOFF
-PASS** (28 checks, at 1edea4b) and `checks: PASS`. The targets table below gives
-full-13b's figures, which are of that RTL.
+(`runs/rtl_repairs.rst`, 'Second round of repairs'). Its layout, run full-15 (`make route`
+from an empty build folder at 60754da), routed with 0 violations; its ECO round was dropped
+for a net that the round left without wires, which the ECO stage of 45a3d49 routes. Run
+full-15b, that stage on full-15's routed database followed by the final stage and sign-off
+(`make -k -j2 signoff`), was in progress at this commit: after its first round hold passed
+in every mode, and a second round repaired setup at SS. The last signed-off layout is
+full-13b, of the RTL before the second round (7c30fc7): **SIGNOFF PASS** (28 checks, at
+1edea4b) and `checks: PASS`. The targets table below gives full-13b's figures, which are
+of that RTL.
 
 Main carries thirteen repairs of the RTL since release 1.3, each with a bench run that fails
 on the RTL before it: the RX alignment windows after a width decrease, after an alignment
@@ -184,8 +188,11 @@ folder at f90e2a4) unless a row names another run.
 
 ## What is open
 
-- The layout of the second round of RTL repairs (run full-15) and its sign-off, the own
+- The layout of the second round of RTL repairs (run full-15b) and its sign-off, the own
   checks and the hand-off views.
+- The ECO stage's hold repair works one corner a session, so a hold cell can break setup
+  at the other corner: in full-15b four ends missed setup at SS by up to 61.2 ps after the
+  first round, and a second round had to repair them.
 - Found in the second round and not mended, each listed in `runs/rtl_repairs.rst`, 'Second
   round of repairs': a window can count with lanes from two ALIGN sets when the partner
   starts its training again within DESKEW_DEPTH cycles of an ALIGN; while the RX is aligned
