@@ -30,8 +30,10 @@ fi
 # The mode constraints give the same few findings, and these are expected: the resets carry no
 # input delay and are bounded to the registers by set_max_delay, so the ends that sample them
 # straight from the port are unconstrained (each reset synchronizer's first stage, and in shift
-# cfg_sent, whose D then comes from the reset ports alone). The forwarded clocks are outputs
-# of generated clocks and carry no output delay.
+# cfg_sent, whose D then comes from the reset ports alone, and u_lane_reset_sync's first
+# stage, which samples the TX lane reset, link_rst_n itself through the reset synchronizer's
+# test-mode bypass). The forwarded clocks are outputs of generated clocks and carry no
+# output delay.
 read_findings=$(sed -n '/^check_sdc: --- read_sdc/,/^check_sdc: --- check_setup/p' "$log" | grep -ciE 'warning|error')
 sed -n '/^check_sdc: --- check_setup/,/^check_sdc: --- end/p' "$log" | grep -v '^check_sdc: ---' | awk -v name="$name" '
   /^Warning:/ { section = $0; next }
@@ -42,6 +44,7 @@ sed -n '/^check_sdc: --- check_setup/,/^check_sdc: --- end/p' "$log" | grep -v '
     if (section ~ /missing set_output_delay/ && item ~ /^fl_(tx|rx)_clk$/) expected = 1
     if (section ~ /unconstrained endpoints/ && item ~ /^(fl_(tx|rx)_clk|.*_sync\.sync_first\$_DFF_P_\/D)$/) expected = 1
     if (section ~ /unconstrained endpoints/ && name == "scan_shift" && item == "u_sequencer.u_apb_regs.cfg_sent$_DFF_P_/D") expected = 1
+    if (section ~ /unconstrained endpoints/ && name == "scan_shift" && item == "u_lane_reset_sync.sync_first$_SDFF_PN0_/D") expected = 1
     print (expected ? "expected" : "finding") "\t" section "\t" item
   }' > "$log.findings"
 expected=$(grep -c '^expected' "$log.findings")
