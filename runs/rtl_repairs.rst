@@ -407,5 +407,16 @@ the ECO stage from the routed database and then the final stage and sign-off::
 After the round hold passed in every mode (+5.2 ps at FF, +23.2 ps at SS), but four ends in
 func_g6 and func_g5 missed setup at SS by up to 61.2 ps, the worst at the chip enable of
 replay macro 1 (``g_macro[1].u_sram.u_macro/ce_in``): the hold repair works one corner a
-session and does not see the slow corner's setup. Round 2 repaired setup at SS by one
-threshold swap (to 11.2 ps).
+session and does not see the slow corner's setup. Round 2 repaired it by one threshold
+swap, whose two nets the router rerouted with 0 violations in 10.0 minutes. The stage took
+54.6 minutes; its measurement after round 2, the worst over the modes at each corner:
+
+==========================  ==================  ==================
+figure                      full-15 (routed)    full-15b (ECO)
+==========================  ==================  ==================
+ECO rounds                  1, dropped          2, both routed
+setup, SS (ps)              +11.2               +11.2
+hold, SS (ps)               -21.2 (scan_shift)  +23.2
+hold, FF (ps)               -16.6 (scan_shift)  +5.2
+hold ends under 5 ps, FF    37 (scan_shift)     0
+==========================  ==================  ==================

@@ -8,18 +8,19 @@ and rate with the link partner from a small RV32I sequencer on the APB clock. It
 flat block, `twinberry_l0p`, on ASAP7 at a 1.0 GHz lane clock (SS, 0.63 V, 100 C), in the
 modes func_g6, func_g5 and scan_shift.
 
-![routed layout of full-13b](runs/routed.png)
+![routed layout of full-15b](runs/routed.png)
 
-**Status: main's RTL is not signed off yet.** Main carries a second round of RTL repairs
+**Status: main is signed off.** Main carries a second round of RTL repairs
 (`runs/rtl_repairs.rst`, 'Second round of repairs'). Its layout, run full-15 (`make route`
 from an empty build folder at 60754da), routed with 0 violations; its ECO round was dropped
-for a net that the round left without wires, which the ECO stage of 45a3d49 routes. Run
-full-15b, that stage on full-15's routed database followed by the final stage and sign-off
-(`make -k -j2 signoff`), was in progress at this commit: after its first round hold passed
-in every mode, and a second round repaired setup at SS. The last signed-off layout is
-full-13b, of the RTL before the second round (7c30fc7): **SIGNOFF PASS** (28 checks, at
-1edea4b) and `checks: PASS`. The targets table below gives full-13b's figures, which are
-of that RTL.
+for a net that the round left without wires. Run full-15b is `make -k -j2 signoff` at
+45a3d49 in full-15's build folder: the ECO stage of 45a3d49 on full-15's routed database
+(two rounds, both routed with 0 violations), the final stage, sign-off and the own checks.
+Sign-off at e5cb521: **SIGNOFF PASS** (28 checks) and `checks: PASS`, the gate-level
+rate-change test on the final netlist among them; `make views-check` passes all 32 view
+checks of its hand-off views. Main's RTL, constraints and flow are those of full-15b (later
+commits change records and the view check's expected list). The targets table gives
+full-15b's figures.
 
 Main carries thirteen repairs of the RTL since release 1.3, each with a bench run that fails
 on the RTL before it: the RX alignment windows after a width decrease, after an alignment
@@ -36,7 +37,9 @@ a waiting replay past 7 cycles (`nak_ignore`); ALIGN look-alikes in the partner'
 after the lane reset or a retrain (`align_idle`, the rule of 7a05c1d again); and a Gen6 x8
 to x4 switch with MARK copy 0 lost and copy 1 unreadable on a shed lane (`shed_lost`).
 Sign-off's coverage and mutants checks run these runs in the second bench with the 17
-before them.
+before them. To rebuild full-15b, run `make -k -j2 signoff` with an empty `build/` at main:
+from an empty build folder the make run repeats full-15's stages (their inputs are those of
+60754da) and then the ECO stage of 45a3d49.
 
 The ECO stage had dropped full-13's round because its router stopped at the third
 iteration with one short left. Its first two iterations pass over the whole block and the
@@ -51,8 +54,8 @@ only the nets its repair changes (flow at b1fc9e7), then the final stage, sign-o
 own checks, in one `make -k -j2 signoff` in full-9's checkout: **SIGNOFF PASS** (28
 checks) and `checks: PASS`; on the same database `make release` passed 29 checks with the
 release bars. The record is `runs/eco_incremental.rst`. All 23 view checks of its
-hand-off views pass (`runs/views_full10.rst`). The picture is full-13b's routed layout (the
-commands of `make routed-picture`), and `runs/signoff.csv` holds full-13b's sign-off
+hand-off views pass (`runs/views_full10.rst`). The picture is full-15b's routed layout (the
+commands of `make routed-picture`), and `runs/signoff.csv` holds full-15b's sign-off
 figures.
 
 Release 1.2 (run full-9, one `make -k -j2 signoff` from an empty build folder at
@@ -93,9 +96,8 @@ on, the ECO stage differs, so `make` redoes the ECO and final stages.
 
 ## Targets
 
-Figures are run full-13b's (the ECO stage of 20c4321, the final stage and sign-off at
-1edea4b on the routed database of full-13, one `make -k -j2 signoff` from an empty build
-folder at f90e2a4) unless a row names another run.
+Figures are run full-15b's (the ECO stage of 45a3d49 on the routed database of full-15,
+the final stage, and sign-off at e5cb521) unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -105,29 +107,33 @@ folder at f90e2a4) unless a row names another run.
 | NAK to first replayed beat | 7 cycles | 6 (sign-off's figure; 7 at worst over the bench runs); 7 proved at x8 at both rates by the pipeline model, with the MARK pair of a width switch | sign-off; `make model` at 5005373 |
 | coverage | 90% of lines and branches | 99.9% lines, 99.4% branches, by the bench of `design.json` alone | sign-off |
 | mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 19 of 20 (95.0%) by the bench of `design.json` alone; the survivors (the OS strobe's `live_tx`, the partner-reset detector's reset) are argued in `tb/README.rst` | sign-off |
-| cells | about 50,000 planned | 61,182 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3; 66,188 standard cells routed, 4,497 of them hold cells (459.0 um2) | sign-off; SLVT check |
-| lane clock, setup at SS | 1.0 GHz | setup passes in every mode and corner, worst +14.1 ps (func_g6 and func_g5, SS) | sign-off |
-| hold at every corner, every mode | no violation | passes in every mode and corner, worst +5.1 ps (scan_shift, FF); +6.5 ps at FF in func_g6 and func_g5 | sign-off |
+| cells | about 50,000 planned | 60,791 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3; 66,124 standard cells placed, 4,577 of them hold cells (467.1 um2) | sign-off; hold-cell count on the final database |
+| lane clock, setup at SS | 1.0 GHz | setup passes in every mode and corner, worst +11.2 ps (func_g6 and func_g5, SS) | sign-off |
+| hold at every corner, every mode | no violation | passes in every mode and corner, worst +5.2 ps (every mode, FF); +23.2 ps at SS | sign-off |
 | utilization | 50% | 50.9% routed (cells, taps and macros) | sign-off |
 | outline | 2:1, long edges north and south; die area at most 33,647 um2 | core 253.15 x 126.36 um; die 257.47 x 130.68 um, 33,646 um2 | sign-off |
 | M7 reservation | one track in three | 1,341 of 4,023 M7 tracks blocked, none open, no supply on them | floorplan check |
-| SLVT share | at most 32% of cells | 1.58% (1,044 of 66,188) | SLVT check |
-| clock slew | 60 ps at TT | passes (sign-off's clocks check); the clock report gives 35.4 ps SS and 28.6 ps FF worst | sign-off; clock report |
-| lane-clock skew over both trees | 80 ps | 42.4 ps SS, 41.1 ps FF | clock report |
-| insertion delay | 350 ps | up to 292.0 ps at SS | clock report |
-| PIPE RX registers against R7's hold bound | 290 ps at Gen6 | 277.0 ps at SS | clock report |
-| forwarded clocks | pin and flit-layer tree windows derived in *Twinberry-L0P clocking*, 'Forwarded clocks' | every window met on the final database; `fl_tx_clk` 148.0 to 174.4 ps SS against 121 to 196 | clock report |
-| detailed routing | no violation | route stage: 0 violations, 472,113 um, 731,768 vias; the ECO round's 22 nets routed with 0 violations in four iterations; 472,149 um, 731,831 vias after it | flow; sign-off |
-| static IR drop | 3% per rail | 1.77% at 61.01 mW on the workload (the macros' share is their stated power, so both are estimates) | sign-off |
+| SLVT share | at most 32% of cells | 1.73% | SLVT check |
+| clock slew | 60 ps at TT | passes (sign-off's clocks check); the clock report gives 32.5 ps SS and 24.9 ps FF worst | sign-off; clock report |
+| lane-clock skew over both trees | 80 ps | 60.6 ps SS, 63.8 ps FF | clock report |
+| insertion delay | 350 ps | up to 312.2 ps at SS | clock report |
+| PIPE RX registers against R7's hold bound | 290 ps at Gen6 | 283.7 ps at SS | clock report |
+| forwarded clocks | pin and flit-layer tree windows derived in *Twinberry-L0P clocking*, 'Forwarded clocks' | every window met on the final database; `fl_tx_clk` 149.8 to 180.4 ps SS against 121 to 196 | clock report |
+| detailed routing | no violation | route stage: 0 violations, 468,598 um, 723,692 vias; the ECO rounds' 47 and 2 nets routed with 0 violations; 468,595 um, 723,805 vias after them | flow; sign-off |
+| static IR drop | 3% per rail | 1.52% at 61.10 mW on the workload (the macros' share is their stated power, so both are estimates) | sign-off |
 | four-state reset simulation | no unknown output after reset | passes on the RTL and on the synthesized netlist | own check |
-| scan shift through 16 chains | every chain flushes | passes, 11,433 flops | own check |
+| scan shift through 16 chains | every chain flushes | passes, 11,457 flops | own check |
 | gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passes on the final netlist | own check |
 | link-reset runt test | no runt | passes | own check |
-| hand-off views | each view read back and compared | not built for full-13b; release 1.3's views (full-10) pass all 23 checks | `make views-check`, `runs/views_full10.rst` |
+| hand-off views | each view read back and compared | built from full-15b's final database; all 32 view checks pass (`make views-check` at e5cb521) | `make views`, `make views-check` |
 | sign-off | SIGNOFF PASS in all modes | **SIGNOFF PASS**, 28 checks, no open item | sign-off |
 
 ## What is closed
 
+- The second round of RTL repairs, laid out and signed off (full-15b): each of its six
+  faults has a bench run in the second bench that fails on the RTL of 7c30fc7.
+- The ECO round routes every signal net left without wires, also one whose buffer a later
+  repair session took out again (45a3d49; full-15's round was dropped for such a net).
 - The ECO stage's retries: each route attempt runs in an OpenROAD session of its own, from
   the round's repaired database, since the detailed router keeps its copy of the design
   between calls in a session and a retry there started from the stopped attempt's wires and
@@ -188,8 +194,6 @@ folder at f90e2a4) unless a row names another run.
 
 ## What is open
 
-- The layout of the second round of RTL repairs (run full-15b) and its sign-off, the own
-  checks and the hand-off views.
 - The ECO stage's hold repair works one corner a session, so a hold cell can break setup
   at the other corner: in full-15b four ends missed setup at SS by up to 61.2 ps after the
   first round, and a second round had to repair them.
@@ -227,12 +231,9 @@ folder at f90e2a4) unless a row names another run.
   net's joined shapes were not measured. Sign-off's default draw and a `--seed 3` draw on
   full-12a's layout cover 65 of the 124 places, and of those six only two windows
   (`runs/eco_router_reports.rst`).
-- Release 1.4 is not made: `make release`, the views and a further draw have not been run
-  on full-13b. full-12b (RTL before the repairs) failed `slack` by 0.73 ps after its ECO
-  stage's second round was dropped for unrouted nets; the stage now puts the cleared guides
-  back and leaves a threshold swap's nets routed (a0a098d), but full-13b needed no second
-  round and full-14's first was dropped, so a second round has not run on a routed
-  database yet.
+- Release 1.4 is not made: `make release` and a further draw have not been run on
+  full-15b. The ECO stage's second round has now run on a routed database once (full-15b:
+  one threshold swap, its two nets routed with 0 violations).
 - Mutants: the default draw leaves the OS strobe and ALU mutants and, in control, the
   partner-reset detector mutant (or the lost reset of `train_partner`, when the check draws
   it), all argued in `tb/README.rst`. The `--seed 2` draw leaves `framed_word` inverted in
