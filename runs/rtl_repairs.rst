@@ -420,3 +420,18 @@ hold, SS (ps)               -21.2 (scan_shift)  +23.2
 hold, FF (ps)               -16.6 (scan_shift)  +5.2
 hold ends under 5 ps, FF    37 (scan_shift)     0
 ==========================  ==================  ==================
+
+Sign-off of full-15b at e5cb521 passed, 28 checks, and ``checks: PASS`` (the gate-level
+rate-change test on the final netlist, scan shift through 11,457 flops, reset simulation,
+clock report, SLVT share, floorplan, mux runt)::
+
+    SIGNOFF PASS twinberry_l0p: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +11.2 ps at SS in func_g6 and func_g5, hold +5.2 ps at FF and +23.2 ps at SS in every
+mode; 60,791 cells after synthesis, 66,124 placed, 4,577 of them hold cells (467.1 um2);
+61.10 mW and 1.52% IR drop; lane skew 60.6 ps SS and 63.8 ps FF against 80; the PIPE RX
+bound 283.7 ps against 290. Coverage (99.9% of lines, 99.4% of branches) and mutants (29
+of 30, 19 of 20) ran the second bench with this round's runs in it. The hand-off views
+of the final database pass all 32 view checks once the view check expects
+``u_lane_reset_sync``'s first stage unconstrained in shift (e5cb521), a synchronizer that
+the link-reset flag's repair added after the last views were built.

@@ -56,6 +56,8 @@ full-14     routed, ECO round       ae2c872    +14.4     0         -14.6      0 
 full-14b    ECO round routed        ae2c872    +14.4     0         +5.1       0         0      n/a          rtl_repairs.rst
 full-15     routed, ECO round       60754da    +11.2     0         -21.2      0         0      n/a          rtl_repairs.rst
             dropped
+full-15b    2 ECO rounds routed,    60754da    +11.2     0         +5.2       0         0      16,139       rtl_repairs.rst
+            GDS, sign-off PASS
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -167,4 +169,5 @@ round routed its 46 changed nets with no violation but left a replay address net
 wires, so it was dropped. Its row is the ECO stage's measurement of the routed database
 (hold at SS in ``scan_shift``); the final stage and sign-off were stopped. full-15b is the
 ECO stage of 45a3d49 on the same routed database, with the final stage and sign-off after
-it (``runs/rtl_repairs.rst``).
+it. Its row and area are its sign-off's (9,468 um2 of cells with taps, 6,671 um2 of
+macros).
