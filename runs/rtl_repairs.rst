@@ -421,7 +421,8 @@ hold, FF (ps)               -16.6 (scan_shift)  +5.2
 hold ends under 5 ps, FF    37 (scan_shift)     0
 ==========================  ==================  ==================
 
-Sign-off of full-15b at e5cb521 passed, 28 checks, and ``checks: PASS`` (the gate-level
+Sign-off of full-15b, in the make run started at 45a3d49 (the checkout moved on to e5cb521
+while it ran, a change of the view check alone), passed 28 checks, and ``checks: PASS`` (the gate-level
 rate-change test on the final netlist, scan shift through 11,457 flops, reset simulation,
 clock report, SLVT share, floorplan, mux runt)::
 

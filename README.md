@@ -16,7 +16,8 @@ from an empty build folder at 60754da), routed with 0 violations; its ECO round 
 for a net that the round left without wires. Run full-15b is `make -k -j2 signoff` at
 45a3d49 in full-15's build folder: the ECO stage of 45a3d49 on full-15's routed database
 (two rounds, both routed with 0 violations), the final stage, sign-off and the own checks.
-Sign-off at e5cb521: **SIGNOFF PASS** (28 checks) and `checks: PASS`, the gate-level
+Its sign-off, in the same make run (the checkout moved on to e5cb521 while it ran, a
+change of the view check alone): **SIGNOFF PASS** (28 checks) and `checks: PASS`, the gate-level
 rate-change test on the final netlist among them; `make views-check` passes all 32 view
 checks of its hand-off views. Main's RTL, constraints and flow are those of full-15b (later
 commits change records and the view check's expected list). The targets table gives
@@ -97,7 +98,8 @@ on, the ECO stage differs, so `make` redoes the ECO and final stages.
 ## Targets
 
 Figures are run full-15b's (the ECO stage of 45a3d49 on the routed database of full-15,
-the final stage, and sign-off at e5cb521) unless a row names another run.
+the final stage and sign-off, in one make run started at 45a3d49) unless a row names
+another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
