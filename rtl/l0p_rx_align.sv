@@ -10,6 +10,7 @@ module l0p_rx_align #(
   input  logic       unalign,
   input  logic       training_seen,
   input  logic       ei_period,
+  input  logic       mark_settle,
 
   // lanes
   input  logic [7:0] align_hit,
@@ -91,8 +92,10 @@ module l0p_rx_align #(
   // While aligned, a window opens only in training, so data that looks like
   // ALIGN inside a flit cannot start one. While not aligned, none opens in the
   // electrical idle of the own TX, because until the partner has seen that
-  // idle it can still send flits that the lane fronts do not follow.
-  assign open_allowed = aligned ? training_seen : !ei_period;
+  // idle it can still send flits that the lane fronts do not follow, and none
+  // opens while the lane fronts vote on a MARK, so the window counts at the
+  // width that the partner trains at.
+  assign open_allowed = aligned ? training_seen : !ei_period && !mark_settle;
 
   // A failed lane may join a window but opens one only while the RX is not
   // aligned, so a lane that is still late cannot undo the alignment.

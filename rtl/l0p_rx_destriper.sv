@@ -6,6 +6,8 @@ module l0p_rx_destriper (
   input  logic         rate,
   input  logic         unalign,
   input  logic         force_x8,
+  input  logic         front_switch,
+  input  logic [1:0]   front_width,
   input  logic         aligned,
 
   // deskewed lanes
@@ -162,6 +164,8 @@ module l0p_rx_destriper (
       width_next = 2'd3;
     end else if (switch_now) begin
       width_next = new_width;
+    end else if (front_switch) begin
+      width_next = front_width;
     end
   end
 
@@ -257,8 +261,8 @@ module l0p_rx_destriper (
       width <= width_next;
       active <= 8'hFF >> (4'd8 - (4'd1 << width_next));
       lane_count <= 4'd1 << width_next;
-      width_up <= switch_now && new_width > width && !force_x8;
-      width_done <= switch_now && !force_x8;
+      width_up <= (switch_now ? new_width > width : front_switch && front_width > width) && !force_x8;
+      width_done <= (switch_now || front_switch) && !force_x8;
     end
   end
 

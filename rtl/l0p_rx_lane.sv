@@ -27,6 +27,8 @@ module l0p_rx_lane #(
   // alignment
   output logic        align_hit,
   output logic        mark_hit,
+  output logic        mark_near,
+  output logic [1:0]  mark_width,
   input  logic        arm,
   input  logic        disarm,
   input  logic        read,
@@ -67,6 +69,7 @@ module l0p_rx_lane #(
   logic        in_os;
   logic        in_leaving;
   logic        in_copy1;
+  logic        follow_os;
   logic        mark_take;
   logic [1:0]  flit_width;
   logic [5:0]  flit_words;
@@ -164,11 +167,14 @@ module l0p_rx_lane #(
 
   // Take the flit length from the lane's own MARK, since the framing switches
   // the RX width several cycles after the first flit at the new width reaches
-  // the lane. The RX width is loaded again when it switches, for the lanes
-  // that the markers add, once the framing has had time to decide the last
-  // MARK, so that a look-alike on one lane acts only briefly, and while no
-  // flits are followed.
-  assign mark_take = in_valid && in_os && in_type == TYPE_MARK && flit_left == '0;
+  // the lane. A MARK or DF copy is read at a block boundary within two bits of
+  // the header, because no flit starts with such a word, so a copy damaged on
+  // this lane alone still sets the count. The RX width is loaded again when it
+  // switches, for the lanes that the markers add, once the framing has had
+  // time to decide the last MARK, so that a look-alike on one lane acts only
+  // briefly, and while no flits are followed.
+  assign follow_os = in_block_start && (rate_local ? gen5_os : header_close);
+  assign mark_take = in_valid && follow_os && in_type == TYPE_MARK && flit_left == '0;
 
   always_ff @(posedge gclk) begin
     if (!follow || switched || resync) begin
@@ -186,7 +192,7 @@ module l0p_rx_lane #(
     end else if (in_valid) begin
       if (flit_left != '0) begin
         flit_left <= flit_left - 6'd1;
-      end else if (in_os && in_type == TYPE_DF) begin
+      end else if (follow_os && in_type == TYPE_DF) begin
         flit_left <= flit_words;
       end else if (!header_close) begin
         flit_left <= flit_words - 6'd1;
@@ -199,10 +205,18 @@ module l0p_rx_lane #(
       class_valid <= 1'b0;
       align_hit <= 1'b0;
       mark_hit <= 1'b0;
+      mark_near <= 1'b0;
     end else begin
       class_valid <= in_valid;
       mark_hit <= mark_take && follow;
+      mark_near <= mark_take && follow && in_os;
       align_hit <= in_valid && in_os && in_type == TYPE_ALIGN && flit_left == '0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (mark_take) begin
+      mark_width <= in_width;
     end
   end
 

@@ -49,8 +49,15 @@ module l0p_rx_path #(
   logic         unalign;
   logic         follow;
   logic [7:0]   mark_hit;
+  logic [7:0]   mark_near;
+  logic [1:0]   mark_width [8];
   logic [3:0]   mark_wait;
   logic         resync;
+  logic [7:0]   took;
+  logic [1:0]   took_width [8];
+  logic         vote;
+  logic [1:0]   vote_width;
+  logic         front_switch;
 
   logic [7:0]   active;
   logic [3:0]   lane_count;
@@ -128,6 +135,44 @@ module l0p_rx_path #(
 
   assign resync = mark_wait == 4'd1;
 
+  // Vote on the partner's MARK at the lane fronts, by the OS rule, for a MARK
+  // that the framing cannot decide. A realign drops the framing's state, and
+  // while the RX is not aligned the framing decodes nothing, so a MARK that
+  // more than half of the active lanes took switches the RX then.
+  always_ff @(posedge clk) begin
+    if (!rst_n || rx_width_done || resync || ctl_force_x8 || rate != ctl_rate) begin
+      took <= '0;
+    end else begin
+      took <= took | (mark_near & active);
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_took
+    always_ff @(posedge clk) begin
+      if (mark_near[lane]) begin
+        took_width[lane] <= mark_width[lane];
+      end
+    end
+  end
+
+  always_comb begin
+    logic [3:0] count;
+    vote = 1'b0;
+    vote_width = rx_width;
+    for (int target = 0; target < 4; target++) begin
+      count = '0;
+      for (int lane = 0; lane < 8; lane++) begin
+        count = count + 4'(took[lane] && took_width[lane] == 2'(target));
+      end
+      if ({count, 1'b0} > {1'b0, lane_count} && 2'(target) != rx_width) begin
+        vote = 1'b1;
+        vote_width = 2'(target);
+      end
+    end
+  end
+
+  assign front_switch = vote && (request_unalign || !rx_aligned);
+
   // lane fronts
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     l0p_rx_lane #(
@@ -151,6 +196,8 @@ module l0p_rx_path #(
       .elec_idle        (rx_elec_idle[lane]),
       .align_hit        (align_hit[lane]),
       .mark_hit         (mark_hit[lane]),
+      .mark_near        (mark_near[lane]),
+      .mark_width       (mark_width[lane]),
       .arm              (arm[lane]),
       .disarm           (disarm),
       .read             (read[lane]),
@@ -175,6 +222,7 @@ module l0p_rx_path #(
     .unalign       (unalign),
     .training_seen (training_seen),
     .ei_period     (ei_period),
+    .mark_settle   (mark_wait != '0),
     .align_hit     (align_hit),
     .not_empty     (not_empty),
     .at_align      (at_align),
@@ -211,6 +259,8 @@ module l0p_rx_path #(
     .rate           (rate),
     .unalign        (request_unalign),
     .force_x8       (request_x8),
+    .front_switch   (front_switch),
+    .front_width    (vote_width),
     .aligned        (rx_aligned),
     .word_valid     (word_valid),
     .word_restart   (word_restart),
