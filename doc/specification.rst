@@ -34,50 +34,10 @@ none. The outline at freeze is a core of 253.152 x 126.36 um inside a die of 257
 130.68 um. A later RTL change needs a reason from a report, a review or a failing test,
 and names it.
 
-Five changes have followed the freeze. The RX lane front retired a shed lane on MARK copy 0,
-after which the lane no longer held the others in lockstep. At Gen5 with that lane skewed
-by two lane cycles, its stall fell between the two copies, the lane fell a word behind,
-and the destriper framed copy 1 against a stale word as a flit, which reached ``fl_rx``
-corrupted. The bench run ``shed`` fails on the frozen RTL at its first x8 to x4 step, and
-so does one seed of the long Gen5 ``sweep``. A shed lane now leaves the lockstep on the
-block's decision of the markers, after copy 1 (section 'Width change'). The firmware image
-and the outline are unchanged.
-
-A second change followed a sampled gate-level run of the bench run ``df`` at x4, which
-reached ``fl_rx`` with a damaged flit, as did the same run on the RTL with the simulator's
-random start values of seed 8. The first word of the first flit after training, behind a
-DF set, looked like ALIGN on lane 2. The lane found ALIGN there while the framing still
-noted training, and the window that opened stalled the lanes until a deskew FIFO dropped
-a word. Each lane now follows the Gen6 flits in its raw stream (section 'Training and
-alignment'). The bench run ``first_flit`` fails on the RTL before this change.
-
-A third change followed the four-state reset simulation of the synthesized netlist, in
-which ``fl_tx_ready`` and the PIPE TX outputs stayed unknown after reset. Synthesis had put
-the reset of the three ``LINK_CMD`` toggles into both arms of a multiplexer that their own
-state selects, which holds an unknown state through reset in simulation, although any real
-state resets. The toggles now take their write as an XOR term with no enable, an
-equivalent form that synthesis builds with the reset after the multiplexer.
-
-A fourth change narrows the second. A lane took any word that was not an OS header as the
-start of a flit, so an IDLE with two header bits in error just ahead of a training ALIGN
-hid that ALIGN, and the lane was marked failed. The bench run ``first_flit`` sends such an
-IDLE on each lane at x8, x4, x2 and x1 and fails on the RTL before this change, the design
-retraining after the first damaged IDLE at x8. A lane now starts a flit only on a word
-three or more bits from the header, since the TX puts a DF ahead of any closer one. That
-form alone failed the bench run ``skew`` (seed 1): a retrain command set the RX to x8 while
-x4 flits still arrived, lanes 1 to 3 counted them in x8 flits, lost their phase on a flit
-word two bits off the header, and hid the first training ALIGN, so the window that stood
-marked them failed. A lane therefore follows flits only from an alignment on (section
-'Training and alignment').
-
-The fifth change mends thirteen faults that bench runs showed at the ports with legal
-input: the alignment window after a width decrease, after an alignment drop and on flit
-payload; the ordered-set majority with failed lanes; shed lanes leaving the lockstep on
-their own decode; training on the partner's markers of a width increase; the depth of the
-received-set queue; the link-reset flag during the lane reset; the block that ends the
-electrical idle; a lowered replay time-out; and the first Gen5 block after a rate switch.
-Each has a bench run that fails on the RTL before it (*Twinberry-L0P testbench*, 'Runs'),
-and *Twinberry-L0P RTL repairs* records the runs. The firmware image is unchanged.
+Every later change of the RTL followed a bench run that fails on the RTL before it
+(*Twinberry-L0P testbench*, 'Runs') or a report, and *Twinberry-L0P RTL repairs* records
+each change with its reason and its runs. The firmware image and the outline are those of
+the freeze.
 
 Units
 -----
@@ -334,8 +294,10 @@ the default depth a window spans two blocks.
 Which lanes may open a window depends on the state of the RX:
 
 - While it is not aligned, any active lane, except in the electrical-idle period of its own
-  TX. Until the partner has seen that idle it can still send flits, and after the lane
-  reset or a retrain the lane fronts do not follow them. The RX drops its alignment after the lane
+  TX and until DESKEW_DEPTH + 8 lane cycles after the last MARK found on an active lane.
+  Until the partner has seen that idle it can still send flits, and after the lane
+  reset or a retrain the lane fronts do not follow them. The wait after a MARK lets the RX
+  switch on the partner's markers before it aligns (section 'Width change'). The RX drops its alignment after the lane
   reset, on a realign or retrain command, on a partner reset, when the rate changes and
   when the RX width increases.
 - While it is aligned, only an active lane that is not failed, and only after the RX has
@@ -351,7 +313,9 @@ or until DESKEW_DEPTH + 8 lane cycles after the last MARK found on any active la
 flit starts either with the word after a DF set or with a word whose header field is
 three or more bits from the OS header, since the TX sends a DF ahead of any flit whose
 first lane word comes closer. A word one or two
-bits off, such as an IDLE damaged on the line, starts no flit. The framed stream notes the end of
+bits off, such as an IDLE damaged on the line, starts no flit, and the lane reads a MARK
+or DF in it by the majority of its three type and argument copies, so a copy of the
+partner's markers damaged on this lane alone still sets W. The framed stream notes the end of
 training only once the first flit reaches it, several lane cycles after the lane front, so
 without this a word of that flit that looks like ALIGN would open a window, stall the
 lanes and overflow the deskew FIFOs. Data inside a flit that looks like ALIGN therefore
@@ -392,7 +356,12 @@ end's firmware then writes ``WIDTH_CMD`` with the new width, and its TX switches
 
 The RX switches on the partner's markers. It recognizes MARK by the OS rule on the old
 lanes; after copy 0 the switch happens after the next block, after copy 1 it happens at
-once, so one lost marker changes nothing. The shed lanes leave the lockstep read of the
+once, so one lost marker changes nothing. A realign drops the framing's state, and the
+RX decodes no block while it is not aligned, so markers that the framing has not decided
+when the RX drops its alignment, and markers that arrive before it aligns again, are
+decided by the lanes instead: the RX switches to a width once more than half of the
+active lanes have found a MARK to it in their raw streams, each within one bit of the OS
+header, while the RX is not aligned. The shed lanes leave the lockstep read of the
 deskew FIFOs on that decision of the block, once the last word of copy 1 has been read,
 and never on their own decode of a word. After a width increase the RX aligns again.
 

@@ -7,6 +7,48 @@ the last (a comment in the constraints) has a bench run that fails on the RTL of
 and passes on the repaired RTL. The rules that changed are stated in *Twinberry-L0P
 specification*, in the sentences that held the old ones.
 
+Changes before the repairs
+--------------------------
+
+The RTL and the firmware image were frozen at 5005373. Four changes followed before the
+repairs below.
+
+In the first, the RX lane front had retired a shed lane on MARK copy 0,
+after which the lane no longer held the others in lockstep. At Gen5 with that lane skewed
+by two lane cycles, its stall fell between the two copies, the lane fell a word behind,
+and the destriper framed copy 1 against a stale word as a flit, which reached ``fl_rx``
+corrupted. The bench run ``shed`` fails on the frozen RTL at its first x8 to x4 step, and
+so does one seed of the long Gen5 ``sweep``. A shed lane now leaves the lockstep on the
+block's decision of the markers, after copy 1 (*Twinberry-L0P specification*, 'Width change'). The firmware image
+and the outline are unchanged.
+
+A second change followed a sampled gate-level run of the bench run ``df`` at x4, which
+reached ``fl_rx`` with a damaged flit, as did the same run on the RTL with the simulator's
+random start values of seed 8. The first word of the first flit after training, behind a
+DF set, looked like ALIGN on lane 2. The lane found ALIGN there while the framing still
+noted training, and the window that opened stalled the lanes until a deskew FIFO dropped
+a word. Each lane now follows the Gen6 flits in its raw stream (*Twinberry-L0P specification*, 'Training and
+alignment'). The bench run ``first_flit`` fails on the RTL before this change.
+
+A third change followed the four-state reset simulation of the synthesized netlist, in
+which ``fl_tx_ready`` and the PIPE TX outputs stayed unknown after reset. Synthesis had put
+the reset of the three ``LINK_CMD`` toggles into both arms of a multiplexer that their own
+state selects, which holds an unknown state through reset in simulation, although any real
+state resets. The toggles now take their write as an XOR term with no enable, an
+equivalent form that synthesis builds with the reset after the multiplexer.
+
+A fourth change narrows the second. A lane took any word that was not an OS header as the
+start of a flit, so an IDLE with two header bits in error just ahead of a training ALIGN
+hid that ALIGN, and the lane was marked failed. The bench run ``first_flit`` sends such an
+IDLE on each lane at x8, x4, x2 and x1 and fails on the RTL before this change, the design
+retraining after the first damaged IDLE at x8. A lane now starts a flit only on a word
+three or more bits from the header, since the TX puts a DF ahead of any closer one. That
+form alone failed the bench run ``skew`` (seed 1): a retrain command set the RX to x8 while
+x4 flits still arrived, lanes 1 to 3 counted them in x8 flits, lost their phase on a flit
+word two bits off the header, and hid the first training ALIGN, so the window that stood
+marked them failed. A lane therefore follows flits only from an alignment on (*Twinberry-L0P specification*,
+'Training and alignment').
+
 Faults, mends and runs
 ----------------------
 
