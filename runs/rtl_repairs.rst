@@ -402,7 +402,8 @@ Found in this round and not mended:
 - Fault 1's return after DESKEW_DEPTH + 8 cycles is estimated to clear the framing's switch
   by about three cycles at the worst skew with the latest kept lane's own copy 1 unreadable;
   no run covers that case. A kept lane that loses both of its own MARK copies still counts the
-  first flit at the new width at the old length.
+  first flit at the new width at the old length (the third round mends this for copies one
+  or two bits off the header).
 - At DESKEW_DEPTH 6 with a partner that takes 124 or 126 cycles of electrical idle as a reset
   (``restart +lookalike=1 +idle_detect=124``), no link came up at x8 within 20 us, and with 130
   lanes 4 to 7 failed. The specification's partner takes 32 cycles, with which every run
@@ -478,3 +479,61 @@ of 30, 19 of 20) ran the second bench with this round's runs in it. The hand-off
 of the final database pass all 32 view checks once the view check expects
 ``u_lane_reset_sync``'s first stage unconstrained in shift (e5cb521), a synchronizer that
 the link-reset flag's repair added after the last views were built.
+
+Third round of repairs
+----------------------
+
+Two more faults of the RTL at 3770886 were shown at the ports with legal input. Each is
+mended at its cause, and each has a run in the second bench that fails on the RTL of
+3770886 and passes on the repaired RTL.
+
+==  ===========================  ===================================================  ======================================
+#   bench run                    mend (unit: signal)                                  on the RTL of 3770886
+==  ===========================  ===================================================  ======================================
+1   ``follower +input=D``        ``l0p_rx_lane``: the flit follower reads a MARK or   lane 1 failed after the realign
+                                 DF at a block boundary within two bits of the OS     (03026125)
+                                 header (``follow_os``), so a lane whose own copies
+                                 of the partner's MARK pair are damaged still takes
+                                 the new flit length
+2   ``mark_race``,               ``l0p_rx_path``: a MARK that more than half of the   x2 to x1 with copy 0 six cycles after
+    ``mark_race +width=2``,      active lanes found within one bit of the header      the realign write: lane 1 failed
+    ``mark_race +width=3``       (``took``, ``vote``) switches the RX while it is     (010260e4); x4 to x2: 030c60e9; x8 to
+                                 not aligned or as a realign drops the alignment      x4, five cycles: 0ff0612e
+                                 (``front_switch``, ``l0p_rx_destriper``); no
+                                 window opens while the RX is not aligned until
+                                 DESKEW_DEPTH + 8 cycles after the last MARK
+                                 (``mark_settle``, ``l0p_rx_align``)
+==  ===========================  ===================================================  ======================================
+
+The failing lines are from a Verilator build of the bench of this round on the RTL of
+3770886, and every run passes on the repaired RTL. Each run isolates its mend: with the
+follower's change alone the three ``mark_race`` runs fail as above and ``follower +input=D``
+passes, and with the vote alone ``follower +input=D`` fails as above and ``mark_race``
+passes. With a local change of the design's default to DESKEW_DEPTH 6 and
+``+deskew_depth=6``, not committed, ``follower +input=D`` fails on the RTL of 3770886 (lane 1
+failed), the three ``mark_race`` runs fail with the same lines, and on the repaired RTL all
+of them pass, as do ``follower +input=A``, ``+input=C`` and ``+input=E`` (lanes 1, 2 and 3).
+``follower +input=E`` (the x4 variant) fails on the RTL of 3770886 only at DESKEW_DEPTH 6
+(``0f02612a``, ``0f04612a``, ``0f08612a`` for lanes 1 to 3); at the default depth none of
+the 81 skew sets of lanes 0 to 3 failed there, so it stands in the second bench as a guard.
+``mark_race`` sweeps copy 0 from 0 to 32 lane cycles after the realign write begins; on the
+RTL of 3770886 the offsets from 5 up failed, except a few at x4 and x8 where this end's
+ALIGN reached the partner before its pair was due.
+
+The rules that changed are stated in *Twinberry-L0P specification*, 'Training and
+alignment' (the follower's reading of a damaged copy, and the wait after a MARK before a
+window while the RX is not aligned) and 'Width change' (markers that the framing cannot
+decide). The round adds 48 registers: a flag and the width of the last MARK in each lane
+front and again in the vote.
+
+Limits of the runs:
+
+- Fault 2 was run at Gen6 only; at Gen5 the lanes take MARK by the sync header, which no
+  run of this round drives.
+
+Found in this round and not mended:
+
+- A lane whose own MARK copies are three or more bits off the header takes copy 0 as the
+  first word of a flit (the follower's flit-start rule), so after a width decrease it still
+  counts at the old length and can be failed by the next training. At the lane front such a
+  word cannot be told from a flit's first word. Found by reasoning; no run.
