@@ -530,6 +530,15 @@ Limits of the runs:
 
 - Fault 2 was run at Gen6 only; at Gen5 the lanes take MARK by the sync header, which no
   run of this round drives.
+- The wait after a MARK (``mark_settle``) has no run that fails without it. ``mark_race
+  +train=1`` (x2 to x1, x4 to x2, x8 to x4) sends the partner's pair in training directly
+  ahead of its first ALIGN, lane 0 earliest and every other lane DESKEW_DEPTH - 1 cycles
+  late, once with copy 0 two header bits off on the shed lanes, and it passes with the wait
+  removed as well as with it. By reading the RTL, the lanes' vote then decides at the latest
+  in the cycle in which the window that lane 0's ALIGN opened closes, so the width narrows
+  before that window's result marks any lane, with no cycle to spare; the wait keeps such a
+  window from opening at all. The three runs stand in the second bench as guards of the
+  vote.
 
 Found in this round and not mended:
 
