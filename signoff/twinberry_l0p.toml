@@ -21,7 +21,8 @@ plusargs = ["+test=shed", "+test=sweep +seed=23 +steps=60 +skew +kinds=30 +gaps=
             "+test=restart", "+test=restart +lookalike=1", "+test=follower +input=D",
             "+test=follower +input=E", "+test=mark_race", "+test=mark_race +width=2",
             "+test=mark_race +width=3", "+test=mark_race +train=1 +width=1",
-            "+test=mark_race +train=1 +width=2", "+test=mark_race +train=1 +width=3"]
+            "+test=mark_race +train=1 +width=2", "+test=mark_race +train=1 +width=3",
+            "+test=stray_mark"]
 
 [files]
 synth = "build/flow/results/asap7/twinberry_l0p/base/1_2_yosys.v"
