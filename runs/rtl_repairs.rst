@@ -539,6 +539,11 @@ Limits of the runs:
   before that window's result marks any lane, with no cycle to spare; the wait keeps such a
   window from opening at all. The three runs stand in the second bench as guards of the
   vote.
+- The mutants check left the vote's flags kept past DESKEW_DEPTH + 8 cycles (``resync``
+  stuck at 0 in the clear of ``took``) as a survivor. ``stray_mark`` now catches it: at x8
+  with the partner's traffic paused, one IDLE set carries MARK copy 1 to x4 on lanes 1 and 2
+  only, 1,000 ns later another on lanes 3 to 5 only, then a realign; the RX must stay at x8.
+  On the mutant it went to x4 (``ff0060eb``); x2 and a 100 ns gap fail the same way.
 
 Found in this round and not mended:
 
