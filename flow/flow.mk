@@ -38,7 +38,8 @@ FLOW_SETTINGS_route := $(FLOW_DONT_USE)
 FLOW_INPUTS_eco := flow/eco.mk flow/eco.tcl flow/eco_measure.tcl flow/eco_repair.tcl flow/eco_violations.tcl \
 	flow/shift_controls.tcl
 FLOW_SETTINGS_eco := $(FLOW_DONT_USE)
-FLOW_INPUTS_final := flow/finish.mk flow/route_upper_layers.tcl
+FLOW_INPUTS_final := flow/finish.mk flow/final_report_pre.tcl flow/route_upper_layers.tcl flow/register_names.tcl \
+	flow/register_names.py
 FLOW_SETTINGS_final := $(FLOW_DONT_USE)
 
 .PHONY: synth floorplan place cts route eco final FORCE
@@ -113,6 +114,7 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.sum
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.done $(FLOW_STAMPS)/final.sum
 	@echo "flow: final report and GDS"
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish do-gds
+	python3 flow/register_names.py $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys_named.v
 	touch $@
 
 # Pictures of the placed and the routed design (runs/routed.png is made by routed-picture)

@@ -25,7 +25,7 @@ plusargs = ["+test=shed", "+test=sweep +seed=23 +steps=60 +skew +kinds=30 +gaps=
             "+test=stray_mark"]
 
 [files]
-synth = "build/flow/results/asap7/twinberry_l0p/base/1_2_yosys.v"
+synth = "build/flow/results/asap7/twinberry_l0p/base/1_2_yosys_named.v"
 odb = "build/flow/results/asap7/twinberry_l0p/base/6_final.odb"
 gds = "build/flow/results/asap7/twinberry_l0p/base/6_final.gds"
 
