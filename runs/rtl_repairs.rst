@@ -551,3 +551,71 @@ Found in this round and not mended:
   first word of a flit (the follower's flit-start rule), so after a width decrease it still
   counts at the old length and can be failed by the next training. At the lane front such a
   word cannot be told from a flit's first word. Found by reasoning; no run.
+
+Layout of the third round (full-16)
+-----------------------------------
+
+Run full-16 is one ``make final`` from an empty build folder at 232f542 (the RTL of the
+third round, with the constraints and flow of 3770886), then ``make -k -j2 signoff`` in the
+same checkout at 96c6d3b, whose final stage names the vote's registers as the RTL does
+(below). Synthesis gave 61,976 cells (14,565 um2), against 60,798 for full-15; the round's
+48 registers make 11,505 scan flops, against 11,457.
+
+======================  ==========================  ==========================
+stage                   setup, SS (ps)              hold (ps)
+======================  ==========================  ==========================
+tree                    +1.4 (func_g6, func_g5)     0.0 FF (every mode)
+global route            +0.5 (func_g6, func_g5)     +8.9 FF (every mode)
+detailed route          +15.0 (func_g6, func_g5)    -29.5 SS and -17.1 FF (scan_shift),
+                                                    +3.1 FF (func_g6, func_g5)
+======================  ==========================  ==========================
+
+Detailed routing took 42.8 minutes and ended with 0 violations, 475,054 um of wire and
+739,553 vias. The ECO stage took 72.9 minutes. Its first round added 21 hold cells and
+routed them with 0 violations, after which hold passed in every mode (+4.8 ps FF) but
+setup in func_g6 at SS fell to -46.8 ps (TNS -3,079.7 ps): the hold repair works one corner
+a session. The second round repaired that with 72 threshold swaps, one resize and two hold
+cells in scan_shift; its first route attempt left two M2 shorts on two of its 221 nets, and
+the second attempt, with those two nets added, routed with 0 violations::
+
+    eco_repair: detailed route attempt 2 took 15.4 min
+    eco_repair: 0 routing violations, 0 on the 223 routed nets, 0 between other wires
+
+==========================  ==================  ==================
+figure                      full-16 (routed)    full-16 (ECO)
+==========================  ==================  ==================
+ECO rounds                  n/a                 2, both routed
+setup, SS (ps)              +15.0               +2.7 (func_g6)
+hold, SS (ps)               -29.5 (scan_shift)  +26.7
+hold, FF (ps)               -17.1 (scan_shift)  +5.1 (scan_shift)
+hold ends under 5 ps, FF    24 (scan_shift)     0
+==========================  ==================  ==================
+
+The first sign-off, in the make run at fbcf7ff, failed one check, ``rtl`` (3 of 6 items):
+2,260 registers' next states and ``pipe_power_down[3]`` differed from the RTL. Its list of
+points named ``u_rx_path.took_width[1][0]`` and ``[1][1]`` as differing and
+``took_width[0][2]`` and ``[0][3]`` as found only in the final netlist. Synthesis had named
+the 16 bits of that unpacked array by their flat index in groups of eight
+(``took_width[INDEX / 8][INDEX % 8]``, lane 4's bit 0 as ``took_width[1][0]``), where the
+RTL reads ``took_width[LANE][BIT]``, so the comparison paired the wrong registers and the
+rest followed from them; ``equiv`` passed, and so did ``gatesim``, the bench on the final
+netlist. The final stage now renames the 16 registers before it writes the database, and
+writes a copy of the synthesized netlist with the same names (``1_2_yosys_named.v``), which
+the sign-off configuration names as the synthesized netlist (96c6d3b). Synthesis itself
+still names them by the flat index.
+
+Sign-off of full-16, in the make run at 96c6d3b, passed 28 checks, and ``checks: PASS`` (the
+gate-level rate-change test on the final netlist, scan shift through 11,505 flops, reset
+simulation, clock report, SLVT share, floorplan, mux runt)::
+
+    SIGNOFF PASS twinberry_l0p: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +2.7 ps at SS in func_g6 (+15.0 in func_g5), hold +5.1 ps at FF and +26.7 ps at SS;
+61,969 cells after synthesis, 67,146 placed, 4,495 of them hold cells (458.8 um2); 61.29 mW
+and 2.59% IR drop on VSS, worst at hold cells near (204.5, 77.2) um (1.52% in full-15b; not
+looked into); lane skew 43.6 ps SS and 49.1 ps FF against 80; the PIPE RX bound 279.4 ps
+against 290. NAK to first replayed beat 6 cycles (7 at worst over the bench runs), flit in to
+PIPE out 2 (3 at worst). Coverage (99.9% of lines, 99.4% of branches) and mutants (29 of
+30, 19 of 20) ran the second bench with this round's runs in it; the vote mutant is no
+longer among the survivors. The hand-off views of the final database, built at 96c6d3b,
+pass all 32 view checks.

@@ -58,6 +58,8 @@ full-15     routed, ECO round       60754da    +11.2     0         -21.2      0 
             dropped
 full-15b    2 ECO rounds routed,    60754da    +11.2     0         +5.2       0         0      16,139       rtl_repairs.rst
             GDS, sign-off PASS
+full-16     2 ECO rounds routed,    232f542    +2.7      0         +5.1       0         0      16,269       rtl_repairs.rst
+            GDS, sign-off PASS
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -171,3 +173,9 @@ wires, so it was dropped. Its row is the ECO stage's measurement of the routed d
 ECO stage of 45a3d49 on the same routed database, with the final stage and sign-off after
 it. Its row and area are its sign-off's (9,468 um2 of cells with taps, 6,671 um2 of
 macros).
+
+full-16 laid out the RTL of the third round of repairs: ``make final`` from an empty build
+folder at 232f542, then ``make -k -j2 signoff`` at 96c6d3b, whose final stage names the
+lanes' MARK vote registers as the RTL does. Its first sign-off, at fbcf7ff before that
+renaming, failed ``rtl`` alone. Its row and area are its second sign-off's (9,597 um2 of
+cells with taps, 6,671 um2 of macros).

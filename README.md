@@ -8,20 +8,20 @@ and rate with the link partner from a small RV32I sequencer on the APB clock. It
 flat block, `twinberry_l0p`, on ASAP7 at a 1.0 GHz lane clock (SS, 0.63 V, 100 C), in the
 modes func_g6, func_g5 and scan_shift.
 
-![routed layout of full-15b](runs/routed.png)
+![routed layout of full-16](runs/routed.png)
 
-**Status: main is signed off.** Main carries a second round of RTL repairs
-(`runs/rtl_repairs.rst`, 'Second round of repairs'). Its layout, run full-15 (`make route`
-from an empty build folder at 60754da), routed with 0 violations; its ECO round was dropped
-for a net that the round left without wires. Run full-15b is `make -k -j2 signoff` at
-45a3d49 in full-15's build folder: the ECO stage of 45a3d49 on full-15's routed database
-(two rounds, both routed with 0 violations), the final stage, sign-off and the own checks.
-Its sign-off, in the same make run (the checkout moved on to e5cb521 while it ran, a
-change of the view check alone): **SIGNOFF PASS** (28 checks) and `checks: PASS`, the gate-level
+**Status: main is signed off.** Main carries a third round of RTL repairs
+(`runs/rtl_repairs.rst`, 'Third round of repairs'). Its layout, run full-16, is `make final`
+from an empty build folder at 232f542, then `make -k -j2 signoff` in the same checkout at
+96c6d3b, whose final stage gives 16 registers of the lanes' MARK vote the RTL's names
+before it writes the database (the first sign-off, at fbcf7ff, failed `rtl` because
+synthesis names them otherwise; `runs/rtl_repairs.rst`, 'Layout of the third round'). Its
+sign-off, in that make run: **SIGNOFF PASS** (28 checks) and `checks: PASS`, the gate-level
 rate-change test on the final netlist among them; `make views-check` passes all 32 view
-checks of its hand-off views. Main's RTL, constraints and flow are those of full-15b (later
-commits change records and the view check's expected list). The targets table gives
-full-15b's figures.
+checks of its hand-off views, built at 96c6d3b. Main's RTL, constraints and flow are those
+of full-16 (later commits change records alone). The targets table gives full-16's figures.
+No ECO script or metal change outside the flow's own stages was needed: the ECO stage and
+the final stage's renaming run in every build.
 
 Main carries thirteen repairs of the RTL since release 1.3, each with a bench run that fails
 on the RTL before it: the RX alignment windows after a width decrease, after an alignment
@@ -37,10 +37,16 @@ opened as one that does not count closes (`restart`); a NAK outside the held win
 a waiting replay past 7 cycles (`nak_ignore`); ALIGN look-alikes in the partner's flits
 after the lane reset or a retrain (`align_idle`, the rule of 7a05c1d again); and a Gen6 x8
 to x4 switch with MARK copy 0 lost and copy 1 unreadable on a shed lane (`shed_lost`).
-Sign-off's coverage and mutants checks run these runs in the second bench with the 17
-before them. To rebuild full-15b, run `make -k -j2 signoff` with an empty `build/` at main:
-from an empty build folder the make run repeats full-15's stages (their inputs are those of
-60754da) and then the ECO stage of 45a3d49.
+
+The third round mends two more, each with a bench run that fails on the RTL of 3770886: a
+lane whose own copies of the partner's MARK pair are two header bits off follows the flits
+out of step after a width decrease and is failed by the next training (`follower
++input=D`); and a realign command that lands while the partner's MARK pair of a width
+decrease is on its way through the RX, or before the RX aligns again, loses the markers
+(`mark_race` at three widths). Sign-off's coverage and mutants checks run the runs of all
+three rounds in the second bench, with `follower +input=E`, `mark_race +train=1` and
+`stray_mark` as guards. To rebuild full-16, run `make -k -j2 signoff` with an empty
+`build/` at main: the make run repeats full-16's stages.
 
 The ECO stage had dropped full-13's round because its router stopped at the third
 iteration with one short left. Its first two iterations pass over the whole block and the
@@ -55,8 +61,8 @@ only the nets its repair changes (flow at b1fc9e7), then the final stage, sign-o
 own checks, in one `make -k -j2 signoff` in full-9's checkout: **SIGNOFF PASS** (28
 checks) and `checks: PASS`; on the same database `make release` passed 29 checks with the
 release bars. The record is `runs/eco_incremental.rst`. All 23 view checks of its
-hand-off views pass (`runs/views_full10.rst`). The picture is full-15b's routed layout (the
-commands of `make routed-picture`), and `runs/signoff.csv` holds full-15b's sign-off
+hand-off views pass (`runs/views_full10.rst`). The picture is full-16's routed layout (the
+commands of `make routed-picture`), and `runs/signoff.csv` holds full-16's sign-off
 figures.
 
 Release 1.2 (run full-9, one `make -k -j2 signoff` from an empty build folder at
@@ -97,8 +103,7 @@ on, the ECO stage differs, so `make` redoes the ECO and final stages.
 
 ## Targets
 
-Figures are run full-15b's (the ECO stage of 45a3d49 on the routed database of full-15,
-the final stage and sign-off, in one make run started at 45a3d49) unless a row names
+Figures are run full-16's (its sign-off in the make run at 96c6d3b) unless a row names
 another run.
 
 | target | limit | measured | run |
@@ -107,31 +112,39 @@ another run.
 | flit interval at Gen6 x1 | 32 cycles | 32 | sign-off, bench `g6_x1` |
 | flit input to PIPE output at x8 | 4 cycles | 2 (sign-off's figure; 3 at worst over the bench runs) | sign-off |
 | NAK to first replayed beat | 7 cycles | 6 (sign-off's figure; 7 at worst over the bench runs); 7 proved at x8 at both rates by the pipeline model, with the MARK pair of a width switch | sign-off; `make model` at 5005373 |
-| coverage | 90% of lines and branches | 99.9% lines, 99.4% branches, by the bench of `design.json` alone | sign-off |
-| mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 19 of 20 (95.0%) by the bench of `design.json` alone; the survivors (the OS strobe's `live_tx`, the partner-reset detector's reset) are argued in `tb/README.rst` | sign-off |
-| cells | about 50,000 planned | 60,791 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3; 66,124 standard cells placed, 4,577 of them hold cells (467.1 um2) | sign-off; hold-cell count on the final database |
-| lane clock, setup at SS | 1.0 GHz | setup passes in every mode and corner, worst +11.2 ps (func_g6 and func_g5, SS) | sign-off |
-| hold at every corner, every mode | no violation | passes in every mode and corner, worst +5.2 ps (every mode, FF); +23.2 ps at SS | sign-off |
-| utilization | 50% | 50.9% routed (cells, taps and macros) | sign-off |
+| coverage | 90% of lines and branches | 99.9% lines, 99.4% branches; 99.7% and 99.3% by the bench of `design.json` alone | sign-off |
+| mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 19 of 20 (95.0%); 28 of 30 (93.3%) and 19 of 20 by the bench of `design.json` alone; the survivors (the OS strobe's `live_tx`, the partner-reset detector's reset) are argued in `tb/README.rst` | sign-off |
+| cells | about 50,000 planned | 61,969 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3; 67,146 standard cells placed, 4,495 of them hold cells (458.8 um2) | sign-off; hold-cell count on the final database |
+| lane clock, setup at SS | 1.0 GHz | setup passes in every mode and corner, worst +2.7 ps (func_g6, SS; func_g5 +15.0 ps) | sign-off |
+| hold at every corner, every mode | no violation | passes in every mode and corner, worst +5.1 ps (scan_shift, FF; +5.2 in func_g6 and func_g5); +26.7 ps at SS | sign-off |
+| utilization | 50% | 51.3% routed (cells, taps and macros) | sign-off |
 | outline | 2:1, long edges north and south; die area at most 33,647 um2 | core 253.15 x 126.36 um; die 257.47 x 130.68 um, 33,646 um2 | sign-off |
 | M7 reservation | one track in three | 1,341 of 4,023 M7 tracks blocked, none open, no supply on them | floorplan check |
 | SLVT share | at most 32% of cells | 1.73% | SLVT check |
-| clock slew | 60 ps at TT | passes (sign-off's clocks check); the clock report gives 32.5 ps SS and 24.9 ps FF worst | sign-off; clock report |
-| lane-clock skew over both trees | 80 ps | 60.6 ps SS, 63.8 ps FF | clock report |
-| insertion delay | 350 ps | up to 312.2 ps at SS | clock report |
-| PIPE RX registers against R7's hold bound | 290 ps at Gen6 | 283.7 ps at SS | clock report |
-| forwarded clocks | pin and flit-layer tree windows derived in *Twinberry-L0P clocking*, 'Forwarded clocks' | every window met on the final database; `fl_tx_clk` 149.8 to 180.4 ps SS against 121 to 196 | clock report |
-| detailed routing | no violation | route stage: 0 violations, 468,598 um, 723,692 vias; the ECO rounds' 47 and 2 nets routed with 0 violations; 468,595 um, 723,805 vias after them | flow; sign-off |
-| static IR drop | 3% per rail | 1.52% at 61.10 mW on the workload (the macros' share is their stated power, so both are estimates) | sign-off |
+| clock slew | 60 ps at TT | passes (sign-off's clocks check); the clock report gives 33.0 ps SS and 24.7 ps FF worst | sign-off; clock report |
+| lane-clock skew over both trees | 80 ps | 43.6 ps SS, 49.1 ps FF | clock report |
+| insertion delay | 350 ps | up to 298.6 ps at SS | clock report |
+| PIPE RX registers against R7's hold bound | 290 ps at Gen6 | 279.4 ps at SS | clock report |
+| forwarded clocks | pin and flit-layer tree windows derived in *Twinberry-L0P clocking*, 'Forwarded clocks' | every window met on the final database; `fl_tx_clk` 157.8 to 188.1 ps SS against 121 to 196 | clock report |
+| detailed routing | no violation | route stage: 0 violations, 475,054 um, 739,553 vias; the ECO rounds' nets routed with 0 violations; 475,114 um, 740,205 vias after them | flow; sign-off |
+| static IR drop | 3% per rail | 2.59% on VSS and 1.79% on VDD at 61.29 mW on the workload, worst at hold cells near (204.5, 77.2) um (the macros' share is their stated power, so both are estimates) | sign-off |
 | four-state reset simulation | no unknown output after reset | passes on the RTL and on the synthesized netlist | own check |
-| scan shift through 16 chains | every chain flushes | passes, 11,457 flops | own check |
+| scan shift through 16 chains | every chain flushes | passes, 11,505 flops | own check |
 | gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passes on the final netlist | own check |
 | link-reset runt test | no runt | passes | own check |
-| hand-off views | each view read back and compared | built from full-15b's final database; all 32 view checks pass (`make views-check` at e5cb521) | `make views`, `make views-check` |
+| hand-off views | each view read back and compared | built from full-16's final database; all 32 view checks pass (`make views-check` at 96c6d3b) | `make views`, `make views-check` |
 | sign-off | SIGNOFF PASS in all modes | **SIGNOFF PASS**, 28 checks, no open item | sign-off |
 
 ## What is closed
 
+- The third round of RTL repairs, laid out and signed off (full-16): each of its two
+  faults has a bench run in the second bench that fails on the RTL of 3770886, and each run
+  fails with the other fault's mend alone. The specification states the new rules in
+  'Training and alignment' and 'Width change', and its 'RTL freeze' section leaves the
+  story of each later change to `runs/rtl_repairs.rst`.
+- The comparison of the final netlist with the RTL after a register array's bits are named
+  otherwise by synthesis: the final stage names the 16 registers of the lanes' MARK vote as
+  the RTL does (96c6d3b).
 - The second round of RTL repairs, laid out and signed off (full-15b): each of its six
   faults has a bench run in the second bench that fails on the RTL of 7c30fc7.
 - The ECO round routes every signal net left without wires, also one whose buffer a later
@@ -197,8 +210,20 @@ another run.
 ## What is open
 
 - The ECO stage's hold repair works one corner a session, so a hold cell can break setup
-  at the other corner: in full-15b four ends missed setup at SS by up to 61.2 ps after the
-  first round, and a second round had to repair them.
+  at the other corner: in full-16 setup in func_g6 at SS fell to -46.8 ps (TNS -3,079.7 ps)
+  after the first round, and the second round repaired it with 72 threshold swaps (in
+  full-15b four ends missed by up to 61.2 ps). full-16's setup margin at SS is +2.7 ps.
+- Static IR drop rose from 1.52% (full-15b) to 2.59% on VSS, worst at hold cells (`hold9650`
+  and its neighbours) near (204.5, 77.2) um; the cause was not looked into.
+- Found in the third round and not mended (`runs/rtl_repairs.rst`, 'Third round of
+  repairs'): a lane whose own MARK copies are three or more bits off the header takes copy
+  0 as a flit's first word and still follows out of step after a width decrease. The wait
+  after a MARK before a window while the RX is not aligned has no run that fails without
+  it (by reading the RTL the vote decides with no cycle to spare without it). Fault 2 was
+  run at Gen6 only, and `follower +input=E` fails on the RTL before the round only at
+  DESKEW_DEPTH 6.
+- Synthesis names the bits of the unpacked register array `took_width` by their flat index;
+  the final stage renames them, and a new unpacked register array would need the same.
 - Found in the second round and not mended, each listed in `runs/rtl_repairs.rst`, 'Second
   round of repairs': a window can count with lanes from two ALIGN sets when the partner
   starts its training again within DESKEW_DEPTH cycles of an ALIGN; while the RX is aligned
@@ -234,10 +259,11 @@ another run.
   full-12a's layout cover 65 of the 124 places, and of those six only two windows
   (`runs/eco_router_reports.rst`).
 - Release 1.4 is not made: `make release` and a further draw have not been run on
-  full-15b. The ECO stage's second round has now run on a routed database once (full-15b:
-  one threshold swap, its two nets routed with 0 violations).
-- Mutants: the default draw leaves the OS strobe and ALU mutants and, in control, the
-  partner-reset detector mutant (or the lost reset of `train_partner`, when the check draws
+  full-16. The ECO stage's second round has run on a routed database twice (full-15b: one
+  threshold swap, its two nets routed with 0 violations; full-16: 72 threshold swaps, its
+  223 nets routed with 0 violations at the second attempt).
+- Mutants: the default draw leaves the OS strobe mutant (and the ALU mutant in some
+  draws) and, in control, the partner-reset detector mutant (or the lost reset of `train_partner`, when the check draws
   it), all argued in `tb/README.rst`. The `--seed 2` draw leaves `framed_word` inverted in
   the destriper's `switch_pending`, argued there with a simulation probe rather than a proof.
 - With the firmware loaded 360 ns later than the bench does, `workload` asked for x4 early
