@@ -19,7 +19,8 @@ synthesis names them otherwise; `runs/rtl_repairs.rst`, 'Layout of the third rou
 sign-off, in that make run: **SIGNOFF PASS** (28 checks) and `checks: PASS`, the gate-level
 rate-change test on the final netlist among them; `make views-check` passes all 32 view
 checks of its hand-off views, built at 96c6d3b. Main's RTL, constraints and flow are those
-of full-16 (later commits change records alone). The targets table gives full-16's figures.
+of full-16 (later commits change records, and move a check that two `mark_race` tasks
+repeated into a task of its own). The targets table gives full-16's figures.
 No ECO script or metal change outside the flow's own stages was needed: the ECO stage and
 the final stage's renaming run in every build.
 
