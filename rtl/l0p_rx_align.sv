@@ -92,10 +92,12 @@ module l0p_rx_align #(
   // While aligned, a window opens only in training, so data that looks like
   // ALIGN inside a flit cannot start one. While not aligned, none opens in the
   // electrical idle of the own TX, because until the partner has seen that
-  // idle it can still send flits that the lane fronts do not follow, and none
-  // opens while the lane fronts vote on a MARK, so the window counts at the
-  // width that the partner trains at.
-  assign open_allowed = aligned ? training_seen : !ei_period && !mark_settle;
+  // idle it can still send flits that the lane fronts do not follow. In either
+  // state none opens while the RX waits after a MARK to another width, so the
+  // window counts at the width that the partner trains at: an ALIGN right
+  // behind the partner's markers reaches the lane fronts before the framing
+  // switches on them.
+  assign open_allowed = !mark_settle && (aligned ? training_seen : !ei_period);
 
   // A failed lane may join a window but opens one only while the RX is not
   // aligned, so a lane that is still late cannot undo the alignment.

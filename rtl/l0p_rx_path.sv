@@ -51,6 +51,7 @@ module l0p_rx_path #(
   logic [7:0]   mark_hit;
   logic [7:0]   mark_near;
   logic [1:0]   mark_width [8];
+  logic [7:0]   mark_other;
   logic [3:0]   mark_wait;
   logic         resync;
   logic [7:0]   took;
@@ -121,13 +122,23 @@ module l0p_rx_path #(
   end
 
   // Return the lanes to the RX width once the framing has had time to decide
-  // the last MARK that a lane found, so a MARK look-alike on one lane sets its
-  // flit length only for a few cycles.
+  // the last MARK to another width that a lane found, so a MARK look-alike on
+  // one lane sets its flit length only for a few cycles. The wait ends when the
+  // RX switches, since the switch decides the markers and loads the lanes'
+  // width itself, and a later copy of the same markers, to the width that the
+  // RX now has, does not start it again. Otherwise the wait would still run
+  // when the partner's training after a width increase sends its next ALIGN.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_mark_other
+    assign mark_other[lane] = mark_hit[lane] && active[lane] && mark_width[lane] != rx_width;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mark_wait <= '0;
-    end else if ((mark_hit & active) != 8'h00) begin
+    end else if (mark_other != 8'h00) begin
       mark_wait <= 4'(DESKEW_DEPTH + 8);
+    end else if (rx_width_done) begin
+      mark_wait <= '0;
     end else if (mark_wait != '0) begin
       mark_wait <= mark_wait - 4'd1;
     end
