@@ -294,22 +294,28 @@ the default depth a window spans two blocks.
 Which lanes may open a window depends on the state of the RX:
 
 - While it is not aligned, any active lane, except in the electrical-idle period of its own
-  TX and until DESKEW_DEPTH + 8 lane cycles after the last MARK found on an active lane.
-  Until the partner has seen that idle it can still send flits, and after the lane
-  reset or a retrain the lane fronts do not follow them. The wait after a MARK lets the RX
-  switch on the partner's markers before it aligns (section 'Width change'). The RX drops its alignment after the lane
-  reset, on a realign or retrain command, on a partner reset, when the rate changes and
-  when the RX width increases.
-- While it is aligned, only an active lane that is not failed, and only after the RX has
-  decoded an ALIGN in its framed stream since the last flit and the last width switch. An aligned RX therefore aligns
-  again from the second ALIGN of the partner's training onward.
+  TX and while the RX waits after a MARK. Until the partner has seen that idle it can still
+  send flits, and after the lane reset or a retrain the lane fronts do not follow them. The
+  RX drops its alignment after the lane reset, on a realign or retrain command, on a
+  partner reset, when the rate changes and when the RX width increases.
+- While it is aligned, only an active lane that is not failed, only after the RX has
+  decoded an ALIGN in its framed stream since the last flit and the last width switch, and
+  not while the RX waits after a MARK. An aligned RX therefore aligns again from the second
+  ALIGN of the partner's training onward.
+
+The RX waits after a MARK to a width other than its own that an active lane finds, until
+DESKEW_DEPTH + 8 lane cycles after the last such MARK or until the RX switches width,
+whichever comes first. The wait lets the RX switch on the partner's markers before a
+window counts (section 'Width change'), since an ALIGN sent right behind the markers
+reaches the lane fronts before the RX decides them. Copies of the markers that reach a lane
+after the switch are to the width that the RX then has and do not start the wait again.
 
 At Gen6 each lane also follows the flits in its raw stream, and finds no ALIGN inside one,
 from the time the RX aligns until the lane reset, a rate change or a return to x8 by a
 retrain or partner reset, so a realign or a width increase does not stop it.
 A flit takes 32/W lane words on each lane. W is the RX width, except that a MARK that the
 lane finds between flits in its own raw stream sets W to its width until the RX switches
-or until DESKEW_DEPTH + 8 lane cycles after the last MARK found on any active lane. A
+or until the wait after a MARK runs out. A
 flit starts either with the word after a DF set or with a word whose header field is
 three or more bits from the OS header, since the TX sends a DF ahead of any flit whose
 first lane word comes closer. A word one or two
