@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/twinberry_l0p.toml
 PLACED_ODB := build/flow/results/asap7/twinberry_l0p/base/3_place.odb
 
-.PHONY: all test verify layout-checks eco-test views-test router-reports-test bench early check-floorplan checks sign-off release clock-report model fw gate-rate mux-runt signoff clean
+.PHONY: all test verify layout-checks eco-test views-test router-reports-test bench bench-depth early check-floorplan checks sign-off release clock-report model fw gate-rate mux-runt signoff clean
 
 all: final
 
@@ -12,7 +12,7 @@ include flow/views.mk
 
 # Run what CI runs: the RTL checks beside the flow to placement and its checks
 test:
-	$(MAKE) -j2 verify layout-checks eco-test views-test router-reports-test
+	$(MAKE) -j2 verify layout-checks eco-test views-test router-reports-test bench-depth
 
 # Sort reports of known content as the ECO stage sorts the router's violations
 eco-test:
@@ -35,6 +35,14 @@ verify:
 # Check the sources and run the testbench alone
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Run the bench at DESKEW_DEPTH 6 on a copy of the RTL, for the runs whose faults show only at
+# the deeper FIFOs
+BENCH_DEPTH_RUNS := "+test=widen_restart" "+test=widen_restart +width=2" "+test=widen_restart +width=3" \
+                    "+test=widen_restart +width=2 +late=1" "+test=follower +input=D" "+test=follower +input=E"
+
+bench-depth:
+	scripts/bench_depth.sh 6 $(BENCH_DEPTH_RUNS)
 
 # Hold the placed constraints and taps to the limits
 early: $(PLACED_ODB)
