@@ -37,9 +37,10 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # Run the bench at DESKEW_DEPTH 6 on a copy of the RTL, for the runs whose faults show only at
-# the deeper FIFOs
+# the deeper FIFOs or that use its longer windows
 BENCH_DEPTH_RUNS := "+test=widen_restart" "+test=widen_restart +width=2" "+test=widen_restart +width=3" \
-                    "+test=widen_restart +width=2 +late=1" "+test=follower +input=D" "+test=follower +input=E"
+                    "+test=widen_restart +width=2 +late=1" "+test=follower +input=D" "+test=follower +input=E" \
+                    "+test=mark_align" "+test=mark_align +width=2" "+test=mark_align +width=1"
 
 bench-depth:
 	scripts/bench_depth.sh 6 $(BENCH_DEPTH_RUNS)
