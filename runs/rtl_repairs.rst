@@ -619,3 +619,83 @@ PIPE out 2 (3 at worst). Coverage (99.9% of lines, 99.4% of branches) and mutant
 30, 19 of 20) ran the second bench with this round's runs in it; the vote mutant is no
 longer among the survivors. The hand-off views of the final database, built at 96c6d3b,
 pass all 32 view checks.
+
+Fourth round of repairs
+-----------------------
+
+Two more faults of the RTL at 6e9cf1c were shown at the ports with legal input, both in
+the wait after a MARK. The wait (``mark_wait`` in ``l0p_rx_path``) was loaded with
+DESKEW_DEPTH + 8 whenever an active lane found a MARK and ran on after the RX had switched
+on the markers. No window opened during it while the RX was not aligned, and while the RX
+was aligned it did not hold windows at all. Both are mended in cdcbbf9, and each has a run
+that fails on the RTL of 6e9cf1c and passes on the repaired RTL.
+
+==  ==============================  ==============================================  ====================================
+#   bench run                       mend (unit: signal)                             on the RTL of 6e9cf1c
+==  ==============================  ==============================================  ====================================
+1   ``widen_restart``,              ``l0p_rx_path``: the wait ends in the cycle in  DESKEW_DEPTH 6: no link at x2 within
+    ``+width=2``, ``+width=3``      which the RX switches, and only a MARK to a     10 us, TX training for ever
+    (``make bench-depth``,          width other than the RX's starts it             (030060e5); x2 to x4 0f0060ea; x4
+    DESKEW_DEPTH 6)                 (``mark_other``)                                to x8 ff0060ef
+2   ``mark_align``,                 ``l0p_rx_align``: no window opens while the     lanes 4 to 7 failed (0ff0612a); x4
+    ``+width=2``, ``+width=1``      wait runs, aligned or not (``open_allowed``)    to x2 030c6125; x2 to x1 01026120
+==  ==============================  ==============================================  ====================================
+
+Fault 1 is a width increase in which both ends widen, the partner first. The RX switched
+on the partner's markers and dropped its alignment, but the wait, counted from the latest
+lane's copy 1, still ran when the partner's second training ALIGN reached the early lanes.
+The window then opened on the late lanes alone within DESKEW_DEPTH - 1 cycles of a blind
+cycle, so it was strict, lasted DESKEW_DEPTH cycles, and took on the early lanes the ALIGN
+of the training that this end's markers had started again at the partner. ``widen_restart``
+has lane 0 four cycles behind the others and writes ``WIDTH_CMD`` so that this end's pair
+reaches the partner 15 to 32 lane cycles after the partner's first training ALIGN, one
+offset a round, with a partner that starts its training again on those markers. On the RTL
+of 6e9cf1c the offsets 18 to 25 (x1 to x2), 18 to 24 (x2 to x4) and 18 to 22 (x4 to x8)
+fail at DESKEW_DEPTH 6, and 17 to 24, 17 to 21 and 17 to 21 at DESKEW_DEPTH 5; at
+DESKEW_DEPTH 3 every offset passes, since the wait ends before any lane's second ALIGN.
+The lanes that an increase adds can find their copies of the markers after the switch, so
+a copy to the width that the RX already has does not start the wait again. ``widen_restart
++width=2 +late=1`` puts those lanes five and four cycles behind the others; it passes on
+both RTLs and stands as a guard of that part.
+
+Fault 2 is the partner's MARK pair of a width decrease sent in training as the two blocks
+right ahead of an ALIGN, which then goes out on the kept lanes only. The aligned RX had
+decoded an ALIGN of the training, so that ALIGN opened a window at the old width before the
+framing decided the pair, and the window counted without the shed lanes and failed them.
+``mark_align`` puts the pair ahead of the partner's second and then third ALIGN, after a
+``LINK_CMD.realign`` write and after the partner's own realign, with lanes 1, 2 and 5 to 7
+DESKEW_DEPTH - 1 cycles late, then repeats six ``mark_race`` offsets (35 to 40 lane
+cycles). Every ALIGN round fails on the RTL of 6e9cf1c, at DESKEW_DEPTH 3 and 6; of the
+offset rounds only 36 and 37 at x8 to x4 fail there.
+
+Each run isolates its mend. With the aligned RX's wait taken out of ``open_allowed`` and the
+end of the wait at the switch kept, the three ``mark_align`` runs fail as above. With the
+wait while the RX is not aligned taken out, every run of both benches passes, at
+DESKEW_DEPTH 3 and 6, so that part of the wait still has no run that fails without it.
+
+The failing lines are from Verilator builds of this round's bench on the RTL of 6e9cf1c, at
+DESKEW_DEPTH 3 (``mark_align``) and through ``scripts/bench_depth.sh`` at DESKEW_DEPTH 5 and 6
+(``widen_restart``). On the repaired RTL, the 55 runs of both benches pass at the default
+depth, and the nine runs of ``make bench-depth`` pass at DESKEW_DEPTH 6. The sign-off
+bench cannot change the design's parameter, so ``widen_restart`` stands in the second bench
+at the default depth, where it passes on both RTLs. The rules that changed are stated in
+*Twinberry-L0P specification*, 'Training and alignment'. The round adds no register.
+
+Limits of the runs:
+
+- ``widen_restart`` has only shown the link kept down with the TX training. The other
+  outcome, the RX aligned on two ALIGN sets and every later flit damaged, was not seen,
+  so the run's flit check has not been seen to catch this fault.
+- The partner model starts its training again on the design's markers of a width increase
+  only where a run arms it (``widen_restart``, and ``align_pair +widen=1`` after its next
+  ALIGN with bit 0 set).
+- ``mark_align``'s offset rounds fail on the RTL of 6e9cf1c only at x8 to x4. The run stops
+  at its first failing round, so the failures of the later rounds were found with
+  ``+align``, ``+partner_realign`` and ``+offset``, one round at a time.
+- With the simulator's default start values (no ``+verilator+seed``), ``align_pair
+  +widen=1`` fails in its fourth round on both RTLs: the partner went up before the
+  restart that the run schedules after its next ALIGN with bit 0 set, started a training
+  with its RX aligned, and waited for an ALIGN that never came. The sign-off command runs
+  it with seed 1, where it passes, and its gate-level runs from three random starts
+  passed in full-16. The partner model's restart after its own link-up is not a legal
+  partner's behaviour; the run was left as it is.
