@@ -670,8 +670,10 @@ offset rounds only 36 and 37 at x8 to x4 fail there.
 
 Each run isolates its mend. With the aligned RX's wait taken out of ``open_allowed`` and the
 end of the wait at the switch kept, the three ``mark_align`` runs fail as above. With the
-wait while the RX is not aligned taken out, every run of both benches passes, at
-DESKEW_DEPTH 3 and 6, so that part of the wait still has no run that fails without it.
+wait while the RX is not aligned taken out, the 55 runs of both benches pass at the
+default depth, and so do 19 runs at DESKEW_DEPTH 6 (``widen_restart``, ``mark_align``,
+``mark_race``, ``stray_mark``, ``follower`` D and E, ``widen_idle``, ``shed_lost`` and
+``restart``), so that part of the wait still has no run that fails without it.
 
 The failing lines are from Verilator builds of this round's bench on the RTL of 6e9cf1c, at
 DESKEW_DEPTH 3 (``mark_align``) and through ``scripts/bench_depth.sh`` at DESKEW_DEPTH 5 and 6
