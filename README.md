@@ -138,6 +138,13 @@ another run.
 
 ## What is closed
 
+- The fourth round of RTL repairs (`runs/rtl_repairs.rst`, 'Fourth round of repairs'):
+  the wait after a MARK ends when the RX switches and counts only MARKs to another width,
+  and no window opens while it runs, aligned or not. `widen_restart` (x1 to x2, x2 to x4,
+  x4 to x8) fails on the RTL of 6e9cf1c at DESKEW_DEPTH 5 and 6, which `make bench-depth`
+  runs at DESKEW_DEPTH 6; `mark_align` (x8 to x4, x4 to x2, x2 to x1) fails on it at
+  DESKEW_DEPTH 3 and 6 and stands in the second bench. The specification states the new
+  rules in 'Training and alignment'.
 - The third round of RTL repairs, laid out and signed off (full-16): each of its two
   faults has a bench run in the second bench that fails on the RTL of 3770886, and each run
   fails with the other fault's mend alone. The specification states the new rules in
@@ -199,8 +206,8 @@ another run.
 - The view check reads each output table at the constraints' load plus the pin's own
   capacitance, as STA does; release 1.0's 21.5 ps was mostly that.
 - The testbench: twelve runs in sign-off, `df` among them running `first_flit` with
-  `scan_clk` toggling, and thirty more (`shed`, `sweep` and the runs of both rounds of RTL repairs)
-  in coverage and mutants; the flow
+  `scan_clk` toggling, and 43 more (`shed`, `sweep` and the runs of the rounds of RTL repairs)
+  in coverage and mutants, and nine at DESKEW_DEPTH 6 in `make bench-depth`; the flow
   repairs timing one corner a session after the tree and after global routing; the clock
   report runs at the tree at SS, TT and FF; the hand-off views build from the Makefile.
 - Own checks, each seen to fail once on a bad input: floorplan and scan structure, SLVT
@@ -220,14 +227,26 @@ another run.
   repairs'): a lane whose own MARK copies are three or more bits off the header takes copy
   0 as a flit's first word and still follows out of step after a width decrease. The wait
   after a MARK before a window while the RX is not aligned has no run that fails without
-  it (by reading the RTL the vote decides with no cycle to spare without it). Fault 2 was
-  run at Gen6 only, and `follower +input=E` fails on the RTL before the round only at
+  it, at DESKEW_DEPTH 3 or 6 (by reading the RTL the vote decides with no cycle to spare
+  without it); the same wait while the RX is aligned fails `mark_align` without it. Fault 2
+  was run at Gen6 only, and `follower +input=E` fails on the RTL before the round only at
   DESKEW_DEPTH 6.
+- Found in the fourth round and not mended or not shown (`runs/rtl_repairs.rst`, 'Fourth
+  round of repairs'): `widen_restart` has shown fault 1 only as a link kept down, never as
+  the RX aligned on two ALIGN sets with every later flit damaged; the partner model starts
+  its training again on the design's markers of a width increase only where a run arms it;
+  `mark_align`'s offset rounds fail on the RTL before the round only at x8 to x4; and with
+  the simulator's default start values `align_pair +widen=1` fails on both RTLs, because
+  the partner model starts a training after its own link-up with its RX aligned (sign-off
+  runs it with seed 1, where it passes).
 - Synthesis names the bits of the unpacked register array `took_width` by their flat index;
   the final stage renames them, and a new unpacked register array would need the same.
 - Found in the second round and not mended, each listed in `runs/rtl_repairs.rst`, 'Second
   round of repairs': a window can count with lanes from two ALIGN sets when the partner
-  starts its training again within DESKEW_DEPTH cycles of an ALIGN; while the RX is aligned
+  starts its training again within DESKEW_DEPTH cycles of an ALIGN and some lanes' first
+  ALIGN fell in a blind cycle (the fourth round mends the case in which the wait after a
+  MARK made that cycle blind; a drop of the alignment or the close of another window still
+  can); while the RX is aligned
   a failed lane that finds ALIGN in the cycle in which a window opens is not taken by it
   (a scratch probe left lane 3 failed on two of four seeds, on the RTL before the round as
   well); `disarm` can clear a shed lane's note of its own MARK copy 1; fault 1's return
@@ -291,8 +310,9 @@ those.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: lock, design, bench, coverage and mutants beside the flow through placement, then early sign-off of the placed database and the floorplan check, the ECO violation-sorting test, the router-report measurement test and the output-table test of the timing models |
+| `make test` | what CI runs: lock, design, bench, coverage and mutants beside the flow through placement, then early sign-off of the placed database and the floorplan check, the ECO violation-sorting test, the router-report measurement test, the output-table test of the timing models and `make bench-depth` |
 | `make verify`, `make bench` | the RTL checks of `make test`, or the testbench alone |
+| `make bench-depth` | the testbench runs whose faults show at DESKEW_DEPTH 6, on a copy of the RTL with that default (`scripts/bench_depth.sh`) |
 | `make synth` ... `make final` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`) into `build/flow/`; a stage is redone when its inputs' content changes, and `make` builds them all |
 | `make -k signoff` | the flow, the sign-off command on the final database (`SIGNOFF_FLAGS`, by default `-j 12 --record`), then `make checks` |
 | `make release` | the sign-off command with the release bars, into `build/signoff/release` |
