@@ -60,6 +60,8 @@ full-15b    2 ECO rounds routed,    60754da    +11.2     0         +5.2       0 
             GDS, sign-off PASS
 full-16     2 ECO rounds routed,    232f542    +2.7      0         +5.1       0         0      16,269       rtl_repairs.rst
             GDS, sign-off PASS
+full-17     1 ECO round routed,     cdcbbf9    +12.2     0         +5.0       0         0      16,375       rtl_repairs.rst
+            GDS, sign-off PASS
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -179,3 +181,8 @@ folder at 232f542, then ``make -k -j2 signoff`` at 96c6d3b, whose final stage na
 lanes' MARK vote registers as the RTL does. Its first sign-off, at fbcf7ff before that
 renaming, failed ``rtl`` alone. Its row and area are its second sign-off's (9,597 um2 of
 cells with taps, 6,671 um2 of macros).
+
+full-17 laid out the RTL of the fourth round of repairs: ``make final`` from an empty build
+folder at cdcbbf9, with its detailed route started again after an out-of-memory kill, then
+``make -k -j2 signoff`` at 91ab95b. Its row and area are its sign-off's (9,704 um2 of cells
+with taps, 6,671 um2 of macros).
