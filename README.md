@@ -8,21 +8,27 @@ and rate with the link partner from a small RV32I sequencer on the APB clock. It
 flat block, `twinberry_l0p`, on ASAP7 at a 1.0 GHz lane clock (SS, 0.63 V, 100 C), in the
 modes func_g6, func_g5 and scan_shift.
 
-![routed layout of full-16](runs/routed.png)
+![routed layout of full-17](runs/routed.png)
 
-**Status: main is signed off.** Main carries a third round of RTL repairs
-(`runs/rtl_repairs.rst`, 'Third round of repairs'). Its layout, run full-16, is `make final`
-from an empty build folder at 232f542, then `make -k -j2 signoff` in the same checkout at
-96c6d3b, whose final stage gives 16 registers of the lanes' MARK vote the RTL's names
-before it writes the database (the first sign-off, at fbcf7ff, failed `rtl` because
-synthesis names them otherwise; `runs/rtl_repairs.rst`, 'Layout of the third round'). Its
-sign-off, in that make run: **SIGNOFF PASS** (28 checks) and `checks: PASS`, the gate-level
-rate-change test on the final netlist among them; `make views-check` passes all 32 view
-checks of its hand-off views, built at 96c6d3b. Main's RTL, constraints and flow are those
-of full-16 (later commits change records, and move a check that two `mark_race` tasks
-repeated into a task of its own). The targets table gives full-16's figures.
-No ECO script or metal change outside the flow's own stages was needed: the ECO stage and
-the final stage's renaming run in every build.
+**Status: main is signed off.** Main carries a fourth round of RTL repairs
+(`runs/rtl_repairs.rst`, 'Fourth round of repairs'). Its layout, run full-17, is `make
+final` from an empty build folder at cdcbbf9, then `make -k -j2 signoff` in the same
+checkout at 91ab95b, which adds the round's runs to the second bench and changes no input of
+the flow's stages (`runs/rtl_repairs.rst`, 'Layout of the fourth round'). Its sign-off, in
+that make run: **SIGNOFF PASS** (28 checks) and `checks: PASS`, the gate-level rate-change
+test on the final netlist among them; `make views-check` passes all 32 view checks of its
+hand-off views, built at 91ab95b. Main's RTL, constraints and flow are those of full-17
+(later commits change records, the README and the bench). The targets table gives
+full-17's figures. No ECO script or metal change outside the flow's own stages was needed:
+the ECO stage and the final stage's renaming of the lanes' MARK vote registers run in every
+build. To rebuild full-17, run `make -k -j2 signoff` with an empty `build/` at main.
+
+The fourth round mends two faults of the wait after a MARK, each with a bench run that
+fails on the RTL of 6e9cf1c: at DESKEW_DEPTH 5 and 6, a width increase in which both ends
+widen kept the link down, because the wait still ran when the partner's restarted training
+sent its next ALIGN (`widen_restart`, run at DESKEW_DEPTH 6 by `make bench-depth`); and the
+aligned RX opened a window on the ALIGN right behind the partner's MARK pair of a decrease
+and failed the shed lanes (`mark_align`, at three widths in the second bench).
 
 Main carries thirteen repairs of the RTL since release 1.3, each with a bench run that fails
 on the RTL before it: the RX alignment windows after a width decrease, after an alignment
@@ -46,8 +52,8 @@ out of step after a width decrease and is failed by the next training (`follower
 decrease is on its way through the RX, or before the RX aligns again, loses the markers
 (`mark_race` at three widths). Sign-off's coverage and mutants checks run the runs of all
 three rounds in the second bench, with `follower +input=E`, `mark_race +train=1` and
-`stray_mark` as guards. To rebuild full-16, run `make -k -j2 signoff` with an empty
-`build/` at main: the make run repeats full-16's stages.
+`stray_mark` as guards. full-16 laid out the third round (RTL of 232f542, signed off in
+the make run at 96c6d3b).
 
 The ECO stage had dropped full-13's round because its router stopped at the third
 iteration with one short left. Its first two iterations pass over the whole block and the
@@ -62,8 +68,8 @@ only the nets its repair changes (flow at b1fc9e7), then the final stage, sign-o
 own checks, in one `make -k -j2 signoff` in full-9's checkout: **SIGNOFF PASS** (28
 checks) and `checks: PASS`; on the same database `make release` passed 29 checks with the
 release bars. The record is `runs/eco_incremental.rst`. All 23 view checks of its
-hand-off views pass (`runs/views_full10.rst`). The picture is full-16's routed layout (the
-commands of `make routed-picture`), and `runs/signoff.csv` holds full-16's sign-off
+hand-off views pass (`runs/views_full10.rst`). The picture is full-17's routed layout (the
+commands of `make routed-picture`), and `runs/signoff.csv` holds full-17's sign-off
 figures.
 
 Release 1.2 (run full-9, one `make -k -j2 signoff` from an empty build folder at
@@ -104,7 +110,7 @@ on, the ECO stage differs, so `make` redoes the ECO and final stages.
 
 ## Targets
 
-Figures are run full-16's (its sign-off in the make run at 96c6d3b) unless a row names
+Figures are run full-17's (its sign-off in the make run at 91ab95b) unless a row names
 another run.
 
 | target | limit | measured | run |
@@ -113,27 +119,27 @@ another run.
 | flit interval at Gen6 x1 | 32 cycles | 32 | sign-off, bench `g6_x1` |
 | flit input to PIPE output at x8 | 4 cycles | 2 (sign-off's figure; 3 at worst over the bench runs) | sign-off |
 | NAK to first replayed beat | 7 cycles | 6 (sign-off's figure; 7 at worst over the bench runs); 7 proved at x8 at both rates by the pipeline model, with the MARK pair of a width switch | sign-off; `make model` at 5005373 |
-| coverage | 90% of lines and branches | 99.9% lines, 99.4% branches; 99.7% and 99.3% by the bench of `design.json` alone | sign-off |
-| mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 19 of 20 (95.0%); 28 of 30 (93.3%) and 19 of 20 by the bench of `design.json` alone; the survivors (the OS strobe's `live_tx`, the partner-reset detector's reset) are argued in `tb/README.rst` | sign-off |
-| cells | about 50,000 planned | 61,969 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3; 67,146 standard cells placed, 4,495 of them hold cells (458.8 um2) | sign-off; hold-cell count on the final database |
-| lane clock, setup at SS | 1.0 GHz | setup passes in every mode and corner, worst +2.7 ps (func_g6, SS; func_g5 +15.0 ps) | sign-off |
-| hold at every corner, every mode | no violation | passes in every mode and corner, worst +5.1 ps (scan_shift, FF; +5.2 in func_g6 and func_g5); +26.7 ps at SS | sign-off |
-| utilization | 50% | 51.3% routed (cells, taps and macros) | sign-off |
+| coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | sign-off |
+| mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95.0%); the survivors are the OS strobe's `live_tx` and the partner-reset detector's reset, argued in `tb/README.rst`, and one lane's MARKs left out of the wait after a MARK, which no run catches (listed as open) | sign-off |
+| cells | about 50,000 planned | 62,935 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3; 68,113 standard cells placed, 4,649 of them hold cells (474.5 um2) | sign-off; hold-cell count on the final database |
+| lane clock, setup at SS | 1.0 GHz | setup passes in every mode and corner, worst +12.2 ps (func_g6 and func_g5, SS) | sign-off |
+| hold at every corner, every mode | no violation | passes in every mode and corner, worst +5.0 ps (scan_shift, FF; +5.1 in func_g6 and func_g5); +25.3 ps at SS | sign-off |
+| utilization | 50% | 51.6% routed (cells, taps and macros) | sign-off |
 | outline | 2:1, long edges north and south; die area at most 33,647 um2 | core 253.15 x 126.36 um; die 257.47 x 130.68 um, 33,646 um2 | sign-off |
 | M7 reservation | one track in three | 1,341 of 4,023 M7 tracks blocked, none open, no supply on them | floorplan check |
-| SLVT share | at most 32% of cells | 1.73% | SLVT check |
-| clock slew | 60 ps at TT | passes (sign-off's clocks check); the clock report gives 33.0 ps SS and 24.7 ps FF worst | sign-off; clock report |
-| lane-clock skew over both trees | 80 ps | 43.6 ps SS, 49.1 ps FF | clock report |
-| insertion delay | 350 ps | up to 298.6 ps at SS | clock report |
-| PIPE RX registers against R7's hold bound | 290 ps at Gen6 | 279.4 ps at SS | clock report |
-| forwarded clocks | pin and flit-layer tree windows derived in *Twinberry-L0P clocking*, 'Forwarded clocks' | every window met on the final database; `fl_tx_clk` 157.8 to 188.1 ps SS against 121 to 196 | clock report |
-| detailed routing | no violation | route stage: 0 violations, 475,054 um, 739,553 vias; the ECO rounds' nets routed with 0 violations; 475,114 um, 740,205 vias after them | flow; sign-off |
-| static IR drop | 3% per rail | 2.59% on VSS and 1.79% on VDD at 61.29 mW on the workload, worst at hold cells near (204.5, 77.2) um (the macros' share is their stated power, so both are estimates) | sign-off |
+| SLVT share | at most 32% of cells | 1.64% | SLVT check |
+| clock slew | 60 ps at TT | passes (sign-off's clocks check); the clock report gives 33.1 ps SS and 28.1 ps FF worst | sign-off; clock report |
+| lane-clock skew over both trees | 80 ps | 48.0 ps SS, 53.2 ps FF | clock report |
+| insertion delay | 350 ps | up to 303.9 ps at SS | clock report |
+| PIPE RX registers against R7's hold bound | 290 ps at Gen6 | 288.1 ps at SS | clock report |
+| forwarded clocks | pin and flit-layer tree windows derived in *Twinberry-L0P clocking*, 'Forwarded clocks' | every window met on the final database; `fl_tx_clk` 151.1 to 177.9 ps SS against 121 to 196 | clock report |
+| detailed routing | no violation | route stage: 0 violations, 486,502 um, 754,962 vias; the ECO round's 10 nets routed with 0 violations; sign-off reads 486,363 um and 754,685 vias | flow; sign-off |
+| static IR drop | 3% per rail | 1.58% on VSS and 1.51% on VDD at 61.51 mW on the workload, worst at a clock leaf buffer near (105.6, 125.3) um on VSS and at hold cells near (204.5, 78.0) um on VDD (the macros' share is their stated power, so both are estimates) | sign-off |
 | four-state reset simulation | no unknown output after reset | passes on the RTL and on the synthesized netlist | own check |
 | scan shift through 16 chains | every chain flushes | passes, 11,505 flops | own check |
 | gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passes on the final netlist | own check |
 | link-reset runt test | no runt | passes | own check |
-| hand-off views | each view read back and compared | built from full-16's final database; all 32 view checks pass (`make views-check` at 96c6d3b) | `make views`, `make views-check` |
+| hand-off views | each view read back and compared | built from full-17's final database; all 32 view checks pass (`make views-check` at 91ab95b) | `make views`, `make views-check` |
 | sign-off | SIGNOFF PASS in all modes | **SIGNOFF PASS**, 28 checks, no open item | sign-off |
 
 ## What is closed
@@ -220,9 +226,14 @@ another run.
 - The ECO stage's hold repair works one corner a session, so a hold cell can break setup
   at the other corner: in full-16 setup in func_g6 at SS fell to -46.8 ps (TNS -3,079.7 ps)
   after the first round, and the second round repaired it with 72 threshold swaps (in
-  full-15b four ends missed by up to 61.2 ps). full-16's setup margin at SS is +2.7 ps.
-- Static IR drop rose from 1.52% (full-15b) to 2.59% on VSS, worst at hold cells (`hold9650`
-  and its neighbours) near (204.5, 77.2) um; the cause was not looked into.
+  full-15b four ends missed by up to 61.2 ps). full-17 needed one round (five hold cells)
+  and its setup margin at SS is +12.2 ps.
+- Static IR drop on VSS read 2.59% in full-16, worst at hold cells near (204.5, 77.2) um,
+  against 1.52% in full-15b and 1.58% in full-17; the cause of full-16's figure was not
+  looked into.
+- The mutants draw of full-17 leaves a survivor in the wait after a MARK
+  (`'mark_hit[lane] && active[lane]' stuck at 0` in `mark_other`, one lane's MARKs left out
+  of the wait): no run puts a stray MARK on one lane alone.
 - Found in the third round and not mended (`runs/rtl_repairs.rst`, 'Third round of
   repairs'): a lane whose own MARK copies are three or more bits off the header takes copy
   0 as a flit's first word and still follows out of step after a width decrease. The wait
@@ -279,7 +290,7 @@ another run.
   full-12a's layout cover 65 of the 124 places, and of those six only two windows
   (`runs/eco_router_reports.rst`).
 - Release 1.4 is not made: `make release` and a further draw have not been run on
-  full-16. The ECO stage's second round has run on a routed database twice (full-15b: one
+  full-17. The ECO stage's second round has run on a routed database twice (full-15b: one
   threshold swap, its two nets routed with 0 violations; full-16: 72 threshold swaps, its
   223 nets routed with 0 violations at the second attempt).
 - Mutants: the default draw leaves the OS strobe mutant (and the ALU mutant in some
