@@ -120,7 +120,7 @@ another run.
 | flit input to PIPE output at x8 | 4 cycles | 2 (sign-off's figure; 3 at worst over the bench runs) | sign-off |
 | NAK to first replayed beat | 7 cycles | 6 (sign-off's figure; 7 at worst over the bench runs); 7 proved at x8 at both rates by the pipeline model, with the MARK pair of a width switch | sign-off; `make model` at 5005373 |
 | coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | sign-off |
-| mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95.0%); the survivors are the OS strobe's `live_tx` and the partner-reset detector's reset, argued in `tb/README.rst`, and one lane's MARKs left out of the wait after a MARK, which no run catches (listed as open) | sign-off |
+| mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95.0%) in full-17's sign-off, whose draw left one lane's MARKs out of the wait after a MARK; `stray_mark +single=1` now catches that mutant, and the mutants check alone at acc9d70 catches 29 of 30 and 19 of 20. The survivors, the OS strobe's `live_tx` and the partner-reset detector's reset, are argued in `tb/README.rst` | sign-off; `signoff run --only lock,design,mutants` at acc9d70 |
 | cells | about 50,000 planned | 62,935 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3; 68,113 standard cells placed, 4,649 of them hold cells (474.5 um2) | sign-off; hold-cell count on the final database |
 | lane clock, setup at SS | 1.0 GHz | setup passes in every mode and corner, worst +12.2 ps (func_g6 and func_g5, SS) | sign-off |
 | hold at every corner, every mode | no violation | passes in every mode and corner, worst +5.0 ps (scan_shift, FF; +5.1 in func_g6 and func_g5); +25.3 ps at SS | sign-off |
@@ -231,9 +231,10 @@ another run.
 - Static IR drop on VSS read 2.59% in full-16, worst at hold cells near (204.5, 77.2) um,
   against 1.52% in full-15b and 1.58% in full-17; the cause of full-16's figure was not
   looked into.
-- The mutants draw of full-17 leaves a survivor in the wait after a MARK
-  (`'mark_hit[lane] && active[lane]' stuck at 0` in `mark_other`, one lane's MARKs left out
-  of the wait): no run puts a stray MARK on one lane alone.
+- The mutants check of full-17's sign-off left a survivor in the wait after a MARK (one
+  lane's MARKs left out of it). `stray_mark +single=1`, added after that sign-off, catches
+  it in the mutants check at acc9d70, which was not repeated as a whole sign-off; it was
+  shown to fail on copies of the RTL with lane 0, 3 or 7 held out, not for the other lanes.
 - Found in the third round and not mended (`runs/rtl_repairs.rst`, 'Third round of
   repairs'): a lane whose own MARK copies are three or more bits off the header takes copy
   0 as a flit's first word and still follows out of step after a width decrease. The wait
