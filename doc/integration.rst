@@ -302,8 +302,9 @@ condition                     what you see at the ports
 after ``link_rst_n`` rises    The lane reset ends 18 or 19 lane cycles after ``link_rst_n``
                               rises (two synchronizer stages and 16 counted cycles). The TX
                               then holds all lanes in electrical idle for 128 lane cycles
-                              and trains at x8. ``fl_tx_ready`` stays low until the
-                              link is up.
+                              and trains at x8, and the lanes leave idle at the 149th or
+                              150th lane clock edge after the rise. ``fl_tx_ready`` stays
+                              low until the link is up.
 ``apb_rst_n`` low             Every APB access ends at once with ``apb_pready`` high and
                               ``apb_pslverr`` set. ``apb_irq`` is low. The core halts.
                               Traffic, width, rate and the clock select are unchanged.

@@ -520,8 +520,13 @@ Both are asynchronous inputs, synchronized in each domain, and the logic behind 
 reset synchronously.
 
 - Lane reset: the lane-domain reset is held until the lane clock has run 16 cycles on
-  pclk_g6 after ``link_rst_n`` rises. TX and RX then go to x8 at Gen6, the TX holds the
-  lanes in electrical idle and trains. ``LINK_CTRL`` and the select bit return to their
+  pclk_g6 after ``link_rst_n`` rises, so it ends at the 18th lane clock edge after the
+  rise (the 19th when the rise comes too close to an edge for the first synchronizer flop
+  to take it). TX and RX then go to x8 at Gen6, the TX holds the lanes in electrical idle
+  and trains. The TX chooses the first of its 128 idle blocks at the next edge, and a block
+  reaches the pins two edges after it is chosen, as a fresh beat does ('TX pipeline'). All
+  eight lanes therefore leave electrical idle together at the 149th edge after the rise, or
+  the 150th in the late case. ``LINK_CTRL`` and the select bit return to their
   reset values, and ``IRQ_STATUS.link_reset`` is set and held until the lane reset has
   ended. While it is set, writes to
   ``LINK_CTRL.rate``, ``LINK_CTRL.clk_sel``, ``WIDTH_CMD`` and ``OS_TX`` are ignored, so a
