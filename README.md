@@ -144,6 +144,15 @@ another run.
 
 ## What is closed
 
+- The length of the lane reset at the ports: the bench's monitor times every rise of
+  `link_rst_n` to the edge at which the lanes leave electrical idle, which *Twinberry-L0P
+  specification*, 'Resets', now states (the 149th lane clock edge, or the 150th). With the
+  stretch count's test inverted in `l0p_reset_sync`, which passed every run before, the
+  lane resets end after 3 cycles and every run of both benches fails at start-up (134 edges,
+  Verilator builds of the bench at dc23145). The RTL gives 149 in all 104 timed resets of
+  the 56 coverage runs of `signoff run --only lock,design,bench,coverage,mutants` at
+  520b36b, which passed with mutants at 29 of 30 and 19 of 20 (`tb/README.rst`, 'Mutant
+  survivors' and 'Limits').
 - The fourth round of RTL repairs (`runs/rtl_repairs.rst`, 'Fourth round of repairs'):
   the wait after a MARK ends when the RX switches and counts only MARKs to another width,
   and no window opens while it runs, aligned or not. `widen_restart` (x1 to x2, x2 to x4,
@@ -212,7 +221,7 @@ another run.
 - The view check reads each output table at the constraints' load plus the pin's own
   capacitance, as STA does; release 1.0's 21.5 ps was mostly that.
 - The testbench: twelve runs in sign-off, `df` among them running `first_flit` with
-  `scan_clk` toggling, and 43 more (`shed`, `sweep` and the runs of the rounds of RTL repairs)
+  `scan_clk` toggling, and 44 more (`shed`, `sweep` and the runs of the rounds of RTL repairs)
   in coverage and mutants, and nine at DESKEW_DEPTH 6 in `make bench-depth`; the flow
   repairs timing one corner a session after the tree and after global routing; the clock
   report runs at the tree at SS, TT and FF; the hand-off views build from the Makefile.
@@ -223,6 +232,11 @@ another run.
 
 ## What is open
 
+- The timing of electrical idle after a lane reset has been seen only at the 149th edge,
+  because the bench raises `link_rst_n` half a cycle before a rising edge; the RX lane
+  reset's own length is not seen at the ports, `IRQ_STATUS.link_reset` cannot show a short
+  lane reset, and `link_reset` in `resets` holds `link_rst_n` low for 12 to 13 ns, less
+  than the specification's 20 ns (`tb/README.rst`, 'Limits').
 - The ECO stage's hold repair works one corner a session, so a hold cell can break setup
   at the other corner: in full-16 setup in func_g6 at SS fell to -46.8 ps (TNS -3,079.7 ps)
   after the first round, and the second round repaired it with 72 threshold swaps (in
