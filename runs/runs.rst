@@ -62,6 +62,8 @@ full-16     2 ECO rounds routed,    232f542    +2.7      0         +5.1       0 
             GDS, sign-off PASS
 full-17     1 ECO round routed,     cdcbbf9    +12.2     0         +5.0       0         0      16,375       rtl_repairs.rst
             GDS, sign-off PASS
+full-18     1 ECO round routed,     e533e69    +12.2     0         +5.0       0         0      16,375       runs.rst
+            GDS, sign-off PASS
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -186,3 +188,22 @@ full-17 laid out the RTL of the fourth round of repairs: ``make final`` from an 
 folder at cdcbbf9, with its detailed route started again after an out-of-memory kill, then
 ``make -k -j2 signoff`` at 91ab95b. Its row and area are its sign-off's (9,704 um2 of cells
 with taps, 6,671 um2 of macros).
+
+full-18 repeats full-17 on a new machine: ``make final`` from an empty build folder at
+e1b6f4f, then ``make -k -j2 signoff`` at e533e69. No input of the flow's stages changed
+since cdcbbf9; the commits between change the bench, which now times the end of electrical
+idle after every rise of ``link_rst_n``, and the documents. Synthesis to the final stage took
+about 3 hours 10 minutes beside bench and CI runs (detailed route 0 violations, 486,323 um and
+754,647 vias; the ECO stage's one round added five hold cells in 42.9 minutes). The
+sign-off passed 28 checks, and ``checks: PASS``::
+
+    SIGNOFF PASS twinberry_l0p: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 17 figures that ``--record`` writes are full-17's to the last digit
+(``runs/signoff.csv`` is unchanged), and so are the others that the README gives for
+full-17: setup +12.2 ps SS, hold +5.0 ps FF, 62,935 cells after synthesis, 68,113 placed,
+486,363 um and 754,685 vias, 61.51 mW, IR drop 1.58% on VSS and 1.51% on VDD, and coverage
+99.9 and 99.4%. Mutants were 29 of 30 (one more set aside by rule) and 19 of
+20, where full-17's sign-off had 28 of 30 before ``stray_mark +single=1``. The clock report
+gave full-17's figures (lane skew 48.0 ps SS, insertion up to 303.9 ps, PIPE RX bound 288.1
+ps). The hand-off views were not built again for full-18.

@@ -21,7 +21,11 @@ hand-off views, built at 91ab95b. Main's RTL, constraints and flow are those of 
 (later commits change records, the README and the bench). The targets table gives
 full-17's figures. No ECO script or metal change outside the flow's own stages was needed:
 the ECO stage and the final stage's renaming of the lanes' MARK vote registers run in every
-build. To rebuild full-17, run `make -k -j2 signoff` with an empty `build/` at main.
+build. Run full-18 rebuilt it that way on a new machine: `make final` from an empty build
+folder, then `make -k -j2 signoff` at e533e69, the commit that adds the bench's timing of the
+lane reset. It gave **SIGNOFF PASS** (28 checks) and `checks: PASS` with full-17's figures
+to the last digit, and mutants at 29 of 30 and 19 of 20 (`runs/runs.rst`, full-18). Its
+hand-off views were not built again.
 
 The fourth round mends two faults of the wait after a MARK, each with a bench run that
 fails on the RTL of 6e9cf1c: at DESKEW_DEPTH 5 and 6, a width increase in which both ends
@@ -111,7 +115,9 @@ on, the ECO stage differs, so `make` redoes the ECO and final stages.
 ## Targets
 
 Figures are run full-17's (its sign-off in the make run at 91ab95b) unless a row names
-another run.
+another run. Run full-18 (sign-off at e533e69) gave the same figures in every row of the
+sign-off, the clock report, the own checks and the hold-cell count (4,649 cells, 474.5 um2),
+mutants aside; its views were not built.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -120,7 +126,7 @@ another run.
 | flit input to PIPE output at x8 | 4 cycles | 2 (sign-off's figure; 3 at worst over the bench runs) | sign-off |
 | NAK to first replayed beat | 7 cycles | 6 (sign-off's figure; 7 at worst over the bench runs); 7 proved at x8 at both rates by the pipeline model, with the MARK pair of a width switch | sign-off; `make model` at 5005373 |
 | coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | sign-off |
-| mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95.0%) in full-17's sign-off, whose draw left one lane's MARKs out of the wait after a MARK; `stray_mark +single=1` now catches that mutant, and the mutants check alone at acc9d70 catches 29 of 30 and 19 of 20. The survivors, the OS strobe's `live_tx` and the partner-reset detector's reset, are argued in `tb/README.rst` | sign-off; `signoff run --only lock,design,mutants` at acc9d70 |
+| mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 19 of 20 (95.0%) in full-18's sign-off; full-17's had 28 of 30, its draw leaving one lane's MARKs out of the wait after a MARK, which `stray_mark +single=1` now catches. The survivors, the OS strobe's `live_tx` and the partner-reset detector's reset, are argued in `tb/README.rst` | sign-off of full-18 |
 | cells | about 50,000 planned | 62,935 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3; 68,113 standard cells placed, 4,649 of them hold cells (474.5 um2) | sign-off; hold-cell count on the final database |
 | lane clock, setup at SS | 1.0 GHz | setup passes in every mode and corner, worst +12.2 ps (func_g6 and func_g5, SS) | sign-off |
 | hold at every corner, every mode | no violation | passes in every mode and corner, worst +5.0 ps (scan_shift, FF; +5.1 in func_g6 and func_g5); +25.3 ps at SS | sign-off |
@@ -133,7 +139,7 @@ another run.
 | insertion delay | 350 ps | up to 303.9 ps at SS | clock report |
 | PIPE RX registers against R7's hold bound | 290 ps at Gen6 | 288.1 ps at SS | clock report |
 | forwarded clocks | pin and flit-layer tree windows derived in *Twinberry-L0P clocking*, 'Forwarded clocks' | every window met on the final database; `fl_tx_clk` 151.1 to 177.9 ps SS against 121 to 196 | clock report |
-| detailed routing | no violation | route stage: 0 violations, 486,502 um, 754,962 vias; the ECO round's 10 nets routed with 0 violations; sign-off reads 486,363 um and 754,685 vias | flow; sign-off |
+| detailed routing | no violation | route stage: 0 violations, 486,323 um, 754,647 vias (full-18); the ECO round's 10 nets routed with 0 violations; sign-off reads 486,363 um and 754,685 vias | flow; sign-off |
 | static IR drop | 3% per rail | 1.58% on VSS and 1.51% on VDD at 61.51 mW on the workload, worst at a clock leaf buffer near (105.6, 125.3) um on VSS and at hold cells near (204.5, 78.0) um on VDD (the macros' share is their stated power, so both are estimates) | sign-off |
 | four-state reset simulation | no unknown output after reset | passes on the RTL and on the synthesized netlist | own check |
 | scan shift through 16 chains | every chain flushes | passes, 11,505 flops | own check |
@@ -245,10 +251,9 @@ another run.
 - Static IR drop on VSS read 2.59% in full-16, worst at hold cells near (204.5, 77.2) um,
   against 1.52% in full-15b and 1.58% in full-17; the cause of full-16's figure was not
   looked into.
-- The mutants check of full-17's sign-off left a survivor in the wait after a MARK (one
-  lane's MARKs left out of it). `stray_mark +single=1`, added after that sign-off, catches
-  it in the mutants check at acc9d70, which was not repeated as a whole sign-off; it was
-  shown to fail on copies of the RTL with lane 0, 3 or 7 held out, not for the other lanes.
+- `stray_mark +single=1`, which catches the survivor of full-17's mutants draw (one lane's
+  MARKs left out of the wait after a MARK), was shown to fail on copies of the RTL with lane
+  0, 3 or 7 held out, not for the other lanes. full-18's sign-off catches the drawn mutant.
 - Found in the third round and not mended (`runs/rtl_repairs.rst`, 'Third round of
   repairs'): a lane whose own MARK copies are three or more bits off the header takes copy
   0 as a flit's first word and still follows out of step after a width decrease. The wait
@@ -305,7 +310,7 @@ another run.
   full-12a's layout cover 65 of the 124 places, and of those six only two windows
   (`runs/eco_router_reports.rst`).
 - Release 1.4 is not made: `make release` and a further draw have not been run on
-  full-17. The ECO stage's second round has run on a routed database twice (full-15b: one
+  full-17 or full-18. The ECO stage's second round has run on a routed database twice (full-15b: one
   threshold swap, its two nets routed with 0 violations; full-16: 72 threshold swaps, its
   223 nets routed with 0 violations at the second attempt).
 - Mutants: the default draw leaves the OS strobe mutant (and the ALU mutant in some
