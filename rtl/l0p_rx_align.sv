@@ -44,10 +44,13 @@ module l0p_rx_align #(
   logic [7:0]            member;
   logic [7:0]            running;
   logic [7:0]            failed;
+  logic [8*(DESKEW_DEPTH-1)-1:0] hit_history;
+  logic [7:0]            barred;
 
   logic       idle;
   logic       open_allowed;
   logic       blind;
+  logic [7:0] recent;
   logic [7:0] joined;
   logic       opening;
   logic [7:0] member_next;
@@ -99,14 +102,41 @@ module l0p_rx_align #(
   // switches on them.
   assign open_allowed = !mark_settle && (aligned ? training_seen : !ei_period);
 
+  // Keep the lanes that found ALIGN in the last DESKEW_DEPTH - 1 cycles, whether
+  // a window took that ALIGN or not.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_history <= '0;
+    end else begin
+      hit_history <= (8*(DESKEW_DEPTH-1))'({hit_history, align_hit});
+    end
+  end
+
+  always_comb begin
+    recent = '0;
+    for (int age = 0; age < DESKEW_DEPTH - 1; age++) begin
+      recent = recent | hit_history[8*age +: 8];
+    end
+  end
+
+  // Bar from a window every lane that found ALIGN in the DESKEW_DEPTH - 1 cycles
+  // before it opened. That ALIGN can belong to the set that opened the window, so
+  // the next one that the lane finds can belong to a later set once the partner
+  // starts its training again, and the lanes would be aligned on two sets.
+  always_ff @(posedge clk) begin
+    if (opening) begin
+      barred <= recent;
+    end
+  end
+
   // A failed lane may join a window but opens one only while the RX is not
   // aligned, so a lane that is still late cannot undo the alignment.
   always_comb begin
     arm = '0;
     if (idle && open_allowed) begin
-      arm = aligned ? active & ~failed : active;
+      arm = (aligned ? active & ~failed : active) & ~recent;
     end else if (window) begin
-      arm = active & ~member;
+      arm = active & ~member & ~barred;
     end
   end
 
@@ -124,7 +154,8 @@ module l0p_rx_align #(
   // window that opens as another closes or in the DESKEW_DEPTH - 1 cycles after
   // either time stands only with every active lane, and otherwise waits for the
   // next ALIGN. This covers a drop of the alignment, the close of any window and
-  // the cycles in which no window may open.
+  // the cycles in which no window may open. Such a window cannot take a lane
+  // that the bar above keeps out, so it stands only on a later ALIGN set.
   assign blind = unalign || !open_allowed || closing;
 
   always_ff @(posedge clk) begin
