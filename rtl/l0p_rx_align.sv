@@ -154,8 +154,9 @@ module l0p_rx_align #(
   // window that opens as another closes or in the DESKEW_DEPTH - 1 cycles after
   // either time stands only with every active lane, and otherwise waits for the
   // next ALIGN. This covers a drop of the alignment, the close of any window and
-  // the cycles in which no window may open. Such a window cannot take a lane
-  // that the bar above keeps out, so it stands only on a later ALIGN set.
+  // the cycles in which no window may open. A lane that the bar above keeps out
+  // of a window has not been seen either, so such a window is strict as well and
+  // cannot stand. The RX then aligns on a later ALIGN set.
   assign blind = unalign || !open_allowed || closing;
 
   always_ff @(posedge clk) begin
@@ -168,7 +169,7 @@ module l0p_rx_align #(
 
   always_ff @(posedge clk) begin
     if (opening) begin
-      strict <= settle != '0 || closing;
+      strict <= settle != '0 || closing || (recent & active) != '0;
     end
   end
 
