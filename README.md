@@ -227,7 +227,7 @@ mutants aside; its views were not built.
 - The view check reads each output table at the constraints' load plus the pin's own
   capacitance, as STA does; release 1.0's 21.5 ps was mostly that.
 - The testbench: twelve runs in sign-off, `df` among them running `first_flit` with
-  `scan_clk` toggling, and 44 more (`shed`, `sweep` and the runs of the rounds of RTL repairs)
+  `scan_clk` toggling, and 45 more (`shed`, `sweep` and the runs of the rounds of RTL repairs)
   in coverage and mutants, and nine at DESKEW_DEPTH 6 in `make bench-depth`; the flow
   repairs timing one corner a session after the tree and after global routing; the clock
   report runs at the tree at SS, TT and FF; the hand-off views build from the Makefile.
