@@ -303,6 +303,15 @@ Which lanes may open a window depends on the state of the RX:
   not while the RX waits after a MARK. An aligned RX therefore aligns again from the second
   ALIGN of the partner's training onward.
 
+In either state a lane that found ALIGN in the DESKEW_DEPTH - 1 lane cycles before, whether
+a window took that ALIGN or not, may not open a window, and is barred from the window that
+opens then until it closes. Its ALIGN can belong to the set that opens the window, and when
+the partner starts its training again, the next ALIGN that the lane finds can belong to a
+later set. With the bar, the lanes of a window hold ALIGN words of one set. A window from
+which an active lane is barred does not count, since no window took the lane's ALIGN, and
+the RX aligns on a later set. In steady training the partner's ALIGN sets are 16 blocks
+apart and no lane is barred.
+
 The RX waits after a MARK to a width other than its own that an active lane finds, until
 DESKEW_DEPTH + 8 lane cycles after the last such MARK or until the RX switches width,
 whichever comes first. The wait lets the RX switch on the partner's markers before a
@@ -327,18 +336,19 @@ without this a word of that flit that looks like ALIGN would open a window, stal
 lanes and overflow the deskew FIFOs. Data inside a flit that looks like ALIGN therefore
 cannot open a window.
 
-Once a window is open, every active lane can join it, a failed one included.
+Once a window is open, every active lane that is not barred can join it, a failed one
+included. A lane joins with the first ALIGN that it finds in the window.
 
-A window counts when more than half of the active lanes found ALIGN in it, or exactly half
-with lane 0 among them, except that a window that opens within DESKEW_DEPTH lane cycles
-after the last cycle of another window, whether that one counted or not, or within
+A window counts when more than half of the active lanes joined it, or exactly half with
+lane 0 among them, except that a window that opens within DESKEW_DEPTH lane cycles after
+the last cycle of another window, whether that one counted or not, or within
 DESKEW_DEPTH - 1 lane cycles after a cycle in which the RX had dropped its alignment or
-could not open a window, counts only when every active lane found ALIGN in it. A window that does not count changes nothing, and the next ALIGN
-opens a new one. When a window counts, every active lane that did not find ALIGN in it is
-marked failed in ``LINK_STATUS.lane_fail`` and left out, and ``IRQ_STATUS.align_fail`` is
-set. The RX reports aligned when every active lane that is not failed is aligned. The
-firmware then reduces the width to the widest set of lanes 0 to W-1 that has no failed
-lane. Until it does, flits are still received at the old width, and the bytes that a
+could not open a window, counts only when every active lane joined it. A window that does
+not count changes nothing, and the next ALIGN opens a new one. When a window counts, every
+active lane that did not join it is marked failed in ``LINK_STATUS.lane_fail`` and left
+out, and ``IRQ_STATUS.align_fail`` is set. The RX reports aligned when every active lane
+that is not failed is aligned. The firmware then reduces the width to the widest set of
+lanes 0 to W-1 that has no failed lane. Until it does, flits are still received at the old width, and the bytes that a
 failed lane carries in them are not valid.
 
 A failed lane keeps its mark while it is shed. Width switches, realigns and rate changes

@@ -228,7 +228,7 @@ mutants aside; its views were not built.
   capacitance, as STA does; release 1.0's 21.5 ps was mostly that.
 - The testbench: twelve runs in sign-off, `df` among them running `first_flit` with
   `scan_clk` toggling, and 45 more (`shed`, `sweep` and the runs of the rounds of RTL repairs)
-  in coverage and mutants, and nine at DESKEW_DEPTH 6 in `make bench-depth`; the flow
+  in coverage and mutants, and ten at DESKEW_DEPTH 6 in `make bench-depth`; the flow
   repairs timing one corner a session after the tree and after global routing; the clock
   report runs at the tree at SS, TT and FF; the hand-off views build from the Makefile.
 - Own checks, each seen to fail once on a bad input: floorplan and scan structure, SLVT
