@@ -238,6 +238,17 @@ mutants aside; its views were not built.
 
 ## What is open
 
+- Left by the fifth round (`runs/rtl_repairs.rst`, 'Fifth round of repairs'):
+  `align_restart` runs Gen6 x8 only, with one late lane, and aims only at a drop of the
+  alignment; the close of another window and the cycles in which no window may open are
+  covered by a unit probe outside the repository. The bar holds only while every lane finds
+  every ALIGN, so a lane that loses its copy of an ALIGN on the line while the partner
+  starts its training again within DESKEW_DEPTH cycles can still join a window with the
+  next set. While the RX is aligned, a failed lane that finds ALIGN ahead of the other lanes
+  keeps every window from counting until the firmware sheds it. By reading the RTL, the
+  first ALIGN that the TX sends after a realign command can carry bit 0 set, since the
+  command reaches the TX and the RX through synchronizers of their own and the TX can read
+  `rx_aligned` before the RX drops it; no run checks the bit there.
 - The timing of electrical idle after a lane reset has been seen only at the 149th edge,
   because the bench raises `link_rst_n` half a cycle before a rising edge; the RX lane
   reset's own length is not seen at the ports, `IRQ_STATUS.link_reset` cannot show a short
@@ -273,11 +284,7 @@ mutants aside; its views were not built.
 - Synthesis names the bits of the unpacked register array `took_width` by their flat index;
   the final stage renames them, and a new unpacked register array would need the same.
 - Found in the second round and not mended, each listed in `runs/rtl_repairs.rst`, 'Second
-  round of repairs': a window can count with lanes from two ALIGN sets when the partner
-  starts its training again within DESKEW_DEPTH cycles of an ALIGN and some lanes' first
-  ALIGN fell in a blind cycle (the fourth round mends the case in which the wait after a
-  MARK made that cycle blind; a drop of the alignment or the close of another window still
-  can); while the RX is aligned
+  round of repairs': while the RX is aligned
   a failed lane that finds ALIGN in the cycle in which a window opens is not taken by it
   (a scratch probe left lane 3 failed on two of four seeds, on the RTL before the round as
   well); `disarm` can clear a shed lane's note of its own MARK copy 1; fault 1's return
