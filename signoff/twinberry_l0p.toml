@@ -24,7 +24,7 @@ plusargs = ["+test=shed", "+test=sweep +seed=23 +steps=60 +skew +kinds=30 +gaps=
             "+test=mark_race +train=1 +width=2", "+test=mark_race +train=1 +width=3",
             "+test=stray_mark", "+test=stray_mark +single=1", "+test=mark_align",
             "+test=mark_align +width=2", "+test=mark_align +width=1", "+test=widen_restart",
-            "+test=align_restart"]
+            "+test=align_restart", "+test=align_restart +double=1"]
 
 [files]
 synth = "build/flow/results/asap7/twinberry_l0p/base/1_2_yosys_named.v"
