@@ -41,7 +41,7 @@ bench:
 BENCH_DEPTH_RUNS := "+test=widen_restart" "+test=widen_restart +width=2" "+test=widen_restart +width=3" \
                     "+test=widen_restart +width=2 +late=1" "+test=follower +input=D" "+test=follower +input=E" \
                     "+test=mark_align" "+test=mark_align +width=2" "+test=mark_align +width=1" \
-                    "+test=align_restart"
+                    "+test=align_restart" "+test=align_restart +double=1"
 
 bench-depth:
 	scripts/bench_depth.sh 6 $(BENCH_DEPTH_RUNS)

@@ -227,8 +227,8 @@ mutants aside; its views were not built.
 - The view check reads each output table at the constraints' load plus the pin's own
   capacitance, as STA does; release 1.0's 21.5 ps was mostly that.
 - The testbench: twelve runs in sign-off, `df` among them running `first_flit` with
-  `scan_clk` toggling, and 45 more (`shed`, `sweep` and the runs of the rounds of RTL repairs)
-  in coverage and mutants, and ten at DESKEW_DEPTH 6 in `make bench-depth`; the flow
+  `scan_clk` toggling, and 46 more (`shed`, `sweep` and the runs of the rounds of RTL repairs)
+  in coverage and mutants, and eleven at DESKEW_DEPTH 6 in `make bench-depth`; the flow
   repairs timing one corner a session after the tree and after global routing; the clock
   report runs at the tree at SS, TT and FF; the hand-off views build from the Makefile.
 - Own checks, each seen to fail once on a bad input: floorplan and scan structure, SLVT
@@ -239,9 +239,10 @@ mutants aside; its views were not built.
 ## What is open
 
 - Left by the fifth round (`runs/rtl_repairs.rst`, 'Fifth round of repairs'):
-  `align_restart` runs Gen6 x8 only, with one late lane, and aims only at a drop of the
-  alignment; the close of another window and the cycles in which no window may open are
-  covered by a unit probe outside the repository. The bar holds only while every lane finds
+  `align_restart` runs Gen6 x8 only, with one late lane, and aims at a drop of the
+  alignment and, with `+double=1`, at the close of another window, which one round reaches
+  at DESKEW_DEPTH 3; the cycles in which no window may open are covered by a unit probe
+  outside the repository. The bar holds only while every lane finds
   every ALIGN, so a lane that loses its copy of an ALIGN on the line while the partner
   starts its training again within DESKEW_DEPTH cycles can still join a window with the
   next set. While the RX is aligned, a failed lane that finds ALIGN ahead of the other lanes
