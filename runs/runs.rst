@@ -64,6 +64,8 @@ full-17     1 ECO round routed,     cdcbbf9    +12.2     0         +5.0       0 
             GDS, sign-off PASS
 full-18     1 ECO round routed,     e533e69    +12.2     0         +5.0       0         0      16,375       runs.rst
             GDS, sign-off PASS
+full-19     1 ECO round routed,     5c7d362    +11.1     0         +5.1       0         0      16,306       rtl_repairs.rst
+            GDS, sign-off PASS
 ==========  ======================  =========  ========  ========  =========  ========  =====  ===========  ==============================
 
 A ``+`` after a commit means that run read that commit with uncommitted RTL edits of the
@@ -207,3 +209,9 @@ full-17: setup +12.2 ps SS, hold +5.0 ps FF, 62,935 cells after synthesis, 68,11
 20, where full-17's sign-off had 28 of 30 before ``stray_mark +single=1``. The clock report
 gave full-17's figures (lane skew 48.0 ps SS, insertion up to 303.9 ps, PIPE RX bound 288.1
 ps). The hand-off views were not built again for full-18.
+
+full-19 laid out the RTL of the fifth round of repairs: ``make final`` from an empty build
+folder at 5c7d362, then ``make -k -j2 signoff`` at 71813e7. SIGNOFF PASS (28 checks);
+``checks`` failed on the clock report's PIPE RX figure alone (293.3 ps against 290 ps at
+SS). Its row and area are its sign-off's (9,635 um2 of cells with taps, 6,671 um2 of
+macros); the record is in ``runs/rtl_repairs.rst``, 'Layout of the fifth round'.

@@ -8,24 +8,33 @@ and rate with the link partner from a small RV32I sequencer on the APB clock. It
 flat block, `twinberry_l0p`, on ASAP7 at a 1.0 GHz lane clock (SS, 0.63 V, 100 C), in the
 modes func_g6, func_g5 and scan_shift.
 
-![routed layout of full-17](runs/routed.png)
+![routed layout of full-19](runs/routed.png)
 
-**Status: main is signed off.** Main carries a fourth round of RTL repairs
-(`runs/rtl_repairs.rst`, 'Fourth round of repairs'). Its layout, run full-17, is `make
-final` from an empty build folder at cdcbbf9, then `make -k -j2 signoff` in the same
-checkout at 91ab95b, which adds the round's runs to the second bench and changes no input of
-the flow's stages (`runs/rtl_repairs.rst`, 'Layout of the fourth round'). Its sign-off, in
-that make run: **SIGNOFF PASS** (28 checks) and `checks: PASS`, the gate-level rate-change
-test on the final netlist among them; `make views-check` passes all 32 view checks of its
-hand-off views, built at 91ab95b. Main's RTL, constraints and flow are those of full-17
-(later commits change records, the README and the bench). The targets table gives
-full-17's figures. No ECO script or metal change outside the flow's own stages was needed:
-the ECO stage and the final stage's renaming of the lanes' MARK vote registers run in every
-build. Run full-18 rebuilt it that way on a new machine: `make final` from an empty build
-folder, then `make -k -j2 signoff` at e533e69, the commit that adds the bench's timing of the
-lane reset. It gave **SIGNOFF PASS** (28 checks) and `checks: PASS` with full-17's figures
-to the last digit, and mutants at 29 of 30 and 19 of 20 (`runs/runs.rst`, full-18). Its
-hand-off views were not built again.
+**Status: main is signed off; the clock report fails one figure.** Main carries a fifth
+round of RTL repairs (`runs/rtl_repairs.rst`, 'Fifth round of repairs'). Its layout, run
+full-19, is `make final` from an empty build folder at 5c7d362 (the flow's inputs are those
+of 71813e7), then `make -k -j2 signoff` in the same checkout at 71813e7 (`runs/rtl_repairs.rst`,
+'Layout of the fifth round'). Its sign-off: **SIGNOFF PASS** (28 checks) in func_g6,
+func_g5 and scan_shift. `checks` fails on the clock report alone: lane 6's `elec_idle`
+port register is clocked at 293.3 ps at SS in func_g6, over the 290 ps bound that the
+report derives for a short input path (*Twinberry-L0P clocking*, 'PIPE RX hold'). Sign-off's
+hold check on that input, timed from the pin, passes; the flow's hold repair put three
+delay cells on it, as that section plans for a late tree. The other own checks pass: gate-level
+rate-change test, scan shift, reset simulation, SLVT share, floorplan and mux runt. The
+hand-off views were last built from full-17's final database (`make views-check` at
+91ab95b, 32 of 32) and not for full-19. No ECO script or metal change outside the flow's
+own stages was needed: the ECO stage and the final stage's renaming of the lanes' MARK vote
+registers run in every build. The targets table gives full-19's figures. The last layout
+with every own check passing is full-18 (`make -k -j2 signoff` at e533e69, the RTL of
+cdcbbf9 before this round, `runs/runs.rst`).
+
+The fifth round mends the RX alignment window that counted with lanes from two ALIGN sets
+when the partner started its training again a few lane cycles after an ALIGN and the
+alignment was dropped between the lanes' copies of it. A lane that found ALIGN in the
+DESKEW_DEPTH - 1 cycles before a window opens is barred from it, and a window with a barred
+lane does not count (*Twinberry-L0P specification*, 'Training and alignment').
+`align_restart` fails on the RTL before the round, and `align_restart +double=1` on the
+RTL with the bar alone; both are in the second bench and in `make bench-depth`.
 
 The fourth round mends two faults of the wait after a MARK, each with a bench run that
 fails on the RTL of 6e9cf1c: at DESKEW_DEPTH 5 and 6, a width increase in which both ends
@@ -72,8 +81,8 @@ only the nets its repair changes (flow at b1fc9e7), then the final stage, sign-o
 own checks, in one `make -k -j2 signoff` in full-9's checkout: **SIGNOFF PASS** (28
 checks) and `checks: PASS`; on the same database `make release` passed 29 checks with the
 release bars. The record is `runs/eco_incremental.rst`. All 23 view checks of its
-hand-off views pass (`runs/views_full10.rst`). The picture is full-17's routed layout (the
-commands of `make routed-picture`), and `runs/signoff.csv` holds full-17's sign-off
+hand-off views pass (`runs/views_full10.rst`). The picture is full-19's routed layout (the
+commands of `make routed-picture`), and `runs/signoff.csv` holds full-19's sign-off
 figures.
 
 Release 1.2 (run full-9, one `make -k -j2 signoff` from an empty build folder at
@@ -114,10 +123,8 @@ on, the ECO stage differs, so `make` redoes the ECO and final stages.
 
 ## Targets
 
-Figures are run full-17's (its sign-off in the make run at 91ab95b) unless a row names
-another run. Run full-18 (sign-off at e533e69) gave the same figures in every row of the
-sign-off, the clock report, the own checks and the hold-cell count (4,649 cells, 474.5 um2),
-mutants aside; its views were not built.
+Figures are run full-19's (its sign-off in the make run at 71813e7) unless a row names
+another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -126,30 +133,38 @@ mutants aside; its views were not built.
 | flit input to PIPE output at x8 | 4 cycles | 2 (sign-off's figure; 3 at worst over the bench runs) | sign-off |
 | NAK to first replayed beat | 7 cycles | 6 (sign-off's figure; 7 at worst over the bench runs); 7 proved at x8 at both rates by the pipeline model, with the MARK pair of a width switch | sign-off; `make model` at 5005373 |
 | coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | sign-off |
-| mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 19 of 20 (95.0%) in full-18's sign-off; full-17's had 28 of 30, its draw leaving one lane's MARKs out of the wait after a MARK, which `stray_mark +single=1` now catches. The survivors, the OS strobe's `live_tx` and the partner-reset detector's reset, are argued in `tb/README.rst` | sign-off of full-18 |
-| cells | about 50,000 planned | 62,935 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3; 68,113 standard cells placed, 4,649 of them hold cells (474.5 um2) | sign-off; hold-cell count on the final database |
-| lane clock, setup at SS | 1.0 GHz | setup passes in every mode and corner, worst +12.2 ps (func_g6 and func_g5, SS) | sign-off |
-| hold at every corner, every mode | no violation | passes in every mode and corner, worst +5.0 ps (scan_shift, FF; +5.1 in func_g6 and func_g5); +25.3 ps at SS | sign-off |
-| utilization | 50% | 51.6% routed (cells, taps and macros) | sign-off |
+| mutants | 85% of all, 70% in control | 29 of 30 (96.7%, the ALU's SLT select set aside by rule), 19 of 20 (95.0%). The survivors, the OS strobe's `live_tx` and the partner-reset detector's reset, are argued in `tb/README.rst` | sign-off |
+| cells | about 50,000 planned | 62,202 after synthesis (sign-off's count) at `DESKEW_DEPTH` 3; 67,346 standard cells placed, 4,475 of them hold cells (456.7 um2) | sign-off; hold-cell count on the final database |
+| lane clock, setup at SS | 1.0 GHz | setup passes in every mode and corner, worst +11.1 ps (func_g6 and func_g5, SS) | sign-off |
+| hold at every corner, every mode | no violation | passes in every mode and corner, worst +5.1 ps (every mode, FF); +23.2 ps at SS | sign-off |
+| utilization | 50% | 51.4% routed (cells, taps and macros) | sign-off |
 | outline | 2:1, long edges north and south; die area at most 33,647 um2 | core 253.15 x 126.36 um; die 257.47 x 130.68 um, 33,646 um2 | sign-off |
 | M7 reservation | one track in three | 1,341 of 4,023 M7 tracks blocked, none open, no supply on them | floorplan check |
-| SLVT share | at most 32% of cells | 1.64% | SLVT check |
-| clock slew | 60 ps at TT | passes (sign-off's clocks check); the clock report gives 33.1 ps SS and 28.1 ps FF worst | sign-off; clock report |
-| lane-clock skew over both trees | 80 ps | 48.0 ps SS, 53.2 ps FF | clock report |
-| insertion delay | 350 ps | up to 303.9 ps at SS | clock report |
-| PIPE RX registers against R7's hold bound | 290 ps at Gen6 | 288.1 ps at SS | clock report |
-| forwarded clocks | pin and flit-layer tree windows derived in *Twinberry-L0P clocking*, 'Forwarded clocks' | every window met on the final database; `fl_tx_clk` 151.1 to 177.9 ps SS against 121 to 196 | clock report |
-| detailed routing | no violation | route stage: 0 violations, 486,323 um, 754,647 vias (full-18); the ECO round's 10 nets routed with 0 violations; sign-off reads 486,363 um and 754,685 vias | flow; sign-off |
-| static IR drop | 3% per rail | 1.58% on VSS and 1.51% on VDD at 61.51 mW on the workload, worst at a clock leaf buffer near (105.6, 125.3) um on VSS and at hold cells near (204.5, 78.0) um on VDD (the macros' share is their stated power, so both are estimates) | sign-off |
+| SLVT share | at most 32% of cells | 1.66% (1,121 of 67,346 cells) | SLVT check |
+| clock slew | 60 ps at TT | passes (sign-off's clocks check); the clock report gives 31.9 ps SS and 25.9 ps FF worst | sign-off; clock report |
+| lane-clock skew over both trees | 80 ps | 43.7 ps SS, 46.0 ps FF | clock report |
+| insertion delay | 350 ps | up to 296.1 ps at SS | clock report |
+| PIPE RX registers against R7's hold bound | 290 ps at Gen6 | **293.3 ps at SS: missed** (lane 6's `elec_idle` register). Sign-off's hold on that input from the pin passes, with three HB4 delay cells on it; the clock report's bound takes a short input path. full-18 gave 288.1 ps | clock report |
+| forwarded clocks | pin and flit-layer tree windows derived in *Twinberry-L0P clocking*, 'Forwarded clocks' | every window met on the final database; `fl_tx_clk` 151.0 to 177.8 ps SS against 121 to 196 | clock report |
+| detailed routing | no violation | route stage: 0 violations, 483,524 um, 747,617 vias; the ECO round's 4 nets routed with 0 violations; sign-off reads 483,529 um and 747,629 vias | flow; sign-off |
+| static IR drop | 3% per rail | 1.95% on VSS and 1.50% on VDD at 61.47 mW on the workload, worst at hold cells near (204.5, 77.8) um on VSS and (204.5, 78.0) um on VDD (the macros' share is their stated power, so both are estimates) | sign-off |
 | four-state reset simulation | no unknown output after reset | passes on the RTL and on the synthesized netlist | own check |
-| scan shift through 16 chains | every chain flushes | passes, 11,505 flops | own check |
+| scan shift through 16 chains | every chain flushes | passes, 11,529 flops | own check |
 | gate-level rate-change test | no runt under 500 ps, no flit lost or duplicated | passes on the final netlist | own check |
 | link-reset runt test | no runt | passes | own check |
-| hand-off views | each view read back and compared | built from full-17's final database; all 32 view checks pass (`make views-check` at 91ab95b) | `make views`, `make views-check` |
+| hand-off views | each view read back and compared | not built for full-19; built from full-17's final database, all 32 view checks pass (`make views-check` at 91ab95b) | `make views`, `make views-check` |
 | sign-off | SIGNOFF PASS in all modes | **SIGNOFF PASS**, 28 checks, no open item | sign-off |
 
 ## What is closed
 
+- The fifth round of RTL repairs, laid out and signed off (full-19, SIGNOFF PASS): a lane
+  that found ALIGN in the DESKEW_DEPTH - 1 cycles before a window opens is barred from it,
+  and a window with a barred lane does not count. `align_restart` fails on the RTL of
+  d4a689e (6 of its 87 rounds when run one at a time, 30 of 174 at DESKEW_DEPTH 6) and
+  `align_restart +double=1` on the RTL with the bar alone (7772bd8); both pass at 5c7d362.
+  A unit probe of `l0p_rx_align` outside the repository counted 1,542 windows with lanes of
+  two sets in 4,000 random trials on the RTL of d4a689e and none at 5c7d362
+  (`runs/rtl_repairs.rst`, 'Fifth round of repairs').
 - The length of the lane reset at the ports: the bench's monitor times every rise of
   `link_rst_n` to the edge at which the lanes leave electrical idle, which *Twinberry-L0P
   specification*, 'Resets', now states (the 149th lane clock edge, or the 150th). With the
@@ -238,6 +253,15 @@ mutants aside; its views were not built.
 
 ## What is open
 
+- The clock report's PIPE RX figure in full-19: lane 6's `elec_idle` port register is
+  clocked at 293.3 ps at SS in func_g6, 3.3 ps over the 290 ps bound, so `checks` fails on
+  the clock report. The bound assumes about 10 ps from the pin to the register. The flow's
+  hold repair put three HB4 delay cells on that input, and sign-off's hold check from the
+  pin passes in every mode and corner. An OpenSTA session on the final database at SS,
+  without the 5% derate, gave +183.1 ps of hold on it, the data reaching the register 200
+  ps after the pin. The register hangs on a leaf buffer already in SLVT. Neither a tree
+  change nor a bound that counts the input path's delay has been made; full-17 and full-18
+  passed at 288.1 ps.
 - Left by the fifth round (`runs/rtl_repairs.rst`, 'Fifth round of repairs'):
   `align_restart` runs Gen6 x8 only, with one late lane, and aims at a drop of the
   alignment and, with `+double=1`, at the close of another window, which one round reaches
@@ -258,11 +282,11 @@ mutants aside; its views were not built.
 - The ECO stage's hold repair works one corner a session, so a hold cell can break setup
   at the other corner: in full-16 setup in func_g6 at SS fell to -46.8 ps (TNS -3,079.7 ps)
   after the first round, and the second round repaired it with 72 threshold swaps (in
-  full-15b four ends missed by up to 61.2 ps). full-17 needed one round (five hold cells)
-  and its setup margin at SS is +12.2 ps.
+  full-15b four ends missed by up to 61.2 ps). full-19 needed one round (two hold cells)
+  and its setup margin at SS is +11.1 ps.
 - Static IR drop on VSS read 2.59% in full-16, worst at hold cells near (204.5, 77.2) um,
-  against 1.52% in full-15b and 1.58% in full-17; the cause of full-16's figure was not
-  looked into.
+  against 1.52% in full-15b, 1.58% in full-17 and 1.95% in full-19 (hold cells near
+  (204.5, 77.8) um); the cause of full-16's figure was not looked into.
 - `stray_mark +single=1`, which catches the survivor of full-17's mutants draw (one lane's
   MARKs left out of the wait after a MARK), was shown to fail on copies of the RTL with lane
   0, 3 or 7 held out, not for the other lanes. full-18's sign-off catches the drawn mutant.
@@ -318,7 +342,7 @@ mutants aside; its views were not built.
   full-12a's layout cover 65 of the 124 places, and of those six only two windows
   (`runs/eco_router_reports.rst`).
 - Release 1.4 is not made: `make release` and a further draw have not been run on
-  full-17 or full-18. The ECO stage's second round has run on a routed database twice (full-15b: one
+  full-17, full-18 or full-19. The ECO stage's second round has run on a routed database twice (full-15b: one
   threshold swap, its two nets routed with 0 violations; full-16: 72 threshold swaps, its
   223 nets routed with 0 violations at the second attempt).
 - Mutants: the default draw leaves the OS strobe mutant (and the ALU mutant in some
